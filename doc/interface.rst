@@ -240,16 +240,17 @@ faulting responses of that cycle for the hart and keeps the best of them,
 where an older instruction beats a younger one and, within one instruction,
 the lower element beats the higher.
 
-=========================  ==================================================
-Case                       Outcome
-=========================  ==================================================
-No record presented        The best new fault is presented
-A record presented         The better of the pending record and the best new
-                           fault is kept as pending; the other is dropped
-Acknowledge, pending set   Pending is presented; the best new fault, if any,
-                           becomes pending
-Acknowledge, pending clear The best new fault, if any, is presented
-=========================  ==================================================
+============================  ================================================
+Case                          Outcome
+============================  ================================================
+No record presented           The best new fault is presented
+A record presented            The better of the pending record and the best
+                              new fault is kept as pending; the other is
+                              dropped
+Acknowledge, pending set      Pending is presented; the best new fault, if
+                              any, becomes pending
+Acknowledge, pending clear    The best new fault, if any, is presented
+============================  ================================================
 
 The presented record changes, or ``hart_fault_valid`` falls, exactly two
 cycles after the cycle in which ``hart_fault_ack`` is 1. An acknowledge while
@@ -283,8 +284,8 @@ After ``hart_inv_done`` no response carries a removed translation, and no
 walk reads a page table page of the old mapping. A request taken while the
 invalidation runs can get the old or the new translation.
 
-L2 walk port
-------------
+L2 credits and reads
+--------------------
 
 The block issues a read only when it holds a credit. The credit counter is
 0 after reset, counts up by one for each ``l2_req_credit`` pulse and down

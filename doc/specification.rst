@@ -1,0 +1,641 @@
+Tablan-VTLB specification
+=========================
+
+Tablan-VTLB translates the gather and scatter addresses of a cluster's
+vector unit for its eight harts. It is built in ASAP7 for a 1.0 GHz core
+clock. The top level ``vtlb`` is a north-south spine that holds the
+crossbars, the walk sharer, the walk cache, the per-hart fault and
+invalidation logic and the APB registers. Eight instances ``u_bank0`` to
+``u_bank7`` of one hardened partition ``vtlb_bank`` hold the translations,
+each in two ``fakeram7_64x256`` macros. What is seen at the ports and
+registers is given in the interface specification, and this document does
+not repeat it.
+
+Every size and margin below that depends on cell counts is a first
+estimate, made before any synthesis. The first synthesis sets the
+partition's cell count and mean cell area, and the outline is fixed from
+those at RTL freeze. No figure in this document is a measured result.
+
+Design
+------
+
+Sizes
+~~~~~
+
+The shared sizes live in the package ``vtlb_pkg``.
+
+=============================  ==========================================
+Item                           Size
+=============================  ==========================================
+Lanes, banks, harts            8 each
+Virtual and physical page      27 bits each (Sv39)
+ASID                           9 bits
+Instruction tag, element       4 and 8 bits
+Bank                           4 ways, 128 sets, two 64 x 256 macros
+Request queue per bank         ``QUEUE_DEPTH``, 16 (8 to 24 allowed)
+Miss-merge table per bank      4 entries, one walk each
+Response credits per bank      ``RSP_CREDITS``, 4
+Walk slots                     8, one per L2 read ID
+Walk cache                     16 entries in flops
+Cell estimate                  24,000 per partition, 17,000 at the top
+=============================  ==========================================
+
+Bank partition
+~~~~~~~~~~~~~~
+
+A request goes to the bank given by the XOR of the nine 3-bit groups of its
+VPN, and within the bank to set ``vpn[9:3]``. The hash sends every
+power-of-two page stride across all eight banks. Because the tag and the set
+give ``vpn[2:0]`` back through the hash, the stored tag ``vpn[26:10]`` is
+exact. Set bit 6 picks one of the two macros and bits 5 to 0 address it, so
+one lookup reads one 256-bit word that holds all four ways.
+
+===================================  ====
+Entry field                          Bits
+===================================  ====
+Tag, ``vpn[26:10]``                  17
+ASID                                 9
+Page size (4 KiB, 2 MiB, 1 GiB)      2
+PPN                                  27
+R W X U G A D                        7
+Spare                                1
+Even parity over the entry           1
+===================================  ====
+
+The 512 valid bits are flops, so an invalidation scan only reads the macros.
+A superpage is stored as a 4 KiB entry for the page that was asked for, with
+its size kept. The macro has no write mask, so a fill reads the word and
+writes it back with the new entry, leaving the other three entries exactly
+as read, parity included. A parity error is taken as a miss and clears the
+entry.
+
+The bank contains the request queue (``vtlb_bank_queue``), the lookup
+pipeline with the macros, the 4-way compare, the hit mux and the parity and
+permission checks (``vtlb_bank_lookup``), the 3-bit pseudo-LRU tree of each
+set (``vtlb_bank_plru``), the miss-merge table (``vtlb_bank_mmt``), the
+response buffer (``vtlb_bank_rspbuf``) and the fill and invalidation
+sequencer (``vtlb_bank_seq``). Requests stay in the queue until they are
+answered, so a hit can pass an older miss.
+
+Spine
+~~~~~
+
+=====================  ==========================================  ============
+Unit                   Job                                         Place
+=====================  ==========================================  ============
+``vtlb_lane_in``       Request port register, skid buffer, hash    North band
+``vtlb_req_xbar``      Lanes to banks, round robin, credits        Spine centre
+``vtlb_rsp_xbar``      Banks to lanes, credited buffer per bank    Spine centre
+``vtlb_fault_regs``    Presented and pending fault records         North band
+``vtlb_inv_ctrl``      Invalidation, request epoch, done           North band
+``vtlb_walk_sharer``   Walk slots, fairness, Sv39 walk, L2 port    South band
+``vtlb_walk_cache``    16 upper-level entries, none held twice     South band
+``vtlb_apb_regs``      APB slave, handshake to the core registers  Spine, west
+=====================  ==========================================  ============
+
+Each bank reports on ``walk_wait`` every hart that has a miss waiting, so
+the sharer sees every waiting hart and not only the head of each bank. The
+sharer then grants a bank and a hart. The fairness rule of the interface
+specification (section Walk fairness) is evaluated in every cycle, not only
+when a hart starts to wait.
+
+Each request carries a one-bit epoch from ``vtlb_inv_ctrl``. An invalidation
+flips the epoch once its scans and stale walks have finished, and
+``hart_inv_done`` waits until every request of the old epoch has been
+answered. A ROOT write waits in the same way for every outstanding request,
+with ``vu_req_ready`` held low meanwhile (interface specification, section
+APB registers).
+
+Hit pipeline
+------------
+
+A hit with no contention takes 10 cycles from the north pins to the
+farthest bank and back, one under the bound of 11. The farthest pair is
+banks 6 and 7, beside the keep-out. Every bank goes through the same
+registers, and the farthest pair's wires fit in their cycles, so every bank
+has the same latency.
+
+======  ========  ==============================================  ============
+Edge    Register  Work before the edge                            Place
+======  ========  ==============================================  ============
+N       R0        400 ps input delay from the vector unit         North band
+N+1     R1        Bank hash, about 230 um of spine                Spine centre
+N+2     R2        Round-robin grant and mux, up to 170 um         Beside pins
+N+3     B0        Short wire into the partition                   Bank
+N+4     B1        Macro read launched, queue entry written        Bank
+N+5     B2        Macro read, 4-way compare, valid bits           Bank
+N+6     B3        Hit mux, parity and permission check            Bank
+N+7     R3        Up to 170 um of spine                           Spine centre
+N+8     R4        Response crossbar                               Spine centre
+N+9     R5        About 230 um of spine                           North band
+N+10    None      450 ps output delay                             Vector unit
+======  ========  ==============================================  ============
+
+The request in B0 goes straight to the macro whenever no older request waits
+to issue, and is written into the queue in the same cycle. At one request
+per cycle the queue is never empty, so a bypass taken only from an empty
+queue would add a cycle. The macro's Liberty gives 218 ps from clock to read
+data. It has one typical view, so the macro is derated by 10% and the
+stage B1 to B2 is an estimate until flat timing confirms it.
+
+Peak throughput is eight translations per cycle, when the lanes hit distinct
+banks. Each bank does one lookup per cycle and each lane returns its own
+responses. Lanes on one page are not merged, so a gather within one page
+runs at one translation per cycle. A fill takes two macro cycles and an
+invalidation scan takes 64, both macros in parallel, and both take lookup
+slots.
+
+Credit loops
+~~~~~~~~~~~~
+
+A request credit is spent at the grant into R2 and returns when the entry is
+freed at B3, through the bank's ``req_credit`` register and the spine's
+credit register. A grant at edge *t* can therefore use that entry again at
+about *t* + 7, so about seven entries sustain one hit per cycle and the rest
+of ``QUEUE_DEPTH`` holds requests waiting under misses. The smallest allowed
+depth of eight still sustains peak hits. Each further entry costs about 60
+flops and its select logic.
+
+The response loop runs from B3 to R3, through the spine's credit register
+and back into the bank's ``rsp_credit`` register, which takes about four
+cycles, so four response credits keep one response per cycle flowing.
+
+Floorplan
+---------
+
+The outline is a tall rectangle. Four rows of bank pairs stand either side
+of the spine, with row 0 (banks 0 and 1) at the north and row 3 (banks 6 and
+7) at the south. Even banks are on the west side, placed MY, and odd banks
+on the east, placed R0. All eight use one abstract with every pin on the
+spine-facing edge, so a mirrored pair sees its pins at the same heights.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The two macros (33.25 x 46.80 um each) are stacked against the far edge
+with their pins, all on the macro's west edge on M4, facing the spine.
+Their stack is 93.60 um high. We round that up to 372 rows of 0.27 um,
+which gives a height of 100.44 um and leaves 6.84 um for the macro halos.
+
+The width follows from 54% utilization, counted as standard cells (no fill
+or decap) plus macros over the core, with the core taken as the whole
+outline.
+
+=====================================  ===============================
+Item                                   First estimate
+=====================================  ===============================
+Macros, 2 x 33.25 x 46.80 um           3,112 um2
+Scan flops, about 2,800 x 0.3645 um2   1,021 um2 (``SDFHx1``)
+Other cells, about 21,200              2,375 um2 (0.112 um2 mean)
+Cells and macros                       6,508 um2
+Core at 54%                            12,053 um2
+Width at 100.44 um                     120.0 um
+=====================================  ===============================
+
+The mean area of the other cells is what makes 120.0 um come out, and lies
+between an ``INVx1`` (0.044 um2) and an ``AO22x1`` (0.131 um2). The first
+synthesis replaces it with a measured mean, and the width moves in steps of
+0.192 um if it differs.
+
+Rows, channels and the track grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partition pins are on M4 and M6 only. The platform's M4 tracks have a pitch
+of 0.048 um and its M6 tracks 0.064 um, so every partition origin and the
+row pitch are multiples of 0.192 um, which is the least common multiple of
+the two. The shared abstract's pins then land on the top's tracks in all
+eight places (design review, DR-9). With 100.44 um partitions and a channel
+of 8.00 um the origins were 32.000, 140.440, 248.880 and 357.320 um, and
+only one row landed on the M4 tracks and one on M6.
+
+The row pitch is the smallest multiple of 0.192 um that leaves at least 8 um
+between rows, 565 x 0.192 = 108.48 um. The channel is then 8.04 um, under
+the 12 um allowed. The channels carry the APB wires in from the west edge
+and ``clk``, ``rst_n`` and scan in from the east edge. At 8 um a channel has
+about 290 tracks on M4 and M6, several times the 83 APB wires. Note that the
+origins are on the 0.192 um grid but not on the 0.27 um row grid, so the
+top's rows in the channels are cut to whole rows.
+
+Spine width
+~~~~~~~~~~~
+
+The spine's cells need little room. Its width is set by the crossbar's
+wiring at its busiest cut, which is beside row 1, just north of the
+crossbars. Every wire that crosses it runs north-south on M3, M5 or M7.
+
+=====================================================  ===========
+Wires crossing the spine beside row 1                  Count
+=====================================================  ===========
+Request lanes to the crossbar, 8 x 56                  448
+Response lanes to the north band, 8 x 48               384
+``req_`` and ``rsp_`` ports of banks 0 to 3, 4 x 110   440
+``walk_`` and ``fill_`` ports of banks 0 to 3, 4 x 98  392
+Invalidation, reset, scan enable and chains            about 25
+Total                                                  about 1,690
+=====================================================  ===========
+
+A request lane carries its fields, valid and bank number. A response lane
+carries its fields, valid, cause and the bits that the counters and the
+invalidation epoch need. M3, M5 and M7 give 27.8, 20.8 and 15.6 tracks per
+um. We keep the busiest cut to about two thirds of those tracks, so that
+the rest serves the spine's own registers and buffers, the clock trunk and
+the power straps. That needs about 40 um, and the next multiple of 0.192 um
+is 40.32 um (210 x 0.192), which keeps the east origins on the grid. There
+1,690 wires use 65% of 2,590 tracks. The top may also route M7 over the
+partitions to relieve the spine's centre.
+
+Bands and die
+~~~~~~~~~~~~~
+
+The north band holds the request and response port registers, the skid
+buffer and the fault and invalidation logic, about 2,000 flops, under about
+1,220 north pins. A band 24 um high gives it 6,700 um2, so each port
+register can sit within the band's height of its pin. The south band holds
+the walk sharer, the walk cache and the L2 port, and must clear the 30 um
+keep-out. 32.064 um (167 x 0.192) leaves about 2 um between the keep-out and
+the bottom row.
+
+=====================================  =================================
+Item                                   First estimate
+=====================================  =================================
+Partition outline                      120.0 x 100.44 um
+Spine                                  40.32 um
+Channel between rows                   8.04 um
+Row pitch                              108.48 um
+North band                             24.0 um
+South band                             32.064 um
+Die                                    280.32 x 481.944 um
+Keep-out                               30 x 30 um at the south-west
+=====================================  =================================
+
+The die height is 32.064 + 3 x 108.48 + 100.44 + 24.0 um. The keep-out
+lies inside the south band below ``u_bank6``. It is a placement blockage
+and a routing blockage on M1 to M7, and the M8 and M9 mesh passes over it.
+
+==========  ====  ===========  ===================
+Instance    Side  Orientation  Origin (um)
+==========  ====  ===========  ===================
+u_bank0     West  MY           (0, 357.504)
+u_bank1     East  R0           (160.32, 357.504)
+u_bank2     West  MY           (0, 249.024)
+u_bank3     East  R0           (160.32, 249.024)
+u_bank4     West  MY           (0, 140.544)
+u_bank5     East  R0           (160.32, 140.544)
+u_bank6     West  MY           (0, 32.064)
+u_bank7     East  R0           (160.32, 32.064)
+==========  ====  ===========  ===================
+
+The crossbars sit at the spine centre between rows 1 and 2, where
+congestion peaks. The vector unit and hart pins are on the north edge, the
+L2 port on the south edge, APB with ``pclk`` and ``presetn`` on the west
+edge in the channel between rows 2 and 3, beside the APB unit, and ``clk``,
+``rst_n`` and the scan pins on the east edge in the channel between rows 1
+and 2.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The partition has 239 signal pins, all on its spine-facing edge on M4 and
+M6. From north to south they are grouped as ``inv_``, ``rsp_``, ``clk`` and
+``rst_n`` at the middle, ``req_``, then ``walk_`` and ``fill_``, with the
+scan pins at the two ends. Invalidations come from the north band and walks
+go to the south band for every row, while the crossbar ports face the
+centre, which is south of rows 0 and 1 and north of rows 2 and 3.
+
+Clocking
+--------
+
+``clk`` enters on the east edge in the channel between rows 1 and 2 and is
+rooted at the spine centre. The trunk runs north and south along the spine
+with one tap per row pair, and each partition's ``clk`` pin is at the middle
+of its spine edge. The farthest sinks are the port registers in the north
+band, about 240 um north of the root. The eight partitions have the same
+insertion delay, and the top's registers are balanced to the partition pins
+plus that delay. Macro clock pins hang on the register tree, not on a tree
+of their own.
+
+``pclk`` has a small local tree in the APB unit. In shift mode both clocks
+come from one 100 MHz tester source.
+
+Latency and skew budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget is set at the slow corner and is a first estimate. Arrivals count
+from the ``clk`` pin.
+
+=========================================  ==========  ==========
+Segment                                    Target      Spread
+=========================================  ==========  ==========
+``clk`` pin to the root, about 140 um      60 ps       common
+Root to each partition ``clk`` pin         120 ps      +/- 10 ps
+Partition pin to its registers and macros  180 ps      +/- 20 ps
+Bank registers (sum)                       360 ps      +/- 30 ps
+Root to the top's registers                300 ps      +/- 30 ps
+Top registers (sum)                        360 ps      +/- 30 ps
+Port registers of one interface            its mean    +/- 30 ps
+=========================================  ==========  ==========
+
+Rows 0 and 3 have their pins about 165 um from the root and rows 1 and 2
+about 55 um, so the taps of rows 1 and 2 get the extra delay. The worst pair
+of registers anywhere in the block then differs by 60 ps, and the
+remaining 40 ps of the 100 ps skew budget covers the difference between the
+slow and fast corners, where cell and wire delays do not scale alike.
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion does not charge any port budget. It still matters for on-chip
+variation. At 5% early and late, the 300 ps that two far sinks do not share
+costs a path between them about 30 ps. With the root at the north edge the
+bottom partitions' pins would be about 400 um down the trunk, and every
+register would carry that much more uncommon insertion, which is why the
+root is at the centre (design review, DR-8).
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+The port budgets hold in ``func`` only, with 30 ps setup and 8 ps hold
+uncertainty on every clock.
+
+======================================  =========  =========
+Interface                               Input      Output
+======================================  =========  =========
+Vector unit link (``vu_``)              400 ps     450 ps
+Hart fault and invalidate (``hart_``)   450 ps     450 ps
+L2 walk port (``l2_``)                  550 ps     550 ps
+APB (``apb_``, on ``pclk``)             2.5 ns     2.5 ns
+======================================  =========  =========
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both sides of every functional partition port are registered, so each
+boundary path is one register, a wire and one register. Only ``clk``,
+``scan_en``, ``scan_in`` and ``scan_out`` are unregistered. The first
+budgets split the 1000 ps cycle as below, counted from the mean clock
+arrival at the partition's registers.
+
+==================================  ==========  ==============
+Ports                               Spine side  Partition side
+==================================  ==========  ==============
+Inputs                              600 ps      370 ps
+Outputs                             600 ps      370 ps
+``scan_in``, ``scan_out`` (shift)   2000 ps     7970 ps
+==================================  ==========  ==============
+
+The inputs are ``req_``, ``rsp_credit``, ``walk_grant``,
+``walk_grant_hart``, ``fill_``, ``inv_valid``, ``inv_asid``, ``inv_all`` and
+``rst_n``. The outputs are ``req_credit``, ``rsp_``, ``walk_wait``,
+``walk_req_`` and ``inv_done``. The scan ports are timed in shift mode only,
+at the 10 ns shift period.
+
+The partition side gets the cycle less the spine side and the 30 ps setup
+uncertainty. Its path is the same in all eight contexts: an input buffer,
+a few tens of micrometres to a register placed beside the pins, and setup,
+or the reverse for an output. That is about 150 ps at the slow corner, so
+370 ps leaves it more than twice what it needs. The spine side changes with
+the context. ``R2`` sits beside the pins, but ``R3`` is at the spine centre
+up to 170 um away, and the spine side also carries the spread between the
+two levels' clocks (up to 60 ps). The spine's registers for ``walk_``,
+``fill_`` and ``inv_`` sit beside each partition's pins as well, and their
+run to the south or north band is a path inside the spine, timed by the
+top's own constraints. The hold budget is 0 ps on both sides, so each level
+fixes its own hold without counting on the other's wire.
+
+These budgets are written before placement. They are set again once, from
+flat timing of all eight placed contexts, and then hold at both corners.
+
+Resets
+------
+
+Every flop has a synchronous reset taken from a reset synchronizer
+(``vtlb_reset_sync``), because ASAP7 scan flops have no asynchronous reset.
+The synchronizer asserts at once and releases on the second clock edge. The
+spine registers the synchronized ``rst_n`` towards each partition and the
+partition registers it again. Clock-gate enables are forced on during reset
+so that the synchronous resets take effect, and the clock must run
+throughout a reset.
+
+======================  ====================================================
+Reset alone             What it does
+======================  ====================================================
+``rst_n``               Clears the ``clk`` domain and the L2's side of the
+                        walk port as the interface specification says
+                        (section Resets). The APB side keeps its state. An
+                        APB transfer that is in progress waits with
+                        ``apb_pready`` low and completes after the reset, so
+                        a write lands in the registers after they are reset
+                        and a read returns their value after reset.
+``presetn``             Clears the APB side. A transfer in progress is
+                        dropped, and its write may or may not take effect.
+                        Translation goes on, and the ``clk`` registers keep
+                        their values. A transfer started after the reset
+                        waits until the ``clk`` side has finished with the
+                        dropped one.
+======================  ====================================================
+
+No port takes a transfer while the logic behind it is in reset.
+``vu_req_ready`` is 0 from the first ``clk`` edge with ``rst_n`` low and
+rises only when every bank has left reset and returned its first credit.
+The hart and L2 inputs are ignored while the ``clk`` domain is in reset, and
+every partition ignores its inputs while its own registered reset is
+asserted. The spine leaves reset two cycles before the banks, so a bank's
+first credit always finds the spine's counter running.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must last long enough to clear every pipeline, handshake and
+outstanding transfer behind it.
+
+==================================================  ==============
+``rst_n`` covers                                    ``clk`` cycles
+==================================================  ==============
+Reset synchronizer                                  2
+Reset registers in the spine and in each partition  2
+Credit pulses in flight between spine and banks     2
+Longest L2 read                                     100
+Sum                                                 106
+Minimum length                                      128
+==================================================  ==============
+
+The L2 read is the term that binds. A read issued in the last cycle before
+the walk sharer enters reset can be answered up to 100 cycles later, and the
+response must arrive while the walk port still ignores its inputs. The L2's
+own reset drops such reads as well, and the length covers an L2 that cannot
+drop a read already in its pipeline. The L2's first credit comes no earlier
+than 16 cycles after ``rst_n`` rises, well after the credit counter has left
+reset.
+
+=====================================================  ===============
+``presetn`` covers                                     ``pclk`` cycles
+=====================================================  ===============
+Reset synchronizer                                     2
+APB state and the request of the handshake             1
+Return synchronizer of the ``clk`` side's acknowledge  2
+Sum                                                    5
+Minimum length                                         8
+=====================================================  ===============
+
+The ``clk`` side sees the request fall within three ``clk`` cycles, which is
+less than one ``pclk`` cycle. The return synchronizer must hold the ``clk``
+side's true level when the reset ends, so that a new transfer never takes a
+stale acknowledge as its own.
+
+Power
+-----
+
+Partitions use M1 to M6 and bring their supply pins out as M6 straps. The
+top uses M1 to M7 for signals, puts M7 straps onto the partitions' M6 pins,
+and carries an M8 and M9 mesh that is fed at the bump sites. The bump sites
+are the sources in the IR analysis. The keep-out has no M1 to M7.
+
+The static drop of 3% per rail is shared out between the levels, since
+their drops add at every partition cell.
+
+=============  ======  ==============================================
+Level          Budget  Measured from
+=============  ======  ==============================================
+Top            2.0%    The bump sites to every top cell and partition
+                       supply pin
+Partition      1.0%    The partition's own M6 supply pins to its cells
+                       and macros
+=============  ======  ==============================================
+
+The top gets the larger share because every partition's current passes
+through its M9, M8 and M7 from the bumps, while inside a partition no cell
+is more than half a strap pitch from an M6 strap. Each macro must count at
+least 2.5 mW. The kit's Liberty already gives about 2.8 mW for a macro
+clocked every cycle, so no power is added, and a project script checks each
+macro's figure in the power report. The logic's power comes from the
+testbench's workload run and is not known yet.
+
+Scan
+----
+
+Scan flops are swapped in and stitched by location after placement.
+ASAP7's ``SDFHx1`` has only an inverted output, so the chains invert.
+
+=============================  ===========================================
+Level                          Chains
+=============================  ===========================================
+Partition                      8 chains of about 350 flops, within 10%
+Top                            6 chains of about 4,830 flops, within 10%
+=============================  ===========================================
+
+Each of the top's six chains runs through ten or eleven of the 64 partition
+chains and through a share of the top's own flops. With about 22,400
+partition flops and 6,600 spine flops, a chain carrying eleven partition
+chains (about 3,850 flops) gets about 980 spine flops and one carrying ten
+(about 3,500) gets about 1,330. Every chain that shifts is then one of the
+six, and all six are about the same length. Bringing the 64 partition chains
+out separately would give chains that differ by about three times (design
+review, DR-10).
+
+``scan_en`` is a buffered tree from the top pin to every scan-enable and
+clock-gate test pin, and it is not registered anywhere. A registered
+``scan_en`` would shift its own chain's data and toggle every bank's enables
+(design review, DR-6). A lockup latch (``DLLx1``) ends each partition chain
+before its ``scan_out``, so every chain that leaves a partition has one in
+all eight contexts. The top adds one wherever a chain passes between clock
+branches or from ``pclk`` flops to ``clk`` flops. The macro wrapper holds
+chip enable low while ``scan_en`` is high.
+
+In shift mode the functional ``pclk`` to ``clk`` paths are timed as
+same-clock paths, and ``clk`` has far more insertion than the local ``pclk``
+tree. The shift constraints therefore remove only the hold check on the
+``clk``-side D pins of that crossing, which no flop selects while
+``scan_en`` is 1. The scan paths into the SI pins stay timed.
+
+Threshold voltages
+------------------
+
+Synthesis maps to LVT and RVT, and the flops and clock buffers are LVT.
+SLVT is used only by timing repair on paths that miss, and at most 32% of
+the cells at each level may be SLVT. We aim at under 20% so that flat
+closure and any ECO have room, and cells with spare slack go back to a
+slower flavour before sign-off to save leakage. A project script counts the
+mix on each level's final netlist.
+
+Verification
+------------
+
+The reference model ``model/vtlb_ref_model.sv`` is written from the
+interface specification before the RTL. The self-checking top-level
+testbench is written from the same document by someone other than the
+RTL's author, and compares every response, fault record, ``hart_inv_done``
+and L2 read against the model.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models are checked before the bank RTL, and ``make model`` runs
+them outside CI. Each is kept at the smallest size at which requests
+collide, and one that runs past five minutes is cut down.
+
+=================================  =========================================
+Model                              Checks
+=================================  =========================================
+Walk and invalidation messages     2 harts, 2 banks, 4 slots. The fairness
+                                   rule in every cycle, one walk per page,
+                                   stale walks that fill nothing, done only
+                                   after stale walks and old-epoch requests,
+                                   and no deadlock. An unexpected message is
+                                   an error.
+Bank pipeline, cycle by cycle      One set, fill read-modify-write,
+                                   invalidation scan and miss merge with all
+                                   their tables and only the stalls and
+                                   bypasses given here. Neighbours written
+                                   back as read, no merge into a stale
+                                   entry, every request answered once.
+=================================  =========================================
+
+Their findings, the choices their writer had to make and what each model
+leaves out are recorded here when the models have run. Each counterexample
+becomes a testbench case.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+The testbench has at most twelve runs, under 40 seconds together.
+
+==============================  ============================================
+Run                             Covers
+==============================  ============================================
+Workload                        Sustained hits to distinct banks, printing
+                                ``FIGURE peak_translations_per_cycle`` and
+                                ``FIGURE hit_latency_cycles``, also with a
+                                miss outstanding. Gives the activity for
+                                power.
+Random traffic                  Mixed hits, misses, faults and invalidations
+                                under several seeds against the model
+Ordering                        Back-to-back instructions on one element,
+                                responses paired by hart, ID and element
+Walks                           Every row of the PTE table, superpages,
+                                permissions, L2 errors, the walk cache
+Walk fairness                   One hart on all slots and then another hart
+                                missing, the stop rule in every cycle
+Faults                          Presented and pending records, acknowledges
+                                in the cycle of a new fault, age order
+Invalidation                    Stale walks, waiting misses, two harts,
+                                ``hart_inv_done`` after old-epoch requests
+APB                             Every register, errors, ROOT writes with
+                                requests outstanding
+Core reset                      ``rst_n`` alone at 128 cycles in mid
+                                traffic with eight L2 reads outstanding, an
+                                access in the first cycle after it
+APB reset                       ``presetn`` alone at 8 cycles, in each cycle
+                                of a crossing, an access right after it
+Both resets                     Both resets together and apart, from a
+                                random start state
+==============================  ============================================
+
+Checks beyond the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off runs the testbench on RTL and on both netlists, mutants (26 of 30
+caught over all modules, 14 of 20 in control logic) and coverage (90% of
+lines and branches over all runs). The project's own scripts add a scan
+shift simulation through every chain, a four-state simulation in Icarus in
+which no control output is unknown after reset, flat timing across both
+levels at both corners with extracted parasitics, and a check of the
+placed design against the floorplan and scan targets. None of these has
+run yet.
