@@ -252,8 +252,12 @@ Acknowledge, pending set      Pending is presented; the best new fault, if
 Acknowledge, pending clear    The best new fault, if any, is presented
 ============================  ================================================
 
-The presented record changes, or ``hart_fault_valid`` falls, exactly two
-cycles after the cycle in which ``hart_fault_ack`` is 1. An acknowledge while
+A faulting response on ``vu_rsp`` in cycle *t* is taken into the records
+at the edge that ends cycle *t*, so ``hart_fault_*`` can show it from cycle
+*t* + 1. The presented record changes, or ``hart_fault_valid`` falls,
+exactly two cycles after the cycle in which ``hart_fault_ack`` is 1: an
+acknowledge in cycle *a* takes effect at the edge that ends cycle *a* + 1,
+together with the faults of the responses in cycle *a* + 1. An acknowledge while
 ``hart_fault_valid`` is 0, or in the cycle right after an acknowledge that
 was taken, is ignored. A dropped record is never the one that the hart must
 trap on: it belongs to a younger instruction, which is replayed after the
@@ -266,7 +270,8 @@ A hart starts an invalidation with a one-cycle pulse on ``hart_inv_valid``,
 with ``hart_inv_asid``, or with ``hart_inv_all`` set to remove every ASID.
 An invalidation by ASID removes the non-global entries of that ASID, and
 ``hart_inv_all`` removes every entry. A hart has at most one invalidation
-outstanding; a pulse while its previous one is not done is ignored.
+outstanding; a pulse while its previous one is not done is ignored, and the
+next one can start in the cycle of ``hart_inv_done``.
 Invalidations of different harts are carried out one at a time, in any
 order.
 
@@ -352,8 +357,9 @@ arrive after it. While either reset is low its port takes no transfer:
 ``vu_req_ready`` is 0 and the hart and L2 inputs are ignored while ``rst_n``
 is low, ``apb_pready`` stays 0 while ``presetn`` is low, and an APB transfer
 waits while ``rst_n`` is low. ``vu_req_ready`` rises no earlier than every
-bank has left reset. Outputs of the ``clk`` domain are 0 from the first
-``clk`` edge with ``rst_n`` low until its reset ends, and ``apb_pready`` and
+bank has left reset. Outputs of the ``clk`` domain are 0 from the fourth
+``clk`` edge after ``rst_n`` falls until its reset ends (the reset passes a
+synchronizer with asynchronous assert and a tree of registers), and ``apb_pready`` and
 ``apb_pslverr`` are 0 while ``presetn`` is low.
 
 Requests that meet

@@ -35,7 +35,7 @@ package vtlb_pkg;
 
   // Permission bits of fill_perm and of a bank entry
   localparam int PERM_R = 0;
-  localparam int PERM_W = 1;
+  localparam int PERM_WRITE = 1;
   localparam int PERM_X = 2;
   localparam int PERM_U = 3;
   localparam int PERM_G = 4;
