@@ -160,8 +160,8 @@ physical page number. For a superpage the low bits come from the VPN (bits
 8:0 of the PPN for a 2 MiB page, bits 17:0 for a 1 GiB page).
 
 A response with ``vu_rsp_fault`` at 1 carries the request's VPN on
-``vu_rsp_ppn``, and the fault is offered to the hart's fault record no later
-than two cycles after the response.
+``vu_rsp_ppn``, and the fault is taken into the hart's fault records as
+"Fault records" says.
 
 Hit latency
 ~~~~~~~~~~~
