@@ -1,0 +1,169 @@
+// Request crossbar from the lane registers to the banks.
+// Each bank grants one of the lanes that address it per cycle, round robin,
+// and only while it holds a credit for a free queue entry. The granted lane
+// is copied into the bank's output register R2, which drives its req_ ports.
+// A lane that loses stays in its lane register; the other lanes go on.
+module vtlb_req_xbar
+  import vtlb_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // Lane registers R1
+  input  logic [LANES-1:0]        lane_valid,
+  input  logic [LANES*BANK_W-1:0] lane_bank,
+  input  logic [LANES*VPN_W-1:0]  lane_vpn,
+  input  logic [LANES*ASID_W-1:0] lane_asid,
+  input  logic [LANES*HART_W-1:0] lane_hart,
+  input  logic [LANES*ID_W-1:0]   lane_id,
+  input  logic [LANES*ELEM_W-1:0] lane_elem,
+  input  logic [LANES-1:0]        lane_store,
+  input  logic [LANES-1:0]        lane_epoch,
+  output logic [LANES-1:0]        lane_grant,
+
+  // Every bank has returned its first credit
+  output logic                    banks_ready,
+
+  // Bank request ports, from R2
+  output logic [BANKS-1:0]        req_valid,
+  output logic [BANKS*VPN_W-1:0]  req_vpn,
+  output logic [BANKS*ASID_W-1:0] req_asid,
+  output logic [BANKS*HART_W-1:0] req_hart,
+  output logic [BANKS*ID_W-1:0]   req_id,
+  output logic [BANKS*ELEM_W-1:0] req_elem,
+  output logic [BANKS-1:0]        req_store,
+  output logic [BANKS*LANE_W-1:0] req_lane,
+  output logic [BANKS-1:0]        req_epoch,
+  input  logic [BANKS-1:0]        req_credit
+);
+
+  localparam int CREDIT_W = 5;
+
+  typedef struct packed {
+    logic [VPN_W-1:0]  vpn;
+    logic [ASID_W-1:0] asid;
+    logic [HART_W-1:0] hart;
+    logic [ID_W-1:0]   id;
+    logic [ELEM_W-1:0] elem;
+    logic              store;
+    logic [LANE_W-1:0] lane;
+    logic              epoch;
+  } request_t;
+
+  // Round robin: the first requester after the last winner, else the lowest
+  function automatic logic [LANES-1:0] round_robin(input logic [LANES-1:0] request,
+                                                   input logic [LANE_W-1:0] last);
+    logic [LANES-1:0] after_last;
+    logic [LANES-1:0] pool;
+    for (int index = 0; index < LANES; index++) begin
+      after_last[index] = request[index] && (index > int'(last));
+    end
+    pool = (after_last != '0) ? after_last : request;
+    return pool & (~pool + 1'b1);
+  endfunction
+
+  function automatic logic [LANE_W-1:0] encode(input logic [LANES-1:0] one_hot);
+    logic [LANE_W-1:0] index;
+    index = '0;
+    for (int bit_index = 0; bit_index < LANES; bit_index++) begin
+      if (one_hot[bit_index]) begin
+        index = index | LANE_W'(bit_index);
+      end
+    end
+    return index;
+  endfunction
+
+  // Lane requests by bank
+  request_t         lane_request [LANES];
+  logic [LANES-1:0] wants [BANKS];
+  logic [LANES-1:0] grant [BANKS];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    assign lane_request[lane].vpn = lane_vpn[lane*VPN_W +: VPN_W];
+    assign lane_request[lane].asid = lane_asid[lane*ASID_W +: ASID_W];
+    assign lane_request[lane].hart = lane_hart[lane*HART_W +: HART_W];
+    assign lane_request[lane].id = lane_id[lane*ID_W +: ID_W];
+    assign lane_request[lane].elem = lane_elem[lane*ELEM_W +: ELEM_W];
+    assign lane_request[lane].store = lane_store[lane];
+    assign lane_request[lane].lane = LANE_W'(lane);
+    assign lane_request[lane].epoch = lane_epoch[lane];
+  end
+
+  always_comb begin
+    lane_grant = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      lane_grant = lane_grant | grant[bank];
+    end
+  end
+
+  // Per bank: credits, arbitration and R2
+  logic [BANKS-1:0] credit_seen;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic                credit_q;
+    logic [CREDIT_W-1:0] credits;
+    logic [LANE_W-1:0]   last;
+    logic                send;
+    logic                sent_q;
+    logic                seen;
+    request_t            chosen;
+    request_t            held;
+
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        wants[bank][lane] = lane_valid[lane] && (lane_bank[lane*BANK_W +: BANK_W] == BANK_W'(bank));
+      end
+    end
+
+    assign grant[bank] = (credits != '0) ? round_robin(wants[bank], last) : '0;
+    assign send = grant[bank] != '0;
+
+    always_comb begin
+      chosen = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (grant[bank][lane]) begin
+          chosen = chosen | lane_request[lane];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit_q <= 1'b0;
+        credits <= '0;
+        seen <= 1'b0;
+        last <= '0;
+        sent_q <= 1'b0;
+      end else begin
+        credit_q <= req_credit[bank];
+        credits <= credits + CREDIT_W'(credit_q) - CREDIT_W'(send);
+        seen <= seen || credit_q;
+        sent_q <= send;
+        if (send) begin
+          last <= encode(grant[bank]);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (send) begin
+        held <= chosen;
+      end
+    end
+
+    assign credit_seen[bank] = seen;
+
+    assign req_valid[bank] = sent_q;
+    assign req_vpn[bank*VPN_W +: VPN_W] = held.vpn;
+    assign req_asid[bank*ASID_W +: ASID_W] = held.asid;
+    assign req_hart[bank*HART_W +: HART_W] = held.hart;
+    assign req_id[bank*ID_W +: ID_W] = held.id;
+    assign req_elem[bank*ELEM_W +: ELEM_W] = held.elem;
+    assign req_store[bank] = held.store;
+    assign req_lane[bank*LANE_W +: LANE_W] = held.lane;
+    assign req_epoch[bank] = held.epoch;
+  end
+
+  assign banks_ready = &credit_seen;
+
+endmodule
