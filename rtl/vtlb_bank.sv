@@ -6,7 +6,7 @@
 module vtlb_bank
   import vtlb_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 24
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
