@@ -317,8 +317,8 @@ Offset   Name        Acc  Description
 =======  ==========  ===  ==================================================
 0x000    ROOT0       RW   Bits 26:0: root page number of hart 0; reset 0
 0x004    ROOT1..7    RW   One register per hart, to 0x01C
-0x040    HITS        RW   Responses answered from a bank entry
-0x044    MISSES      RW   Responses answered from a walk
+0x040    HITS        RW   Responses without a fault, from an entry
+0x044    MISSES      RW   Responses without a fault, from a walk
 0x048    WALKS       RW   Walks that ended with a PTE or a fault
 0x04C    FAULTS      RW   Responses with ``vu_rsp_fault`` set
 0x060    ID          RO   0x5654_4C42
@@ -353,14 +353,27 @@ presetn   8 ``pclk`` cycles   Clears the APB side. A transfer in progress is
 
 ``rst_n``'s length covers its synchronizer and distribution to the banks and
 the L2's longest read of 100 cycles, so no response from before the reset can
-arrive after it. While either reset is low its port takes no transfer:
-``vu_req_ready`` is 0 and the hart and L2 inputs are ignored while ``rst_n``
-is low, ``apb_pready`` stays 0 while ``presetn`` is low, and an APB transfer
-waits while ``rst_n`` is low. ``vu_req_ready`` rises no earlier than every
-bank has left reset. Outputs of the ``clk`` domain are 0 from the fourth
-``clk`` edge after ``rst_n`` falls until its reset ends (the reset passes a
-synchronizer with asynchronous assert and a tree of registers), and ``apb_pready`` and
-``apb_pslverr`` are 0 while ``presetn`` is low.
+arrive after it.
+
+The reset reaches the logic through a synchronizer with asynchronous assert
+and a tree of registers, so the ``clk`` domain enters and leaves reset a few
+cycles after ``rst_n`` changes. The ports follow from that:
+
+========================================  ======================================
+Port                                      Rule
+========================================  ======================================
+``clk`` domain outputs                    0 from the fourth ``clk`` edge after
+                                          ``rst_n`` falls until ``rst_n`` rises
+``vu_req_ready``                          0 until every bank has left reset
+``hart_inv_valid``, ``hart_fault_ack``    Ignored while ``rst_n`` is low and in
+                                          the first eight cycles after it rises
+``l2_req_credit``, ``l2_rsp_valid``       Ignored while ``rst_n`` is low; the
+                                          first credit comes no earlier than 16
+                                          cycles after ``rst_n`` rises
+APB transfer                              Waits while the ``clk`` side is in
+                                          reset
+``apb_pready``, ``apb_pslverr``           0 while ``presetn`` is low
+========================================  ======================================
 
 Requests that meet
 ------------------
