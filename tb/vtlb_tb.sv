@@ -1,0 +1,2024 @@
+// Self-checking top-level testbench of vtlb
+module vtlb_tb;
+  import vtlb_ref_model::*;
+  import vtlb_l2::*;
+
+  localparam int INV_TIMEOUT = 4000;
+  localparam int APB_TIMEOUT = 400;
+  localparam int HIT_LATENCY = 10;
+  localparam int RST_CYCLES = 128;
+  localparam int PRESET_CYCLES = 8;
+  localparam bit [31:0] ID_VALUE = 32'h5654_4C42;
+
+  // Clocks
+  real  period_ns;
+  logic clk = 0;
+  logic pclk = 0;
+  longint cyc = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #1.3;
+    forever #2.5 pclk = ~pclk;
+  end
+
+  always @(posedge clk) cyc <= cyc + 1;
+
+  // Design
+  logic             rst_n = 1;
+  logic             presetn = 1;
+  logic             scan_en = 0;
+  logic [5:0]       scan_in = '0;
+  logic [5:0]       scan_out;
+  logic             vu_req_valid = 0;
+  logic             vu_req_ready;
+  logic [7:0]       vu_req_lane_valid = '0;
+  logic [8*27-1:0]  vu_req_vpn = '0;
+  logic [8*9-1:0]   vu_req_asid = '0;
+  logic [8*3-1:0]   vu_req_hart = '0;
+  logic [8*4-1:0]   vu_req_id = '0;
+  logic [8*8-1:0]   vu_req_elem = '0;
+  logic [7:0]       vu_req_store = '0;
+  logic [7:0]       vu_rsp_valid;
+  logic [8*27-1:0]  vu_rsp_ppn;
+  logic [8*3-1:0]   vu_rsp_hart;
+  logic [8*4-1:0]   vu_rsp_id;
+  logic [8*8-1:0]   vu_rsp_elem;
+  logic [7:0]       vu_rsp_fault;
+  logic [7:0]       hart_fault_valid;
+  logic [8*4-1:0]   hart_fault_id;
+  logic [8*8-1:0]   hart_fault_elem;
+  logic [8*27-1:0]  hart_fault_vpn;
+  logic [8*2-1:0]   hart_fault_cause;
+  logic [7:0]       hart_fault_ack = '0;
+  logic [7:0]       hart_inv_valid = '0;
+  logic [8*9-1:0]   hart_inv_asid = '0;
+  logic [7:0]       hart_inv_all = '0;
+  logic [7:0]       hart_inv_done;
+  logic             l2_req_valid;
+  logic [38:0]      l2_req_addr;
+  logic [2:0]       l2_req_id;
+  logic             l2_req_credit = 0;
+  logic             l2_rsp_valid = 0;
+  logic [2:0]       l2_rsp_id = '0;
+  logic [63:0]      l2_rsp_data = '0;
+  logic             l2_rsp_error = 0;
+  logic             apb_psel = 0;
+  logic             apb_penable = 0;
+  logic             apb_pwrite = 0;
+  logic [11:0]      apb_paddr = '0;
+  logic [31:0]      apb_pwdata = '0;
+  logic [31:0]      apb_prdata;
+  logic             apb_pready;
+  logic             apb_pslverr;
+
+  vtlb dut (.*);
+
+  // A request answered later than this is taken as starved
+  int request_timeout = 3000;
+
+  // Failure reporting
+  int errors = 0;
+  int max_errors = 1;
+  string test_name;
+
+  bit finished = 0;
+
+  function automatic void finish_fail();
+    if (finished) return;
+    finished = 1;
+    $display("FIGURE cycles %0d", cyc);
+    $display("BENCH FAIL: %0d check(s) failed in %s", errors, test_name);
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    if (finished) return;
+    $display("[%0t ns, cycle %0d] CHECK FAILED: %s", $time, cyc, message);
+    errors++;
+    if (errors >= max_errors) finish_fail();
+  endfunction
+
+  // Page tables and the L2
+  page_tables tables = new();
+  l2_model    l2 = new(tables);
+  bit [26:0]  asid_root[int];
+  bit [8:0]   asid_value[16];
+  bit [26:0]  pool_main[16][$];
+  bit [26:0]  pool_super[16][$];
+  bit [26:0]  pool_fault[16][$];
+  bit [26:0]  pool_access[16][$];
+  bit [26:0]  pool_global[$];
+  bit [26:0]  pool_cold[16][$];
+  bit [26:0]  bank_pages[16][8][$];
+  bit [26:0]  read_only_pages[16][8][$];
+  bit [26:0]  shared_table;
+
+  // Requests
+  typedef struct {
+    bit [2:0]  hart;
+    bit [3:0]  id;
+    bit [7:0]  elem;
+    bit [26:0] vpn;
+    bit [8:0]  asid;
+    bit        store;
+  } lane_req_t;
+
+  typedef struct {
+    bit [7:0]  mask;
+    lane_req_t lane[8];
+  } bundle_t;
+
+  typedef struct {
+    bit        valid;
+    bit [2:0]  lane;
+    bit [26:0] vpn;
+    bit [8:0]  asid;
+    bit        store;
+    longint    taken;
+    int        choices;
+    result_t   outcome[2];
+  } entry_t;
+
+  typedef struct {
+    longint  cycle;
+    record_t record;
+  } arrival_t;
+
+  bundle_t     bundles[$];
+  entry_t      book[32768];
+  bit          open_keys[int];
+  longint      taken_at[32768];
+  longint      answered_at[32768];
+  int          queued_count[8][16];
+  bit [3:0]    cur_id[8];
+  int          cur_elem[8];
+  int          elem_limit[8];
+  int          max_elems = 24;
+  bit [8:0]    hart_asid[8];
+  bit [26:0]   root_reg[8];
+
+  // Table change window: translations cached before the change stay legal until the invalidation is done
+  bit          window_open = 0;
+  bit          window_all = 0;
+  bit [8:0]    window_asid;
+
+  // Fault records
+  fault_record records[8];
+  arrival_t    arrivals[8][$];
+  int          fault_delay = -1;
+  longint      ack_taken_at[8];
+  int          ack_percent = 30;
+  bit [7:0]    ack_request = '0;
+  bit [7:0]    auto_ack = '1;
+
+  // Invalidation
+  bit          inv_busy[8];
+  longint      inv_start[8];
+  bit [8:0]    inv_asid_of[8];
+  bit          inv_all_of[8];
+  longint      inv_done_at[8];
+  bit [7:0]    inv_request = '0;
+  bit [8:0]    inv_request_asid[8];
+  bit [7:0]    inv_request_all = '0;
+
+  // Resets
+  logic        rst_drive = 1;
+  longint      rst_fell_at = -1;
+  longint      rst_rose_at = -1;
+  int          zero_grace = 0;
+
+  // Statistics
+  longint      responses = 0;
+  longint      fault_responses = 0;
+  int          responses_this_cycle;
+  longint      l2_seen_reads = 0;
+  longint      longest_wait = 0;
+  event        tick;
+
+  // Keys and lanes
+  function automatic int key_of(bit [2:0] hart, bit [3:0] id, bit [7:0] elem);
+    return {hart, id, elem};
+  endfunction
+
+  function automatic result_t predict_one(bit [8:0] asid, bit [26:0] vpn, bit store, bit use_old);
+    if (!asid_root.exists(asid)) begin
+      fail($sformatf("testbench: no root for ASID %0d", asid));
+      return tables.walk(27'd0, vpn, store, use_old);
+    end
+    return tables.walk(asid_root[asid], vpn, store, use_old);
+  endfunction
+
+  // Bundle transfer
+  function automatic void take_bundle(bundle_t bundle, longint now);
+    int key;
+    lane_req_t request;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!bundle.mask[lane]) continue;
+      request = bundle.lane[lane];
+      key = key_of(request.hart, request.id, request.elem);
+      if (book[key].valid) fail($sformatf("testbench: key hart %0d id %0d elem %0d reused", request.hart, request.id, request.elem));
+      if (root_reg[request.hart] != asid_root[request.asid]) begin
+        fail($sformatf("testbench: hart %0d ROOT 0x%0h does not match ASID %0d", request.hart, root_reg[request.hart], request.asid));
+      end
+      book[key].valid = 1;
+      book[key].lane = 3'(lane);
+      book[key].vpn = request.vpn;
+      book[key].asid = request.asid;
+      book[key].store = request.store;
+      book[key].taken = now;
+      book[key].outcome[0] = predict_one(request.asid, request.vpn, request.store, 0);
+      book[key].choices = 1;
+      if (window_open && (window_all || window_asid == request.asid)) begin
+        book[key].outcome[1] = predict_one(request.asid, request.vpn, request.store, 1);
+        book[key].choices = 2;
+      end
+      open_keys[key] = 1;
+      taken_at[key] = now;
+      answered_at[key] = -1;
+    end
+  endfunction
+
+  function automatic string describe(result_t result);
+    if (result.fault) return $sformatf("fault cause %0d", result.cause);
+    return $sformatf("ppn 0x%0h", result.ppn);
+  endfunction
+
+  // Response check
+  function automatic void check_responses(longint now);
+    int key;
+    bit [2:0] hart;
+    bit [3:0] id;
+    bit [7:0] elem;
+    bit [26:0] ppn;
+    bit fault;
+    int matched;
+    arrival_t arrival;
+    responses_this_cycle = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!vu_rsp_valid[lane]) continue;
+      hart = vu_rsp_hart[lane*3 +: 3];
+      id = vu_rsp_id[lane*4 +: 4];
+      elem = vu_rsp_elem[lane*8 +: 8];
+      ppn = vu_rsp_ppn[lane*27 +: 27];
+      fault = vu_rsp_fault[lane];
+      key = key_of(hart, id, elem);
+      if (!book[key].valid) begin
+        fail($sformatf("lane %0d response for hart %0d id %0d elem %0d, which has no request outstanding", lane, hart, id, elem));
+        continue;
+      end
+      if (book[key].lane != lane) begin
+        fail($sformatf("hart %0d id %0d elem %0d answered on lane %0d, taken on lane %0d", hart, id, elem, lane, book[key].lane));
+      end
+      matched = -1;
+      for (int choice = 0; choice < book[key].choices; choice++) begin
+        if (fault != book[key].outcome[choice].fault) continue;
+        if (fault && ppn != book[key].vpn) continue;
+        if (!fault && ppn != book[key].outcome[choice].ppn) continue;
+        matched = choice;
+        break;
+      end
+      if (matched < 0) begin
+        fail($sformatf("hart %0d id %0d elem %0d vpn 0x%0h asid %0d %s: got %s 0x%0h, expected %s%s",
+                       hart, id, elem, book[key].vpn, book[key].asid, book[key].store ? "store" : "load",
+                       fault ? "fault with ppn" : "ppn", ppn, describe(book[key].outcome[0]),
+                       book[key].choices > 1 ? {" or ", describe(book[key].outcome[1])} : ""));
+        matched = 0;
+      end
+      if (fault) begin
+        arrival.cycle = now;
+        arrival.record = '{valid: 1, id: id, elem: elem, vpn: book[key].vpn, cause: book[key].outcome[matched].cause};
+        arrivals[hart].push_back(arrival);
+        fault_responses++;
+      end
+      book[key].valid = 0;
+      open_keys.delete(key);
+      answered_at[key] = now;
+      if (now - book[key].taken > longest_wait) longest_wait = now - book[key].taken;
+      queued_count[hart][id]--;
+      responses++;
+      responses_this_cycle++;
+    end
+  endfunction
+
+  // Fault record check
+  function automatic void check_fault_records(longint now);
+    record_t best;
+    bit ack_effect;
+    bit shown;
+    for (int hart = 0; hart < 8; hart++) begin
+      shown = hart_fault_valid[hart];
+      if (fault_delay < 0) begin
+        if (shown && !records[hart].presented.valid) begin
+          if (arrivals[hart].size() == 0) begin
+            fail($sformatf("hart %0d presents a fault record with no faulting response", hart));
+          end else begin
+            fault_delay = int'(now - arrivals[hart][0].cycle);
+            $display("[cycle %0d] fault records follow their response by %0d cycle(s)", now, fault_delay);
+          end
+        end
+        foreach (arrivals[hart][index]) begin
+          if (now - arrivals[hart][index].cycle > 3) begin
+            fail($sformatf("hart %0d fault of id %0d elem %0d not presented within three cycles", hart,
+                           arrivals[hart][index].record.id, arrivals[hart][index].record.elem));
+            arrivals[hart].delete();
+            break;
+          end
+        end
+        if (fault_delay < 0) continue;
+        if (fault_delay > 3) fail($sformatf("fault record follows its response by %0d cycles, more than two after it", fault_delay));
+      end
+
+      best = '{default: 0};
+      while (arrivals[hart].size() > 0 && arrivals[hart][0].cycle + fault_delay <= now) begin
+        if (better(arrivals[hart][0].record, best)) best = arrivals[hart][0].record;
+        void'(arrivals[hart].pop_front());
+      end
+      ack_effect = (ack_taken_at[hart] == now - 2);
+      records[hart].step(ack_effect, best);
+
+      if (shown != records[hart].presented.valid) begin
+        fail($sformatf("hart %0d hart_fault_valid %0d, expected %0d (presented id %0d elem %0d, pending %0d id %0d elem %0d)",
+                       hart, shown, records[hart].presented.valid, records[hart].presented.id, records[hart].presented.elem,
+                       records[hart].pending.valid, records[hart].pending.id, records[hart].pending.elem));
+        records[hart].presented.valid = shown;
+      end else if (shown) begin
+        if (hart_fault_id[hart*4 +: 4] != records[hart].presented.id ||
+            hart_fault_elem[hart*8 +: 8] != records[hart].presented.elem ||
+            hart_fault_vpn[hart*27 +: 27] != records[hart].presented.vpn ||
+            hart_fault_cause[hart*2 +: 2] != records[hart].presented.cause) begin
+          fail($sformatf("hart %0d record id %0d elem %0d vpn 0x%0h cause %0d, expected id %0d elem %0d vpn 0x%0h cause %0d",
+                         hart, hart_fault_id[hart*4 +: 4], hart_fault_elem[hart*8 +: 8], hart_fault_vpn[hart*27 +: 27],
+                         hart_fault_cause[hart*2 +: 2], records[hart].presented.id, records[hart].presented.elem,
+                         records[hart].presented.vpn, records[hart].presented.cause));
+        end
+      end
+    end
+  endfunction
+
+  // Invalidation check
+  function automatic void check_invalidations(longint now);
+    for (int hart = 0; hart < 8; hart++) begin
+      if (inv_busy[hart] && now - inv_start[hart] > INV_TIMEOUT) begin
+        fail($sformatf("hart %0d invalidation not done after %0d cycles", hart, INV_TIMEOUT));
+        inv_busy[hart] = 0;
+      end
+      if (!hart_inv_done[hart]) continue;
+      if (!inv_busy[hart]) begin
+        fail($sformatf("hart_inv_done[%0d] with no invalidation outstanding", hart));
+        continue;
+      end
+      foreach (open_keys[key]) begin
+        if (book[key].taken < inv_start[hart]) begin
+          fail($sformatf("hart_inv_done[%0d] while hart %0d id %0d elem %0d, taken in cycle %0d before the invalidation, is unanswered",
+                         hart, key >> 12, (key >> 8) & 15, key & 255, book[key].taken));
+        end
+        if (inv_all_of[hart] || book[key].asid == inv_asid_of[hart]) begin
+          book[key].choices = 1;
+        end
+      end
+      if (window_open && (inv_all_of[hart] || (!window_all && window_asid == inv_asid_of[hart]))) window_open = 0;
+      inv_busy[hart] = 0;
+      inv_done_at[hart] = now;
+    end
+  endfunction
+
+  // Outputs of the core domain during reset
+  function automatic void check_reset_outputs();
+    longint held;
+    if (zero_grace > 0) begin
+      zero_grace--;
+      return;
+    end
+    held = cyc - rst_fell_at;
+    if (vu_req_ready !== 0 || vu_rsp_valid !== 0 || hart_fault_valid !== 0 || hart_inv_done !== 0 || l2_req_valid !== 0) begin
+      fail($sformatf("cycle %0d of rst_n low: vu_req_ready %0d, vu_rsp_valid 0x%0h, hart_fault_valid 0x%0h, hart_inv_done 0x%0h, l2_req_valid %0d, expected 0",
+                     held, vu_req_ready, vu_rsp_valid, hart_fault_valid, hart_inv_done, l2_req_valid));
+    end
+    if (vu_rsp_ppn !== 0 || vu_rsp_hart !== 0 || vu_rsp_id !== 0 || vu_rsp_elem !== 0 || vu_rsp_fault !== 0) begin
+      fail($sformatf("cycle %0d of rst_n low: vu_rsp_ppn, hart, id, elem or fault not 0 (fault 0x%0h)", held, vu_rsp_fault));
+    end
+    if (hart_fault_id !== 0 || hart_fault_elem !== 0 || hart_fault_vpn !== 0 || hart_fault_cause !== 0) begin
+      fail($sformatf("cycle %0d of rst_n low: hart_fault_id, elem, vpn or cause not 0", held));
+    end
+    if (l2_req_addr !== 0 || l2_req_id !== 0) begin
+      fail($sformatf("cycle %0d of rst_n low: l2_req_addr 0x%0h, l2_req_id %0d, expected 0", held, l2_req_addr, l2_req_id));
+    end
+  endfunction
+
+  // Reset bookkeeping
+  function automatic void core_reset_entered(longint now);
+    foreach (open_keys[key]) book[key].valid = 0;
+    open_keys.delete();
+    bundles.delete();
+    for (int hart = 0; hart < 8; hart++) begin
+      for (int id = 0; id < 16; id++) queued_count[hart][id] = 0;
+      arrivals[hart].delete();
+      records[hart].clear();
+      inv_busy[hart] = 0;
+      root_reg[hart] = '0;
+      hart_asid[hart] = asid_value[0];
+      ack_taken_at[hart] = -10;
+    end
+    window_open = 0;
+    l2.drop();
+    rst_fell_at = now;
+  endfunction
+
+  // Monitor and drivers, once per cycle at the falling edge
+  always @(negedge clk) begin
+    longint now;
+    bit rsp_valid;
+    bit [2:0] rsp_id;
+    bit [63:0] rsp_data;
+    bit rsp_error;
+    string message;
+    bit ack;
+    now = cyc;
+
+    if (!rst_n) begin
+      check_reset_outputs();
+    end else begin
+      check_responses(now);
+      check_fault_records(now);
+      check_invalidations(now);
+      if (l2_req_valid) begin
+        message = l2.take_read(now, l2_req_id, l2_req_addr);
+        if (message != "") fail(message);
+        l2_seen_reads++;
+      end
+      if (now % 64 == 0) begin
+        foreach (open_keys[key]) begin
+          if (now - book[key].taken > request_timeout) begin
+            fail($sformatf("hart %0d id %0d elem %0d vpn 0x%0h not answered after %0d cycles", key >> 12, (key >> 8) & 15,
+                           key & 255, book[key].vpn, request_timeout));
+            book[key].valid = 0;
+            open_keys.delete(key);
+          end
+        end
+      end
+    end
+
+    // Core reset
+    if (rst_drive !== rst_n) begin
+      rst_n = rst_drive;
+      if (!rst_drive) begin
+        core_reset_entered(now);
+      end else begin
+        rst_rose_at = now;
+        l2.restart(now);
+      end
+    end
+
+    // Request bundles
+    if (rst_n && bundles.size() > 0) begin
+      vu_req_valid = 1;
+      vu_req_lane_valid = bundles[0].mask;
+      for (int lane = 0; lane < 8; lane++) begin
+        vu_req_vpn[lane*27 +: 27] = bundles[0].mask[lane] ? bundles[0].lane[lane].vpn : 27'($urandom);
+        vu_req_asid[lane*9 +: 9] = bundles[0].mask[lane] ? bundles[0].lane[lane].asid : 9'($urandom);
+        vu_req_hart[lane*3 +: 3] = bundles[0].mask[lane] ? bundles[0].lane[lane].hart : 3'($urandom);
+        vu_req_id[lane*4 +: 4] = bundles[0].mask[lane] ? bundles[0].lane[lane].id : 4'($urandom);
+        vu_req_elem[lane*8 +: 8] = bundles[0].mask[lane] ? bundles[0].lane[lane].elem : 8'($urandom);
+        vu_req_store[lane] = bundles[0].mask[lane] ? bundles[0].lane[lane].store : 1'($urandom);
+      end
+      if (vu_req_ready === 1) begin
+        take_bundle(bundles[0], now);
+        void'(bundles.pop_front());
+      end
+    end else begin
+      vu_req_valid = !rst_n && $urandom_range(1, 0);
+      vu_req_lane_valid = 8'($urandom);
+      vu_req_vpn = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      vu_req_asid = {$urandom, $urandom, $urandom};
+      vu_req_hart = 24'($urandom);
+      vu_req_id = {$urandom};
+      vu_req_elem = {$urandom, $urandom};
+      vu_req_store = 8'($urandom);
+    end
+
+    // Fault acknowledges
+    for (int hart = 0; hart < 8; hart++) begin
+      if (!rst_n) begin
+        ack = $urandom_range(1, 0);
+      end else begin
+        ack = ack_request[hart] || (auto_ack[hart] && $urandom_range(99, 0) < ack_percent);
+        if (ack && records[hart].presented.valid && ack_taken_at[hart] != now - 1) ack_taken_at[hart] = now;
+      end
+      hart_fault_ack[hart] = ack;
+    end
+    ack_request = '0;
+
+    // Invalidation pulses
+    for (int hart = 0; hart < 8; hart++) begin
+      if (!rst_n) begin
+        hart_inv_valid[hart] = $urandom_range(3, 0) == 0;
+        hart_inv_asid[hart*9 +: 9] = 9'($urandom);
+        hart_inv_all[hart] = 1'($urandom);
+      end else if (inv_request[hart]) begin
+        hart_inv_valid[hart] = 1;
+        hart_inv_asid[hart*9 +: 9] = inv_request_asid[hart];
+        hart_inv_all[hart] = inv_request_all[hart];
+        if (!inv_busy[hart]) begin
+          inv_busy[hart] = 1;
+          inv_start[hart] = now;
+          inv_asid_of[hart] = inv_request_asid[hart];
+          inv_all_of[hart] = inv_request_all[hart];
+        end
+      end else begin
+        hart_inv_valid[hart] = 0;
+        hart_inv_asid[hart*9 +: 9] = 9'($urandom);
+        hart_inv_all[hart] = 1'($urandom);
+      end
+    end
+    inv_request = '0;
+
+    // L2 responses and credits
+    if (!rst_n) begin
+      l2_rsp_valid = $urandom_range(1, 0);
+      l2_rsp_id = 3'($urandom);
+      l2_rsp_data = {$urandom, $urandom};
+      l2_rsp_error = 1'($urandom);
+      l2_req_credit = $urandom_range(1, 0);
+    end else begin
+      l2.respond(now, rsp_valid, rsp_id, rsp_data, rsp_error);
+      l2_rsp_valid = rsp_valid;
+      l2_rsp_id = rsp_id;
+      l2_rsp_data = rsp_data;
+      l2_rsp_error = rsp_error;
+      l2_req_credit = l2.credit(now);
+    end
+
+    -> tick;
+  end
+
+  // APB side checks during presetn
+  int preset_grace = 0;
+  logic presetn_at_edge = 1;
+  always @(posedge pclk) presetn_at_edge <= presetn;
+  always @(negedge pclk) begin
+    if (!presetn && !presetn_at_edge) begin
+      if (preset_grace > 0) preset_grace--;
+      else if (apb_pready !== 0 || apb_pslverr !== 0) fail("apb_pready or apb_pslverr not 0 while presetn is low");
+    end
+  end
+
+  // Waits
+  task automatic wait_cycles(int count);
+    repeat (count) @(tick);
+  endtask
+
+  task automatic wait_idle(int limit = 6000);
+    int waited;
+    waited = 0;
+    while (bundles.size() > 0 || open_keys.size() > 0) begin
+      @(tick);
+      if (++waited > limit) begin
+        fail($sformatf("traffic not drained after %0d cycles (%0d requests open)", limit, open_keys.size()));
+        return;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_faults_clear(int limit = 2000);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      busy = 0;
+      for (int hart = 0; hart < 8; hart++) begin
+        if (records[hart].presented.valid || arrivals[hart].size() > 0) busy = 1;
+        if (records[hart].presented.valid && !auto_ack[hart]) ack_request[hart] = 1;
+      end
+      if (!busy) break;
+      @(tick);
+    end while (++waited < limit);
+    if (busy) fail("fault records not cleared by acknowledges");
+    wait_cycles(3);
+  endtask
+
+  function automatic bit inv_outstanding();
+    for (int hart = 0; hart < 8; hart++) if (inv_busy[hart]) return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_inv_done(int limit = INV_TIMEOUT);
+    int waited;
+    waited = 0;
+    while (inv_outstanding() || inv_request != 0) begin
+      @(tick);
+      if (++waited > limit) begin
+        fail("invalidation not done");
+        return;
+      end
+    end
+  endtask
+
+  // Instruction tags
+  function automatic bit id_in_use(int hart, bit [3:0] id);
+    if (queued_count[hart][id] != 0) return 1;
+    if (records[hart].holds(id)) return 1;
+    foreach (arrivals[hart][index]) if (arrivals[hart][index].record.id == id) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit next_instruction(int hart);
+    bit [3:0] next;
+    next = cur_id[hart] + 1;
+    if (id_in_use(hart, next - 4'd8)) return 0;
+    cur_id[hart] = next;
+    cur_elem[hart] = 0;
+    elem_limit[hart] = $urandom_range(max_elems, 1);
+    return 1;
+  endfunction
+
+  function automatic bit make_request(int hart, bit [26:0] vpn, bit store, output lane_req_t request);
+    if (cur_elem[hart] >= elem_limit[hart] || cur_elem[hart] > 255) begin
+      if (!next_instruction(hart)) return 0;
+    end
+    request.hart = 3'(hart);
+    request.id = cur_id[hart];
+    request.elem = 8'(cur_elem[hart]);
+    request.vpn = vpn;
+    request.asid = hart_asid[hart];
+    request.store = store;
+    cur_elem[hart]++;
+    queued_count[hart][request.id]++;
+    return 1;
+  endfunction
+
+  // One request on one lane; returns its key, or -1 when the hart has no tag free
+  function automatic int push_one(int lane, int hart, bit [26:0] vpn, bit store);
+    bundle_t bundle;
+    lane_req_t request;
+    if (!make_request(hart, vpn, store, request)) return -1;
+    bundle.mask = 8'(1 << lane);
+    bundle.lane[lane] = request;
+    bundles.push_back(bundle);
+    return key_of(request.hart, request.id, request.elem);
+  endfunction
+
+  task automatic send_one(int lane, int hart, bit [26:0] vpn, bit store, output int key);
+    int waited;
+    waited = 0;
+    key = push_one(lane, hart, vpn, store);
+    while (key < 0) begin
+      @(tick);
+      if (++waited > 2000) begin
+        fail($sformatf("hart %0d has no instruction tag free", hart));
+        return;
+      end
+      key = push_one(lane, hart, vpn, store);
+    end
+  endtask
+
+  task automatic wait_answer(int key, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (answered_at[key] < 0 || bundles.size() > 0) begin
+      @(tick);
+      if (++waited > limit) begin
+        fail($sformatf("request hart %0d id %0d elem %0d not answered", key >> 12, (key >> 8) & 15, key & 255));
+        return;
+      end
+    end
+  endtask
+
+  // Start a new instruction for every hart, so tags of tests do not interleave
+  task automatic fresh_instructions();
+    for (int hart = 0; hart < 8; hart++) begin
+      int waited;
+      waited = 0;
+      while (!next_instruction(hart)) begin
+        @(tick);
+        if (++waited > 2000) begin
+          fail($sformatf("hart %0d instruction tags stay in use", hart));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // APB master
+  bit apb_abort = 0;
+
+  task automatic apb_transfer(bit write, bit [11:0] addr, bit [31:0] wdata, output bit [31:0] rdata, output bit error,
+                              output bit completed);
+    int waited;
+    completed = 0;
+    rdata = '0;
+    error = 0;
+    @(negedge pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    apb_penable = 1;
+    waited = 0;
+    forever begin
+      @(negedge pclk);
+      if (apb_abort || !presetn) break;
+      if (apb_pready === 1) begin
+        completed = 1;
+        break;
+      end
+      if (++waited > APB_TIMEOUT) begin
+        fail($sformatf("APB %s of 0x%03h got no apb_pready in %0d pclk cycles", write ? "write" : "read", addr, APB_TIMEOUT));
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    if (completed) @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 1'($urandom);
+    apb_paddr = 12'($urandom);
+    apb_pwdata = $urandom;
+  endtask
+
+  function automatic bit apb_mapped(bit [11:0] addr, bit write);
+    bit [11:0] offset;
+    offset = {addr[11:2], 2'b00};
+    if (offset <= 12'h01C) return 1;
+    if (offset >= 12'h040 && offset <= 12'h04C) return 1;
+    if (offset == 12'h060) return !write;
+    return 0;
+  endfunction
+
+  task automatic apb_write(bit [11:0] addr, bit [31:0] data);
+    bit [31:0] rdata;
+    bit error;
+    bit completed;
+    apb_transfer(1, addr, data, rdata, error, completed);
+    if (!completed) return;
+    if (error != !apb_mapped(addr, 1)) fail($sformatf("APB write of 0x%03h: pslverr %0d, expected %0d", addr, error, !apb_mapped(addr, 1)));
+    if (addr[11:5] == 0 && !error) root_reg[addr[4:2]] = data[26:0];
+  endtask
+
+  task automatic apb_read(bit [11:0] addr, output bit [31:0] data);
+    bit error;
+    bit completed;
+    apb_transfer(0, addr, 32'($urandom), data, error, completed);
+    if (!completed) return;
+    if (error != !apb_mapped(addr, 0)) fail($sformatf("APB read of 0x%03h: pslverr %0d, expected %0d", addr, error, !apb_mapped(addr, 0)));
+    if (error && data != 0) fail($sformatf("APB read of unmapped 0x%03h returned 0x%08h, expected 0", addr, data));
+  endtask
+
+  task automatic apb_expect(bit [11:0] addr, bit [31:0] expected);
+    bit [31:0] data;
+    apb_read(addr, data);
+    if (data !== expected) fail($sformatf("APB read of 0x%03h returned 0x%08h, expected 0x%08h", addr, data, expected));
+  endtask
+
+  task automatic set_root(int hart, int asid_index);
+    apb_write(12'(hart * 4), {5'd0, asid_root[asid_value[asid_index]]});
+    hart_asid[hart] = asid_value[asid_index];
+  endtask
+
+  // Resets
+  task automatic core_reset(int length = RST_CYCLES);
+    rst_drive = 0;
+    wait_cycles(length);
+    rst_drive = 1;
+    @(tick);
+  endtask
+
+  task automatic apb_reset(int length = PRESET_CYCLES);
+    @(negedge pclk);
+    presetn = 0;
+    repeat (length) @(negedge pclk);
+    presetn = 1;
+  endtask
+
+  // Page tables
+  function automatic bit [7:0] leaf_flags();
+    int roll;
+    roll = $urandom_range(99, 0);
+    if (roll < 78) return 8'hD7 | (8'($urandom_range(1, 0)) << PTE_X);
+    if (roll < 86) return 8'h53;
+    if (roll < 90) return 8'h97;
+    if (roll < 94) return 8'h57;
+    return 8'hC7;
+  endfunction
+
+  function automatic bit [26:0] random_ppn();
+    return {3'b101, 24'($urandom)};
+  endfunction
+
+  function automatic void build_tables();
+    bit [26:0] root;
+    bit [26:0] vpn;
+    bit [26:0] table_page;
+    int asid;
+    shared_table = tables.new_table(-1, 1);
+    for (int k = 0; k < 48; k++) begin
+      vpn = {9'h1FF, 9'(k / 24), 9'((k % 24) * 45 + 3)};
+      table_page = tables.pointer(-1, shared_table, vpn, 1);
+      tables.mem[pte_addr(table_page, vpn, 0)] = make_pte(random_ppn(), 8'hD7);
+      pool_global.push_back(vpn);
+    end
+    for (int index = 0; index < 16; index++) begin
+      asid_value[index] = index == 0 ? 9'd0 : 9'((index * 73) % 512);
+      asid = asid_value[index];
+      if (index == 0) begin
+        root = 27'd0;
+        tables.page_asid[root] = asid;
+        tables.page_level[root] = 2;
+      end else begin
+        root = tables.new_table(asid, 2);
+      end
+      asid_root[asid] = root;
+      tables.mem[pte_addr(root, {9'h1FF, 18'd0}, 2)] = make_pte(shared_table, 8'h21);
+
+      // 4 KiB pages
+      for (int k = 0; k < 96; k++) begin
+        vpn = {9'(12'h100 + index * 7), 9'(k / 32), 9'((k % 32) * 37 + index * 11)};
+        void'(tables.map(asid, root, vpn, 0, random_ppn(), leaf_flags()));
+        pool_main[index].push_back(vpn);
+      end
+
+      // 2 MiB and 1 GiB pages, one of each misaligned
+      for (int k = 0; k < 5; k++) begin
+        vpn = {9'(12'h100 + index * 7), 9'(16 + k), 9'd0};
+        void'(tables.map(asid, root, vpn, 1, {random_ppn()} & (k == 4 ? 27'h7FF_FFFF : 27'h7FF_FE00), k == 3 ? 8'h53 : 8'hD7));
+        pool_super[index].push_back(vpn);
+      end
+      vpn = {9'(12'h150 + index), 18'd0};
+      void'(tables.map(asid, root, vpn, 2, {9'($urandom), 18'd0}, 8'hDF));
+      pool_super[index].push_back(vpn);
+      vpn = {9'(12'h160 + index), 18'd0};
+      void'(tables.map(asid, root, vpn, 2, {9'($urandom), 18'd5}, 8'hD7));
+      pool_super[index].push_back(vpn);
+
+      // Page faults
+      for (int k = 0; k < 12; k++) begin
+        vpn = {9'(12'h100 + index * 7), 9'd8, 9'(k * 29)};
+        case (k % 4)
+          0: pool_fault[index].push_back(vpn);
+          1: void'(tables.map(asid, root, vpn, 0, random_ppn(), 8'hD5));
+          2: void'(tables.map(asid, root, vpn, 0, random_ppn(), 8'h01));
+          default: void'(tables.map(asid, root, vpn, 0, random_ppn(), 8'hD9));
+        endcase
+        if (k % 4 != 0) pool_fault[index].push_back(vpn);
+      end
+      pool_fault[index].push_back({9'(12'h100 + index * 7), 9'd10, 9'd77});
+      pool_fault[index].push_back({9'(12'h180 + index), 18'h1234});
+
+      // Access faults: one level-1 table and one level-0 table whose reads fail
+      vpn = {9'(12'h170 + index), 18'd0};
+      table_page = tables.pointer(asid, root, vpn, 2);
+      tables.error_page[table_page] = 1;
+      pool_access[index].push_back(vpn | 27'h00_1234);
+      vpn = {9'(12'h100 + index * 7), 9'd9, 9'd0};
+      table_page = tables.pointer(asid, root, vpn, 2);
+      table_page = tables.pointer(asid, table_page, vpn, 1);
+      tables.error_page[table_page] = 1;
+      pool_access[index].push_back(vpn | 27'd300);
+
+      // Pages of their own level-2 region, for walks that find nothing cached
+      for (int k = 0; k < 40; k++) begin
+        vpn = {9'(12'h1C0 + k), 9'(index), 9'(k * 13 + 1)};
+        void'(tables.map(asid, root, vpn, 0, random_ppn(), 8'hD7));
+        pool_cold[index].push_back(vpn);
+      end
+
+      // Main pages by bank and use
+      foreach (pool_main[index][k]) begin
+        vpn = pool_main[index][k];
+        if (!tables.walk(root, vpn, 1).fault) bank_pages[index][bank_of(vpn)].push_back(vpn);
+        else if (!tables.walk(root, vpn, 0).fault && tables.walk(root, vpn, 1).cause == CAUSE_STORE) begin
+          read_only_pages[index][bank_of(vpn)].push_back(vpn);
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit [26:0] pick_vpn(int index, int fault_percent);
+    int roll;
+    bit [26:0] vpn;
+    roll = $urandom_range(99, 0);
+    if (roll < fault_percent) begin
+      if ($urandom_range(3, 0) == 0) return pool_access[index][$urandom_range(pool_access[index].size() - 1, 0)];
+      return pool_fault[index][$urandom_range(pool_fault[index].size() - 1, 0)];
+    end
+    roll = $urandom_range(99, 0);
+    if (roll < 12) begin
+      vpn = pool_super[index][$urandom_range(pool_super[index].size() - 1, 0)];
+      if (vpn[8:0] == 0 && vpn[17:9] == 0) return vpn | 27'($urandom_range(262143, 0));
+      return vpn | 27'($urandom_range(511, 0));
+    end
+    if (roll < 22) return pool_global[$urandom_range(pool_global.size() - 1, 0)];
+    return pool_main[index][$urandom_range(pool_main[index].size() - 1, 0)];
+  endfunction
+
+  function automatic int index_of_asid(bit [8:0] asid);
+    for (int index = 0; index < 16; index++) if (asid_value[index] == asid) return index;
+    return 0;
+  endfunction
+
+  // Random traffic
+  int lane_percent = 40;
+  int store_percent = 30;
+  int fault_percent = 8;
+  int hot_pages = 0;
+  bit [7:0] active_harts = '1;
+
+  task automatic random_traffic(int cycles);
+    bundle_t bundle;
+    lane_req_t request;
+    bit [26:0] hot[$];
+    int hart;
+    int index;
+    bit [26:0] vpn;
+    for (int k = 0; k < hot_pages; k++) begin
+      index = index_of_asid(hart_asid[0]);
+      hot.push_back(pick_vpn(index, 0));
+    end
+    repeat (cycles) begin
+      if (bundles.size() < 3 && $urandom_range(99, 0) < 85) begin
+        bundle.mask = '0;
+        for (int lane = 0; lane < 8; lane++) begin
+          if ($urandom_range(99, 0) >= lane_percent) continue;
+          hart = $urandom_range(7, 0);
+          if (!active_harts[hart]) continue;
+          index = index_of_asid(hart_asid[hart]);
+          vpn = pick_vpn(index, fault_percent);
+          if (hot.size() > 0 && index == index_of_asid(hart_asid[0]) && $urandom_range(1, 0)) vpn = hot[$urandom_range(hot.size() - 1, 0)];
+          if (!make_request(hart, vpn, $urandom_range(99, 0) < store_percent, request)) continue;
+          bundle.mask[lane] = 1;
+          bundle.lane[lane] = request;
+        end
+        bundles.push_back(bundle);
+      end
+      @(tick);
+    end
+  endtask
+
+  // Counters
+  task automatic read_counters(output bit [31:0] hits, output bit [31:0] misses, output bit [31:0] walks, output bit [31:0] faults);
+    apb_read(12'h040, hits);
+    apb_read(12'h044, misses);
+    apb_read(12'h048, walks);
+    apb_read(12'h04C, faults);
+  endtask
+
+  task automatic check_counters_after(bit [31:0] hits0, bit [31:0] misses0, bit [31:0] walks0, bit [31:0] faults0,
+                                      longint responses0, longint faults_seen0, longint reads0);
+    bit [31:0] hits;
+    bit [31:0] misses;
+    bit [31:0] walks;
+    bit [31:0] faults;
+    read_counters(hits, misses, walks, faults);
+    if (faults - faults0 != 32'(fault_responses - faults_seen0)) begin
+      fail($sformatf("FAULTS counted %0d, %0d faulting responses seen", faults - faults0, fault_responses - faults_seen0));
+    end
+    // HITS and MISSES count every response, or every response without a fault; both readings are taken
+    if ((hits - hits0) + (misses - misses0) != 32'(responses - responses0) &&
+        (hits - hits0) + (misses - misses0) != 32'(responses - responses0 - (fault_responses - faults_seen0))) begin
+      fail($sformatf("HITS %0d + MISSES %0d, %0d responses seen of which %0d faulted", hits - hits0, misses - misses0,
+                     responses - responses0, fault_responses - faults_seen0));
+    end
+    if (walks - walks0 > (misses - misses0) + (faults - faults0)) begin
+      fail($sformatf("WALKS %0d above MISSES %0d and FAULTS %0d together", walks - walks0, misses - misses0, faults - faults0));
+    end
+    if (l2.reads - reads0 > 0 && walks == walks0) fail("WALKS did not count with walks on the L2 port");
+    $display("counters: hits %0d misses %0d walks %0d faults %0d over %0d responses", hits - hits0, misses - misses0,
+             walks - walks0, faults - faults0, responses - responses0);
+  endtask
+
+  // Bring-up: both resets, then ROOT registers for the harts' ASIDs
+  task automatic bring_up(bit [3:0] asid_index[8]);
+    zero_grace = 3;
+    preset_grace = 2;
+    presetn = 0;
+    rst_drive = 0;
+    wait_cycles(RST_CYCLES + 2);
+    presetn = 1;
+    rst_drive = 1;
+    wait_cycles(2);
+    for (int hart = 0; hart < 8; hart++) set_root(hart, asid_index[hart]);
+  endtask
+
+  task automatic program_roots(bit [3:0] asid_index[8]);
+    for (int hart = 0; hart < 8; hart++) set_root(hart, asid_index[hart]);
+  endtask
+
+  // Helpers of the tests
+  bit stop_traffic = 0;
+
+  task automatic traffic_until_stopped();
+    while (!stop_traffic) random_traffic(1);
+  endtask
+
+  function automatic int hart_of_read(bit [38:0] addr);
+    int asid;
+    if (!tables.page_asid.exists(addr[38:12])) return -1;
+    asid = tables.page_asid[addr[38:12]];
+    for (int hart = 0; hart < 8; hart++) if (hart_asid[hart] == asid) return hart;
+    return -1;
+  endfunction
+
+  function automatic bit [26:0] page_in_bank(bit [26:0] pool[$], int bank, int skip = 0);
+    foreach (pool[k]) begin
+      if (bank_of(pool[k]) != bank) continue;
+      if (skip == 0) return pool[k];
+      skip--;
+    end
+    return '1;
+  endfunction
+
+  task automatic new_instruction(int hart);
+    int waited;
+    waited = 0;
+    while (!next_instruction(hart)) begin
+      @(tick);
+      if (++waited > 2000) begin
+        fail($sformatf("hart %0d instruction tags stay in use", hart));
+        return;
+      end
+    end
+  endtask
+
+  task automatic warm(int hart, bit [26:0] vpn);
+    int key;
+    send_one(int'(bank_of(vpn)), hart, vpn, 0, key);
+  endtask
+
+  task automatic expect_hit_latency(int lane, int hart, bit [26:0] vpn, bit store, output int latency);
+    int key;
+    send_one(lane, hart, vpn, store, key);
+    wait_answer(key);
+    latency = int'(answered_at[key] - taken_at[key]);
+    if (latency != HIT_LATENCY) begin
+      fail($sformatf("hit to bank %0d (vpn 0x%0h) answered after %0d cycles, expected %0d", bank_of(vpn), vpn, latency, HIT_LATENCY));
+    end
+  endtask
+
+  // Sustained distinct-bank hits, then the isolated hit latency, then mixed traffic
+  task automatic test_workload();
+    bit [3:0] asid_index[8];
+    bundle_t bundle;
+    lane_req_t request;
+    int index;
+    int hart;
+    int bank;
+    int window_start;
+    int window_cycles;
+    longint counted;
+    int latency;
+    int worst;
+    real peak;
+    for (int h = 0; h < 8; h++) asid_index[h] = 4'(1 + h / 2);
+    bring_up(asid_index);
+    l2.latency_min = 4;
+    l2.latency_max = 24;
+    l2.credit_delay_max = 2;
+    ack_percent = 50;
+
+    // Warm-up
+    for (int k = 1; k <= 4; k++) begin
+      for (int b = 0; b < 8; b++) begin
+        if (bank_pages[k][b].size() < 4) fail($sformatf("testbench: ASID index %0d has too few pages in bank %0d", k, b));
+        for (int page = 0; page < 4; page++) begin
+          bundle.mask = '0;
+          if (make_request(2 * (k - 1), bank_pages[k][b][page], 0, request)) begin
+            bundle.mask[b] = 1;
+            bundle.lane[b] = request;
+            bundles.push_back(bundle);
+          end
+        end
+      end
+    end
+    wait_idle();
+
+    // Eight lanes to eight banks every cycle
+    window_start = 60;
+    window_cycles = 256;
+    counted = 0;
+    for (int t = 0; t < window_start + window_cycles + 40; t++) begin
+      while (bundles.size() < 2) begin
+        bundle.mask = '0;
+        for (int lane = 0; lane < 8; lane++) begin
+          bank = (lane + t + bundles.size()) % 8;
+          hart = (lane + t / 8) % 8;
+          index = 1 + hart / 2;
+          if (!make_request(hart, bank_pages[index][bank][$urandom_range(3, 0)], $urandom_range(99, 0) < 20, request)) continue;
+          bundle.mask[lane] = 1;
+          bundle.lane[lane] = request;
+        end
+        bundles.push_back(bundle);
+      end
+      @(tick);
+      if (t >= window_start && t < window_start + window_cycles) counted += responses_this_cycle;
+    end
+    peak = real'(counted) / real'(window_cycles);
+    $display("FIGURE peak_translations_per_cycle %0.3f", peak);
+    wait_idle();
+
+    // Isolated hits, every bank
+    worst = 0;
+    for (int b = 0; b < 8; b++) begin
+      expect_hit_latency(b, 0, bank_pages[1][b][0], 0, latency);
+      $display("bank %0d hit latency %0d", b, latency);
+      if (b >= 6 && latency > worst) worst = latency;
+      wait_cycles(4);
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+
+    // Mixed traffic
+    lane_percent = 70;
+    fault_percent = 3;
+    store_percent = 25;
+    random_traffic(1500);
+  endtask
+
+  // Random mixes against the reference model
+  task automatic test_random(int seed);
+    bit [3:0] asid_index[8];
+    bit [31:0] hits0;
+    bit [31:0] misses0;
+    bit [31:0] walks0;
+    bit [31:0] faults0;
+    longint responses0;
+    longint faults_seen0;
+    longint reads0;
+    int cycles;
+    case (seed % 3)
+      1: asid_index = '{1, 2, 3, 4, 5, 6, 1, 2};
+      2: asid_index = '{1, 1, 2, 2, 3, 3, 4, 4};
+      default: asid_index = '{1, 2, 3, 4, 5, 6, 7, 8};
+    endcase
+    bring_up(asid_index);
+    cycles = 3000;
+    case (seed % 3)
+      1: begin
+        l2.latency_min = 1;
+        l2.latency_max = 92;
+        l2.credit_delay_max = 10;
+        lane_percent = 40;
+        fault_percent = 8;
+      end
+      2: begin
+        l2.latency_min = 1;
+        l2.latency_max = 40;
+        l2.credit_delay_max = 3;
+        lane_percent = 60;
+        fault_percent = 25;
+        ack_percent = 15;
+      end
+      default: begin
+        l2.latency_min = 20;
+        l2.latency_max = 92;
+        l2.credit_delay_max = 30;
+        lane_percent = 80;
+        fault_percent = 5;
+        hot_pages = 6;
+        max_elems = 64;
+      end
+    endcase
+    read_counters(hits0, misses0, walks0, faults0);
+    if ({hits0, misses0, walks0, faults0} != 0) fail("counters not 0 after reset");
+    responses0 = responses;
+    faults_seen0 = fault_responses;
+    reads0 = l2.reads;
+    random_traffic(cycles);
+    wait_idle();
+    wait_faults_clear();
+    check_counters_after(hits0, misses0, walks0, faults0, responses0, faults_seen0, reads0);
+  endtask
+
+  // Change leaf PTEs of one ASID (or of the global pages), with the change window open
+  task automatic change_leaves(int index, bit global_pages, int count);
+    bit [26:0] vpn;
+    bit [38:0] addr;
+    bit [26:0] table_page;
+    bit [63:0] pte;
+    int asid;
+    int key_list[$];
+    tables.snapshot();
+    window_open = 1;
+    window_all = global_pages;
+    window_asid = asid_value[index];
+    for (int k = 0; k < count; k++) begin
+      vpn = global_pages ? pool_global[k] : pool_main[index][k * 3];
+      table_page = asid_root[asid_value[global_pages ? 0 : index]];
+      for (int level = 2; level > 0; level--) begin
+        pte = tables.read(pte_addr(table_page, vpn, level));
+        table_page = pte[36:10];
+      end
+      tables.mem[pte_addr(table_page, vpn, 0)] = make_pte(random_ppn(), k % 4 == 3 ? 8'h53 : 8'hD7);
+    end
+
+    // Requests already taken may get the old or the new translation
+    foreach (open_keys[key]) begin
+      if (!global_pages && book[key].asid != window_asid) continue;
+      book[key].outcome[1] = book[key].outcome[0];
+      book[key].outcome[0] = predict_one(book[key].asid, book[key].vpn, book[key].store, 0);
+      book[key].choices = 2;
+    end
+  endtask
+
+  task automatic start_inv(int hart, int index, bit all);
+    inv_request[hart] = 1;
+    inv_request_asid[hart] = asid_value[index];
+    inv_request_all[hart] = all;
+    @(tick);
+  endtask
+
+  // Invalidation in mid-traffic
+  task automatic test_invalidate();
+    bit [3:0] asid_index[8];
+    bit [26:0] global_page;
+    bit [26:0] own_page;
+    bit [26:0] other_page;
+    longint reads0;
+    int latency;
+    int key;
+    asid_index = '{1, 1, 2, 2, 3, 3, 4, 4};
+    bring_up(asid_index);
+    l2.latency_min = 5;
+    l2.latency_max = 60;
+    l2.credit_delay_max = 4;
+    lane_percent = 50;
+    fault_percent = 4;
+    hot_pages = 4;
+    random_traffic(500);
+
+    // By ASID, with merged misses and buffered hits in flight
+    change_leaves(1, 0, 12);
+    start_inv(5, 1, 0);
+    random_traffic(400);
+    wait_inv_done();
+    random_traffic(300);
+
+    // Global entries survive an invalidation by ASID
+    wait_idle();
+    global_page = pool_global[20];
+    own_page = bank_pages[1][2][0];
+    other_page = bank_pages[2][3][0];
+    send_one(0, 0, global_page, 0, key);
+    wait_answer(key);
+    send_one(1, 0, own_page, 0, key);
+    wait_answer(key);
+    send_one(2, 2, other_page, 0, key);
+    wait_answer(key);
+    wait_cycles(4);
+    start_inv(3, 1, 0);
+    wait_inv_done();
+    wait_cycles(2);
+    reads0 = l2.reads;
+    expect_hit_latency(0, 1, global_page, 0, latency);
+    expect_hit_latency(2, 3, other_page, 0, latency);
+    if (l2.reads != reads0) fail("global or other-ASID entry walked again after an invalidation by ASID");
+    send_one(1, 1, own_page, 0, key);
+    wait_answer(key);
+    if (l2.reads == reads0) fail("entry of the invalidated ASID still hit after hart_inv_done");
+
+    // Every ASID, global pages changed
+    random_traffic(200);
+    change_leaves(0, 1, 6);
+    start_inv(2, 0, 1);
+    random_traffic(300);
+    wait_inv_done();
+    random_traffic(200);
+
+    // Two harts together, and a pulse while one is running
+    start_inv(0, 1, 0);
+    inv_request[1] = 1;
+    inv_request_asid[1] = asid_value[2];
+    inv_request_all[1] = 0;
+    random_traffic(3);
+    start_inv(0, 3, 0);
+    random_traffic(100);
+    wait_inv_done();
+    random_traffic(300);
+  endtask
+
+  // Walk fairness
+  task automatic fill_slots(int hart, int count, int first_page, output longint issue[$], output int ids[$]);
+    bundle_t bundle;
+    lane_req_t request;
+    int start;
+    int waited;
+    int index;
+    index = index_of_asid(hart_asid[hart]);
+    start = l2.log.size();
+    bundle.mask = '0;
+    for (int k = 0; k < count; k++) begin
+      if (!make_request(hart, pool_cold[index][first_page + k], 0, request)) fail("testbench: no tag for fill_slots");
+      bundle.mask[k] = 1;
+      bundle.lane[k] = request;
+    end
+    bundles.push_back(bundle);
+    waited = 0;
+    l2.max_held = 0;
+    while (l2.held < count) begin
+      @(tick);
+      if (++waited > 150) begin
+        fail($sformatf("hart %0d alone reached at most %0d walks in flight, expected %0d", hart, l2.max_held, count));
+        break;
+      end
+    end
+    issue.delete();
+    ids.delete();
+    for (int k = start; k < l2.log.size(); k++) begin
+      issue.push_back(l2.log[k].cycle);
+      ids.push_back(l2.log[k].id);
+    end
+  endtask
+
+  // After the waiting harts' misses are taken in cycle taken_cycle: the busy hart keeps at most its two oldest walks,
+  // and each waiting hart gets a slot soon after the first stopped read returns.
+  task automatic check_fair(int busy_hart, longint taken_cycle, int ids[$], longint issue[$], int waiting_mask);
+    int seen_mask;
+    int cursor;
+    int owner;
+    longint deadline;
+    longint limit;
+    cursor = l2.log.size();
+    seen_mask = 0;
+    deadline = issue.size() > 2 ? issue[2] + 30 + 14 : taken_cycle + 60;
+    if (deadline < taken_cycle + 40) deadline = taken_cycle + 40;
+    limit = deadline + 200;
+    while (seen_mask != waiting_mask && cyc < limit) begin
+      @(tick);
+      while (cursor < l2.log.size()) begin
+        owner = hart_of_read(l2.log[cursor].addr);
+        if (owner == busy_hart && l2.log[cursor].cycle > taken_cycle + 16 && ids.size() > 1 &&
+            l2.log[cursor].id != ids[0] && l2.log[cursor].id != ids[1]) begin
+          fail($sformatf("hart %0d walk on slot %0d went on while another hart waited; only its two oldest (slots %0d, %0d) may",
+                         busy_hart, l2.log[cursor].id, ids[0], ids[1]));
+        end
+        if (owner >= 0 && ((waiting_mask >> owner) & 1)) begin
+          seen_mask |= 1 << owner;
+          if (l2.log[cursor].cycle > deadline) begin
+            fail($sformatf("hart %0d got its first walk slot in cycle %0d, later than cycle %0d", owner, l2.log[cursor].cycle, deadline));
+          end
+        end
+        cursor++;
+      end
+    end
+    if (seen_mask != waiting_mask) fail($sformatf("waiting harts (mask 0x%0h) got no walk slot", waiting_mask & ~seen_mask));
+  endtask
+
+  task automatic test_walks();
+    bit [3:0] asid_index[8];
+    longint issue[$];
+    int ids[$];
+    longint start;
+    longint reads0;
+    longint taken_cycle;
+    bundle_t bundle;
+    lane_req_t request;
+    int key;
+    int pair_a;
+    int pair_b;
+    asid_index = '{10, 11, 12, 13, 1, 2, 3, 4};
+    bring_up(asid_index);
+    l2.latency_min = 30;
+    l2.latency_max = 30;
+    l2.credit_delay_max = 0;
+
+    // One hart alone keeps all eight slots
+    reads0 = l2.reads;
+    l2.max_held = 0;
+    start = cyc;
+    for (int k = 0; k < 16; k++) void'(push_one(k % 8, 0, pool_cold[10][k], 0));
+    wait_idle();
+    if (l2.reads - reads0 != 48) fail($sformatf("16 cold walks of one hart made %0d L2 reads, expected 48", l2.reads - reads0));
+    if (l2.max_held != 8) fail($sformatf("one hart alone held %0d walks, expected 8", l2.max_held));
+    if (cyc - start > 400) fail($sformatf("16 cold walks of one hart took %0d cycles", cyc - start));
+
+    // Eight slots held, then a second hart misses
+    fill_slots(0, 8, 16, issue, ids);
+    taken_cycle = cyc;
+    void'(push_one(0, 1, pool_cold[11][0], 0));
+    check_fair(0, taken_cycle, ids, issue, 1 << 1);
+    wait_idle();
+
+    // Second hart's miss queued behind the first hart's miss in one bank
+    pair_a = -1;
+    pair_b = -1;
+    for (int a = 8; a < 40 && pair_a < 0; a++) begin
+      for (int b = 1; b < 38; b++) begin
+        if (bank_of(pool_cold[12][a]) == bank_of(pool_cold[11][b])) begin
+          pair_a = a;
+          pair_b = b;
+          break;
+        end
+      end
+    end
+    if (pair_a < 0) fail("testbench: no cold pages of two harts share a bank");
+    fill_slots(2, 8, 0, issue, ids);
+    taken_cycle = cyc;
+    bundle.mask = 8'b0000_0001;
+    if (!make_request(2, pool_cold[12][pair_a], 0, request)) fail("testbench: no tag");
+    bundle.lane[0] = request;
+    bundles.push_back(bundle);
+    if (!make_request(1, pool_cold[11][pair_b], 0, request)) fail("testbench: no tag");
+    bundle.lane[0] = request;
+    bundles.push_back(bundle);
+    check_fair(2, taken_cycle, ids, issue, 1 << 1);
+    wait_idle();
+
+    // Two harts start to wait in one cycle with one slot free
+    fill_slots(3, 7, 0, issue, ids);
+    taken_cycle = cyc;
+    bundle.mask = 8'b0000_0011;
+    if (!make_request(1, pool_cold[11][38], 0, request)) fail("testbench: no tag");
+    bundle.lane[0] = request;
+    if (!make_request(0, pool_cold[10][39], 0, request)) fail("testbench: no tag");
+    bundle.lane[1] = request;
+    bundles.push_back(bundle);
+    check_fair(3, taken_cycle, ids, issue, (1 << 1) | (1 << 0));
+    wait_idle();
+
+    // Walk-heavy mix
+    l2.latency_min = 10;
+    l2.latency_max = 60;
+    lane_percent = 30;
+    fault_percent = 10;
+    random_traffic(800);
+  endtask
+
+  // APB registers across the crossing
+  task automatic test_apb();
+    bit [3:0] asid_index[8];
+    bit [31:0] value[8];
+    bit [31:0] counter[4];
+    bit [31:0] hits0;
+    bit [31:0] misses0;
+    bit [31:0] walks0;
+    bit [31:0] faults0;
+    longint responses0;
+    longint faults_seen0;
+    longint reads0;
+    longint write_start;
+    bit [11:0] unmapped[7];
+    int key;
+    int keys[$];
+    asid_index = '{1, 2, 3, 4, 5, 6, 7, 1};
+    zero_grace = 3;
+    preset_grace = 2;
+    presetn = 0;
+    rst_drive = 0;
+    wait_cycles(RST_CYCLES + 2);
+    presetn = 1;
+    rst_drive = 1;
+    wait_cycles(2);
+
+    // Reset values
+    for (int r = 0; r < 8; r++) apb_expect(12'(r * 4), 32'd0);
+    for (int r = 0; r < 4; r++) apb_expect(12'h040 + 12'(r * 4), 32'd0);
+    apb_expect(12'h060, ID_VALUE);
+    apb_expect(12'h063, ID_VALUE);
+
+    // Unmapped and read-only
+    unmapped = '{12'h020, 12'h03C, 12'h050, 12'h05C, 12'h064, 12'h100, 12'hFFC};
+    foreach (unmapped[k]) apb_expect(unmapped[k], 32'd0);
+    apb_write(12'h060, 32'h1234_5678);
+    apb_expect(12'h060, ID_VALUE);
+
+    // Every register written and read back
+    for (int r = 0; r < 8; r++) begin
+      value[r] = {5'd0, 27'($urandom)};
+      apb_write(12'(r * 4) | 12'(r % 4), value[r]);
+    end
+    for (int r = 0; r < 4; r++) begin
+      counter[r] = $urandom;
+      apb_write(12'h040 + 12'(r * 4), counter[r]);
+    end
+    foreach (unmapped[k]) apb_write(unmapped[k], $urandom);
+    for (int r = 0; r < 8; r++) apb_expect(12'(r * 4), value[r]);
+    for (int r = 0; r < 4; r++) apb_expect(12'h040 + 12'(r * 4), counter[r]);
+
+    // Counters against traffic, starting near the wrap
+    program_roots(asid_index);
+    apb_write(12'h040, 32'hFFFF_FF00);
+    apb_write(12'h044, 32'hFFFF_FFF0);
+    apb_write(12'h048, 32'h0000_0005);
+    apb_write(12'h04C, 32'hFFFF_FFFE);
+    read_counters(hits0, misses0, walks0, faults0);
+    responses0 = responses;
+    faults_seen0 = fault_responses;
+    reads0 = l2.reads;
+    l2.latency_min = 2;
+    l2.latency_max = 50;
+    fault_percent = 10;
+    random_traffic(600);
+    wait_idle();
+    check_counters_after(hits0, misses0, walks0, faults0, responses0, faults_seen0, reads0);
+
+    // ROOT write while misses of that hart wait; the others keep offering traffic
+    l2.latency_min = 60;
+    l2.latency_max = 80;
+    keys.delete();
+    for (int k = 0; k < 6; k++) begin
+      key = push_one(k, 0, pool_cold[1][k], k % 2);
+      keys.push_back(key);
+    end
+    wait_cycles(12);
+    active_harts = 8'b0111_1110;
+    stop_traffic = 0;
+    write_start = cyc;
+    fork
+      begin
+        apb_write(12'h000, {5'd0, asid_root[asid_value[9]]});
+        stop_traffic = 1;
+      end
+      traffic_until_stopped();
+    join
+    foreach (open_keys[key]) begin
+      if (book[key].taken < write_start) begin
+        fail($sformatf("ROOT0 write finished while hart %0d id %0d elem %0d, taken before it, was unanswered", key >> 12,
+                       (key >> 8) & 15, key & 255));
+      end
+    end
+    foreach (keys[k]) if (answered_at[keys[k]] < 0) fail("hart 0 miss taken before the ROOT0 write is unanswered");
+    hart_asid[0] = asid_value[9];
+    wait_idle();
+
+    // The old address space still has its own translations, the new one its own
+    active_harts = '1;
+    for (int k = 0; k < 6; k++) void'(push_one(k, 7, pool_cold[1][k], k % 2));
+    for (int k = 0; k < 6; k++) void'(push_one(k, 0, pool_cold[9][k], 0));
+    wait_idle();
+    random_traffic(300);
+  endtask
+
+  // Accesses in the first cycle after rst_n rises
+  task automatic first_accesses(int inv_hart, bit check_apb);
+    int key;
+    bit [31:0] data;
+    int access_delay;
+    if ($value$plusargs("access_delay=%d", access_delay)) wait_cycles(access_delay);
+    key = push_one(0, 0, pool_main[0][$urandom_range(pool_main[0].size() - 1, 0)], 0);
+    inv_request[inv_hart] = 1;
+    inv_request_asid[inv_hart] = asid_value[0];
+    inv_request_all[inv_hart] = $urandom_range(1, 0);
+    ack_request = 8'hFF;
+    if (check_apb) begin
+      fork
+        apb_expect(12'h000, 32'd0);
+      join_none
+    end
+  endtask
+
+  task automatic test_reset_core();
+    bit [3:0] asid_index[8];
+    bit [3:0] zero_index[8];
+    int key;
+    asid_index = '{1, 2, 3, 4, 5, 6, 7, 8};
+    zero_index = '{0, 0, 0, 0, 0, 0, 0, 0};
+    bring_up(asid_index);
+    for (int round = 0; round < 3; round++) begin
+      l2.latency_min = round == 2 ? 10 : 30;
+      l2.latency_max = round == 2 ? 90 : 30;
+      l2.credit_delay_max = 0;
+      l2.first_credit_delay = 16;
+      l2.credit_gap_max = 0;
+      lane_percent = 40;
+      random_traffic(150);
+
+      // Eight reads held by the L2 when rst_n falls
+      for (int k = 0; k < 8; k++) void'(push_one(k, 0, pool_cold[index_of_asid(hart_asid[0])][8 * round + k], 0));
+      begin
+        int waited;
+        waited = 0;
+        while (l2.held < 8 && waited < 200) begin
+          random_traffic(1);
+          waited++;
+        end
+        if (l2.held < 8) fail($sformatf("only %0d L2 reads outstanding before the reset", l2.held));
+      end
+      core_reset();
+      l2.max_held = 0;
+      first_accesses(round + 1, 1);
+
+      // Eight cold misses after the reset: every credit must count
+      for (int k = 0; k < 8; k++) void'(push_one(k, 1, pool_cold[0][8 * round + k], 0));
+      wait_idle();
+      if (l2.max_held != 8) fail($sformatf("after reset the block held at most %0d L2 reads, expected 8", l2.max_held));
+      wait_inv_done();
+      program_roots(asid_index);
+      random_traffic(300);
+    end
+  endtask
+
+  // APB write with a reset swept over its cycles
+  task automatic test_reset_apb();
+    bit [3:0] asid_index[8];
+    bit [31:0] data;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] counter_value;
+    asid_index = '{1, 2, 3, 4, 5, 6, 7, 8};
+    bring_up(asid_index);
+
+    // presetn alone in mid-traffic
+    lane_percent = 40;
+    fork
+      random_traffic(400);
+      begin
+        wait_cycles(100);
+        apb_reset();
+        apb_expect(12'h060, ID_VALUE);
+        apb_expect(12'h004, {5'd0, root_reg[1]});
+      end
+    join
+    wait_idle();
+
+    // presetn swept over a write
+    for (int offset = 0; offset < 10; offset++) begin
+      old_value = $urandom;
+      apb_write(12'h040, old_value);
+      new_value = $urandom;
+      fork
+        begin
+          bit [31:0] rdata;
+          bit error;
+          bit completed;
+          apb_transfer(1, 12'h040, new_value, rdata, error, completed);
+        end
+        begin
+          repeat (offset) @(negedge pclk);
+          apb_reset();
+        end
+      join
+      apb_read(12'h040, data);
+      if (data != old_value && data != new_value) fail($sformatf("HITS 0x%08h after a write cut by presetn, expected 0x%08h or 0x%08h", data, old_value, new_value));
+      apb_expect(12'h000, {5'd0, root_reg[0]});
+    end
+
+    // rst_n swept over a ROOT write; the write waits for the reset
+    for (int offset = 0; offset < 40; offset += 3) begin
+      new_value = {5'd0, 27'($urandom)};
+      fork
+        begin
+          bit [31:0] rdata;
+          bit error;
+          bit completed;
+          apb_transfer(1, 12'h00C, new_value, rdata, error, completed);
+          if (!completed || error) fail("ROOT3 write cut by rst_n did not complete");
+        end
+        begin
+          wait_cycles(offset);
+          core_reset();
+        end
+      join
+      apb_read(12'h00C, data);
+      if (data != 0 && data != new_value) fail($sformatf("ROOT3 0x%08h after a write met rst_n, expected 0 or 0x%08h", data, new_value));
+      apb_write(12'h00C, 32'd0);
+      apb_expect(12'h004, 32'd0);
+      apb_expect(12'h048, 32'd0);
+    end
+
+    // Both resets together, then traffic
+    for (int offset = 0; offset < 3; offset++) begin
+      fork
+        core_reset();
+        begin
+          wait_cycles(offset * 30);
+          apb_reset();
+        end
+        begin
+          bit [31:0] rdata;
+          bit error;
+          bit completed;
+          wait_cycles(offset * 20);
+          apb_transfer(1, 12'h044, 32'h55, rdata, error, completed);
+        end
+      join
+      apb_expect(12'h060, ID_VALUE);
+      apb_read(12'h044, data);
+      if (data != 0 && data != 32'h55) fail($sformatf("MISSES 0x%08h after both resets, expected 0 or 0x55", data));
+    end
+    program_roots(asid_index);
+    random_traffic(400);
+  endtask
+
+  // Random start states before each reset
+  task automatic test_reset_mix();
+    bit [3:0] asid_index[8];
+    int choice;
+    for (int h = 0; h < 8; h++) asid_index[h] = 4'($urandom_range(8, 1));
+    bring_up(asid_index);
+    for (int round = 0; round < 6; round++) begin
+      l2.latency_min = $urandom_range(20, 1);
+      l2.latency_max = $urandom_range(92, 30);
+      l2.credit_delay_max = $urandom_range(8, 0);
+      l2.first_credit_delay = 16 + $urandom_range(4, 0);
+      l2.credit_gap_max = $urandom_range(2, 0);
+      lane_percent = $urandom_range(80, 20);
+      fault_percent = $urandom_range(20, 0);
+      auto_ack = 8'($urandom);
+      if ($urandom_range(1, 0)) start_inv($urandom_range(7, 0), $urandom_range(8, 1), $urandom_range(1, 0));
+      random_traffic($urandom_range(300, 60));
+      choice = $urandom_range(2, 0);
+      if (choice == 0) begin
+        core_reset();
+        first_accesses($urandom_range(7, 0), 1);
+      end else if (choice == 1) begin
+        fork
+          apb_reset();
+          random_traffic(60);
+        join
+        apb_expect(12'h060, ID_VALUE);
+      end else begin
+        fork
+          core_reset();
+          apb_reset();
+        join
+        first_accesses($urandom_range(7, 0), 0);
+        apb_expect(12'h000, 32'd0);
+      end
+      auto_ack = '1;
+      random_traffic(100);
+      wait_idle();
+      wait_faults_clear();
+      wait_inv_done();
+      for (int h = 0; h < 8; h++) asid_index[h] = 4'($urandom_range(8, 1));
+      program_roots(asid_index);
+    end
+    random_traffic(300);
+  endtask
+
+  // Hit latency beside a miss, and responses paired by tag
+  task automatic test_latency();
+    bit [3:0] asid_index[8];
+    bundle_t bundle;
+    lane_req_t request;
+    bit [26:0] cold;
+    bit [26:0] read_only;
+    longint reads0;
+    int latency;
+    int key;
+    asid_index = '{1, 1, 1, 1, 2, 2, 3, 3};
+    bring_up(asid_index);
+    l2.latency_min = 60;
+    l2.latency_max = 60;
+
+    // Warm two pages in every bank
+    for (int b = 0; b < 8; b++) begin
+      warm(0, bank_pages[1][b][0]);
+      warm(0, bank_pages[1][b][1]);
+    end
+    wait_idle();
+
+    // Isolated hits, then a hit behind one miss in the same bank
+    for (int b = 0; b < 8; b++) expect_hit_latency(b, 1, bank_pages[1][b][0], 0, latency);
+    for (int b = 0; b < 8; b++) begin
+      cold = page_in_bank(pool_cold[1], b);
+      if (cold == '1) begin
+        fail($sformatf("testbench: no cold page in bank %0d", b));
+        continue;
+      end
+      void'(push_one(b, 2, cold, 0));
+      wait_cycles(14);
+      expect_hit_latency((b + 3) % 8, 3, bank_pages[1][b][1], 0, latency);
+      wait_idle();
+    end
+
+    // Two lanes of one bundle on one cold page share one walk
+    cold = page_in_bank(pool_cold[1], 0, 1);
+    reads0 = l2.reads;
+    bundle.mask = 8'b0001_0001;
+    void'(make_request(0, cold, 0, request));
+    bundle.lane[0] = request;
+    void'(make_request(1, cold, 1, request));
+    bundle.lane[4] = request;
+    bundles.push_back(bundle);
+    wait_idle();
+    if (l2.reads - reads0 != 3) fail($sformatf("one cold page on two lanes made %0d L2 reads, expected 3", l2.reads - reads0));
+
+    // Two gathers of one hart: the first misses on element 5, the second hits on it
+    new_instruction(2);
+    bundle.mask = '1;
+    for (int lane = 0; lane < 8; lane++) begin
+      void'(make_request(2, lane == 5 ? page_in_bank(pool_cold[1], 3, 2) : bank_pages[1][lane][0], 0, request));
+      bundle.lane[lane] = request;
+    end
+    bundles.push_back(bundle);
+    new_instruction(2);
+    for (int lane = 0; lane < 8; lane++) begin
+      void'(make_request(2, bank_pages[1][lane][0], 0, request));
+      bundle.lane[lane] = request;
+    end
+    bundles.push_back(bundle);
+    wait_idle();
+
+    // A permission fault on element 9 before a page fault on element 3 of the same instruction
+    auto_ack[2] = 0;
+    new_instruction(2);
+    read_only = '1;
+    for (int b = 0; b < 8 && read_only == '1; b++) if (read_only_pages[1][b].size() > 0) read_only = read_only_pages[1][b][0];
+    warm(0, read_only);
+    wait_idle();
+    bundle.mask = '1;
+    for (int lane = 0; lane < 8; lane++) begin
+      void'(make_request(2, lane == 3 ? pool_fault[1][0] : bank_pages[1][lane][1], 0, request));
+      bundle.lane[lane] = request;
+    end
+    bundles.push_back(bundle);
+    bundle.mask = 8'b0000_0011;
+    void'(make_request(2, bank_pages[1][0][1], 0, request));
+    bundle.lane[0] = request;
+    void'(make_request(2, read_only, 1, request));
+    bundle.lane[1] = request;
+    bundles.push_back(bundle);
+    wait_idle();
+    wait_cycles(10);
+    auto_ack[2] = 1;
+    wait_faults_clear();
+    random_traffic(400);
+  endtask
+
+  // Fault records
+  task automatic store_fault_at(int hart, int lane, int bank, output int key);
+    send_one(lane, hart, read_only_pages[1][bank][0], 1, key);
+  endtask
+
+  task automatic ack_at(int hart, longint cycle);
+    while (cyc < cycle - 1) @(tick);
+    ack_request[hart] = 1;
+  endtask
+
+  task automatic test_faults();
+    bit [3:0] asid_index[8];
+    int key;
+    int bank;
+    int banks[$];
+    longint arrive;
+    bundle_t bundle;
+    lane_req_t request;
+    asid_index = '{1, 1, 1, 1, 1, 1, 1, 1};
+    bring_up(asid_index);
+    l2.latency_min = 20;
+    l2.latency_max = 20;
+    auto_ack = '0;
+    for (int b = 0; b < 8; b++) begin
+      if (read_only_pages[1][b].size() > 0) begin
+        banks.push_back(b);
+        warm(0, read_only_pages[1][b][0]);
+      end
+      warm(0, bank_pages[1][b][0]);
+    end
+    wait_idle();
+    if (banks.size() < 4) fail("testbench: too few read-only pages");
+
+    // A first fault teaches the bench the record delay
+    new_instruction(0);
+    store_fault_at(0, 0, banks[0], key);
+    wait_answer(key);
+    wait_cycles(6);
+    wait_faults_clear();
+
+    // A new fault in every cycle around an acknowledge, with and without a pending record
+    for (int pending = 0; pending < 2; pending++) begin
+      for (int offset = -4; offset <= 4; offset++) begin
+        new_instruction(0);
+        store_fault_at(0, 0, banks[0], key);
+        if (pending == 1) begin
+          new_instruction(0);
+          store_fault_at(0, 1, banks[1], key);
+        end
+        wait_answer(key);
+        wait_cycles(4);
+        new_instruction(0);
+        store_fault_at(0, 2, banks[2], key);
+        @(tick);
+        arrive = taken_at[key] + HIT_LATENCY + (fault_delay < 0 ? 1 : fault_delay);
+        ack_at(0, arrive - 2 + offset);
+        if (pending == 1) begin
+          wait_cycles(3);
+          ack_at(0, cyc + 1);
+        end
+        wait_cycles(12);
+        wait_faults_clear();
+      end
+    end
+
+    // Acknowledges before a record is shown, and held for two cycles
+    for (int offset = -3; offset <= 1; offset++) begin
+      new_instruction(0);
+      store_fault_at(0, 0, banks[0], key);
+      @(tick);
+      arrive = taken_at[key] + HIT_LATENCY + fault_delay;
+      ack_at(0, arrive + offset);
+      @(tick);
+      ack_request[0] = 1;
+      wait_cycles(8);
+      wait_faults_clear();
+    end
+
+    // Several faults of one hart in one cycle on different lanes
+    for (int presented = 0; presented < 2; presented++) begin
+      if (presented == 1) begin
+        new_instruction(1);
+        store_fault_at(1, 0, banks[0], key);
+        wait_answer(key);
+      end
+      new_instruction(1);
+      bundle.mask = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (k == 2) new_instruction(1);
+        void'(make_request(1, read_only_pages[1][banks[k]][0], k != 0, request));
+        bundle.mask[banks[k]] = 1;
+        bundle.lane[banks[k]] = request;
+      end
+      bundles.push_back(bundle);
+      wait_idle();
+      wait_cycles(4);
+      wait_faults_clear();
+    end
+
+    // Older and younger instructions' faults crossing
+    for (int order = 0; order < 2; order++) begin
+      new_instruction(2);
+      send_one(0, 2, order == 0 ? pool_fault[1][0] : read_only_pages[1][banks[0]][0], 1, key);
+      new_instruction(2);
+      send_one(1, 2, order == 0 ? read_only_pages[1][banks[1]][0] : pool_fault[1][1], 1, key);
+      new_instruction(2);
+      send_one(2, 2, read_only_pages[1][banks[2]][0], 1, key);
+      wait_idle();
+      wait_cycles(6);
+      ack_request[2] = 1;
+      wait_cycles(6);
+      wait_faults_clear();
+    end
+
+    // Random faults on every hart
+    auto_ack = '1;
+    ack_percent = 20;
+    fault_percent = 40;
+    lane_percent = 40;
+    l2.latency_min = 1;
+    l2.latency_max = 30;
+    random_traffic(600);
+  endtask
+
+
+  // Watchdog
+  initial begin
+    longint limit_ns;
+    if (!$value$plusargs("watchdog_ns=%d", limit_ns)) limit_ns = 400000;
+    #(limit_ns * 1.0);
+    $display("[%0t ns] CHECK FAILED: watchdog expired", $time);
+    errors++;
+    finish_fail();
+  end
+
+  // Test selection
+  initial begin
+    int seed;
+    for (int hart = 0; hart < 8; hart++) begin
+      records[hart] = new();
+      cur_id[hart] = 4'd15;
+      cur_elem[hart] = 256;
+      elem_limit[hart] = 0;
+      ack_taken_at[hart] = -10;
+    end
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("request_timeout=%d", request_timeout));
+    void'($urandom(seed));
+    build_tables();
+    $display("test %s seed %0d", test_name, seed);
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random(seed);
+      "invalidate": test_invalidate();
+      "walks": test_walks();
+      "apb": test_apb();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_mix": test_reset_mix();
+      "latency": test_latency();
+      "faults": test_faults();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle();
+    wait_faults_clear();
+    wait_inv_done();
+    wait_cycles(20);
+    $display("FIGURE cycles %0d", cyc);
+    $display("responses %0d, faults %0d, L2 reads %0d, most L2 reads held %0d, longest wait %0d cycles", responses,
+             fault_responses, l2.reads, l2.max_held, longest_wait);
+    if (errors > 0) begin
+      finish_fail();
+    end else begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
