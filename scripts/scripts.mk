@@ -1,0 +1,118 @@
+# Own checks: what the signoff command does not measure
+
+OWN := build/own_checks
+export PYTHONDONTWRITEBYTECODE := 1
+OWN_TOP_NETLIST ?= build/vtlb/1_synth.v
+OWN_BANK_NETLIST ?= build/vtlb_bank/1_synth.v
+OWN_TOP_DB ?= build/vtlb/6_final.odb
+OWN_BANK_DB ?= build/vtlb_bank/6_final.odb
+OWN_BANK_PLACED ?= build/vtlb_bank/4_place.odb
+OWN_TOP_PLACED ?= build/vtlb/4_place.odb
+OWN_STA = timeout 7200 sta -no_init -exit -threads 2
+OWN_OPENROAD = timeout 3600 openroad -no_init -exit -threads 2
+
+# Run a check on a bad input and pass only if it fails with a FAIL line
+# $(call own_expect_fail,NAME,COMMAND)
+own_expect_fail = mkdir -p $(OWN)/selftest; \
+  if $(2) > $(OWN)/selftest/$(1).log 2>&1; then \
+    cat $(OWN)/selftest/$(1).log; echo "SELFTEST FAIL $(1): the check passed on a bad input"; exit 1; fi; \
+  grep -m1 "FAIL" $(OWN)/selftest/$(1).log || { cat $(OWN)/selftest/$(1).log; echo "SELFTEST FAIL $(1): no FAIL line"; exit 1; }; \
+  echo "SELFTEST PASS $(1)"
+
+.PHONY: own-checks own-checks-selftest reset-xcheck reset-xcheck-netlist vt-mix scan-shift scan-shift-top \
+        flat-timing flat-skew sram-power clock-slew utilization \
+        reset-xcheck-selftest vt-mix-selftest scan-shift-selftest flat-timing-selftest flat-skew-selftest \
+        sram-power-selftest clock-slew-selftest utilization-selftest
+
+own-checks: reset-xcheck reset-xcheck-netlist vt-mix scan-shift scan-shift-top flat-timing flat-skew sram-power \
+            clock-slew utilization
+
+own-checks-selftest: reset-xcheck-selftest vt-mix-selftest scan-shift-selftest flat-timing-selftest \
+                     flat-skew-selftest sram-power-selftest clock-slew-selftest utilization-selftest
+
+# Four-state reset simulation
+reset-xcheck:
+	python3 scripts/reset_xcheck.py --out $(OWN)/reset_rtl
+
+reset-xcheck-netlist:
+	python3 scripts/reset_xcheck.py --netlist $(OWN_TOP_NETLIST) --netlist $(OWN_BANK_NETLIST) --out $(OWN)/reset_netlist
+
+# A top whose vu_req_ready is unknown and whose other outputs are 0
+reset-xcheck-selftest:
+	mkdir -p $(OWN)/selftest
+	awk '/^module vtlb/,/^\);/' rtl/vtlb.sv > $(OWN)/selftest/vtlb_unknown_ready.sv
+	grep -o 'output logic *\(\[[^]]*\]\)* *[a-z_0-9]*' rtl/vtlb.sv | awk '{print $$NF}' | grep -v '^vu_req_ready$$' | \
+	  sed 's/.*/  assign & = '"'"'0;/' >> $(OWN)/selftest/vtlb_unknown_ready.sv
+	printf "  assign vu_req_ready = 1'bx;\nendmodule\n" >> $(OWN)/selftest/vtlb_unknown_ready.sv
+	@$(call own_expect_fail,reset-xcheck,python3 scripts/reset_xcheck.py --netlist $(OWN)/selftest/vtlb_unknown_ready.sv --out $(OWN)/selftest/reset)
+
+# SLVT share at each level
+vt-mix:
+	python3 scripts/vt_mix.py vtlb_bank=$(OWN_BANK_DB) vtlb=$(OWN_TOP_DB) --scratch $(OWN)/vt_mix
+
+vt-mix-selftest:
+	mkdir -p $(OWN)/selftest
+	printf 'module vtlb_bank (a, y);\n input a;\n output y;\n wire n;\n INVx1_ASAP7_75t_SL u0 (.A(a), .Y(n));\n INVx1_ASAP7_75t_SL u1 (.A(n), .Y(y));\n TIELOx1_ASAP7_75t_R u2 ();\nendmodule\n' > $(OWN)/selftest/slvt_heavy.v
+	@$(call own_expect_fail,vt-mix,python3 scripts/vt_mix.py vtlb_bank=$(OWN)/selftest/slvt_heavy.v)
+
+# Scan shift through every chain
+scan-shift:
+	python3 scripts/scan_shift.py vtlb_bank $(OWN_BANK_PLACED) --out $(OWN)/scan_bank
+
+scan-shift-top:
+	python3 scripts/scan_shift.py vtlb $(OWN_TOP_PLACED) $(OWN_BANK_PLACED) --out $(OWN)/scan_top --timeout 7200
+
+# Two chains of two flops; the second flop of chain 1 has its clock tied low
+scan-shift-selftest:
+	mkdir -p $(OWN)/selftest
+	printf '%s\n' 'module scan_stuck (clk, scan_en, scan_in, scan_out);' ' input clk, scan_en;' ' input [1:0] scan_in;' \
+	  ' output [1:0] scan_out;' ' wire a, b, c;' \
+	  ' SDFHx1_ASAP7_75t_R f0 (.CLK(clk), .D(1'"'"'b0), .SE(scan_en), .SI(scan_in[0]), .QN(a));' \
+	  ' SDFHx1_ASAP7_75t_R f1 (.CLK(clk), .D(1'"'"'b0), .SE(scan_en), .SI(a), .QN(scan_out[0]));' \
+	  ' SDFHx1_ASAP7_75t_R f2 (.CLK(clk), .D(1'"'"'b0), .SE(scan_en), .SI(scan_in[1]), .QN(b));' \
+	  ' SDFHx1_ASAP7_75t_R f3 (.CLK(1'"'"'b0), .D(1'"'"'b0), .SE(scan_en), .SI(b), .QN(c));' \
+	  ' BUFx2_ASAP7_75t_R b0 (.A(c), .Y(scan_out[1]));' 'endmodule' > $(OWN)/selftest/scan_stuck.v
+	@$(call own_expect_fail,scan-shift,python3 scripts/scan_shift.py scan_stuck $(OWN)/selftest/scan_stuck.v --out $(OWN)/selftest/scan)
+
+# Flat timing and skew across both levels, after routing
+flat-timing:
+	for mode in func shift; do for corner in slow fast; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(OWN_STA) scripts/flat_timing.tcl || exit 1; done; done
+
+flat-skew:
+	for mode in func shift; do for corner in slow fast; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(OWN_STA) scripts/flat_skew.tcl || exit 1; done; done
+
+flat-timing-selftest:
+	@$(call own_expect_fail,flat-timing,FLAT_BANK_NETLIST=$(OWN)/selftest/no_such_netlist.v $(OWN_STA) scripts/flat_timing.tcl)
+
+flat-skew-selftest:
+	@$(call own_expect_fail,flat-skew,FLAT_TOP_SPEF=$(OWN)/selftest/no_such_folder $(OWN_STA) scripts/flat_skew.tcl)
+
+# SRAM power in the sign-off power report
+sram-power:
+	python3 scripts/sram_power.py build/signoff/vtlb_bank/power/instances.tsv
+
+sram-power-selftest:
+	mkdir -p $(OWN)/selftest
+	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nu_sram0/u_macro\tfakeram7_64x256\t0.0028\t0\t0\t0.0028\nu_sram1/u_macro\tfakeram7_64x256\t0.0009\t0\t0\t0.0009\n' > $(OWN)/selftest/instances.tsv
+	@$(call own_expect_fail,sram-power,python3 scripts/sram_power.py $(OWN)/selftest/instances.tsv)
+
+# Clock-pin slew, where an SDC limits it
+clock-slew:
+	SLEW_SDC="constraints/vtlb_bank.func.sdc constraints/vtlb_bank.shift.sdc" SLEW_ODB=$(OWN_BANK_DB) \
+	  SLEW_SPEF=build/signoff/vtlb_bank/parasitics $(OWN_OPENROAD) scripts/clock_slew.tcl
+	SLEW_SDC="constraints/vtlb.func.sdc constraints/vtlb.shift.sdc" SLEW_ODB=$(OWN_TOP_DB) \
+	  SLEW_SPEF=build/signoff/vtlb/parasitics $(OWN_OPENROAD) scripts/clock_slew.tcl
+
+clock-slew-selftest:
+	mkdir -p $(OWN)/selftest
+	printf 'create_clock -name clk -period 1000 [get_ports clk]\nset_max_transition 20 -clock_path [get_clocks clk]\n' > $(OWN)/selftest/slew_limit.sdc
+	@$(call own_expect_fail,clock-slew,SLEW_SDC=$(OWN)/selftest/slew_limit.sdc SLEW_ODB=$(OWN)/selftest/no_such.odb SLEW_SPEF=$(OWN)/selftest $(OWN_OPENROAD) scripts/clock_slew.tcl)
+
+# Utilization and channels
+utilization:
+	BANK_ODB=$(OWN_BANK_DB) TOP_ODB=$(OWN_TOP_DB) $(OWN_OPENROAD) scripts/utilization.tcl
+
+utilization-selftest:
+	@$(call own_expect_fail,utilization,BANK_ODB=$(OWN)/selftest/no_such.odb $(OWN_OPENROAD) scripts/utilization.tcl)
