@@ -230,6 +230,16 @@ each other hart is stopped and its requests go back to waiting. A stopped
 slot belongs to no hart, and is reused only after its outstanding L2 read
 has returned. A hart's own waiting misses never stop its own walks.
 
+Walks are granted round robin over harts, and each hart has its own round
+robin over banks. A bank sends a hart's waiting misses oldest first. So once
+a miss of hart *h* has its miss-merge entry, and while *h* may be granted
+(it holds fewer than two slots, or no other hart waits), no other hart is
+granted two walks before *h* is granted one, and *h* is granted at most
+seven walks in other banks between two walks of bank *b*. The miss is then
+granted before any other hart is granted 32 more walks. No bound is given
+for a request that waits for a free miss-merge entry, since that wait
+depends on how the traffic spreads over the banks and on the L2's latency.
+
 Fault records
 -------------
 
