@@ -1,0 +1,95 @@
+# Bank partition vtlb_bank: ORFS synthesis, then the project's own stages
+
+BANK_OUT ?= build/vtlb_bank
+BANK_SCRATCH ?= build/flow_bank
+BANK_ORFS := $(BANK_SCRATCH)/orfs
+BANK_ORFS_RESULTS := $(BANK_ORFS)/results/asap7/vtlb_bank/base
+BANK_ORFS_REPORTS := $(BANK_ORFS)/reports/asap7/vtlb_bank/base
+
+# Outline width in um, from synthesis: 2994 um2 of cells with scan flops and
+# 3112 um2 of SRAMs at 54% of a 99.36 um tall core give 113.8 um, plus the
+# 1.08 um margins, rounded to the 0.192 um grid.
+BANK_WIDTH ?= 115.968
+
+# No asynchronous flops in the bank: rst_n arrives synchronized, and scan
+# flops have no asynchronous reset.
+BANK_DONT_USE := $(ASAP7_DONT_USE) DFFASRHQNx1_*
+
+BANK_RTL := $(wildcard rtl/vtlb_pkg.sv rtl/vtlb_clock_gate.sv rtl/vtlb_sram.sv rtl/vtlb_bank*.sv)
+BANK_TCL := flow/common/flow.tcl flow/common/scan.tcl
+BANK_FUNC_SDC := constraints/vtlb_bank.func.sdc
+BANK_ENV = BANK_OUT=$(BANK_OUT) BANK_SCRATCH=$(BANK_SCRATCH) BANK_WIDTH=$(BANK_WIDTH) ASAP7_DONT_USE='$(BANK_DONT_USE)'
+
+.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-views bank-image bank-early \
+        bank-check bank-check-broken bank-guards
+
+bank-synth: $(BANK_OUT)/1_synth.v
+bank-floorplan: $(BANK_OUT)/2_floorplan.odb
+bank-pdn: $(BANK_OUT)/3_pdn.odb
+bank-place: $(BANK_OUT)/4_place.odb
+bank-views: $(BANK_OUT)/vtlb_bank.lef $(BANK_OUT)/vtlb_bank_slow.lib $(BANK_OUT)/vtlb_bank_fast.lib
+bank-image: $(BANK_OUT)/place.png
+
+# Synthesis
+$(BANK_OUT)/1_synth.v: $(BANK_RTL) $(BANK_FUNC_SDC) flow/bank/config.mk
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/bank/config.mk WORK_HOME=$(CURDIR)/$(BANK_ORFS) \
+	  DONT_USE_CELLS='$(BANK_DONT_USE)' synth
+	mkdir -p $(BANK_OUT)/reports
+	cp $(BANK_ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(BANK_ORFS_REPORTS)/synth_stat.txt $(BANK_OUT)/reports/1_synth_stat.txt
+
+# Own stages
+$(BANK_OUT)/2_floorplan.odb: $(BANK_OUT)/1_synth.v flow/bank/bank.mk flow/bank/floorplan.tcl $(BANK_TCL) $(BANK_FUNC_SDC)
+	$(call openroad_stage,flow/bank/floorplan.tcl,$(BANK_OUT)/logs/2_floorplan.log,$(BANK_ENV))
+
+$(BANK_OUT)/3_pdn.odb: $(BANK_OUT)/2_floorplan.odb flow/bank/pdn.tcl $(BANK_TCL)
+	$(call openroad_stage,flow/bank/pdn.tcl,$(BANK_OUT)/logs/3_pdn.log,$(BANK_ENV))
+
+$(BANK_OUT)/4_place.odb: $(BANK_OUT)/3_pdn.odb flow/bank/place.tcl $(BANK_TCL) $(BANK_FUNC_SDC)
+	$(call openroad_stage,flow/bank/place.tcl,$(BANK_OUT)/logs/4_place.log,$(BANK_ENV))
+
+# Views for the top
+$(BANK_OUT)/vtlb_bank.lef: $(BANK_OUT)/4_place.odb flow/bank/abstract.tcl
+	$(call openroad_stage,flow/bank/abstract.tcl,$(BANK_OUT)/logs/abstract.log,$(BANK_ENV))
+
+# One corner per session: with both loaded, the fast view would take the
+# slow corner's clock to output.
+$(BANK_OUT)/vtlb_bank_%.lib: $(BANK_OUT)/4_place.odb flow/bank/timing_view.tcl $(BANK_FUNC_SDC)
+	$(call openroad_stage,flow/bank/timing_view.tcl,$(BANK_OUT)/logs/view_$*.log,$(BANK_ENV) VIEW_CORNER=$*)
+
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+KIT_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(KIT_LEF)/fakeram7_64x256.lef
+
+$(BANK_OUT)/place.png: $(BANK_OUT)/4_place.odb flow/bank/image.tcl flow/common/layout_image.py
+	$(call openroad_stage,flow/bank/image.tcl,$(BANK_SCRATCH)/logs/image.log,$(BANK_ENV))
+	klayout -zz -r flow/common/layout_image.py -rd layout=$(BANK_SCRATCH)/4_place.def \
+	  -rd lefs="$(KIT_LEFS)" -rd png=$@ -rd width=900 -rd height=860
+	test -s $@
+
+# Constraints and taps, judged before routing
+bank-early: $(BANK_OUT)/4_place.odb
+	signoff run signoff/vtlb_bank.toml --early $(BANK_OUT)/4_place.odb --out build/signoff/vtlb_bank.early -j 2
+
+# Floorplan and scan targets
+bank-check: $(BANK_OUT)/4_place.odb
+	CHECK_LEVEL=bank CHECK_DB=$(BANK_OUT)/4_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The check must fail on a copy with a flipped macro, a pin off its track and
+# a cut chain.
+bank-check-broken: $(BANK_OUT)/4_place.odb
+	$(call openroad_stage,flow/bank/break_copy.tcl,$(BANK_SCRATCH)/logs/break_copy.log,$(BANK_ENV))
+	if CHECK_LEVEL=bank CHECK_DB=$(BANK_SCRATCH)/broken.odb openroad -no_init -exit scripts/check_floorplan.tcl \
+	  > $(BANK_SCRATCH)/logs/check_broken.log 2>&1; then \
+	  echo "check_floorplan passed a broken layout"; exit 1; fi
+	grep -E '^FAIL' $(BANK_SCRATCH)/logs/check_broken.log
+
+# Each stage guard must stop the flow on its bad input
+BANK_GUARDS := sdc_object unconstrained macro supply
+bank-guards: $(BANK_OUT)/4_place.odb
+	mkdir -p $(BANK_SCRATCH)/logs
+	@for guard in $(BANK_GUARDS); do \
+	  if $(BANK_ENV) GUARD=$$guard $(OPENROAD) flow/bank/guards.tcl > $(BANK_SCRATCH)/logs/guard_$$guard.log 2>&1; then \
+	    echo "guard $$guard: the flow went on"; exit 1; fi; \
+	  echo "guard $$guard stopped the flow: $$(grep -m1 -E '^\[ERROR|^Error' $(BANK_SCRATCH)/logs/guard_$$guard.log)"; \
+	done

@@ -1,0 +1,230 @@
+# Scan flop swap and chain stitching by location
+
+# Replace every DFFHQNx<n> by SDFHx<n> of the same flavour. With SE low the
+# scan flop's QN has the same function. odb cannot swap masters with a
+# different pin count, so each flop is destroyed and created again under its
+# own name and nets.
+proc swap_scan_flops {enable_port} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm $enable_port] getNet]
+  if {$enable eq "NULL"} {
+    error "scan enable port $enable_port drives no net"
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavor]} continue
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$flop findITerm $pin] connect $net
+      }
+    }
+    [$flop findITerm SE] connect $enable
+    incr swapped
+  }
+  return $swapped
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A net for the pin, created if the pin has none
+proc pin_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The first port buffer on a port's net, if any
+proc port_buffer {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc place_near_port {inst bterm} {
+  set box [$bterm getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  $inst setLocation [expr {max([$box xMin], [$core xMin])}] [expr {max([$box yMin], [$core yMin])}]
+  $inst setPlacementStatus PLACED
+}
+
+# Chain head: the net that feeds the first SI, behind a buffer at the port
+proc scan_head {port buffer_master} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${port}_pad"]
+    $bterm connect $net
+  }
+  set buffer [port_buffer $net]
+  if {$buffer eq ""} {
+    set buffer [odb::dbInst_create $block $buffer_master "${port}_buffer"]
+    [$buffer findITerm A] connect $net
+    place_near_port $buffer $bterm
+  }
+  return [pin_net [$buffer findITerm Y] "${port}_buffered"]
+}
+
+# Chain tail: the last QN drives the port through a buffer
+proc scan_tail {port tail_net buffer_master} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set driver ""
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+  }
+  if {$driver eq ""} {
+    $bterm disconnect
+    set net [odb::dbNet_create $block "${port}_pad"]
+    $bterm connect $net
+    set driver [odb::dbInst_create $block $buffer_master "${port}_buffer"]
+    [$driver findITerm Y] connect $net
+    place_near_port $driver $bterm
+  }
+  set input [$driver findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $tail_net
+}
+
+# Stitch every scan flop into count chains of equal length by location. The
+# core is cut into count horizontal bands of equal flop count. Each chain runs
+# east along the lower half of its band and back west along the upper half,
+# so both of its ends lie near the pins on the west edge.
+proc stitch_scan_chains {count in_port out_port buffer_cell} {
+  set buffer_master [[ord::get_db] findMaster $buffer_cell]
+  if {$buffer_master eq "NULL"} {
+    error "no cell $buffer_cell"
+  }
+  set flops {}
+  foreach inst [scan_flops] {
+    lassign [inst_center $inst] x y
+    lappend flops [list $inst $x $y]
+  }
+  set flops [lsort -integer -index 2 $flops]
+  set total [llength $flops]
+  if {$total < $count} {
+    error "$total scan flops for $count chains"
+  }
+  set lengths {}
+  set start 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set end [expr {($chain + 1) * $total / $count}]
+    set band [lrange $flops $start [expr {$end - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set outward [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set inward [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+    set net [scan_head "$in_port\[$chain\]" $buffer_master]
+    foreach entry [concat $outward $inward] {
+      set flop [lindex $entry 0]
+      [$flop findITerm SI] connect $net
+      set net [pin_net [$flop findITerm QN] "[$flop getName]_scan"]
+    }
+    scan_tail "$out_port\[$chain\]" $net $buffer_master
+    lappend lengths [expr {$end - $start}]
+    set start $end
+  }
+  return $lengths
+}
+
+# Loads reached from a net through buffers and inverters: scan inputs and
+# port names
+proc scan_fanout {net} {
+  set inputs {}
+  set ports {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend inputs $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return [list $inputs $ports]
+}
+
+# Walk each chain from its port and return the flop counts, so the report
+# shows the chains as stitched, not as planned
+proc trace_scan_chains {count in_port out_port} {
+  set block [ord::get_db_block]
+  set limit [llength [scan_flops]]
+  set lengths {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set net [[$block findBTerm "$in_port\[$chain\]"] getNet]
+    set length 0
+    while {1} {
+      if {$net eq "NULL"} {
+        error "chain $chain is open after $length flops"
+      }
+      lassign [scan_fanout $net] inputs ports
+      if {[llength $inputs] > 1} {
+        error "chain $chain forks after $length flops"
+      }
+      if {[llength $inputs] == 1} {
+        if {[incr length] > $limit} {
+          error "chain $chain runs in a loop"
+        }
+        set net [[[lindex $inputs 0] findITerm QN] getNet]
+        continue
+      }
+      if {"$out_port\[$chain\]" ni $ports} {
+        error "chain $chain does not reach $out_port\[$chain\]"
+      }
+      break
+    }
+    lappend lengths $length
+  }
+  return $lengths
+}
