@@ -14,15 +14,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "vtlb_tb",
+    "files": [
+      "rtl/vtlb_sync.sv",
+      "rtl/vtlb_reset_sync.sv",
+      "rtl/vtlb_lane_in.sv",
+      "rtl/vtlb_req_xbar.sv",
+      "rtl/vtlb_rsp_xbar.sv",
+      "rtl/vtlb_fault_regs.sv",
+      "rtl/vtlb_inv_ctrl.sv",
+      "rtl/vtlb_walk_cache.sv",
+      "rtl/vtlb_walk_sharer.sv",
+      "rtl/vtlb_apb_regs.sv",
+      "rtl/vtlb.sv",
+      "model/vtlb_ref_model.sv",
+      "tb/vtlb_l2_model.sv",
+      "tb/vtlb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=invalidate +seed=4",
+      "+test=walks",
+      "+test=apb",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_mix +seed=5",
+      "+test=latency",
+      "+test=faults"
+    ],
+    "instance": "dut.u_bank0"
+  },
   "spec": "doc/interface.rst",
   "model": null,
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/bank/config.mk", "sdc": ["constraints/vtlb_bank.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bank/config.mk",
+    "sdc": [
+      "constraints/vtlb_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
