@@ -375,8 +375,10 @@ Port                                      Rule
 ``clk`` domain outputs                    0 from the fourth ``clk`` edge after
                                           ``rst_n`` falls until ``rst_n`` rises
 ``vu_req_ready``                          0 until every bank has left reset
-``hart_inv_valid``, ``hart_fault_ack``    Ignored while ``rst_n`` is low and in
-                                          the first eight cycles after it rises
+``hart_inv_valid``, ``hart_fault_ack``    Ignored while ``rst_n`` is low; in the
+                                          first eight cycles after it rises a
+                                          pulse may be taken or ignored, and
+                                          from the ninth every pulse is taken
 ``l2_req_credit``, ``l2_rsp_valid``       Ignored while ``rst_n`` is low; the
                                           first credit comes no earlier than 16
                                           cycles after ``rst_n`` rises
