@@ -1,0 +1,28 @@
+# Tablan-VTLB build
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include flow/common/common.mk
+include flow/bank/bank.mk
+include flow/top/top.mk
+include model/model.mk
+include scripts/scripts.mk
+
+.PHONY: all check check-function check-flow
+
+all: bank-place top-place
+
+# Continuous integration: the README's test command
+CI_CORES ?= 8
+CI_OUT ?= build/ci
+
+check: check-function check-flow
+
+check-function:
+	signoff run signoff/vtlb.toml --only lock,design,bench,mutants --out $(CI_OUT)/vtlb.function -j $(CI_CORES)
+	signoff run signoff/vtlb_bank.toml --only lock,design,bench,mutants --out $(CI_OUT)/vtlb_bank.function -j $(CI_CORES)
+
+# The partition through placement with its guards and floorplan check,
+# then each level's constraints before routing
+check-flow: bank-place bank-guards bank-check bank-check-broken bank-early top-synth
+	signoff run signoff/vtlb.toml --early $(TOP_OUT)/1_synth.v --out $(CI_OUT)/vtlb.early -j $(CI_CORES)
