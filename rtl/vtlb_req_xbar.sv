@@ -74,19 +74,18 @@ module vtlb_req_xbar
   endfunction
 
   // Lane requests by bank
-  request_t         lane_request [LANES];
-  logic [LANES-1:0] wants [BANKS];
-  logic [LANES-1:0] grant [BANKS];
+  request_t [LANES-1:0]         lane_request;
+  logic [BANKS-1:0][LANES-1:0] grant;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    assign lane_request[lane].vpn = lane_vpn[lane*VPN_W +: VPN_W];
-    assign lane_request[lane].asid = lane_asid[lane*ASID_W +: ASID_W];
-    assign lane_request[lane].hart = lane_hart[lane*HART_W +: HART_W];
-    assign lane_request[lane].id = lane_id[lane*ID_W +: ID_W];
-    assign lane_request[lane].elem = lane_elem[lane*ELEM_W +: ELEM_W];
-    assign lane_request[lane].store = lane_store[lane];
-    assign lane_request[lane].lane = LANE_W'(lane);
-    assign lane_request[lane].epoch = lane_epoch[lane];
+    assign lane_request[lane] = {lane_vpn[lane*VPN_W +: VPN_W],
+                                 lane_asid[lane*ASID_W +: ASID_W],
+                                 lane_hart[lane*HART_W +: HART_W],
+                                 lane_id[lane*ID_W +: ID_W],
+                                 lane_elem[lane*ELEM_W +: ELEM_W],
+                                 lane_store[lane],
+                                 LANE_W'(lane),
+                                 lane_epoch[lane]};
   end
 
   always_comb begin
@@ -106,16 +105,17 @@ module vtlb_req_xbar
     logic                send;
     logic                sent_q;
     logic                seen;
+    logic [LANES-1:0]    wants;
     request_t            chosen;
     request_t            held;
 
     always_comb begin
       for (int lane = 0; lane < LANES; lane++) begin
-        wants[bank][lane] = lane_valid[lane] && (lane_bank[lane*BANK_W +: BANK_W] == BANK_W'(bank));
+        wants[lane] = lane_valid[lane] && (lane_bank[lane*BANK_W +: BANK_W] == BANK_W'(bank));
       end
     end
 
-    assign grant[bank] = (credits != '0) ? round_robin(wants[bank], last) : '0;
+    assign grant[bank] = (credits != '0) ? round_robin(wants, last) : '0;
     assign send = grant[bank] != '0;
 
     always_comb begin

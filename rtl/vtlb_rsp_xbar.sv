@@ -100,10 +100,11 @@ module vtlb_rsp_xbar
   endfunction
 
   // Bank side: R3, buffer and credits
-  logic [BANKS-1:0]  head_valid;
-  entry_t            head [BANKS];
-  logic [BANKS-1:0]  taken;
-  logic [BANKS-1:0]  grant [LANES];
+  logic [BANKS-1:0]               head_valid;
+  logic [BANKS-1:0][LANE_W-1:0]   head_lane;
+  response_t [BANKS-1:0]          head_response;
+  logic [BANKS-1:0]               taken;
+  logic [LANES-1:0][BANKS-1:0]    grant;
 
   always_comb begin
     taken = '0;
@@ -115,7 +116,8 @@ module vtlb_rsp_xbar
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic                 r3_valid;
     entry_t               r3;
-    entry_t               buffer [ENTRIES];
+    entry_t [ENTRIES-1:0] buffer;
+    entry_t               head;
     logic [POINTER_W-1:0] read_pointer;
     logic [POINTER_W-1:0] write_pointer;
     logic [COUNT_W-1:0]   count;
@@ -149,7 +151,9 @@ module vtlb_rsp_xbar
     // uncontended response spends no cycle in the buffer.
     assign buffer_empty = count == '0;
     assign head_valid[bank] = r3_valid || !buffer_empty;
-    assign head[bank] = buffer_empty ? r3 : buffer[read_pointer];
+    assign head = buffer_empty ? r3 : buffer[read_pointer];
+    assign head_lane[bank] = head.lane;
+    assign head_response[bank] = head.response;
     assign push = r3_valid && !(buffer_empty && taken[bank]);
     assign pop = !buffer_empty && taken[bank];
 
@@ -220,7 +224,7 @@ module vtlb_rsp_xbar
 
     always_comb begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        wants[bank] = head_valid[bank] && (head[bank].lane == LANE_W'(lane));
+        wants[bank] = head_valid[bank] && (head_lane[bank] == LANE_W'(lane));
       end
     end
 
@@ -231,7 +235,7 @@ module vtlb_rsp_xbar
       chosen = '0;
       for (int bank = 0; bank < BANKS; bank++) begin
         if (grant[lane][bank]) begin
-          chosen = chosen | head[bank].response;
+          chosen = chosen | head_response[bank];
         end
       end
     end

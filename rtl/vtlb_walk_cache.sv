@@ -46,6 +46,7 @@ module vtlb_walk_cache
   logic [ENTRIES-1:0][ASID_W-1:0] entry_asid;
   logic [ENTRIES-1:0][PPN_W-1:0]  entry_ppn;
   logic [ENTRIES-1:0][PERM_W-1:0] entry_perm;
+  logic [ENTRIES-1:0]             entry_global;
   logic [ENTRY_W-1:0]             victim;
 
   // Level-2 entries keep VPN[26:18] with the low nine tag bits at zero
@@ -68,7 +69,7 @@ module vtlb_walk_cache
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       logic space;
-      space = entry_perm[e][PERM_G] || (entry_asid[e] == lookup_asid);
+      space = entry_global[e] || (entry_asid[e] == lookup_asid);
       match1[e] = entry_valid[e] && entry_level1[e] && space && (entry_tag[e] == lookup_tag1);
       match2[e] = entry_valid[e] && !entry_level1[e] && space && (entry_tag[e] == lookup_tag2);
     end
@@ -118,7 +119,7 @@ module vtlb_walk_cache
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       logic space;
-      space = entry_perm[e][PERM_G] || insert_perm[PERM_G] || (entry_asid[e] == insert_asid);
+      space = entry_global[e] || insert_perm[PERM_G] || (entry_asid[e] == insert_asid);
       conflict[e] = entry_valid[e] && (entry_level1[e] == insert_level1) && space && (entry_tag[e] == insert_tag);
     end
   end
@@ -147,7 +148,7 @@ module vtlb_walk_cache
       entry_valid <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (inv_start && (inv_all || (!entry_perm[e][PERM_G] && entry_asid[e] == inv_asid))) begin
+        if (inv_start && (inv_all || (!entry_global[e] && entry_asid[e] == inv_asid))) begin
           entry_valid[e] <= 1'b0;
         end else if (write[e]) begin
           entry_valid[e] <= 1'b1;
@@ -200,6 +201,7 @@ module vtlb_walk_cache
     assign entry_asid[e] = asid;
     assign entry_ppn[e] = ppn;
     assign entry_perm[e] = perm;
+    assign entry_global[e] = perm[PERM_G];
   end
 
 endmodule

@@ -187,11 +187,13 @@ module vtlb_walk_sharer
       waiting = waiting | wait_q[b];
     end
     for (int h = 0; h < HARTS; h++) begin
+      logic [SLOTS-1:0] held;
       other_waiting[h] = (waiting & ~(HARTS'(1) << h)) != '0;
       for (int s = 0; s < SLOTS; s++) begin
-        held_by[h][s] = owned[s] && (slot_hart[s] == HART_W'(h));
+        held[s] = owned[s] && (slot_hart[s] == HART_W'(h));
       end
-      held_two[h] = (held_by[h] & (held_by[h] - 1'b1)) != '0;
+      held_by[h] = held;
+      held_two[h] = (held & (held - 1'b1)) != '0;
     end
   end
 
@@ -247,9 +249,7 @@ module vtlb_walk_sharer
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      for (int h = 0; h < HARTS; h++) begin
-        candidate[b][h] = wait_q[b][h] && !(held_two[h] && other_waiting[h]);
-      end
+      candidate[b] = wait_q[b] & ~(held_two & other_waiting);
     end
   end
 
@@ -266,7 +266,9 @@ module vtlb_walk_sharer
       for (int h = 0; h < HARTS; h++) begin
         logic [BANKS-1:0] column;
         for (int b = 0; b < BANKS; b++) begin
-          column[b] = candidate[b][h];
+          logic [HARTS-1:0] row;
+          row = candidate[b];
+          column[b] = row[h];
         end
         hart_any_q[h] <= column != '0;
         bank_choice_q[h] <= round_robin(column, bank_pointer[h]);
@@ -306,6 +308,7 @@ module vtlb_walk_sharer
 
   // Walk cache lookup
   logic [SLOTS-1:0]  lookup_pick;
+  logic [VPN_W-1:9]  lookup_pick_vpn;
   logic [2:0]        lookup_pointer;
   logic              lookup_valid_q;
   logic [SLOT_W-1:0] lookup_slot_q;
@@ -327,6 +330,16 @@ module vtlb_walk_sharer
     lookup_pick = round_robin(ready, lookup_pointer);
   end
 
+  // The picked VPN goes through a whole-word temporary because Icarus cannot
+  // take a part select after a variable index into a packed array.
+  always_comb begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [VPN_W-1:0] vpn;
+    /* verilator lint_on UNUSEDSIGNAL */
+    vpn = slot_vpn[index_of(lookup_pick)];
+    lookup_pick_vpn = vpn[VPN_W-1:9];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_pointer <= '0;
@@ -343,7 +356,7 @@ module vtlb_walk_sharer
 
   always_ff @(posedge clk) begin
     lookup_slot_q <= index_of(lookup_pick);
-    lookup_vpn_q <= slot_vpn[index_of(lookup_pick)][VPN_W-1:9];
+    lookup_vpn_q <= lookup_pick_vpn;
     lookup_asid_q <= slot_asid[index_of(lookup_pick)];
     result_slot_q <= lookup_slot_q;
   end
@@ -391,8 +404,10 @@ module vtlb_walk_sharer
   always_comb begin
     logic [SLOTS-1:0] ready;
     for (int s = 0; s < SLOTS; s++) begin
+      logic [VPN_W-1:0] vpn;
+      vpn = slot_vpn[s];
       ready[s] = state[s] == SLOT_READ;
-      read_addr[s] = {slot_ppn[s], slot_vpn[s][slot_level[s]*9 +: 9], 3'd0};
+      read_addr[s] = {slot_ppn[s], vpn[slot_level[s]*9 +: 9], 3'd0};
     end
     issue_pick = (credits != '0) ? round_robin(ready, issue_pointer) : '0;
     issue_addr = '0;
@@ -585,7 +600,7 @@ module vtlb_walk_sharer
     assign read_out_next = issue_pick[s] || (read_out[s] && !rsp_here);
 
     always_comb begin
-      state_next = state[s];
+      state_next = slot_state_t'(state[s]);
       case (state[s])
         SLOT_FREE: begin
           if (grant_slot[s]) begin
@@ -594,7 +609,11 @@ module vtlb_walk_sharer
         end
         SLOT_GRANTED: begin
           if (arrive) begin
-            state_next = stopped[s] ? SLOT_DONE : SLOT_LOOKUP;
+            if (stopped[s]) begin
+              state_next = SLOT_DONE;
+            end else begin
+              state_next = SLOT_LOOKUP;
+            end
           end
         end
         SLOT_LOOKUP: begin
@@ -604,7 +623,11 @@ module vtlb_walk_sharer
         end
         SLOT_LOOKUP_BUSY: begin
           if (result_here) begin
-            state_next = (hit_valid && hit_leaf) ? SLOT_DONE : SLOT_READ;
+            if (hit_valid && hit_leaf) begin
+              state_next = SLOT_DONE;
+            end else begin
+              state_next = SLOT_READ;
+            end
           end
         end
         SLOT_READ: begin
@@ -614,12 +637,20 @@ module vtlb_walk_sharer
         end
         SLOT_WAIT: begin
           if (rsp_here) begin
-            state_next = rsp_pointer ? SLOT_READ : SLOT_DONE;
+            if (rsp_pointer) begin
+              state_next = SLOT_READ;
+            end else begin
+              state_next = SLOT_DONE;
+            end
           end
         end
         SLOT_DONE: begin
           if (fill_pick[s]) begin
-            state_next = read_out_next ? SLOT_DRAIN : SLOT_FREE;
+            if (read_out_next) begin
+              state_next = SLOT_DRAIN;
+            end else begin
+              state_next = SLOT_FREE;
+            end
           end
         end
         default: begin
