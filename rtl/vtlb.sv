@@ -86,7 +86,9 @@ module vtlb
   );
 
   // Reset tree. Every unit and bank has its own leaf register, placed beside
-  // it, so the synchronous reset has a full cycle to fan out.
+  // it, so the synchronous reset has a full cycle to fan out. The leaves are
+  // kept apart: synthesis would otherwise merge the equal registers into one
+  // that drives every flop of the die.
   logic             lane_in_reset_n;
   logic             req_xbar_reset_n;
   logic             rsp_xbar_reset_n;
@@ -96,15 +98,16 @@ module vtlb
   logic             apb_core_reset_n;
   logic [BANKS-1:0] bank_reset_n;
 
-  always_ff @(posedge clk) begin
-    lane_in_reset_n <= core_reset_n;
-    req_xbar_reset_n <= core_reset_n;
-    rsp_xbar_reset_n <= core_reset_n;
-    fault_reset_n <= core_reset_n;
-    inv_reset_n <= core_reset_n;
-    walk_reset_n <= core_reset_n;
-    apb_core_reset_n <= core_reset_n;
-    bank_reset_n <= {BANKS{core_reset_n}};
+  (* keep *) always_ff @(posedge clk) lane_in_reset_n <= core_reset_n;
+  (* keep *) always_ff @(posedge clk) req_xbar_reset_n <= core_reset_n;
+  (* keep *) always_ff @(posedge clk) rsp_xbar_reset_n <= core_reset_n;
+  (* keep *) always_ff @(posedge clk) fault_reset_n <= core_reset_n;
+  (* keep *) always_ff @(posedge clk) inv_reset_n <= core_reset_n;
+  (* keep *) always_ff @(posedge clk) walk_reset_n <= core_reset_n;
+  (* keep *) always_ff @(posedge clk) apb_core_reset_n <= core_reset_n;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_reset
+    (* keep *) always_ff @(posedge clk) bank_reset_n[bank] <= core_reset_n;
   end
 
   // Bank request ports

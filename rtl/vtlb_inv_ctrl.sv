@@ -166,7 +166,8 @@ module vtlb_inv_ctrl
                    ? (HARTS'(1) << current) : '0;
 
   // The settle count keeps the checks away from inputs that lag the last
-  // event. stale_busy is exact from two cycles after walk_inv_start, and a
+  // event. stale_busy is exact from two cycles after walk_inv_start, which
+  // comes one cycle after the sequencer leaves IDLE, and a
   // request taken in the cycle of the epoch flip reaches its counter two
   // cycles after the flip.
   always_ff @(posedge clk) begin
@@ -192,7 +193,7 @@ module vtlb_inv_ctrl
             state <= SCAN;
             current <= next_hart;
             last <= next_hart;
-            settle <= 2'd2;
+            settle <= 2'd3;
             bank_finished <= '0;
           end
         end
@@ -224,22 +225,34 @@ module vtlb_inv_ctrl
     end
   end
 
-  // Broadcast registers, shared by the banks and the walk sharer
-  logic start_q;
+  // Broadcast registers, shared by the banks and the walk sharer. They take
+  // two stages because their loads span the height of the die, from the
+  // row-0 banks to the walk sharer in the south band.
+  logic              start_q;
+  logic              broadcast_start;
+  logic [ASID_W-1:0] broadcast_asid;
+  logic              broadcast_all;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_q <= 1'b0;
+      broadcast_start <= 1'b0;
     end else begin
       start_q <= start;
+      broadcast_start <= start_q;
     end
   end
 
-  assign bank_inv_valid = {BANKS{start_q}};
-  assign bank_inv_asid = {BANKS{current_asid}};
-  assign bank_inv_all = {BANKS{current_all}};
-  assign walk_inv_start = start_q;
-  assign walk_inv_asid = current_asid;
-  assign walk_inv_all = current_all;
+  always_ff @(posedge clk) begin
+    broadcast_asid <= current_asid;
+    broadcast_all <= current_all;
+  end
+
+  assign bank_inv_valid = {BANKS{broadcast_start}};
+  assign bank_inv_asid = {BANKS{broadcast_asid}};
+  assign bank_inv_all = {BANKS{broadcast_all}};
+  assign walk_inv_start = broadcast_start;
+  assign walk_inv_asid = broadcast_asid;
+  assign walk_inv_all = broadcast_all;
 
 endmodule
