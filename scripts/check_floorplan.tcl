@@ -270,8 +270,11 @@ verdict macros $faults " ($found macros)"
 lassign [dict get $target chains] count spread
 set faults {}
 set plain {}
+# The reset synchronizers need an asynchronous clear, which no scan flop of
+# the kit has, so they stay plain and off the chains.
 foreach inst [$block getInsts] {
-  if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^DFF} $master] && ![regexp {^DFFASRHQN} $master]} {
     lappend plain [$inst getName]
   }
 }
