@@ -1,0 +1,105 @@
+# vtlb power grid: cell rails, M5 to M7 straps, M8 and M9 mesh
+source [file dirname [info script]]/setup.tcl
+read_db $top_dir/2_floorplan.odb
+set block [ord::get_db_block]
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Spine and bands: rails on M1 and M2, M5 and M6 straps as in the kit's grid,
+# M7 over the whole die, then the M8 and M9 mesh that the bumps feed.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.50
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.608 -pitch 10.752 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+# Vias. Between M6 and M7, and between M8 and M9, pdngen's default arrays break
+# the cut spacing rules, so both get an explicit cut pitch.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Partitions: their M6 supply straps meet the top's M7
+define_pdn_grid -name bank -macro -cells vtlb_bank -voltage_domains CORE -halo {1.0 0.54 1.0 0.54}
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+# No supply wire may enter the monitor keep-out on M1 to M7
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] == 0 && [$box yMin] == 0} {
+    set keepout_edge [$box xMax]
+  }
+}
+set intruders 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      set layer [$wire getTechLayer]
+      if {$layer eq "NULL" || [$layer getRoutingLevel] > 7} continue
+      if {[$wire xMin] < $keepout_edge && [$wire yMin] < $keepout_edge} {
+        incr intruders
+      }
+    }
+  }
+}
+if {$intruders} {
+  error "$intruders supply shapes on M1 to M7 lie in the keep-out"
+}
+
+# Every supply pin on a net, and each net in one piece
+check_supplies {VDD VSS}
+
+# Bump sites: the feed points of the M9 mesh for static drop. Bumps stand on a
+# 50 um array, VDD and VSS alternating, each taken at the nearest M9 strap of
+# its net, and the list is written in the form of signoff's power.sources.
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set bump_pitch 50.0
+set straps [dict create VDD {} VSS {}]
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+      dict lappend straps $name [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $units}]
+    }
+  }
+}
+set sources [dict create VDD {} VSS {}]
+set columns [expr {int([$die dx] / $units / $bump_pitch)}]
+set rows [expr {int([$die dy] / $units / $bump_pitch)}]
+for {set row 0} {$row < $rows} {incr row} {
+  set y [expr {($row + 0.5) * [$die dy] / $units / $rows}]
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {($column + 0.5) * [$die dx] / $units / $columns}]
+    set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    set nearest ""
+    foreach strap [dict get $straps $net] {
+      if {$nearest eq "" || abs($strap - $x) < abs($nearest - $x)} {
+        set nearest $strap
+      }
+    }
+    dict lappend sources $net [format {["M9", %.3f, %.3f]} $nearest $y]
+  }
+}
+set out [open $::env(TOP_DIR)/bumps.toml w]
+puts $out "\[power\]"
+dict for {net points} $sources {
+  puts $out "sources.$net = \[[join $points {, }]\]"
+}
+close $out
+puts "Bumps: [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS sites"
+
+write_stage $top_dir 3_pdn

@@ -1,0 +1,81 @@
+# vtlb placement: scan flops, global placement, chains, repair and legalization
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/../common/scan.tcl
+read_db $top_dir/3_pdn.odb
+read_top_liberty
+read_constraints constraints/vtlb.func.sdc
+top_settings
+set block [ord::get_db_block]
+
+# Scan flops in, with scan_en on every SE pin
+puts "Scan: [swap_scan_flops scan_en] flops swapped for scan flops"
+
+# Global placement. The target density sits 10 points above the cells' share
+# of the free core, which leaves room for repair buffers.
+set free_area [expr {double([[$block getCoreArea] dx]) * [[$block getCoreArea] dy]}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set free_area [expr {$free_area - $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set density [expr {min(0.9, $cell_area / $free_area + 0.10)}]
+puts [format "Placement density %.2f" $density]
+global_placement -skip_io -density $density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+# Port buffers ahead of the chains, so that each chain starts and ends on one
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+
+# Chains by location: the top's own flops in six chains. The partitions'
+# chains are joined in later.
+scan_stitch 6 $top_dir/scan_chains.txt
+
+# Electrical repair. scan_en is released here only, so that its tree to every
+# SE pin is buffered for slew and capacitance. It is held low again for setup
+# repair, as in the functional mode.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Repeaters on nets that cross a partition land over it, far from any row, so
+# legalization may move a cell up to a partition's width.
+set displacement [expr {[[[ord::get_db] findMaster vtlb_bank] getWidth] / [$block getDbUnitsPerMicron]}]
+detailed_placement -max_displacement $displacement
+
+# Setup repair at the slow corner
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement -max_displacement $displacement
+optimize_mirroring
+global_connect
+
+# Checks. The resets are asynchronous and bounded by set_max_delay alone, so
+# the shared check_constrained, which also asks every input for a delay, is
+# replaced here by its other parts.
+tee -variable unconstrained -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+if {[string trim $unconstrained] ne ""} {
+  puts $unconstrained
+  error "check_setup is not clean"
+}
+tee -variable unconstrained -quiet {report_checks -unconstrained -path_delay max -group_path_count 1}
+if {[regexp {unconstrained} $unconstrained]} {
+  error "report_checks finds an unconstrained path"
+}
+check_placement -verbose
+check_macros
+check_supplies {VDD VSS}
+
+# Reports
+estimate_parasitics -placement
+file mkdir $top_dir/reports
+report_stage $top_dir/reports/4_place
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 \
+  > $top_dir/reports/4_place.endpoints
+write_stage $top_dir 4_place
