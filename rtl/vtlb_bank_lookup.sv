@@ -242,10 +242,7 @@ module vtlb_bank_lookup
 
   // Valid update. A fill sets its way at the edge that writes the macro and
   // wins over a clear of the same bit, because the clear was decided on the
-  // entry that the fill has just replaced. The slot before a fill write is
-  // always the sequencer's own and carries the fill set, so the set is taken
-  // from b1_set rather than from issue_set, which keeps the queue pick off the
-  // valid flops.
+  // entry that the fill has just replaced.
   always_ff @(posedge clk) begin
     for (int set = 0; set < SETS; set++) begin
       logic [WAYS-1:0] clear;
@@ -258,7 +255,7 @@ module vtlb_bank_lookup
       if (b2_scan && b2_set[5:0] == 6'(set % 64)) begin
         clear = clear | b2_scan_match[(set / 64)*WAYS +: WAYS];
       end
-      if (issue_fill_write && b1_set == 7'(set)) begin
+      if (issue_fill_write && issue_set == 7'(set)) begin
         fill[write_way] = 1'b1;
       end
       if (reset) begin

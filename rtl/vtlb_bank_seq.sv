@@ -1,11 +1,8 @@
-// Fill and invalidation sequencer of a bank. A fill loads its set and new
-// entry, parity included, from the miss-merge table into its own registers,
-// reads the word of the set, holds one slot while the victim way is chosen
-// and registered, and then writes the word back with the victim replaced. The
-// held slot leaves the macros idle, so the word read stays on their outputs.
-// An invalidation scan reads both macros at each of the 64 addresses in
-// consecutive slots, and the lookup pipeline clears the matching valid bits
-// two edges after each read.
+// Fill and invalidation sequencer of a bank. A fill reads the word of its set
+// and writes it back in the next cycle with the victim way replaced, taking two
+// lookup slots. An invalidation scan reads both macros at each of the 64
+// addresses in consecutive slots, and the lookup pipeline clears the matching
+// valid bits two edges after each read.
 module vtlb_bank_seq
   import vtlb_pkg::*;
 (
@@ -46,11 +43,9 @@ module vtlb_bank_seq
   output logic [63:0]            write_entry
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
     READ,
-    HOLD,
-    WRITE,
     SCAN
   } state_t;
 
@@ -58,9 +53,6 @@ module vtlb_bank_seq
   logic             scan_pending;
   logic [5:0]       scan_address;
   logic [MMT_W-1:0] fill_index;
-  logic [6:0]       fill_set;
-  logic [63:0]      fill_entry;
-  logic [1:0]       victim_way;
 
   // Lowest pending entry first
   logic             any_pending;
@@ -77,63 +69,43 @@ module vtlb_bank_seq
     end
   end
 
-  assign write_index = state == IDLE ? pending_index : fill_index;
+  assign write_index = state == READ ? fill_index : pending_index;
 
-  // Slot use. The sequencer keeps its slot through READ, HOLD and WRITE even
-  // when the fill turns stale, so that the slot does not wait on the
-  // invalidation compare.
+  // Slot use
   logic start_scan;
   logic start_fill;
   logic abort_fill;
-  logic read_fill;
   logic finish_fill;
-  logic fill_busy;
 
-  assign fill_busy = state == READ || state == HOLD || state == WRITE;
   assign start_scan = state == IDLE && scan_pending;
   assign start_fill = state == IDLE && !scan_pending && any_pending && !write_stale[pending_index];
   assign abort_fill = (state == IDLE && !scan_pending && any_pending && write_stale[pending_index])
-                      || ((state == READ || state == WRITE) && write_stale[fill_index]);
-  assign read_fill = state == READ && !write_stale[fill_index];
-  assign finish_fill = state == WRITE && !write_stale[fill_index];
+                      || (state == READ && write_stale[fill_index]);
+  assign finish_fill = state == READ && !write_stale[fill_index];
 
   assign slot_scan = start_scan || state == SCAN;
   assign slot_scan_last = state == SCAN && scan_address == 6'd63;
-  assign slot_fill_read = read_fill;
+  assign slot_fill_read = start_fill;
   assign slot_fill_write = finish_fill;
-  assign slot_valid = slot_scan || fill_busy;
-  assign slot_set = slot_scan ? {1'b0, scan_address} : fill_set;
+  assign slot_valid = slot_scan || slot_fill_read || slot_fill_write;
+  assign slot_set = slot_scan ? {1'b0, scan_address} : write_set;
   assign write_done = abort_fill || finish_fill;
 
-  // Victim, an invalid way first, taken in HOLD while b1 holds the fill set
+  // Victim, an invalid way first
   always_comb begin
-    victim_way = plru_way;
+    write_way = plru_way;
     for (int way = 3; way >= 0; way--) begin
       if (!read_valid[way]) begin
-        victim_way = 2'(way);
+        write_way = 2'(way);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == HOLD) begin
-      write_way <= victim_way;
-    end
-  end
-
-  // New entry with even parity, registered ahead of the read so that the
-  // parity tree stays off the macro write data
+  // New entry with even parity
   logic [62:0] entry_body;
 
   assign entry_body = {1'b0, write_perm, write_ppn, write_size, write_asid, write_tag};
-  assign write_entry = fill_entry;
-
-  always_ff @(posedge clk) begin
-    if (start_fill) begin
-      fill_set <= write_set;
-      fill_entry <= {^entry_body, entry_body};
-    end
-  end
+  assign write_entry = {^entry_body, entry_body};
 
   // State
   always_ff @(posedge clk) begin
@@ -159,16 +131,6 @@ module vtlb_bank_seq
           end
         end
         READ: begin
-          if (read_fill) begin
-            state <= HOLD;
-          end else begin
-            state <= IDLE;
-          end
-        end
-        HOLD: begin
-          state <= WRITE;
-        end
-        WRITE: begin
           state <= IDLE;
         end
         SCAN: begin
