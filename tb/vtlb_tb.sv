@@ -8,6 +8,10 @@ module vtlb_tb;
   localparam int HIT_LATENCY = 10;
   localparam int RST_CYCLES = 128;
   localparam int PRESET_CYCLES = 8;
+  localparam int ZERO_AFTER_EDGES = 4;
+  localparam int HART_IGNORE_CYCLES = 8;
+  localparam int FIRST_CREDIT_CYCLES = 16;
+  localparam int FAULT_DELAY = 1;
   localparam bit [31:0] ID_VALUE = 32'h5654_4C42;
 
   // Clocks
@@ -170,7 +174,6 @@ module vtlb_tb;
   // Fault records
   fault_record records[8];
   arrival_t    arrivals[8][$];
-  int          fault_delay = -1;
   longint      ack_taken_at[8];
   int          ack_percent = 30;
   bit [7:0]    ack_request = '0;
@@ -185,14 +188,21 @@ module vtlb_tb;
   bit [7:0]    inv_request = '0;
   bit [8:0]    inv_request_asid[8];
   bit [7:0]    inv_request_all = '0;
+  bit [7:0]    inv_chain = '0;
+  bit [8:0]    inv_chain_asid[8];
+
+  bit          hart_lines_ignored = 1;
 
   // Resets
   logic        rst_drive = 1;
   longint      rst_fell_at = -1;
   longint      rst_rose_at = -1;
-  int          zero_grace = 0;
 
   // Statistics
+  bit          counters_known = 0;
+  longint      responses_at_reset = 0;
+  longint      faults_at_reset = 0;
+  longint      l2_reads_at_reset = 0;
   longint      responses = 0;
   longint      fault_responses = 0;
   int          responses_this_cycle;
@@ -312,29 +322,8 @@ module vtlb_tb;
     bit shown;
     for (int hart = 0; hart < 8; hart++) begin
       shown = hart_fault_valid[hart];
-      if (fault_delay < 0) begin
-        if (shown && !records[hart].presented.valid) begin
-          if (arrivals[hart].size() == 0) begin
-            fail($sformatf("hart %0d presents a fault record with no faulting response", hart));
-          end else begin
-            fault_delay = int'(now - arrivals[hart][0].cycle);
-            $display("[cycle %0d] fault records follow their response by %0d cycle(s)", now, fault_delay);
-          end
-        end
-        foreach (arrivals[hart][index]) begin
-          if (now - arrivals[hart][index].cycle > 3) begin
-            fail($sformatf("hart %0d fault of id %0d elem %0d not presented within three cycles", hart,
-                           arrivals[hart][index].record.id, arrivals[hart][index].record.elem));
-            arrivals[hart].delete();
-            break;
-          end
-        end
-        if (fault_delay < 0) continue;
-        if (fault_delay > 3) fail($sformatf("fault record follows its response by %0d cycles, more than two after it", fault_delay));
-      end
-
       best = '{default: 0};
-      while (arrivals[hart].size() > 0 && arrivals[hart][0].cycle + fault_delay <= now) begin
+      while (arrivals[hart].size() > 0 && arrivals[hart][0].cycle + FAULT_DELAY <= now) begin
         if (better(arrivals[hart][0].record, best)) best = arrivals[hart][0].record;
         void'(arrivals[hart].pop_front());
       end
@@ -381,20 +370,31 @@ module vtlb_tb;
           book[key].choices = 1;
         end
       end
+      for (int slot = 0; slot < 8; slot++) begin
+        if (stale_start[hart][slot] < 0 || slot_start[slot] != stale_start[hart][slot]) continue;
+        dead_start[slot] = stale_start[hart][slot];
+        if (slot_busy[slot]) fail($sformatf("hart_inv_done[%0d] while slot %0d, walking for ASID %0d since before the invalidation, has a read outstanding",
+                                            hart, slot, slot_asid[slot]));
+      end
       if (window_open && (inv_all_of[hart] || (!window_all && window_asid == inv_asid_of[hart]))) window_open = 0;
       inv_busy[hart] = 0;
       inv_done_at[hart] = now;
+      last_inv_end = now;
+      if (inv_chain[hart]) begin
+        inv_request[hart] = 1;
+        inv_request_asid[hart] = inv_chain_asid[hart];
+        inv_request_all[hart] = 0;
+        inv_chain[hart] = 0;
+      end
     end
   endfunction
 
   // Outputs of the core domain during reset
+  // Outputs may still move on the first three edges after rst_n falls
   function automatic void check_reset_outputs();
     longint held;
-    if (zero_grace > 0) begin
-      zero_grace--;
-      return;
-    end
     held = cyc - rst_fell_at;
+    if (held < ZERO_AFTER_EDGES) return;
     if (vu_req_ready !== 0 || vu_rsp_valid !== 0 || hart_fault_valid !== 0 || hart_inv_done !== 0 || l2_req_valid !== 0) begin
       fail($sformatf("cycle %0d of rst_n low: vu_req_ready %0d, vu_rsp_valid 0x%0h, hart_fault_valid 0x%0h, hart_inv_done 0x%0h, l2_req_valid %0d, expected 0",
                      held, vu_req_ready, vu_rsp_valid, hart_fault_valid, hart_inv_done, l2_req_valid));
@@ -427,6 +427,205 @@ module vtlb_tb;
     window_open = 0;
     l2.drop();
     rst_fell_at = now;
+    fair_clear();
+    counters_known = 1;
+    responses_at_reset = responses;
+    faults_at_reset = fault_responses;
+    l2_reads_at_reset = l2.reads;
+  endfunction
+
+  // Walk fairness, in every run
+  // A hart is known to have a miss waiting to walk when its ASID is its own, it has had no L2 read for
+  // WAIT_CYCLES, and it has a request that far overdue on a page whose walk must read level 0. While it waits,
+  // another hart with two walks running starts no new walk, and once all eight reads were outstanding it goes
+  // on only with its two oldest walks. A read against this is held as a suspect, and fails once the waiting
+  // hart's own first read comes more than STOP_CYCLES later, since grants and credits run that far ahead of
+  // the read.
+  localparam int WAIT_CYCLES = 100;
+  localparam int STOP_CYCLES = 40;
+  localparam int QUIET_CYCLES = 300;
+
+  bit        slot_busy[8];
+  int        slot_owner[8];
+  longint    slot_start[8];
+  longint    slot_end[8];
+  bit        slot_pointer[8];
+  bit [26:0] slot_next_page[8];
+  longint    slot_return[8];
+  bit [38:0] slot_addr[8];
+  int        slot_asid[8];
+  longint    stale_start[8][8];
+  longint    dead_start[8];
+  longint    last_read_of[8];
+  longint    last_inv_end = -1;
+  int        episode_hart = -1;
+  int        episode_key;
+  longint    episode_start;
+  longint    episode_full_at;
+  int        kept_count[8];
+  int        kept_slot[8][2];
+  longint    kept_start[8][2];
+  longint    suspect_at[$];
+  string     suspect_text[$];
+  int        fair_episodes = 0;
+
+  function automatic int hart_of_asid(int asid);
+    int found;
+    found = -1;
+    for (int hart = 0; hart < 8; hart++) begin
+      if (hart_asid[hart] != asid) continue;
+      if (found >= 0) return -1;
+      found = hart;
+    end
+    return found;
+  endfunction
+
+  // Superpage leaves can come from the walk cache with no read at all
+  function automatic bit reads_level0(bit [8:0] asid, bit [26:0] vpn);
+    bit [63:0] pte;
+    bit [26:0] table_page;
+    table_page = asid_root[asid];
+    for (int level = 2; level > 0; level--) begin
+      pte = tables.read(pte_addr(table_page, vpn, level));
+      if (pte[PTE_V] && (pte[PTE_R] || pte[PTE_X])) return 0;
+      if (!pte[PTE_V] || pte[PTE_W]) return 1;
+      table_page = pte[36:10];
+    end
+    return 1;
+  endfunction
+
+  function automatic void fair_clear();
+    for (int slot = 0; slot < 8; slot++) begin
+      slot_busy[slot] = 0;
+      slot_owner[slot] = -1;
+      slot_end[slot] = 0;
+      slot_pointer[slot] = 0;
+      dead_start[slot] = -1;
+    end
+    for (int hart = 0; hart < 8; hart++) last_read_of[hart] = -1;
+    episode_hart = -1;
+    suspect_at.delete();
+    suspect_text.delete();
+  endfunction
+
+  function automatic void end_episode(longint now, bit judge);
+    if (judge) begin
+      foreach (suspect_at[index]) if (suspect_at[index] + STOP_CYCLES < now) fail(suspect_text[index]);
+    end
+    episode_hart = -1;
+    suspect_at.delete();
+    suspect_text.delete();
+  endfunction
+
+  function automatic void fair_read(longint now, int slot, bit [38:0] addr);
+    bit [26:0] page;
+    int owner;
+    bit running;
+    bit continued;
+    page = addr[38:12];
+    continued = slot_pointer[slot] && slot_next_page[slot] == page;
+    if (!continued) begin
+      slot_asid[slot] = tables.page_asid.exists(page) ? tables.page_asid[page] : -1;
+      slot_owner[slot] = slot_asid[slot] >= 0 ? hart_of_asid(slot_asid[slot]) : -1;
+      slot_start[slot] = now;
+    end else if (slot_start[slot] == dead_start[slot]) begin
+      fail($sformatf("slot %0d went on with a walk (read 0x%0h) after an invalidation of its ASID was done", slot, addr));
+    end
+    slot_busy[slot] = 1;
+    slot_addr[slot] = addr;
+    slot_end[slot] = -1;
+    slot_pointer[slot] = 0;
+    owner = slot_owner[slot];
+    if (owner < 0) return;
+    last_read_of[owner] = now;
+    if (episode_hart < 0) return;
+    if (owner == episode_hart) begin
+      end_episode(now, 1);
+      return;
+    end
+    if (now <= episode_start + STOP_CYCLES || kept_count[owner] < 2) return;
+    if (slot == kept_slot[owner][0] || slot == kept_slot[owner][1]) return;
+    running = 1;
+    for (int k = 0; k < 2; k++) begin
+      if (slot_start[kept_slot[owner][k]] != kept_start[owner][k]) running = 0;
+      else if (slot_end[kept_slot[owner][k]] >= 0 && slot_end[kept_slot[owner][k]] <= now - STOP_CYCLES) running = 0;
+    end
+    if (!running) return;
+    if (continued && !(episode_full_at >= 0 && episode_full_at < now - STOP_CYCLES && slot_start[slot] < episode_full_at)) return;
+    suspect_at.push_back(now);
+    suspect_text.push_back($sformatf("hart %0d %s walk on slot %0d (read 0x%0h) while hart %0d waited from cycle %0d; only its two oldest walks (slots %0d, %0d) may go on",
+                                     owner, continued ? "went on with a" : "started a", slot, addr, episode_hart, episode_start,
+                                     kept_slot[owner][0], kept_slot[owner][1]));
+  endfunction
+
+  function automatic void fair_response(longint now, int slot, bit [63:0] data, bit error);
+    int level;
+    level = tables.page_level.exists(slot_addr[slot][38:12]) ? tables.page_level[slot_addr[slot][38:12]] : 0;
+    slot_busy[slot] = 0;
+    slot_pointer[slot] = !error && data[PTE_V] && !data[PTE_R] && !data[PTE_W] && !data[PTE_X] && level > 0;
+    slot_next_page[slot] = data[36:10];
+    slot_return[slot] = now;
+    if (!slot_pointer[slot]) slot_end[slot] = now;
+  endfunction
+
+  // Distinct pages of other harts open in a bank, an upper bound on the miss-merge entries they hold
+  function automatic int other_pages_in_bank(int hart, int bank);
+    bit seen[bit [35:0]];
+    foreach (open_keys[key]) begin
+      if ((key >> 12) == hart || bank_of(book[key].vpn) != bank) continue;
+      seen[{book[key].asid, book[key].vpn}] = 1;
+    end
+    return seen.size();
+  endfunction
+
+  function automatic int waiting_request(int hart, longint now);
+    foreach (open_keys[key]) begin
+      if ((key >> 12) != hart || now - book[key].taken <= WAIT_CYCLES || book[key].choices != 1) continue;
+      if (book[key].outcome[0].global || !reads_level0(book[key].asid, book[key].vpn)) continue;
+      if (other_pages_in_bank(hart, bank_of(book[key].vpn)) >= 4) continue;
+      return key;
+    end
+    return -1;
+  endfunction
+
+  function automatic void fair_step(longint now);
+    int key;
+    int order[$];
+    if (inv_outstanding() || now - rst_rose_at < QUIET_CYCLES || (last_inv_end >= 0 && now - last_inv_end < QUIET_CYCLES)) begin
+      if (episode_hart >= 0) end_episode(now, 0);
+      return;
+    end
+    if (episode_hart >= 0) begin
+      if (!book[episode_key].valid) begin
+        end_episode(now, 0);
+      end else if (episode_full_at < 0) begin
+        episode_full_at = now;
+        for (int slot = 0; slot < 8; slot++) if (!slot_busy[slot]) episode_full_at = -1;
+      end
+      return;
+    end
+    if (now % 8 != 0) return;
+    for (int hart = 0; hart < 8; hart++) begin
+      if (hart_of_asid(hart_asid[hart]) != hart || now - last_read_of[hart] <= WAIT_CYCLES) continue;
+      key = waiting_request(hart, now);
+      if (key < 0) continue;
+      episode_hart = hart;
+      episode_key = key;
+      episode_start = now;
+      episode_full_at = -1;
+      fair_episodes++;
+      for (int other = 0; other < 8; other++) begin
+        order.delete();
+        for (int slot = 0; slot < 8; slot++) if (slot_owner[slot] == other) order.push_back(slot);
+        order.sort() with (slot_start[item]);
+        kept_count[other] = order.size();
+        for (int k = 0; k < 2 && k < order.size(); k++) begin
+          kept_slot[other][k] = order[k];
+          kept_start[other][k] = slot_start[order[k]];
+        end
+      end
+      return;
+    end
   endfunction
 
   // Monitor and drivers, once per cycle at the falling edge
@@ -449,6 +648,7 @@ module vtlb_tb;
       if (l2_req_valid) begin
         message = l2.take_read(now, l2_req_id, l2_req_addr);
         if (message != "") fail(message);
+        fair_read(now, l2_req_id, l2_req_addr);
         l2_seen_reads++;
       end
       if (now % 64 == 0) begin
@@ -501,9 +701,12 @@ module vtlb_tb;
       vu_req_store = 8'($urandom);
     end
 
+    // Hart lines are ignored in reset and for HART_IGNORE_CYCLES after rst_n rises, so requested pulses wait
+    hart_lines_ignored = !rst_n || now - rst_rose_at <= HART_IGNORE_CYCLES;
+
     // Fault acknowledges
     for (int hart = 0; hart < 8; hart++) begin
-      if (!rst_n) begin
+      if (hart_lines_ignored) begin
         ack = $urandom_range(1, 0);
       end else begin
         ack = ack_request[hart] || (auto_ack[hart] && $urandom_range(99, 0) < ack_percent);
@@ -511,12 +714,13 @@ module vtlb_tb;
       end
       hart_fault_ack[hart] = ack;
     end
-    ack_request = '0;
+    if (!hart_lines_ignored) ack_request = '0;
 
     // Invalidation pulses
     for (int hart = 0; hart < 8; hart++) begin
-      if (!rst_n) begin
-        hart_inv_valid[hart] = $urandom_range(3, 0) == 0;
+      if (hart_lines_ignored) begin
+        // After rst_n rises a pulse in the window may be taken or ignored, so none is sent there
+        hart_inv_valid[hart] = !rst_n && !inv_request[hart] && $urandom_range(3, 0) == 0;
         hart_inv_asid[hart*9 +: 9] = 9'($urandom);
         hart_inv_all[hart] = 1'($urandom);
       end else if (inv_request[hart]) begin
@@ -526,6 +730,12 @@ module vtlb_tb;
         if (!inv_busy[hart]) begin
           inv_busy[hart] = 1;
           inv_start[hart] = now;
+          for (int slot = 0; slot < 8; slot++) begin
+            stale_start[hart][slot] = -1;
+            if (slot_busy[slot] && slot_asid[slot] >= 0 && (inv_request_all[hart] || slot_asid[slot] == inv_request_asid[hart])) begin
+              stale_start[hart][slot] = slot_start[slot];
+            end
+          end
           inv_asid_of[hart] = inv_request_asid[hart];
           inv_all_of[hart] = inv_request_all[hart];
         end
@@ -535,7 +745,9 @@ module vtlb_tb;
         hart_inv_all[hart] = 1'($urandom);
       end
     end
-    inv_request = '0;
+    if (!hart_lines_ignored) begin
+      inv_request = '0;
+    end
 
     // L2 responses and credits
     if (!rst_n) begin
@@ -546,6 +758,8 @@ module vtlb_tb;
       l2_req_credit = $urandom_range(1, 0);
     end else begin
       l2.respond(now, rsp_valid, rsp_id, rsp_data, rsp_error);
+      if (rsp_valid) fair_response(now, rsp_id, rsp_data, rsp_error);
+      fair_step(now);
       l2_rsp_valid = rsp_valid;
       l2_rsp_id = rsp_id;
       l2_rsp_data = rsp_data;
@@ -707,13 +921,15 @@ module vtlb_tb;
   // APB master
   bit apb_abort = 0;
 
+  // With at_once set, the setup phase starts on the current pclk cycle, as right after presetn rises
   task automatic apb_transfer(bit write, bit [11:0] addr, bit [31:0] wdata, output bit [31:0] rdata, output bit error,
-                              output bit completed);
+                              output bit completed, input bit at_once = 0);
     int waited;
     completed = 0;
     rdata = '0;
     error = 0;
-    @(negedge pclk);
+    if (write && addr[11:4] == 8'h04) counters_known = 0;
+    if (!at_once) @(negedge pclk);
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write;
@@ -763,18 +979,18 @@ module vtlb_tb;
     if (addr[11:5] == 0 && !error) root_reg[addr[4:2]] = data[26:0];
   endtask
 
-  task automatic apb_read(bit [11:0] addr, output bit [31:0] data);
+  task automatic apb_read(bit [11:0] addr, output bit [31:0] data, input bit at_once = 0);
     bit error;
     bit completed;
-    apb_transfer(0, addr, 32'($urandom), data, error, completed);
+    apb_transfer(0, addr, 32'($urandom), data, error, completed, at_once);
     if (!completed) return;
     if (error != !apb_mapped(addr, 0)) fail($sformatf("APB read of 0x%03h: pslverr %0d, expected %0d", addr, error, !apb_mapped(addr, 0)));
     if (error && data != 0) fail($sformatf("APB read of unmapped 0x%03h returned 0x%08h, expected 0", addr, data));
   endtask
 
-  task automatic apb_expect(bit [11:0] addr, bit [31:0] expected);
+  task automatic apb_expect(bit [11:0] addr, bit [31:0] expected, bit at_once = 0);
     bit [31:0] data;
-    apb_read(addr, data);
+    apb_read(addr, data, at_once);
     if (data !== expected) fail($sformatf("APB read of 0x%03h returned 0x%08h, expected 0x%08h", addr, data, expected));
   endtask
 
@@ -784,9 +1000,11 @@ module vtlb_tb;
   endtask
 
   // Resets
-  task automatic core_reset(int length = RST_CYCLES);
+  // With first_hart set, the first accesses are queued in the last cycle of the reset
+  task automatic core_reset(int first_hart = -1, bit check_apb = 0, int length = RST_CYCLES);
     rst_drive = 0;
     wait_cycles(length);
+    if (first_hart >= 0) first_accesses(first_hart, check_apb);
     rst_drive = 1;
     @(tick);
   endtask
@@ -980,9 +1198,7 @@ module vtlb_tb;
     if (faults - faults0 != 32'(fault_responses - faults_seen0)) begin
       fail($sformatf("FAULTS counted %0d, %0d faulting responses seen", faults - faults0, fault_responses - faults_seen0));
     end
-    // HITS and MISSES count every response, or every response without a fault; both readings are taken
-    if ((hits - hits0) + (misses - misses0) != 32'(responses - responses0) &&
-        (hits - hits0) + (misses - misses0) != 32'(responses - responses0 - (fault_responses - faults_seen0))) begin
+    if ((hits - hits0) + (misses - misses0) != 32'(responses - responses0 - (fault_responses - faults_seen0))) begin
       fail($sformatf("HITS %0d + MISSES %0d, %0d responses seen of which %0d faulted", hits - hits0, misses - misses0,
                      responses - responses0, fault_responses - faults_seen0));
     end
@@ -994,9 +1210,48 @@ module vtlb_tb;
              walks - walks0, faults - faults0, responses - responses0);
   endtask
 
+  // Counter deltas known from the L2 traffic of directed cases
+  bit [31:0] counter_mark[4];
+
+  task automatic mark_counters();
+    read_counters(counter_mark[0], counter_mark[1], counter_mark[2], counter_mark[3]);
+  endtask
+
+  task automatic expect_counters(string step, int hits, int misses, int walks, int faults);
+    bit [31:0] value[4];
+    int expected[4];
+    string names[4];
+    names = '{"HITS", "MISSES", "WALKS", "FAULTS"};
+    expected = '{hits, misses, walks, faults};
+    read_counters(value[0], value[1], value[2], value[3]);
+    for (int r = 0; r < 4; r++) begin
+      if (value[r] - counter_mark[r] != 32'(expected[r])) begin
+        fail($sformatf("%s: %s went up by %0d, expected %0d", step, names[r], value[r] - counter_mark[r], expected[r]));
+      end
+    end
+    counter_mark = value;
+  endtask
+
+  // FAULTS and HITS plus MISSES against every response since rst_n rose, unless a counter was written
+  task automatic check_counters_since_reset();
+    bit [31:0] hits;
+    bit [31:0] misses;
+    bit [31:0] walks;
+    bit [31:0] faults;
+    if (!counters_known) return;
+    read_counters(hits, misses, walks, faults);
+    if (faults != 32'(fault_responses - faults_at_reset)) begin
+      fail($sformatf("FAULTS %0d, %0d faulting responses since reset", faults, fault_responses - faults_at_reset));
+    end
+    if (hits + misses != 32'((responses - responses_at_reset) - (fault_responses - faults_at_reset))) begin
+      fail($sformatf("HITS %0d + MISSES %0d, %0d responses without a fault since reset", hits, misses,
+                     (responses - responses_at_reset) - (fault_responses - faults_at_reset)));
+    end
+    if (l2_reads_at_reset != l2.reads && walks == 0) fail("WALKS is 0 after walks on the L2 port");
+  endtask
+
   // Bring-up: both resets, then ROOT registers for the harts' ASIDs
   task automatic bring_up(bit [3:0] asid_index[8]);
-    zero_grace = 3;
     preset_grace = 2;
     presetn = 0;
     rst_drive = 0;
@@ -1252,7 +1507,7 @@ module vtlb_tb;
     hot_pages = 4;
     random_traffic(500);
 
-    // By ASID, with merged misses and buffered hits in flight
+    // Review case 2: by ASID, with merged misses and buffered hits in flight
     change_leaves(1, 0, 12);
     start_inv(5, 1, 0);
     random_traffic(400);
@@ -1282,6 +1537,21 @@ module vtlb_tb;
     wait_answer(key);
     if (l2.reads == reads0) fail("entry of the invalidated ASID still hit after hart_inv_done");
 
+    // Next invalidation pulsed in the cycle of hart_inv_done
+    send_one(1, 0, own_page, 0, key);
+    wait_answer(key);
+    wait_cycles(4);
+    inv_chain[4] = 1;
+    inv_chain_asid[4] = asid_value[1];
+    start_inv(4, 3, 0);
+    wait_inv_done();
+    if (inv_chain[4]) fail("testbench: hart 4 invalidation chain not started");
+    wait_cycles(2);
+    reads0 = l2.reads;
+    send_one(1, 1, own_page, 0, key);
+    wait_answer(key);
+    if (l2.reads == reads0) fail("invalidation pulsed in the cycle of hart_inv_done left its ASID's entry in place");
+
     // Every ASID, global pages changed
     random_traffic(200);
     change_leaves(0, 1, 6);
@@ -1300,6 +1570,102 @@ module vtlb_tb;
     random_traffic(100);
     wait_inv_done();
     random_traffic(300);
+
+    // Full sets in every bank and macro, then one ASID removed
+    wait_idle();
+    full_set_invalidation();
+    random_traffic(200);
+  endtask
+
+  // Level-0 PTE address of a 4 KiB page
+  function automatic bit [38:0] leaf_addr(bit [8:0] asid, bit [26:0] vpn);
+    bit [63:0] pte;
+    bit [26:0] table_page;
+    table_page = asid_root[asid];
+    for (int level = 2; level > 0; level--) begin
+      pte = tables.read(pte_addr(table_page, vpn, level));
+      table_page = pte[36:10];
+    end
+    return pte_addr(table_page, vpn, 0);
+  endfunction
+
+  function automatic bit leaf_read_since(int cursor, bit [8:0] asid, bit [26:0] vpn);
+    bit [38:0] addr;
+    addr = leaf_addr(asid, vpn);
+    for (int k = cursor; k < l2.log.size(); k++) if (l2.log[k].addr == addr) return 1;
+    return 0;
+  endfunction
+
+  task automatic send_pages(bit [26:0] pages[$], int owner[$], int index_wanted);
+    bundle_t bundle;
+    lane_req_t request;
+    int lane;
+    lane = 0;
+    bundle.mask = '0;
+    foreach (pages[k]) begin
+      if (index_wanted >= 0 && owner[k] != index_wanted) continue;
+      if (!make_request(owner[k] == 1 ? 0 : 2, pages[k], 0, request)) fail("testbench: no tag for send_pages");
+      bundle.mask[lane] = 1;
+      bundle.lane[lane] = request;
+      lane++;
+      if (lane == 8) begin
+        bundles.push_back(bundle);
+        bundle.mask = '0;
+        lane = 0;
+      end
+    end
+    if (lane > 0) bundles.push_back(bundle);
+    wait_idle();
+  endtask
+
+  // Four pages of ASID indices 1 and 2 fill each of two sets, one per macro, in every bank. The ways of one
+  // set are filled one at a time so that no two misses pick a victim together. A set of four ways must then
+  // hold all four, and an invalidation of ASID index 1 must remove exactly its pages.
+  task automatic full_set_invalidation();
+    bit [26:0] pages[$];
+    int owner[$];
+    bit [26:0] base;
+    bit [26:0] way_pages[$];
+    int way_owner[$];
+    int cursor;
+    for (int way = 0; way < 4; way++) begin
+      way_pages.delete();
+      way_owner.delete();
+      for (int b = 0; b < 8; b++) begin
+        for (int half = 0; half < 2; half++) begin
+          base = bank_pages[1][b][0] ^ 27'(half << 9) ^ 27'(half);
+          way_pages.push_back(same_set_page(base, 20 + (b * 2 + half) * 4 + way, 1 + way % 2));
+          way_owner.push_back(1 + way % 2);
+        end
+      end
+      send_pages(way_pages, way_owner, -1);
+      foreach (way_pages[k]) begin
+        pages.push_back(way_pages[k]);
+        owner.push_back(way_owner[k]);
+      end
+    end
+
+    cursor = l2.log.size();
+    send_pages(pages, owner, -1);
+    foreach (pages[k]) begin
+      if (leaf_read_since(cursor, asid_value[owner[k]], pages[k])) begin
+        fail($sformatf("vpn 0x%0h (bank %0d, set %0d) walked again after the four ways of its set were filled", pages[k],
+                       bank_of(pages[k]), pages[k][9:3]));
+      end
+    end
+
+    start_inv(4, 1, 0);
+    wait_inv_done();
+    wait_cycles(2);
+    cursor = l2.log.size();
+    send_pages(pages, owner, 2);
+    send_pages(pages, owner, 1);
+    foreach (pages[k]) begin
+      if (leaf_read_since(cursor, asid_value[owner[k]], pages[k]) != (owner[k] == 1)) begin
+        fail($sformatf("vpn 0x%0h of ASID %0d (bank %0d, set %0d) %s the invalidation of ASID %0d", pages[k], asid_value[owner[k]],
+                       bank_of(pages[k]), pages[k][9:3], owner[k] == 1 ? "still hit after" : "was removed by", asid_value[1]));
+      end
+    end
   endtask
 
   // Walk fairness
@@ -1429,7 +1795,7 @@ module vtlb_tb;
     check_fair(2, taken_cycle, ids, issue, 1 << 1);
     wait_idle();
 
-    // Two harts start to wait in one cycle with one slot free
+    // Review case 6: two harts start to wait in one cycle with one slot free
     fill_slots(3, 7, 0, issue, ids);
     taken_cycle = cyc;
     bundle.mask = 8'b0000_0011;
@@ -1466,7 +1832,6 @@ module vtlb_tb;
     int key;
     int keys[$];
     asid_index = '{1, 2, 3, 4, 5, 6, 7, 1};
-    zero_grace = 3;
     preset_grace = 2;
     presetn = 0;
     rst_drive = 0;
@@ -1517,7 +1882,7 @@ module vtlb_tb;
     wait_idle();
     check_counters_after(hits0, misses0, walks0, faults0, responses0, faults_seen0, reads0);
 
-    // ROOT write while misses of that hart wait; the others keep offering traffic
+    // Review case 1: ROOT write while misses of that hart wait; the others keep offering traffic
     l2.latency_min = 60;
     l2.latency_max = 80;
     keys.delete();
@@ -1554,13 +1919,12 @@ module vtlb_tb;
     random_traffic(300);
   endtask
 
-  // Accesses in the first cycle after rst_n rises
-  task automatic first_accesses(int inv_hart, bit check_apb);
-    int key;
-    bit [31:0] data;
-    int access_delay;
-    if ($value$plusargs("access_delay=%d", access_delay)) wait_cycles(access_delay);
-    key = push_one(0, 0, pool_main[0][$urandom_range(pool_main[0].size() - 1, 0)], 0);
+  // First accesses after rst_n rises
+  // The request is offered from the cycle rst_n rises and the APB read starts in reset, so each is taken as
+  // early as the block allows. The invalidation pulse waits in the monitor for the first cycle after the
+  // window in which a pulse may be taken or ignored.
+  function automatic void first_accesses(int inv_hart, bit check_apb);
+    void'(push_one(0, 0, pool_main[0][$urandom_range(pool_main[0].size() - 1, 0)], 0));
     inv_request[inv_hart] = 1;
     inv_request_asid[inv_hart] = asid_value[0];
     inv_request_all[inv_hart] = $urandom_range(1, 0);
@@ -1570,20 +1934,17 @@ module vtlb_tb;
         apb_expect(12'h000, 32'd0);
       join_none
     end
-  endtask
+  endfunction
 
   task automatic test_reset_core();
     bit [3:0] asid_index[8];
-    bit [3:0] zero_index[8];
-    int key;
     asid_index = '{1, 2, 3, 4, 5, 6, 7, 8};
-    zero_index = '{0, 0, 0, 0, 0, 0, 0, 0};
     bring_up(asid_index);
     for (int round = 0; round < 3; round++) begin
       l2.latency_min = round == 2 ? 10 : 30;
       l2.latency_max = round == 2 ? 90 : 30;
       l2.credit_delay_max = 0;
-      l2.first_credit_delay = 16;
+      l2.first_credit_delay = FIRST_CREDIT_CYCLES;
       l2.credit_gap_max = 0;
       lane_percent = 40;
       random_traffic(150);
@@ -1599,11 +1960,10 @@ module vtlb_tb;
         end
         if (l2.held < 8) fail($sformatf("only %0d L2 reads outstanding before the reset", l2.held));
       end
-      core_reset();
+      core_reset(round + 1, 1);
       l2.max_held = 0;
-      first_accesses(round + 1, 1);
 
-      // Eight cold misses after the reset: every credit must count
+      // Review case 5: credits from exactly 16 cycles after the rise, eight reads outstanding
       for (int k = 0; k < 8; k++) void'(push_one(k, 1, pool_cold[0][8 * round + k], 0));
       wait_idle();
       if (l2.max_held != 8) fail($sformatf("after reset the block held at most %0d L2 reads, expected 8", l2.max_held));
@@ -1630,7 +1990,7 @@ module vtlb_tb;
       begin
         wait_cycles(100);
         apb_reset();
-        apb_expect(12'h060, ID_VALUE);
+        apb_expect(12'h060, ID_VALUE, 1);
         apb_expect(12'h004, {5'd0, root_reg[1]});
       end
     join
@@ -1653,7 +2013,7 @@ module vtlb_tb;
           apb_reset();
         end
       join
-      apb_read(12'h040, data);
+      apb_read(12'h040, data, 1);
       if (data != old_value && data != new_value) fail($sformatf("HITS 0x%08h after a write cut by presetn, expected 0x%08h or 0x%08h", data, old_value, new_value));
       apb_expect(12'h000, {5'd0, root_reg[0]});
     end
@@ -1684,7 +2044,7 @@ module vtlb_tb;
     // Both resets together, then traffic
     for (int offset = 0; offset < 3; offset++) begin
       fork
-        core_reset();
+        core_reset(offset == 2 ? 6 : -1, 0);
         begin
           wait_cycles(offset * 30);
           apb_reset();
@@ -1715,7 +2075,7 @@ module vtlb_tb;
       l2.latency_min = $urandom_range(20, 1);
       l2.latency_max = $urandom_range(92, 30);
       l2.credit_delay_max = $urandom_range(8, 0);
-      l2.first_credit_delay = 16 + $urandom_range(4, 0);
+      l2.first_credit_delay = FIRST_CREDIT_CYCLES + $urandom_range(4, 0);
       l2.credit_gap_max = $urandom_range(2, 0);
       lane_percent = $urandom_range(80, 20);
       fault_percent = $urandom_range(20, 0);
@@ -1724,21 +2084,23 @@ module vtlb_tb;
       random_traffic($urandom_range(300, 60));
       choice = $urandom_range(2, 0);
       if (choice == 0) begin
-        core_reset();
-        first_accesses($urandom_range(7, 0), 1);
+        core_reset($urandom_range(7, 0), 1);
       end else if (choice == 1) begin
         fork
-          apb_reset();
+          begin
+            apb_reset();
+            apb_expect(12'h060, ID_VALUE, 1);
+          end
           random_traffic(60);
         join
-        apb_expect(12'h060, ID_VALUE);
       end else begin
         fork
-          core_reset();
-          apb_reset();
+          core_reset($urandom_range(7, 0), 0);
+          begin
+            apb_reset();
+            apb_expect(12'h000, 32'd0, 1);
+          end
         join
-        first_accesses($urandom_range(7, 0), 0);
-        apb_expect(12'h000, 32'd0);
       end
       auto_ack = '1;
       random_traffic(100);
@@ -1749,6 +2111,74 @@ module vtlb_tb;
       program_roots(asid_index);
     end
     random_traffic(300);
+  endtask
+
+  // Cold page in the bank and set of vpn, in a level-2 region of its own so that its walk reads three levels
+  function automatic bit [26:0] same_set_page(bit [26:0] vpn, int region, int index);
+    bit [26:0] page;
+    page = {9'(12'h080 + region), vpn[17:3], 3'b000};
+    page[2:0] = bank_of(page) ^ bank_of(vpn);
+    void'(tables.map(asid_value[index], asid_root[asid_value[index]], page, 0, random_ppn(), 8'hD7));
+    return page;
+  endfunction
+
+  // The hit is taken while the walk of another page of its set is in flight, or offset cycles after the walk's
+  // last L2 response, which sweeps it across the fill. A fill also takes lookup slots from other sets, by an
+  // amount the interface leaves open, so each offset is run again with the hit in another set of the bank and
+  // the same-set hit must not come later than that one.
+  task automatic same_set_hits();
+    int offsets[8];
+    bit [26:0] filled;
+    bit [26:0] hot;
+    bit [26:0] cold;
+    int miss_key;
+    int hit_key;
+    int cursor;
+    int waited;
+    int latency[2];
+    int rounds;
+    longint due;
+    offsets = '{-1000, -2, 0, 1, 2, 3, 4, 6};
+    rounds = 0;
+    foreach (offsets[step]) begin
+      filled = bank_pages[1][step][0];
+      for (int other_set = 0; other_set < 2; other_set++) begin
+        hot = bank_pages[1][step][other_set];
+        if (other_set == 1 && (offsets[step] < -100 || hot[9:3] == filled[9:3])) continue;
+        cold = same_set_page(filled, rounds, 1);
+        rounds++;
+        cursor = l2.log.size();
+        send_one(step, 2, cold, 0, miss_key);
+        due = cyc;
+        if (offsets[step] < -100) begin
+          wait_cycles(30);
+        end else begin
+          waited = 0;
+          while (l2.log.size() < cursor + 3 && waited < 1000) begin
+            @(tick);
+            waited++;
+          end
+          if (l2.log.size() < cursor + 3) begin
+            fail($sformatf("walk of vpn 0x%0h made %0d L2 reads, expected 3", cold, l2.log.size() - cursor));
+            continue;
+          end
+          due = l2.log[cursor + 2].cycle + l2.latency_max;
+          while (cyc < due + offsets[step] - 1) @(tick);
+        end
+        send_one((step + 4) % 8, 3, hot, 0, hit_key);
+        wait_idle();
+        latency[other_set] = int'(answered_at[hit_key] - taken_at[hit_key]);
+        $display("hit %0s the fill: offset %0d, latency %0d", other_set ? "beside" : "in the set of", offsets[step], latency[other_set]);
+      end
+      if (offsets[step] < -100 && latency[0] != HIT_LATENCY) begin
+        fail($sformatf("hit to vpn 0x%0h with a walk in flight for its set answered after %0d cycles", filled, latency[0]));
+      end
+      if (offsets[step] >= -100 && hot[9:3] != filled[9:3] && latency[0] > latency[1]) begin
+        fail($sformatf("hit taken %0d cycles from the last walk response of a fill into its set answered after %0d cycles, %0d in another set",
+                       offsets[step], latency[0], latency[1]));
+      end
+    end
+    expect_counters("hits beside fills", rounds, rounds, rounds, 0);
   endtask
 
   // Hit latency beside a miss, and responses paired by tag
@@ -1765,6 +2195,7 @@ module vtlb_tb;
     bring_up(asid_index);
     l2.latency_min = 60;
     l2.latency_max = 60;
+    mark_counters();
 
     // Warm two pages in every bank
     for (int b = 0; b < 8; b++) begin
@@ -1772,9 +2203,11 @@ module vtlb_tb;
       warm(0, bank_pages[1][b][1]);
     end
     wait_idle();
+    expect_counters("sixteen cold pages", 0, 16, 16, 0);
 
     // Isolated hits, then a hit behind one miss in the same bank
     for (int b = 0; b < 8; b++) expect_hit_latency(b, 1, bank_pages[1][b][0], 0, latency);
+    expect_counters("eight isolated hits", 8, 0, 0, 0);
     for (int b = 0; b < 8; b++) begin
       cold = page_in_bank(pool_cold[1], b);
       if (cold == '1) begin
@@ -1786,6 +2219,10 @@ module vtlb_tb;
       expect_hit_latency((b + 3) % 8, 3, bank_pages[1][b][1], 0, latency);
       wait_idle();
     end
+    expect_counters("hits beside misses", 8, 8, 8, 0);
+
+    // A hit to a set whose other way is being filled
+    same_set_hits();
 
     // Two lanes of one bundle on one cold page share one walk
     cold = page_in_bank(pool_cold[1], 0, 1);
@@ -1798,6 +2235,7 @@ module vtlb_tb;
     bundles.push_back(bundle);
     wait_idle();
     if (l2.reads - reads0 != 3) fail($sformatf("one cold page on two lanes made %0d L2 reads, expected 3", l2.reads - reads0));
+    expect_counters("one walk for two lanes", 0, 2, 1, 0);
 
     // Two gathers of one hart: the first misses on element 5, the second hits on it
     new_instruction(2);
@@ -1814,6 +2252,8 @@ module vtlb_tb;
     end
     bundles.push_back(bundle);
     wait_idle();
+
+    expect_counters("two gathers", 15, 1, 1, 0);
 
     // A permission fault on element 9 before a page fault on element 3 of the same instruction
     auto_ack[2] = 0;
@@ -1835,6 +2275,7 @@ module vtlb_tb;
     bundle.lane[1] = request;
     bundles.push_back(bundle);
     wait_idle();
+    expect_counters("page fault beside hits and a permission fault", 8, 1, 2, 2);
     wait_cycles(10);
     auto_ack[2] = 1;
     wait_faults_clear();
@@ -1874,14 +2315,14 @@ module vtlb_tb;
     wait_idle();
     if (banks.size() < 4) fail("testbench: too few read-only pages");
 
-    // A first fault teaches the bench the record delay
+    // First fault
     new_instruction(0);
     store_fault_at(0, 0, banks[0], key);
     wait_answer(key);
     wait_cycles(6);
     wait_faults_clear();
 
-    // A new fault in every cycle around an acknowledge, with and without a pending record
+    // Review case 3: a new fault in every cycle around an acknowledge, with and without a pending record
     for (int pending = 0; pending < 2; pending++) begin
       for (int offset = -4; offset <= 4; offset++) begin
         new_instruction(0);
@@ -1895,7 +2336,7 @@ module vtlb_tb;
         new_instruction(0);
         store_fault_at(0, 2, banks[2], key);
         @(tick);
-        arrive = taken_at[key] + HIT_LATENCY + (fault_delay < 0 ? 1 : fault_delay);
+        arrive = taken_at[key] + HIT_LATENCY + FAULT_DELAY;
         ack_at(0, arrive - 2 + offset);
         if (pending == 1) begin
           wait_cycles(3);
@@ -1911,7 +2352,7 @@ module vtlb_tb;
       new_instruction(0);
       store_fault_at(0, 0, banks[0], key);
       @(tick);
-      arrive = taken_at[key] + HIT_LATENCY + fault_delay;
+      arrive = taken_at[key] + HIT_LATENCY + FAULT_DELAY;
       ack_at(0, arrive + offset);
       @(tick);
       ack_request[0] = 1;
@@ -1940,7 +2381,7 @@ module vtlb_tb;
       wait_faults_clear();
     end
 
-    // Older and younger instructions' faults crossing
+    // Review case 4: older and younger instructions' faults crossing
     for (int order = 0; order < 2; order++) begin
       new_instruction(2);
       send_one(0, 2, order == 0 ? pool_fault[1][0] : read_only_pages[1][banks[0]][0], 1, key);
@@ -1991,6 +2432,7 @@ module vtlb_tb;
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("request_timeout=%d", request_timeout));
     void'($urandom(seed));
+    fair_clear();
     build_tables();
     $display("test %s seed %0d", test_name, seed);
     case (test_name)
@@ -2009,10 +2451,11 @@ module vtlb_tb;
     wait_idle();
     wait_faults_clear();
     wait_inv_done();
+    check_counters_since_reset();
     wait_cycles(20);
     $display("FIGURE cycles %0d", cyc);
-    $display("responses %0d, faults %0d, L2 reads %0d, most L2 reads held %0d, longest wait %0d cycles", responses,
-             fault_responses, l2.reads, l2.max_held, longest_wait);
+    $display("responses %0d, faults %0d, L2 reads %0d, most L2 reads held %0d, longest wait %0d cycles, fairness episodes %0d",
+             responses, fault_responses, l2.reads, l2.max_held, longest_wait, fair_episodes);
     if (errors > 0) begin
       finish_fail();
     end else begin
