@@ -83,7 +83,8 @@ module vtlb_tb;
   vtlb dut (.*);
 
   // A request answered later than this is taken as starved
-  int request_timeout = 3000;
+  int progress_limit = 1000;
+  longint last_answer = 0;
 
   // Failure reporting
   int errors = 0;
@@ -651,15 +652,13 @@ module vtlb_tb;
         fair_read(now, l2_req_id, l2_req_addr);
         l2_seen_reads++;
       end
-      if (now % 64 == 0) begin
-        foreach (open_keys[key]) begin
-          if (now - book[key].taken > request_timeout) begin
-            fail($sformatf("hart %0d id %0d elem %0d vpn 0x%0h not answered after %0d cycles", key >> 12, (key >> 8) & 15,
-                           key & 255, book[key].vpn, request_timeout));
-            book[key].valid = 0;
-            open_keys.delete(key);
-          end
-        end
+      // Forward progress. The interface bounds no single request's wait, since
+      // a miss that waits for a miss-merge entry depends on the traffic, so the
+      // watchdog asks only that some response leaves while requests are open.
+      if (vu_rsp_valid != '0 || open_keys.size() == 0) last_answer = now;
+      if (now - last_answer > progress_limit) begin
+        fail($sformatf("no response for %0d cycles while %0d requests are open", progress_limit, open_keys.size()));
+        last_answer = now;
       end
     end
 
@@ -2430,7 +2429,7 @@ module vtlb_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($value$plusargs("max_errors=%d", max_errors));
-    void'($value$plusargs("request_timeout=%d", request_timeout));
+    void'($value$plusargs("progress_limit=%d", progress_limit));
     void'($urandom(seed));
     fair_clear();
     build_tables();

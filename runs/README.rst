@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is one run of a level's flow. Timing is setup at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 30 ps of uncertainty. Up to placement
+the clock is ideal and wires are estimated, so hold, overflow and DRC are not
+measured there (a dash). The commit is the one whose RTL and scripts the run
+used. Area is the standard-cell area without fill, taps or macros.
+
+======  ==========  =========  ==========  ========  ==========  ======  ========  =====  ======  ==========  =====
+Run     Level       Commit     Stage       WNS (ps)  TNS (ps)    Hold    Overflow  DRC    Cells   Area (um2)  Util
+======  ==========  =========  ==========  ========  ==========  ======  ========  =====  ======  ==========  =====
+B1      vtlb_bank   66a2103    placement   +5.6      0           --      --        --     17,645  2,585       54.8%
+B2      vtlb_bank   1e5b95c    placement   +1.4      0           --      --        --     21,978  3,174       60.5%
+B3      vtlb_bank   86194c9    placement   +3.1      0           --      --        --     22,079  3,196       55.8%
+T1      vtlb        b60931c    placement   -428.8    -4,710      --      --        --     81,177  11,760      --
+======  ==========  =========  ==========  ========  ==========  ======  ========  =====  ======  ==========  =====
+
+Records of the runs that decided something:
+
+- `B1 and B2: first synthesis and the queue depth <b1_b2_queue_depth.rst>`_
+- `B3: partition outline from 54% utilization <b3_outline.rst>`_
+- `T1: first placed top level <t1_top_place.rst>`_
