@@ -8,8 +8,12 @@ the plan, and the specification and the interface specification carry the
 fixes. A later review of the interface
 specification found six more cases, listed in their own table.
 
-None of the tests and runs named here has been run yet. Each row stays
-until its test passes.
+The testbench runs named here (``workload``, ``random``, ``invalidate``,
+``walks``, ``apb``, ``reset_core``, ``reset_apb``, ``reset_mix``,
+``latency`` and ``faults``) all pass; the README gives the commit of that
+run. Checks that need the clock tree, routing
+or the top's chains through the partitions have not run yet, and their rows
+say so.
 
 Findings of the plan review
 ---------------------------
@@ -33,10 +37,11 @@ Findings of the plan review
      - The rule fires only for another hart's waiting miss, and then stops
        every walk beyond each hart's two oldest in the same cycle. A
        stopped slot belongs to no hart while its L2 read drains.
-     - Walk model at 2 harts and 4 slots with the fairness invariant every
-       cycle. The testbench's walk fairness run (30-cycle L2, hart 0 on
-       every slot, then hart 1 misses), and hart 0 alone with 16 misses
-       keeping eight walks with none stopped.
+     - Walk model (2 harts, 3 slots) with the fairness invariant after
+       every step. The ``walks`` run (30-cycle L2, hart 0 on every slot,
+       then hart 1 misses), with fairness checked every cycle from the L2
+       traffic, and hart 0 alone with 16 misses keeping eight walks with
+       none stopped.
    * - DR-2
      - Bank 3 holds hart 0's miss on a valid/ready walk channel while
        hart 1's miss waits behind it. The sharer sees no other hart waiting,
@@ -44,8 +49,8 @@ Findings of the plan review
      - High
      - Each bank reports every hart with a waiting miss on ``walk_wait``,
        and the sharer grants a bank and a hart.
-     - The walk fairness run, with the assertion counting misses waiting in
-       the miss-merge tables. Walk model with 2 banks.
+     - The ``walks`` run (one bank with hart 0's miss ahead of hart 1's).
+       Walk model with 2 banks.
    * - DR-3
      - Eight L2 reads are out with 30-cycle latency and ``rst_n`` alone is
        low for ten cycles. New walks reuse IDs 0 to 7 and take the old
@@ -55,8 +60,8 @@ Findings of the plan review
        after release, the counter starts at 0, L2 inputs are ignored in
        reset, and ``rst_n`` lasts at least 128 cycles, above the L2's longest
        read of 100.
-     - The testbench's core reset run: ``rst_n`` alone at its minimum with
-       eight reads out, a miss in the first cycle after release, every page
+     - The ``reset_core`` run: ``rst_n`` alone at its minimum with eight
+       reads out, a request in the first cycle after release, every page
        checked, and the L2 model never holding more than eight reads.
    * - DR-4
      - At one request per cycle the two previous requests still hold queue
@@ -65,9 +70,9 @@ Findings of the plan review
      - Medium
      - The macro read is launched from B0 whenever no older request waits
        to issue, and the entry is written in the same cycle.
-     - The workload run reports a hit latency of 10, also with one miss
-       outstanding in the same bank. An assertion checks that such a hit
-       reaches the macro in the cycle after B0.
+     - The ``workload`` run reports a hit latency of 10 in every bank, and
+       the ``latency`` run checks 10 for a hit to a bank with one miss
+       outstanding.
    * - DR-5
      - Hart 2 issues gathers A and B on elements 0 to 7. A's element 5
        misses and B's hits, so B's answer comes first with the same lane,
@@ -77,9 +82,9 @@ Findings of the plan review
      - A 4-bit ``vu_req_id`` returns on ``vu_rsp_id`` and
        ``hart_fault_id``. The fault records say which fault wins and what an
        acknowledge in the cycle of a new fault does.
-     - The testbench's ordering run (two back-to-back gathers, the first
-       missing and the second hitting on one element) and its faults run,
-       every response paired with its request by the reference model.
+     - The ``latency`` run (two back-to-back gathers, the first missing and
+       the second hitting on one element) and the ``faults`` run, every
+       response paired with its request by the reference model.
    * - DR-6
      - With every partition port registered on both sides, the spine's
        ``scan_en`` register shifts its own chain's data in shift mode, so
@@ -87,8 +92,9 @@ Findings of the plan review
      - Medium
      - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not
        registered. ``scan_en`` is a buffered tree from the top pin.
-     - The scan shift simulation through every chain of the scan-inserted
-       netlist.
+     - The scan shift simulation (``make scan-shift``) through the eight
+       chains of a placed partition. The top's chains through the
+       partitions are not stitched yet.
    * - DR-7
      - In shift mode both clocks come from one source, and ``clk`` has
        about 300 ps more insertion than the local ``pclk`` tree. The scan
@@ -99,7 +105,7 @@ Findings of the plan review
        D pins of the crossing, with the reason written beside it (D is not
        selected while ``scan_en`` is 1).
      - Shift-mode timing at SS and FF, with hold reported on every ``pclk``
-       to ``clk`` endpoint.
+       to ``clk`` endpoint. Not run yet: it needs the top's clock tree.
    * - DR-8
      - With the root on the north edge the bottom partition pins are about
        400 um down the trunk, the port registers sit near 435 ps of
@@ -114,7 +120,8 @@ Findings of the plan review
        skew budget.
      - Before the tree, timing with the budgeted latencies on the port
        registers. After it, flat timing at SS and FF on ``l2_``, ``vu_`` and
-       ``hart_``, with each port register's arrival against its mean.
+       ``hart_``, with each port register's arrival against its mean. The
+       root is placed as planned; the timing is not run yet.
    * - DR-9
      - With 100.44 um partitions and 8 um channels the origins are 32.000,
        140.440, 248.880 and 357.320 um. Only one row lands on the M4 tracks
@@ -124,9 +131,9 @@ Findings of the plan review
      - Partition pins are on M4 and M6 only, and every origin and the row
        pitch are multiples of 0.192 um (8.04 um channels, a 32.064 um south
        band and a 40.32 um spine).
-     - The floorplan check holds every partition pin of all eight instances
-       to the top's M4 and M6 tracks, followed by detailed-route DRC at
-       those pins.
+     - The top's floorplan check holds every partition pin of all eight
+       instances to the top's M4 and M6 tracks, and passed on run T1.
+       Detailed-route DRC at those pins is not run yet.
    * - DR-10
      - The top's own flops were on six chains and the 64 partition chains
        came out separately. At about 350 flops a bank chain and 1,100 a top
@@ -136,7 +143,8 @@ Findings of the plan review
        of the top's flops, balanced within 10%. Each partition's eight
        chains are balanced within 10%.
      - The scan reports of both levels, and the shift simulation's cycle
-       count for each of the six chains.
+       count for each of the six chains. Open: the top's six chains hold
+       only the top's own flops so far.
 
 Smaller corrections
 -------------------
@@ -154,33 +162,36 @@ Smaller corrections
      - The first bank hash sent page strides of 8 to 64 pages to one bank.
      - Medium
      - The hash folds all nine 3-bit groups of the VPN.
-     - The random traffic run with power-of-two page strides, counting
-       requests per bank.
+     - The hash is written once, in ``vtlb_pkg``, and the reference model
+       computes it from the interface specification. No run sends
+       power-of-two strides yet.
    * - S-2
      - Entries carry no hart, so two harts with one ASID and different
        page tables could hit each other's translations.
      - Medium
      - An ASID names one address space for the whole cluster.
-     - An obligation of software, stated in the integration notes. The
-       walks run has two harts share an ASID.
+     - An obligation of software, stated in the integration notes.
    * - S-3
      - A stale walk still running after ``hart_inv_done`` could read a
        page-table page that software has freed.
      - High
      - ``hart_inv_done`` waits until every stale walk has finished.
-     - The invalidation run and the walk model.
+     - The ``invalidate`` run, which checks at ``hart_inv_done`` that no
+       walk of the ASID is still reading, and the walk model.
    * - S-4
      - The walk cache held only pointers, and could hold one entry twice.
      - Low
      - It also holds superpage leaves and never holds one entry twice.
-     - The walks run, with an assertion against duplicate entries.
+     - No committed test looks inside the walk cache. An insert replaces
+       any entry that a lookup could confuse with it.
    * - S-5
      - Requests could be taken before every bank was out of reset, and a
        gated clock could miss a synchronous reset.
      - Medium
      - ``vu_req_ready`` stays low until every bank is out of reset, and
        clock-gate enables are forced on in reset.
-     - The core reset run, with an access in the first cycle after reset.
+     - The three reset runs, with an access in the first cycle each port
+       may take one after reset.
    * - S-6
      - A fill could rewrite the other three entries of its word, and a
        response buffer smaller than its credit loop would stall.
@@ -195,7 +206,8 @@ Smaller corrections
      - Low
      - None needed. The kit's Liberty gives about 2.8 mW for a macro
        clocked every cycle, so no power is added.
-     - A project script checks each macro's figure in the power report.
+     - A project script (``make sram-power``) checks each macro's figure in
+       the power report. Not run yet: it needs a full sign-off run.
 
 Points left to the specification
 --------------------------------
@@ -218,8 +230,9 @@ Points left to the specification
      - Interface specification, section Resets, and the specification,
        section Resets
    * - Miss-merge allocate and match in one cycle
-     - Not yet settled. It is left to the bank RTL and checked by the bank
-       pipeline model.
+     - The bank pipeline model and its list of decisions (protocol models
+       document). A miss that finds the table full waits in the queue and
+       looks up again.
    * - Valid bits read in the same stage as the macro data
      - Specification, section Hit pipeline (stage B2)
 
@@ -243,8 +256,8 @@ Second review
      - A ROOT write takes effect only once no request is outstanding, with
        ``vu_req_ready`` held low until then (interface specification,
        section APB registers).
-     - Specified, not yet tested. The testbench's APB run writes ROOT with
-       misses outstanding.
+     - Fixed. The ``apb`` run writes ROOT with misses outstanding and
+       passes.
    * - R2-2
      - ``hart_inv_done`` could pulse while a response carrying the removed
        translation was still on its way to the vector unit.
@@ -252,7 +265,7 @@ Second review
      - Done also waits until every request taken before the scans and
        stale walks finished has been answered, counted by a one-bit epoch
        on each request (interface specification, section Invalidation).
-     - Specified, not yet tested. The testbench's invalidation run.
+     - Fixed. The ``invalidate`` run passes.
    * - R2-3
      - A new fault arrives in the cycle the hart acknowledges the old one,
        and the acknowledge clears the new record, which the hart never saw.
@@ -260,7 +273,7 @@ Second review
      - Each hart has a presented and a pending record, and an acknowledge
        only retires the presented one (interface specification, section
        Fault records).
-     - Specified, not yet tested. The testbench's faults run.
+     - Fixed. The ``faults`` run passes.
    * - R2-4
      - A fault of a younger instruction on a low element replaces an
        older instruction's fault, so the hart traps on the wrong one.
@@ -268,16 +281,16 @@ Second review
      - Records compare instruction age first, from ``vu_req_id`` in program
        order modulo 16 with at most eight instructions outstanding per hart,
        and then the element.
-     - Specified, not yet tested. The testbench's faults run.
+     - Fixed. The ``faults`` run passes.
    * - R2-5
      - The L2 returns its credits while the block is still in reset, and
        the credit counter loses them, so the walk port runs short of
        credits or stops.
      - High
      - The L2's first credit comes no earlier than 16 cycles after
-       ``rst_n`` rises (interface specification, section L2 walk port).
-     - Specified, not yet tested. The testbench's core reset run, whose L2
-       model returns its first credit at exactly 16 cycles.
+       ``rst_n`` rises (interface specification, section L2 credits and reads).
+     - Fixed. The reset runs, whose L2 model returns its first credit at
+       exactly 16 cycles and then has eight reads outstanding, pass.
    * - R2-6
      - A hart starts to wait while a slot is free, and that slot is taken
        by a third hart in the same cycle. The stop rule, which fired only
@@ -286,4 +299,4 @@ Second review
      - Medium
      - The stop rule is evaluated in every cycle (interface specification,
        section Walk fairness).
-     - Specified, not yet tested. The walk fairness run and the walk model.
+     - Fixed. The ``walks`` run passes, and the walk model.
