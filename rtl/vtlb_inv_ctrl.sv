@@ -225,34 +225,49 @@ module vtlb_inv_ctrl
     end
   end
 
-  // Broadcast registers, shared by the banks and the walk sharer. They take
-  // two stages because their loads span the height of the die, from the
-  // row-0 banks to the walk sharer in the south band.
+  // Broadcast registers. Their loads span the height of the die, from the
+  // row-0 banks to the walk sharer in the south band, so they take two
+  // stages: one beside the sequencer, then a copy for each bank and one for
+  // the walk sharer, each placed beside its load. The copies are kept apart,
+  // since synthesis would otherwise merge the equal registers into one.
   logic              start_q;
-  logic              broadcast_start;
-  logic [ASID_W-1:0] broadcast_asid;
-  logic              broadcast_all;
+  logic [ASID_W-1:0] start_asid;
+  logic              start_all;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_q <= 1'b0;
-      broadcast_start <= 1'b0;
     end else begin
       start_q <= start;
-      broadcast_start <= start_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    broadcast_asid <= current_asid;
-    broadcast_all <= current_all;
+    start_asid <= current_asid;
+    start_all <= current_all;
   end
 
-  assign bank_inv_valid = {BANKS{broadcast_start}};
-  assign bank_inv_asid = {BANKS{broadcast_asid}};
-  assign bank_inv_all = {BANKS{broadcast_all}};
-  assign walk_inv_start = broadcast_start;
-  assign walk_inv_asid = broadcast_asid;
-  assign walk_inv_all = broadcast_all;
+  for (genvar bank = 0; bank <= BANKS; bank++) begin : g_copy
+    logic              copy_start;
+    logic [ASID_W-1:0] copy_asid;
+    logic              copy_all;
+
+    (* keep *) always_ff @(posedge clk) copy_start <= start_q && rst_n;
+    (* keep *) always_ff @(posedge clk) copy_all <= start_all;
+
+    for (genvar bit_index = 0; bit_index < ASID_W; bit_index++) begin : g_bit
+      (* keep *) always_ff @(posedge clk) copy_asid[bit_index] <= start_asid[bit_index];
+    end
+
+    if (bank < BANKS) begin : g_bank
+      assign bank_inv_valid[bank] = copy_start;
+      assign bank_inv_asid[bank*ASID_W +: ASID_W] = copy_asid;
+      assign bank_inv_all[bank] = copy_all;
+    end else begin : g_walk
+      assign walk_inv_start = copy_start;
+      assign walk_inv_asid = copy_asid;
+      assign walk_inv_all = copy_all;
+    end
+  end
 
 endmodule
