@@ -50,9 +50,9 @@ top-check: $(TOP_OUT)/4_place.odb
 	TOP_DIR=$(TOP_OUT) openroad -no_init -exit scripts/check_floorplan_top.tcl
 
 # Picture of the placed top
-TOP_IMAGE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
-  $(BANK_VIEWS)/vtlb_bank.lef
+  $(abspath $(BANK_VIEWS))/vtlb_bank.lef
 
 top-image: $(TOP_OUT)/place.png
 
