@@ -2,6 +2,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
+include flow/common/stamp.mk
 include flow/common/common.mk
 include flow/bank/bank.mk
 include flow/top/top.mk

@@ -227,12 +227,10 @@ module vtlb_inv_ctrl
 
   // Broadcast registers. Their loads span the height of the die, from the
   // row-0 banks to the walk sharer in the south band, so they take two
-  // stages: one beside the sequencer, then a copy for each bank and one for
-  // the walk sharer, each placed beside its load. The copies are kept apart,
+  // stages: the start pulse and the held ASID beside the sequencer, then a
+  // copy for each bank and one for the walk sharer, each beside its load. The copies are kept apart,
   // since synthesis would otherwise merge the equal registers into one.
-  logic              start_q;
-  logic [ASID_W-1:0] start_asid;
-  logic              start_all;
+  logic start_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -242,21 +240,16 @@ module vtlb_inv_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    start_asid <= current_asid;
-    start_all <= current_all;
-  end
-
   for (genvar bank = 0; bank <= BANKS; bank++) begin : g_copy
     logic              copy_start;
     logic [ASID_W-1:0] copy_asid;
     logic              copy_all;
 
     (* keep *) always_ff @(posedge clk) copy_start <= start_q && rst_n;
-    (* keep *) always_ff @(posedge clk) copy_all <= start_all;
+    (* keep *) always_ff @(posedge clk) copy_all <= current_all;
 
     for (genvar bit_index = 0; bit_index < ASID_W; bit_index++) begin : g_bit
-      (* keep *) always_ff @(posedge clk) copy_asid[bit_index] <= start_asid[bit_index];
+      (* keep *) always_ff @(posedge clk) copy_asid[bit_index] <= current_asid[bit_index];
     end
 
     if (bank < BANKS) begin : g_bank

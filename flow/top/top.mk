@@ -25,7 +25,7 @@ top-pdn: $(TOP_OUT)/3_pdn.odb
 top-place: $(TOP_OUT)/4_place.odb top-check
 
 # Synthesis
-$(TOP_OUT)/1_synth.v: $(TOP_RTL) $(TOP_BANK_VIEWS) $(TOP_FUNC_SDC) flow/top/config.mk
+$(TOP_OUT)/1_synth.v: $(TOP_BANK_VIEWS) $(call content,top_synth,$(TOP_RTL) $(TOP_FUNC_SDC) flow/top/config.mk,$(ASAP7_DONT_USE))
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_ORFS) \
 	  BANK_VIEWS=$(abspath $(BANK_VIEWS)) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
 	  $(TOP_ORFS_RESULTS)/1_2_yosys.v
@@ -34,13 +34,13 @@ $(TOP_OUT)/1_synth.v: $(TOP_RTL) $(TOP_BANK_VIEWS) $(TOP_FUNC_SDC) flow/top/conf
 	cp $(TOP_ORFS_REPORTS)/synth_stat.txt $(TOP_OUT)/reports/1_synth_stat.txt
 
 # Own stages
-$(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/1_synth.v flow/top/floorplan.tcl $(TOP_TCL) $(TOP_FUNC_SDC)
+$(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/1_synth.v $(call content,top_floorplan,flow/top/floorplan.tcl $(TOP_TCL) $(TOP_FUNC_SDC))
 	$(TOP_OPENROAD) flow/top/floorplan.tcl 2>&1 | tee $(TOP_OUT)/logs/2_floorplan.log
 
-$(TOP_OUT)/3_pdn.odb: $(TOP_OUT)/2_floorplan.odb flow/top/pdn.tcl $(TOP_TCL)
+$(TOP_OUT)/3_pdn.odb: $(TOP_OUT)/2_floorplan.odb $(call content,top_pdn,flow/top/pdn.tcl $(TOP_TCL))
 	$(TOP_OPENROAD) flow/top/pdn.tcl 2>&1 | tee $(TOP_OUT)/logs/3_pdn.log
 
-$(TOP_OUT)/4_place.odb: $(TOP_OUT)/3_pdn.odb flow/top/place.tcl flow/top/scan.tcl $(TOP_TCL) $(TOP_FUNC_SDC)
+$(TOP_OUT)/4_place.odb: $(TOP_OUT)/3_pdn.odb $(call content,top_place,flow/top/place.tcl flow/top/scan.tcl $(TOP_TCL) $(TOP_FUNC_SDC))
 	$(TOP_OPENROAD) flow/top/place.tcl 2>&1 | tee $(TOP_OUT)/logs/4_place.log
 
 # Floorplan and scan targets: the shared checks at the top's level, then the
