@@ -30,7 +30,7 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": {"top": "vtlb_tb", "files": ["model/vtlb_ref_model.sv", "tb/vtlb_l2_model.sv", "tb/vtlb_tb.sv"], "inc": [], "data": [], "timescale": "1ns/1ps", "seconds": 16, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=invalidate +seed=4", "+test=walks", "+test=apb", "+test=reset_core", "+test=reset_apb", "+test=reset_mix +seed=5", "+test=latency", "+test=faults"]},
+  "bench": {"top": "vtlb_tb", "files": ["model/vtlb_ref_model.sv", "tb/vtlb_l2_model.sv", "tb/vtlb_tb.sv"], "inc": [], "data": [], "timescale": "1ns/1ps", "seconds": 19, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=invalidate +seed=4", "+test=walks", "+test=apb", "+test=reset_core", "+test=reset_apb", "+test=reset_mix +seed=5", "+test=latency", "+test=faults"]},
   "spec": "doc/interface.rst",
   "model": "model/vtlb_ref_model.sv",
   "macros": ["fakeram7_64x256"],

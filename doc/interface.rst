@@ -211,7 +211,8 @@ Store      W = 1, U = 1, A = 1 and D = 1   Cause 2
 
 X is stored but not checked. The block never writes A or D, so software sets
 them. A leaf that fails a request's permission check is still filled into
-the bank.
+the bank. A fill takes an invalid way of its set if there is one, and
+otherwise the way that the set's pseudo-LRU tree points to.
 
 The walk cache keeps up to 16 upper-level PTEs (level-2 and level-1
 pointers, and 1 GiB and 2 MiB leaves), tagged by ASID and the VPN bits above
@@ -282,16 +283,17 @@ An invalidation by ASID removes the non-global entries of that ASID, and
 ``hart_inv_all`` removes every entry. A hart has at most one invalidation
 outstanding; a pulse while its previous one is not done is ignored, and the
 next one can start in the cycle of ``hart_inv_done``.
-Invalidations of different harts are carried out one at a time, in any
-order.
+Invalidations of different harts are carried out one at a time, round
+robin over the harts that have one waiting.
 
 ``hart_inv_done`` pulses once every one of the following holds:
 
 1. every bank has cleared every matching entry, and the walk cache likewise;
 2. every walk that was in flight for a matching ASID when the invalidation
-   started has ended (such a walk is stale: it answers only the requests
-   that were waiting for it when it was marked, and fills neither a bank nor
-   the walk cache, and no request joins it);
+   started has ended, and a stopped one has had its outstanding L2 read
+   returned (such a walk is stale: it answers only the requests that were
+   waiting for it when it was marked, and fills neither a bank nor the walk
+   cache, and no request joins it);
 3. every request that was taken before 1 and 2 held has been answered on
    ``vu_rsp_valid``.
 

@@ -16,6 +16,9 @@ package vtlb_l2;
     int first_credit_delay = 16;
     int credit_gap_max = 0;
 
+    // Latencies of the next reads in order, ahead of the random ones
+    int latency_plan[$];
+
     bit        busy[8];
     bit [38:0] addr[8];
     longint    due[8];
@@ -58,7 +61,7 @@ package vtlb_l2;
       block_credits--;
       busy[id] = 1;
       addr[id] = read_addr;
-      due[id] = now + $urandom_range(latency_max, latency_min);
+      due[id] = now + (latency_plan.size() > 0 ? latency_plan.pop_front() : $urandom_range(latency_max, latency_min));
       held++;
       reads++;
       if (held > max_held) max_held = held;

@@ -1316,6 +1316,210 @@ module vtlb_tb;
     end
   endtask
 
+  // Fresh 4 KiB pages in the level-2 regions 0x0E0 to 0x0FF, which no other table uses
+  int fresh_count = 0;
+
+  function automatic bit [26:0] fresh_page(int index, int bank);
+    bit [26:0] page;
+    page = {9'(12'h0E0 + fresh_count % 32), 9'(fresh_count / 32), 9'(fresh_count * 40 + 8)};
+    page[2:0] = 3'(bank) ^ bank_of({page[26:3], 3'b000});
+    fresh_count++;
+    void'(tables.map(asid_value[index], asid_root[asid_value[index]], page, 0, random_ppn(), 8'hD7));
+    return page;
+  endfunction
+
+  // Pages of one hart, eight lanes a bundle
+  task automatic send_from(int hart, bit [26:0] pages[$]);
+    bundle_t bundle;
+    lane_req_t request;
+    int lane;
+    lane = 0;
+    bundle.mask = '0;
+    foreach (pages[k]) begin
+      if (!make_request(hart, pages[k], 0, request)) begin
+        new_instruction(hart);
+        if (!make_request(hart, pages[k], 0, request)) fail("testbench: no tag for send_from");
+      end
+      bundle.mask[lane] = 1;
+      bundle.lane[lane] = request;
+      lane++;
+      if (lane == 8) begin
+        bundles.push_back(bundle);
+        bundle.mask = '0;
+        lane = 0;
+      end
+    end
+    if (lane > 0) bundles.push_back(bundle);
+  endtask
+
+  // Pages of one hart whose leaf PTE was read or not since cursor, against what is expected
+  function automatic void expect_walks(string step, int cursor, int hart, bit [26:0] pages[$], bit walked);
+    int wrong;
+    wrong = 0;
+    foreach (pages[k]) begin
+      if (leaf_read_since(cursor, hart_asid[hart], pages[k]) == walked) continue;
+      if (wrong < 4) begin
+        fail($sformatf("%s: vpn 0x%0h of ASID %0d (bank %0d, set %0d) %s", step, pages[k], hart_asid[hart], bank_of(pages[k]),
+                       pages[k][9:3], walked ? "hit, expected a walk" : "walked, expected a hit"));
+      end
+      wrong++;
+    end
+    if (wrong > 0) $display("%s: %0d of %0d pages wrong", step, wrong, pages.size());
+  endfunction
+
+  // Cache pages of three harts and check that they hit. A later step removes them and checks that every one walks
+  // again with expect_all_walk. No set of a bank gets more than two of these pages, so all of them fit.
+  bit [26:0] cached_pages[3][$];
+  int        cached_hart[3];
+  int        set_count[8][128];
+
+  function automatic void spread_pages(int list, bit [26:0] pool[$], int limit);
+    foreach (pool[k]) begin
+      if (cached_pages[list].size() >= limit) return;
+      if (set_count[bank_of(pool[k])][pool[k][9:3]] >= 2) continue;
+      set_count[bank_of(pool[k])][pool[k][9:3]]++;
+      cached_pages[list].push_back(pool[k]);
+    end
+  endfunction
+
+  // One page in every set of every bank, all under two level-0 tables of region 0x0DC, so that after the first
+  // walks the walk cache leaves one L2 read per page
+  bit [26:0] grid_pages[int][$];
+
+  function automatic void make_grid(int index);
+    bit [26:0] page;
+    if (grid_pages.exists(index)) return;
+    for (int half = 0; half < 2; half++) begin
+      for (int set = 0; set < 64; set++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          page = {9'h0DC, 9'(half), 6'(set), 3'b000};
+          page[2:0] = 3'(bank) ^ bank_of(page);
+          void'(tables.map(asid_value[index], asid_root[asid_value[index]], page, 0, random_ppn(), 8'hD7));
+          grid_pages[index].push_back(page);
+        end
+      end
+    end
+  endfunction
+
+  // With with_grid set, the first hart's list is its grid
+  task automatic cache_pages(int harts[3], bit with_global, bit with_grid = 0);
+    int cursor;
+    int index;
+    for (int b = 0; b < 8; b++) for (int s = 0; s < 128; s++) set_count[b][s] = 0;
+    for (int k = 0; k < 3; k++) begin
+      cached_hart[k] = harts[k];
+      cached_pages[k].delete();
+      index = index_of_asid(hart_asid[harts[k]]);
+      if (k == 0 && with_grid) begin
+        make_grid(index);
+        cached_pages[k] = grid_pages[index];
+        foreach (cached_pages[k][n]) set_count[bank_of(cached_pages[k][n])][cached_pages[k][n][9:3]]++;
+        continue;
+      end
+      if (k == 2 && with_global) spread_pages(k, pool_global, 32);
+      else spread_pages(k, pool_main[index], 32);
+      for (int b = 0; b < 8; b++) spread_pages(k, bank_pages[index][b], 32 + 4 * (b + 1));
+    end
+    for (int k = 0; k < 3; k++) send_from(cached_hart[k], cached_pages[k]);
+    wait_idle();
+    cursor = l2.log.size();
+    for (int k = 0; k < 3; k++) send_from(cached_hart[k], cached_pages[k]);
+    wait_idle();
+    for (int k = 0; k < 3; k++) expect_walks("cached pages sent again", cursor, cached_hart[k], cached_pages[k], 0);
+  endtask
+
+  task automatic expect_all_walk(string step);
+    int cursor;
+    cursor = l2.log.size();
+    for (int k = 0; k < 3; k++) send_from(cached_hart[k], cached_pages[k]);
+    wait_idle();
+    for (int k = 0; k < 3; k++) expect_walks(step, cursor, cached_hart[k], cached_pages[k], 1);
+  endtask
+
+  // Every lane on one bank with misses to distinct pages, which fills the bank queue and the miss-merge table.
+  // Returns the cycles in which a bundle was offered with vu_req_ready low.
+  task automatic flood_bank(int hart, int bank, int bundle_count, bit with_hits, output int stalled);
+    bundle_t bundle;
+    lane_req_t request;
+    int index;
+    index = index_of_asid(hart_asid[hart]);
+    new_instruction(hart);
+    for (int k = 0; k < bundle_count; k++) begin
+      bundle.mask = '0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (!make_request(hart, (with_hits && lane % 2 == 1) ? bank_pages[index][bank][lane % 4] : fresh_page(index, bank),
+                          lane % 3 == 0, request)) begin
+          continue;
+        end
+        bundle.mask[lane] = 1;
+        bundle.lane[lane] = request;
+      end
+      bundles.push_back(bundle);
+    end
+    stalled = 0;
+    while (bundles.size() > 0) begin
+      @(tick);
+      if (vu_req_ready !== 1 && rst_n) stalled++;
+    end
+  endtask
+
+  // Misses of every bank but hit_bank answered on one lane at about the same time, so the response buffers fill.
+  // Once the answers start, hits to hit_bank follow on the same lane, so that bank must hold its lookups back.
+  // The hit pages are the first two of bank_pages, which the caller has warmed.
+  task automatic response_burst(int hart, int lane, int per_bank, int hit_bank, int hit_count, output int translations,
+                                output int walks);
+    int run;
+    int longest;
+    int index;
+    int waited;
+    bundle_t bundle;
+    lane_req_t request;
+    bit [26:0] page[8];
+    index = index_of_asid(hart_asid[hart]);
+    translations = 0;
+    walks = 0;
+    for (int b = 0; b < 8; b++) page[b] = fresh_page(index, b);
+    new_instruction(hart);
+    bundle.mask = 8'(1 << lane);
+    for (int k = 0; k < per_bank; k++) begin
+      for (int b = 0; b < 8; b++) begin
+        if (b == hit_bank) continue;
+        if (!make_request(hart, page[b], k % 2, request)) begin
+          new_instruction(hart);
+          void'(make_request(hart, page[b], k % 2, request));
+        end
+        bundle.lane[lane] = request;
+        bundles.push_back(bundle);
+        translations++;
+        if (k == 0) walks++;
+      end
+    end
+    waited = 0;
+    while ((bundles.size() > 0 || !vu_rsp_valid[lane]) && waited < 2000) begin
+      @(tick);
+      waited++;
+    end
+    if (waited >= 2000) fail($sformatf("no response on lane %0d within 2000 cycles of a burst of misses", lane));
+    for (int k = 0; k < hit_count; k++) begin
+      if (!make_request(hart, bank_pages[index][hit_bank][k % 2], k % 3 == 0, request)) begin
+        new_instruction(hart);
+        void'(make_request(hart, bank_pages[index][hit_bank][k % 2], k % 3 == 0, request));
+      end
+      bundle.lane[lane] = request;
+      bundles.push_back(bundle);
+      translations++;
+    end
+    run = 0;
+    longest = 0;
+    while (bundles.size() > 0 || open_keys.size() > 0) begin
+      @(tick);
+      run = vu_rsp_valid[lane] ? run + 1 : 0;
+      if (run > longest) longest = run;
+    end
+    wait_idle();
+    $display("burst of %0d responses on lane %0d, hits to bank %0d: at most %0d in a row", translations, lane, hit_bank, longest);
+  endtask
+
   // Sustained distinct-bank hits, then the isolated hit latency, then mixed traffic
   task automatic test_workload();
     bit [3:0] asid_index[8];
@@ -1574,6 +1778,118 @@ module vtlb_tb;
     wait_idle();
     full_set_invalidation();
     random_traffic(200);
+
+    // Every ASID removed: every cached page walks again, global pages included
+    wait_idle();
+    l2.latency_min = 2;
+    l2.latency_max = 6;
+    l2.credit_delay_max = 0;
+    start_inv(6, 0, 1);
+    wait_inv_done();
+    cache_pages('{0, 2, 4}, 1, 1);
+    start_inv(6, 0, 1);
+    wait_inv_done();
+    wait_cycles(2);
+    expect_all_walk("after an invalidation of every ASID");
+
+    // Harts 0 to 5 invalidate again in the cycle of each hart_inv_done while hart 7's invalidation waits
+    inv_storm(12);
+
+    stale_walks();
+    stopped_stale_walks();
+    random_traffic(200);
+  endtask
+
+  // Eight walks of hart 0, of which the six youngest have slow first reads, are marked stale and then stopped by a
+  // miss of hart 2. Their requests walk again quickly, so hart_inv_done must wait for the stopped slots' reads.
+  task automatic stopped_stale_walks();
+    bit [26:0] pages[$];
+    int cursor;
+    int waited;
+    int key;
+    l2.latency_min = 2;
+    l2.latency_max = 2;
+    l2.credit_delay_max = 0;
+    for (int round = 0; round < 2; round++) begin
+      wait_idle();
+      l2.latency_plan = '{20, 20, 100, 100, 100, 100, 100, 100};
+      cursor = l2.log.size();
+      pages.delete();
+      for (int k = 0; k < 8; k++) pages.push_back(pool_cold[1][8 * round + k]);
+      send_from(0, pages);
+      waited = 0;
+      while (l2.log.size() < cursor + 8 && waited < 200) begin
+        @(tick);
+        waited++;
+      end
+      if (l2.log.size() < cursor + 8) fail($sformatf("eight cold misses of hart 0 made %0d L2 reads in 200 cycles", l2.log.size() - cursor));
+      start_inv(7, 1, round);
+      send_one(0, 2, pool_cold[2][round], 0, key);
+      wait_inv_done();
+      $display("stale walks stopped: hart_inv_done after %0d cycles", inv_done_at[7] - inv_start[7]);
+    end
+    wait_idle();
+    l2.latency_plan.delete();
+    l2.latency_min = 5;
+    l2.latency_max = 60;
+    l2.credit_delay_max = 4;
+  endtask
+
+  // Every invalidation must finish within INV_TIMEOUT, which the monitor checks, so hart 7 must not wait for all
+  // of the others' repeated invalidations
+  task automatic inv_storm(int rounds);
+    int left[6];
+    longint start;
+    for (int hart = 0; hart < 6; hart++) begin
+      left[hart] = rounds;
+      inv_request[hart] = 1;
+      inv_request_asid[hart] = asid_value[1 + hart % 4];
+      inv_request_all[hart] = 0;
+    end
+    @(tick);
+    start_inv(7, 2, 0);
+    start = cyc;
+    while (inv_busy[7] || inv_request[7]) begin
+      for (int hart = 0; hart < 6; hart++) begin
+        if (!inv_busy[hart] || inv_chain[hart] || left[hart] == 0) continue;
+        inv_chain[hart] = 1;
+        inv_chain_asid[hart] = asid_value[1 + (hart + left[hart]) % 4];
+        left[hart]--;
+      end
+      @(tick);
+    end
+    $display("hart 7 invalidation among repeated ones: done after %0d cycles", inv_done_at[7] - start);
+    wait_inv_done();
+  endtask
+
+  // Invalidation started at each level of eight walks of its ASID. Those walks are stale, so hart_inv_done
+  // must wait for their reads, and a page that they fetched must walk again afterwards.
+  task automatic stale_walks();
+    int offsets[4];
+    bit [26:0] pages[$];
+    int cursor;
+    offsets = '{3, 70, 160, 250};
+    l2.latency_min = 90;
+    l2.latency_max = 100;
+    l2.credit_delay_max = 0;
+    foreach (offsets[step]) begin
+      pages.delete();
+      for (int b = 0; b < 8; b++) pages.push_back(fresh_page(1, b));
+      send_from(0, pages);
+      while (bundles.size() > 0) @(tick);
+      wait_cycles(offsets[step]);
+      start_inv(7, 1, step % 2);
+      wait_inv_done();
+      $display("invalidation %0d cycles into eight walks: done after %0d cycles", offsets[step], inv_done_at[7] - inv_start[7]);
+      wait_idle();
+      cursor = l2.log.size();
+      send_from(0, pages);
+      wait_idle();
+      expect_walks($sformatf("invalidation %0d cycles into a walk", offsets[step]), cursor, 0, pages, 1);
+    end
+    l2.latency_min = 5;
+    l2.latency_max = 60;
+    l2.credit_delay_max = 4;
   endtask
 
   // Level-0 PTE address of a 4 KiB page
@@ -1864,6 +2180,13 @@ module vtlb_tb;
     for (int r = 0; r < 8; r++) apb_expect(12'(r * 4), value[r]);
     for (int r = 0; r < 4; r++) apb_expect(12'h040 + 12'(r * 4), counter[r]);
 
+    // Each counter written alone, then all four read
+    for (int r = 0; r < 4; r++) begin
+      counter[r] = $urandom;
+      apb_write(12'h040 + 12'(r * 4), counter[r]);
+      for (int q = 0; q < 4; q++) apb_expect(12'h040 + 12'(q * 4), counter[q]);
+    end
+
     // Counters against traffic, starting near the wrap
     program_roots(asid_index);
     apb_write(12'h040, 32'hFFFF_FF00);
@@ -1880,6 +2203,28 @@ module vtlb_tb;
     random_traffic(600);
     wait_idle();
     check_counters_after(hits0, misses0, walks0, faults0, responses0, faults_seen0, reads0);
+
+    // Counters written in mid-traffic take the value written and count on from it
+    fork
+      random_traffic(500);
+      begin
+        wait_cycles(100);
+        responses0 = responses;
+        faults_seen0 = fault_responses;
+        reads0 = l2.reads;
+        for (int r = 0; r < 4; r++) begin
+          counter[r] = 32'h4000_0000 * r + 32'h0100_0000;
+          apb_write(12'h040 + 12'(r * 4), counter[r]);
+        end
+      end
+    join
+    wait_idle();
+    read_counters(hits0, misses0, walks0, faults0);
+    if (hits0 - counter[0] > 32'(responses - responses0) || misses0 - counter[1] > 32'(responses - responses0) ||
+        walks0 - counter[2] > 32'(l2.reads - reads0 + 8) || faults0 - counter[3] > 32'(fault_responses - faults_seen0)) begin
+      fail($sformatf("counters 0x%08h 0x%08h 0x%08h 0x%08h after writes of 0x%08h 0x%08h 0x%08h 0x%08h in mid-traffic",
+                     hits0, misses0, walks0, faults0, counter[0], counter[1], counter[2], counter[3]));
+    end
 
     // Review case 1: ROOT write while misses of that hart wait; the others keep offering traffic
     l2.latency_min = 60;
@@ -1969,6 +2314,32 @@ module vtlb_tb;
       wait_inv_done();
       program_roots(asid_index);
       random_traffic(300);
+    end
+
+    // Entries cached before rst_n: every page walks again after it
+    wait_idle();
+    core_reset();
+    program_roots(asid_index);
+    l2.latency_min = 2;
+    l2.latency_max = 6;
+    cache_pages('{0, 1, 2}, 1, 1);
+    core_reset();
+    program_roots(asid_index);
+    expect_all_walk("after rst_n");
+
+    // rst_n while the lanes wait on one full bank; nothing taken before it may be answered after it
+    for (int round = 0; round < 3; round++) begin
+      int stalled;
+      fork
+        flood_bank(round, 2 * round + 1, 6, round == 1, stalled);
+        begin
+          wait_cycles(6 + 9 * round);
+          core_reset();
+        end
+      join
+      program_roots(asid_index);
+      random_traffic(200);
+      wait_idle();
     end
   endtask
 
@@ -2183,6 +2554,11 @@ module vtlb_tb;
   // Hit latency beside a miss, and responses paired by tag
   task automatic test_latency();
     bit [3:0] asid_index[8];
+    bit [31:0] value[4];
+    int translations;
+    int walks;
+    int burst_translations;
+    int burst_walks;
     bundle_t bundle;
     lane_req_t request;
     bit [26:0] cold;
@@ -2275,6 +2651,32 @@ module vtlb_tb;
     bundles.push_back(bundle);
     wait_idle();
     expect_counters("page fault beside hits and a permission fault", 8, 1, 2, 2);
+
+    // Bursts of misses from every bank onto one lane, with the response buffers full
+    translations = 0;
+    walks = 0;
+    for (int b = 0; b < 8; b++) begin
+      response_burst(b % 2, 7 * (b % 2), 6, b, 32, burst_translations, burst_walks);
+      translations += burst_translations;
+      walks += burst_walks;
+    end
+    read_counters(value[0], value[1], value[2], value[3]);
+    if (value[0] + value[1] - counter_mark[0] - counter_mark[1] != translations || value[2] - counter_mark[2] != walks ||
+        value[3] != counter_mark[3]) begin
+      fail($sformatf("response bursts: HITS %0d, MISSES %0d, WALKS %0d, FAULTS %0d, expected %0d translations, %0d walks, no fault",
+                     value[0] - counter_mark[0], value[1] - counter_mark[1], value[2] - counter_mark[2], value[3] - counter_mark[3],
+                     translations, walks));
+    end
+    counter_mark = value;
+
+    // Every lane on one bank, with and without hits among the misses
+    for (int round = 0; round < 2; round++) begin
+      int stalled;
+      flood_bank(round, 4 + round, 8, round, stalled);
+      wait_idle();
+      $display("eight lanes on bank %0d: vu_req_ready low in %0d cycles", 4 + round, stalled);
+    end
+    mark_counters();
     wait_cycles(10);
     auto_ack[2] = 1;
     wait_faults_clear();
