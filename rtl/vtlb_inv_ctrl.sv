@@ -245,7 +245,7 @@ module vtlb_inv_ctrl
     logic [ASID_W-1:0] copy_asid;
     logic              copy_all;
 
-    (* keep *) always_ff @(posedge clk) copy_start <= start_q && rst_n;
+    (* keep *) always_ff @(posedge clk) copy_start <= start_q;
     (* keep *) always_ff @(posedge clk) copy_all <= current_all;
 
     for (genvar bit_index = 0; bit_index < ASID_W; bit_index++) begin : g_bit
