@@ -26,6 +26,8 @@ check-function:
 	signoff run signoff/vtlb_bank.toml --only lock,design,bench --out $(CI_OUT)/vtlb_bank.function -j $(CI_CORES)
 
 # The partition through placement with its guards and floorplan check,
-# then each level's constraints before routing
-check-flow: bank-place bank-guards bank-check bank-check-broken bank-early top-synth
-	signoff run signoff/vtlb.toml --early $(TOP_OUT)/1_synth.v --out $(CI_OUT)/vtlb.early -j $(CI_CORES)
+# then each level's constraints before routing. The top is synthesized on
+# the placed partition's early views.
+check-flow: bank-place bank-guards bank-check bank-check-broken bank-early bank-early-views
+	$(MAKE) top-synth BANK_VIEWS=$(BANK_OUT)/early
+	signoff run signoff/vtlb.toml --early $(TOP_OUT)/1_synth.v -D bank_views=$(BANK_OUT)/early --out $(CI_OUT)/vtlb.early -j $(CI_CORES)

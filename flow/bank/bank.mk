@@ -20,14 +20,20 @@ BANK_TCL := flow/common/flow.tcl flow/common/scan.tcl
 BANK_FUNC_SDC := constraints/vtlb_bank.func.sdc
 BANK_ENV = BANK_OUT=$(BANK_OUT) BANK_SCRATCH=$(BANK_SCRATCH) BANK_WIDTH=$(BANK_WIDTH) ASAP7_DONT_USE='$(BANK_DONT_USE)'
 
-.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-views bank-image bank-early \
-        bank-check bank-check-broken bank-guards
+.PHONY: bank-early-views
+.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-route bank-eco bank-final \
+        bank-views bank-signoff bank-image bank-early bank-check bank-check-broken bank-guards
 
 bank-synth: $(BANK_OUT)/1_synth.v
 bank-floorplan: $(BANK_OUT)/2_floorplan.odb
 bank-pdn: $(BANK_OUT)/3_pdn.odb
 bank-place: $(BANK_OUT)/4_place.odb
-bank-views: $(BANK_OUT)/vtlb_bank.lef $(BANK_OUT)/vtlb_bank_slow.lib $(BANK_OUT)/vtlb_bank_fast.lib
+bank-cts: $(BANK_OUT)/5_1_cts.odb
+bank-route: $(BANK_OUT)/5_2_route.odb
+bank-eco: $(BANK_OUT)/5_3_eco.odb
+bank-final: $(BANK_OUT)/6_final.odb $(BANK_OUT)/6_final.gds
+bank-views: $(BANK_OUT)/vtlb_bank.lef $(foreach corner,slow typical fast,$(BANK_OUT)/vtlb_bank_$(corner).lib) \
+  $(BANK_OUT)/vtlb_bank.v $(BANK_OUT)/vtlb_bank_slow.spef $(BANK_OUT)/vtlb_bank_fast.spef $(BANK_OUT)/6_final.gds
 bank-image: $(BANK_OUT)/place.png
 
 # Synthesis
@@ -48,14 +54,76 @@ $(BANK_OUT)/3_pdn.odb: $(BANK_OUT)/2_floorplan.odb flow/bank/pdn.tcl $(BANK_TCL)
 $(BANK_OUT)/4_place.odb: $(BANK_OUT)/3_pdn.odb flow/bank/place.tcl $(BANK_TCL) $(BANK_FUNC_SDC)
 	$(call openroad_stage,flow/bank/place.tcl,$(BANK_OUT)/logs/4_place.log,$(BANK_ENV))
 
+# Clock tree, routing, ECO and fill
+BANK_BE_SCRATCH ?= build/flow_bank_be
+BANK_BE_TCL := $(BANK_TCL) flow/common/corners.tcl
+BANK_BE_ENV = $(BANK_ENV) BANK_SCRATCH=$(BANK_BE_SCRATCH)
+
+# SRAM clock buffers hang from the parent of the nearest leaf buffer. One
+# level more clocks the SRAMs one buffer stage early.
+BANK_SRAM_CLOCK_LEVELS ?= 0
+
+$(BANK_OUT)/5_1_cts.odb: $(BANK_OUT)/4_place.odb flow/bank/cts.tcl flow/common/clock.tcl flow/common/names.tcl $(BANK_BE_TCL) $(BANK_FUNC_SDC)
+	$(call openroad_stage,flow/bank/cts.tcl,$(BANK_OUT)/logs/5_1_cts.log,$(BANK_BE_ENV) SRAM_CLOCK_LEVELS=$(BANK_SRAM_CLOCK_LEVELS))
+
+$(BANK_OUT)/5_2_route.odb: $(BANK_OUT)/5_1_cts.odb flow/bank/route.tcl $(BANK_BE_TCL) $(BANK_FUNC_SDC)
+	$(call openroad_stage,flow/bank/route.tcl,$(BANK_OUT)/logs/5_2_route.log,$(BANK_BE_ENV))
+
+# The ECO reads parasitics extracted in a session of their own, since
+# extraction drops the router's patches from the database in memory.
+$(BANK_OUT)/5_3_eco.odb: $(BANK_OUT)/5_2_route.odb flow/bank/eco.tcl flow/bank/parasitics.tcl flow/common/eco.tcl $(BANK_BE_TCL) $(BANK_FUNC_SDC)
+	$(call openroad_stage,flow/bank/parasitics.tcl,$(BANK_BE_SCRATCH)/logs/5_2_route_rcx.log,$(BANK_BE_ENV) \
+	  PARASITICS_DB=$< PARASITICS_PREFIX=$(BANK_BE_SCRATCH)/5_2_route_)
+	$(call openroad_stage,flow/bank/eco.tcl,$(BANK_OUT)/logs/5_3_eco.log,$(BANK_BE_ENV))
+
+$(BANK_OUT)/6_final.odb: $(BANK_OUT)/5_3_eco.odb flow/bank/finish.tcl $(BANK_TCL)
+	$(call openroad_stage,flow/bank/finish.tcl,$(BANK_OUT)/logs/6_final.log,$(BANK_BE_ENV))
+
+# GDS
+# Streamed by the platform's script with its layer map, the cells kept as
+# instances. The technology file is written beside the DEF because its LEF
+# paths count from the DEF's folder. The SRAMs have no layout in the kit
+# and stay empty cells.
+KIT_GDS := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+$(BANK_OUT)/6_final.gds: $(BANK_OUT)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(BANK_OUT)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(BANK_OUT)
+	set -o pipefail; GDS_ALLOW_EMPTY=fakeram7_64x256 klayout -zz -rd design_name=vtlb_bank \
+	  -rd in_def=$(BANK_OUT)/6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(BANK_OUT)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BANK_OUT)/logs/6_final_gds.log
+	! grep -E '^\[ERROR\]|WARNING.*(via|VIA)' $(BANK_OUT)/logs/6_final_gds.log
+
+# Early views for the top, from the placed partition: its synthesis and
+# placement can start, and CI can judge the top's constraints, before the
+# partition is routed. One corner per session, as below.
+bank-early-views: $(BANK_OUT)/early/vtlb_bank.lef $(foreach corner,slow typical fast,$(BANK_OUT)/early/vtlb_bank_$(corner).lib)
+
+$(BANK_OUT)/early/vtlb_bank.lef: $(BANK_OUT)/early/vtlb_bank_slow.lib
+
+$(BANK_OUT)/early/vtlb_bank_%.lib: $(BANK_OUT)/4_place.odb flow/bank/early_views.tcl $(BANK_FUNC_SDC)
+	$(call openroad_stage,flow/bank/early_views.tcl,$(BANK_OUT)/logs/early_view_$*.log,$(BANK_ENV) VIEW_CORNER=$*)
+
 # Views for the top
-$(BANK_OUT)/vtlb_bank.lef: $(BANK_OUT)/4_place.odb flow/bank/abstract.tcl
-	$(call openroad_stage,flow/bank/abstract.tcl,$(BANK_OUT)/logs/abstract.log,$(BANK_ENV))
+$(BANK_OUT)/vtlb_bank.lef: $(BANK_OUT)/6_final.odb flow/bank/abstract.tcl
+	$(call openroad_stage,flow/bank/abstract.tcl,$(BANK_OUT)/logs/abstract.log,$(BANK_BE_ENV))
+
+$(BANK_OUT)/vtlb_bank.v: $(BANK_OUT)/6_final.odb flow/bank/netlist.tcl
+	$(call openroad_stage,flow/bank/netlist.tcl,$(BANK_OUT)/logs/netlist.log,$(BANK_BE_ENV))
+
+$(BANK_OUT)/vtlb_bank_fast.spef $(BANK_OUT)/vtlb_bank_typical.spef: $(BANK_OUT)/vtlb_bank_slow.spef
+$(BANK_OUT)/vtlb_bank_slow.spef: $(BANK_OUT)/6_final.odb flow/bank/parasitics.tcl
+	$(call openroad_stage,flow/bank/parasitics.tcl,$(BANK_OUT)/logs/parasitics.log,$(BANK_BE_ENV) \
+	  PARASITICS_DB=$< PARASITICS_PREFIX=$(BANK_OUT)/vtlb_bank_)
 
 # One corner per session: with both loaded, the fast view would take the
 # slow corner's clock to output.
-$(BANK_OUT)/vtlb_bank_%.lib: $(BANK_OUT)/4_place.odb flow/bank/timing_view.tcl $(BANK_FUNC_SDC)
-	$(call openroad_stage,flow/bank/timing_view.tcl,$(BANK_OUT)/logs/view_$*.log,$(BANK_ENV) VIEW_CORNER=$*)
+$(BANK_OUT)/vtlb_bank_%.lib: $(BANK_OUT)/6_final.odb $(BANK_OUT)/vtlb_bank_%.spef flow/bank/timing_view.tcl $(BANK_FUNC_SDC)
+	$(call openroad_stage,flow/bank/timing_view.tcl,$(BANK_OUT)/logs/view_$*.log,$(BANK_BE_ENV) VIEW_CORNER=$*)
+
+# Sign-off of the partition, both modes and corners
+bank-signoff: $(BANK_OUT)/6_final.odb $(BANK_OUT)/6_final.gds
+	signoff run signoff/vtlb_bank.toml -j $(NUM_CORES) --out build/signoff/vtlb_bank
 
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 KIT_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \

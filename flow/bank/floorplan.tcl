@@ -67,6 +67,13 @@ set core_x0 [$core xMin]
 set macro_x [expr {$core_x0 + (([$core xMax] - $macro_width - $core_x0) / $site_width) * $site_width}]
 set rows_below_top [expr {([$core dy] - $macro_height) / $row_height}]
 set macro_y [list [$core yMin] [expr {[$core yMin] + $rows_below_top * $row_height}]]
+
+# The SRAM pins sit on every M4 track of the macro, 0.048 um apart, so the
+# macro origin must be a multiple of the M4 pitch or no pin has a planar
+# access. The south macro moves up and the north one down onto that grid.
+set m4_pitch [expr {round(0.048 * $units)}]
+set macro_y [list [expr {(([lindex $macro_y 0] + $m4_pitch - 1) / $m4_pitch) * $m4_pitch}] \
+  [expr {([lindex $macro_y 1] / $m4_pitch) * $m4_pitch}]]
 foreach inst $srams y $macro_y {
   $inst setOrient R0
   $inst setLocation $macro_x $y

@@ -59,6 +59,13 @@ proc pin_net {iterm name} {
 }
 
 # The first port buffer on a port's net, if any
+# A port bit as a plain word (scan_in[3] becomes scan_in_3). Names that
+# start with a bus bit are read back from SPEF as bits of the port bus, which
+# leaves their nets unannotated.
+proc plain_name {port} {
+  return [regsub -all {\[(\d+)\]} $port {_\1}]
+}
+
 proc port_buffer {net} {
   if {$net eq "NULL"} {
     return ""
@@ -84,16 +91,16 @@ proc scan_head {port buffer_master} {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "${port}_pad"]
+    set net [odb::dbNet_create $block "[plain_name $port]_pad"]
     $bterm connect $net
   }
   set buffer [port_buffer $net]
   if {$buffer eq ""} {
-    set buffer [odb::dbInst_create $block $buffer_master "${port}_buffer"]
+    set buffer [odb::dbInst_create $block $buffer_master "[plain_name $port]_buffer"]
     [$buffer findITerm A] connect $net
     place_near_port $buffer $bterm
   }
-  return [pin_net [$buffer findITerm Y] "${port}_buffered"]
+  return [pin_net [$buffer findITerm Y] "[plain_name $port]_buffered"]
 }
 
 # Chain tail: the last QN drives the port through a buffer
@@ -111,9 +118,9 @@ proc scan_tail {port tail_net buffer_master} {
   }
   if {$driver eq ""} {
     $bterm disconnect
-    set net [odb::dbNet_create $block "${port}_pad"]
+    set net [odb::dbNet_create $block "[plain_name $port]_pad"]
     $bterm connect $net
-    set driver [odb::dbInst_create $block $buffer_master "${port}_buffer"]
+    set driver [odb::dbInst_create $block $buffer_master "[plain_name $port]_buffer"]
     [$driver findITerm Y] connect $net
     place_near_port $driver $bterm
   }

@@ -1,0 +1,20 @@
+# vtlb_bank abstract and one corner's Liberty from the placed database, for
+# the top's synthesis and placement before the partition is routed
+
+source flow/common/flow.tcl
+set out $::env(BANK_OUT)
+set corner $::env(VIEW_CORNER)
+file mkdir $out/early
+
+read_db $out/4_place.odb
+write_abstract_lef -bloat_occupied_layers $out/early/vtlb_bank.lef
+
+# The view leaves out the clock port's driving cell, which write_timing_model
+# would otherwise add to every arc. The clock is ideal, so these arcs carry
+# no insertion delay.
+read_kit_liberty $corner
+set ::vtlb_timing_view 1
+read_constraints constraints/vtlb_bank.func.sdc
+set_kit_layers M2 M6
+estimate_parasitics -placement
+write_timing_model -library_name vtlb_bank_$corner -cell_name vtlb_bank $out/early/vtlb_bank_$corner.lib

@@ -1,0 +1,68 @@
+# vtlb_bank timing ECO on the routed database. With nothing violated the
+# database passes through unchanged.
+
+source flow/common/flow.tcl
+source flow/common/corners.tcl
+source flow/common/eco.tcl
+set out $::env(BANK_OUT)
+set scratch $::env(BANK_SCRATCH)
+set sdc constraints/vtlb_bank.func.sdc
+
+read_db $out/5_2_route.odb
+read_kit_corners
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+set_kit_layers M2 M6
+set_dont_use $::env(ASAP7_DONT_USE)
+
+# Extracted parasitics
+foreach corner {slow fast} {
+  read_spef -corner $corner $scratch/5_2_route_$corner.spef
+}
+set slacks [corner_slacks]
+set report [open $out/reports/5_3_eco.slack w]
+puts $report "Routed, extracted:\n[format_slacks $slacks]"
+close $report
+
+# Violations
+# Hold is judged with scan enable free, as in the repairs before, so a
+# shift path also counts.
+unset_case_analysis [get_ports scan_en]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set_case_analysis 0 [get_ports scan_en]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+puts [format "Worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
+
+if {$setup >= 0 && $hold >= 0} {
+  puts "Nothing violated: the routed database is kept as it is"
+  write_stage $out 5_3_eco
+  exit
+}
+
+# Repair
+# Every placed cell is locked while the new cells are legalized, and only
+# the nets on new or changed cells lose their wires.
+set before [instance_snapshot]
+global_route -start_incremental
+if {$setup < 0} {
+  repair_timing -setup -repair_tns 100
+}
+if {$hold < 0} {
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 2
+  set_case_analysis 0 [get_ports scan_en]
+}
+set locked [lock_cells]
+detailed_placement
+unlock_cells $locked
+global_connect
+set nets [touched_nets $before]
+puts "ECO touches [llength $nets] nets, [unroute_nets $nets] of them routed"
+global_route -end_incremental
+
+detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+check_placement -verbose
+report_stage $out/reports/5_3_eco
+write_stage $out 5_3_eco
