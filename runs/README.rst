@@ -13,6 +13,7 @@ Run     Level       Commit     Stage       WNS (ps)  TNS (ps)    Hold    Overflo
 B1      vtlb_bank   66a2103    placement   +5.6      0           --      --        --     17,645  2,585       54.8%
 B2      vtlb_bank   1e5b95c    placement   +1.4      0           --      --        --     21,978  3,174       60.5%
 B3      vtlb_bank   86194c9    placement   +3.1      0           --      --        --     22,079  3,196       55.8%
+B4      vtlb_bank   b3e2062    GDS         +32.6     0           +0.56   0         0      23,264  3,317       56.9%
 T1      vtlb        b60931c    placement   -428.8    -4,710      --      --        --     81,177  11,760      --
 T2      vtlb        1394a29    placement   -133.7    -382.9      --      --        --     80,075  11,769      --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  =====  ======  ==========  =====
@@ -21,5 +22,6 @@ Records of the runs that decided something:
 
 - `B1 and B2: first synthesis and the queue depth <b1_b2_queue_depth.rst>`_
 - `B3: partition outline from 54% utilization <b3_outline.rst>`_
+- `B4: first pass of the partition to GDS <b4_backend_trial.rst>`_
 - `T1: first placed top level <t1_top_place.rst>`_
 - `T2 and T3: the invalidation broadcast <t2_t3_broadcast.rst>`_

@@ -33,8 +33,10 @@ module vtlb_tb;
   always @(posedge clk) cyc <= cyc + 1;
 
   // Design
-  logic             rst_n = 1;
-  logic             presetn = 1;
+  // Both resets are low from time zero, so no output is judged before reset
+  // has acted, whatever state the flops start in.
+  logic             rst_n = 0;
+  logic             presetn = 0;
   logic             scan_en = 0;
   logic [5:0]       scan_in = '0;
   logic [5:0]       scan_out;
@@ -195,7 +197,7 @@ module vtlb_tb;
   bit          hart_lines_ignored = 1;
 
   // Resets
-  logic        rst_drive = 1;
+  logic        rst_drive = 0;
   longint      rst_fell_at = -1;
   longint      rst_rose_at = -1;
 

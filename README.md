@@ -21,11 +21,53 @@ Timing before the clock tree uses ideal clocks and estimated wires, and the
 SRAM has only a typical-corner view, so every timing figure here is an
 estimate until routing and extraction.
 
-TARGETS_TABLE
+| Target (specification) | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Peak throughput, distinct-bank hits | 8 per cycle | 8.0 per cycle | testbench `workload`, 37b1ea0 |
+| Hit latency, farthest bank | at most 11 cycles | 10 cycles in every bank | testbench `workload`, 37b1ea0 |
+| Testbench, twelve runs | all pass | all pass | `signoff --only lock,design,bench`, 37b1ea0 |
+| Mutants at the top, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | `signoff --only mutants`, 3e3be0c |
+| Coverage, lines / branches | 90% / 90% | 99.3% / 98.9% | `signoff --only coverage`, 3e3be0c |
+| Partition setup at SS, placed | WNS no worse than -50 ps | +3.1 ps | B3, 86194c9 |
+| Partition setup and hold at SS and FF, routed and extracted | 0 ps | +32.6 ps setup, +0.56 ps hold (on a reverted RTL) | B4, b3e2062 |
+| Top setup at SS, placed | WNS no worse than -50 ps | -133.7 ps (4 endpoints) | T2, 1394a29 |
+| Partition cells | about 24,000 | 20,808 at `QUEUE_DEPTH` 24, the largest allowed | B2, 1e5b95c |
+| Top cells without the partitions | about 17,000 | 54,331 with the eight banks; about 48,700 logic cells | T1 |
+| SLVT share | at most 32% per level | partition 16.1%, top 12.2% | B3, T2 |
+| Partition utilization | 54% | 55.8% placed, 56.9% routed | B3, B4 |
+| Channels between partitions | at most 12 um | 8.04 um | T2 |
+| Scan chains, partition | 8, within 10% | 8 of 463 or 464 flops | B3 |
+| Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 1,482 or 1,483 of the top's own flops; partition chains not joined yet | T2 |
+| Skew across both levels | at most 100 ps | not measured yet (partition alone: 23 ps) | B4 |
+| Static IR drop | 2.0% top, 1.0% partition | partition passed in B4's partial sign-off; top not measured | B4 |
+| Full sign-off at either level | SIGNOFF PASS | not reached | |
 
 ## Status
 
-STATUS_TEXT
+Tablan-VTLB is **not signed off**. The RTL of both levels is complete and
+passes its testbench, with mutants and coverage above their bars. The
+partition has been placed on its floorplan within the setup target, and a
+first pass took it through the clock tree, routing and GDS on an RTL revision
+that was reverted afterwards. The top level is placed on its floorplan with
+the eight partitions, but its placed setup misses the target. Every open item
+is listed with its figure in `signoff/pending` or in the run records.
+
+Open:
+- the top's placed timing (run T2: -133.7 ps on four invalidation broadcast
+  endpoints; the fix is in the RTL and its run is under way);
+- the partition's route and full sign-off on the current RTL, its outline
+  from the routed utilization, and the RTL freeze;
+- the top's clock tree, routing, GDS and sign-off, its scan chains through
+  the partitions, flat timing and skew across both levels, and the port
+  budgets rebudgeted from flat timing;
+- the cell counts: the partition is about 3,200 cells under the plan at the
+  largest queue depth, and the top about three times over it.
+
+`signoff` is the project's sign-off command; the project's own scripts in
+`scripts/` cover only what it does not measure (scan shift, four-state reset
+simulation, flat timing and skew across the levels, Vt mix, utilization,
+channels, SRAM power, clock-pin slew). Debian's `rumur` was installed for the
+Murphi models.
 
 ## Layout of the repository
 
