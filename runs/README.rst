@@ -14,6 +14,7 @@ B1      vtlb_bank   66a2103    placement   +5.6      0           --      --     
 B2      vtlb_bank   1e5b95c    placement   +1.4      0           --      --        --     21,978  3,174       60.5%
 B3      vtlb_bank   86194c9    placement   +3.1      0           --      --        --     22,079  3,196       55.8%
 B4      vtlb_bank   b3e2062    GDS         +32.6     0           +0.56   0         0      23,264  3,317       56.9%
+B5      vtlb_bank   e3bad6b    placement   +2.6      0           --      --        --     22,151  3,205       55.9%
 T1      vtlb        b60931c    placement   -428.8    -4,710      --      --        --     81,177  11,760      --
 T2      vtlb        1394a29    placement   -133.7    -382.9      --      --        --     80,075  11,769      --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  =====  ======  ==========  =====

@@ -11,7 +11,7 @@ hold the translations, each in two `fakeram7_64x256` macros.
 
 <img src="runs/vtlb_bank_place.png" width="240" alt="The placed bank partition">
 
-The placed bank partition (run B3 in [runs/](runs/README.rst)): logic on the
+The placed bank partition (run B5 in [runs/](runs/README.rst)): logic on the
 west, facing the spine, and the two SRAM macros stacked on the east edge.
 
 ## Targets and results
@@ -26,9 +26,9 @@ estimate until routing and extraction.
 | Peak throughput, distinct-bank hits | 8 per cycle | 8.0 per cycle | testbench `workload`, 37b1ea0 |
 | Hit latency, farthest bank | at most 11 cycles | 10 cycles in every bank | testbench `workload`, 37b1ea0 |
 | Testbench, twelve runs | all pass | all pass | `signoff --only lock,design,bench`, 37b1ea0 |
-| Mutants at the top, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | `signoff --only mutants`, 3e3be0c |
+| Mutants at the top, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | `signoff --only mutants`, 37b1ea0 |
 | Coverage, lines / branches | 90% / 90% | 99.3% / 98.9% | `signoff --only coverage`, 3e3be0c |
-| Partition setup at SS, placed | WNS no worse than -50 ps | +3.1 ps | B3, 86194c9 |
+| Partition setup at SS, placed | WNS no worse than -50 ps | +2.6 ps | B5, e3bad6b |
 | Partition setup and hold at SS and FF, routed and extracted | 0 ps | +32.6 ps setup, +0.56 ps hold (on a reverted RTL) | B4, b3e2062 |
 | Top setup at SS, placed | WNS no worse than -50 ps | -133.7 ps (4 endpoints) | T2, 1394a29 |
 | Partition cells | about 24,000 | 20,808 at `QUEUE_DEPTH` 24, the largest allowed | B2, 1e5b95c |
