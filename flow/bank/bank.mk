@@ -37,7 +37,7 @@ bank-views: $(BANK_OUT)/vtlb_bank.lef $(foreach corner,slow typical fast,$(BANK_
 bank-image: $(BANK_OUT)/place.png
 
 # Synthesis
-$(BANK_OUT)/1_synth.v: $(BANK_RTL) $(BANK_FUNC_SDC) flow/bank/config.mk
+$(BANK_OUT)/1_synth.v: $(call content,bank_1_synth_v,$(BANK_RTL) $(BANK_FUNC_SDC) flow/bank/config.mk,$(BANK_DONT_USE))
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/bank/config.mk WORK_HOME=$(CURDIR)/$(BANK_ORFS) \
 	  DONT_USE_CELLS='$(BANK_DONT_USE)' synth
 	mkdir -p $(BANK_OUT)/reports
@@ -45,13 +45,13 @@ $(BANK_OUT)/1_synth.v: $(BANK_RTL) $(BANK_FUNC_SDC) flow/bank/config.mk
 	cp $(BANK_ORFS_REPORTS)/synth_stat.txt $(BANK_OUT)/reports/1_synth_stat.txt
 
 # Own stages
-$(BANK_OUT)/2_floorplan.odb: $(BANK_OUT)/1_synth.v flow/bank/bank.mk flow/bank/floorplan.tcl $(BANK_TCL) $(BANK_FUNC_SDC)
+$(BANK_OUT)/2_floorplan.odb: $(BANK_OUT)/1_synth.v $(call content,bank_2_floorplan_odb,flow/bank/floorplan.tcl $(BANK_TCL) $(BANK_FUNC_SDC),$(BANK_WIDTH))
 	$(call openroad_stage,flow/bank/floorplan.tcl,$(BANK_OUT)/logs/2_floorplan.log,$(BANK_ENV))
 
-$(BANK_OUT)/3_pdn.odb: $(BANK_OUT)/2_floorplan.odb flow/bank/pdn.tcl $(BANK_TCL)
+$(BANK_OUT)/3_pdn.odb: $(BANK_OUT)/2_floorplan.odb $(call content,bank_3_pdn_odb,flow/bank/pdn.tcl $(BANK_TCL))
 	$(call openroad_stage,flow/bank/pdn.tcl,$(BANK_OUT)/logs/3_pdn.log,$(BANK_ENV))
 
-$(BANK_OUT)/4_place.odb: $(BANK_OUT)/3_pdn.odb flow/bank/place.tcl $(BANK_TCL) $(BANK_FUNC_SDC)
+$(BANK_OUT)/4_place.odb: $(BANK_OUT)/3_pdn.odb $(call content,bank_4_place_odb,flow/bank/place.tcl $(BANK_TCL) $(BANK_FUNC_SDC))
 	$(call openroad_stage,flow/bank/place.tcl,$(BANK_OUT)/logs/4_place.log,$(BANK_ENV))
 
 # Clock tree, routing, ECO and fill
@@ -63,20 +63,20 @@ BANK_BE_ENV = $(BANK_ENV) BANK_SCRATCH=$(BANK_BE_SCRATCH)
 # level more clocks the SRAMs one buffer stage early.
 BANK_SRAM_CLOCK_LEVELS ?= 0
 
-$(BANK_OUT)/5_1_cts.odb: $(BANK_OUT)/4_place.odb flow/bank/cts.tcl flow/common/clock.tcl flow/common/names.tcl $(BANK_BE_TCL) $(BANK_FUNC_SDC)
+$(BANK_OUT)/5_1_cts.odb: $(BANK_OUT)/4_place.odb $(call content,bank_5_1_cts_odb,flow/bank/cts.tcl flow/common/clock.tcl flow/common/names.tcl $(BANK_BE_TCL) $(BANK_FUNC_SDC),$(BANK_SRAM_CLOCK_LEVELS))
 	$(call openroad_stage,flow/bank/cts.tcl,$(BANK_OUT)/logs/5_1_cts.log,$(BANK_BE_ENV) SRAM_CLOCK_LEVELS=$(BANK_SRAM_CLOCK_LEVELS))
 
-$(BANK_OUT)/5_2_route.odb: $(BANK_OUT)/5_1_cts.odb flow/bank/route.tcl $(BANK_BE_TCL) $(BANK_FUNC_SDC)
+$(BANK_OUT)/5_2_route.odb: $(BANK_OUT)/5_1_cts.odb $(call content,bank_5_2_route_odb,flow/bank/route.tcl $(BANK_BE_TCL) $(BANK_FUNC_SDC))
 	$(call openroad_stage,flow/bank/route.tcl,$(BANK_OUT)/logs/5_2_route.log,$(BANK_BE_ENV))
 
 # The ECO reads parasitics extracted in a session of their own, since
 # extraction drops the router's patches from the database in memory.
-$(BANK_OUT)/5_3_eco.odb: $(BANK_OUT)/5_2_route.odb flow/bank/eco.tcl flow/bank/parasitics.tcl flow/common/eco.tcl $(BANK_BE_TCL) $(BANK_FUNC_SDC)
+$(BANK_OUT)/5_3_eco.odb: $(BANK_OUT)/5_2_route.odb $(call content,bank_5_3_eco_odb,flow/bank/eco.tcl flow/bank/parasitics.tcl flow/common/eco.tcl $(BANK_BE_TCL) $(BANK_FUNC_SDC))
 	$(call openroad_stage,flow/bank/parasitics.tcl,$(BANK_BE_SCRATCH)/logs/5_2_route_rcx.log,$(BANK_BE_ENV) \
 	  PARASITICS_DB=$< PARASITICS_PREFIX=$(BANK_BE_SCRATCH)/5_2_route_)
 	$(call openroad_stage,flow/bank/eco.tcl,$(BANK_OUT)/logs/5_3_eco.log,$(BANK_BE_ENV))
 
-$(BANK_OUT)/6_final.odb: $(BANK_OUT)/5_3_eco.odb flow/bank/finish.tcl $(BANK_TCL)
+$(BANK_OUT)/6_final.odb: $(BANK_OUT)/5_3_eco.odb $(call content,bank_6_final_odb,flow/bank/finish.tcl $(BANK_TCL))
 	$(call openroad_stage,flow/bank/finish.tcl,$(BANK_OUT)/logs/6_final.log,$(BANK_BE_ENV))
 
 # GDS
@@ -101,24 +101,24 @@ bank-early-views: $(BANK_OUT)/early/vtlb_bank.lef $(foreach corner,slow typical 
 
 $(BANK_OUT)/early/vtlb_bank.lef: $(BANK_OUT)/early/vtlb_bank_slow.lib
 
-$(BANK_OUT)/early/vtlb_bank_%.lib: $(BANK_OUT)/4_place.odb flow/bank/early_views.tcl $(BANK_FUNC_SDC)
+$(BANK_OUT)/early/vtlb_bank_%.lib: $(BANK_OUT)/4_place.odb $(call content,bank_early_vtlb_bank_corner_lib,flow/bank/early_views.tcl $(BANK_FUNC_SDC))
 	$(call openroad_stage,flow/bank/early_views.tcl,$(BANK_OUT)/logs/early_view_$*.log,$(BANK_ENV) VIEW_CORNER=$*)
 
 # Views for the top
-$(BANK_OUT)/vtlb_bank.lef: $(BANK_OUT)/6_final.odb flow/bank/abstract.tcl
+$(BANK_OUT)/vtlb_bank.lef: $(BANK_OUT)/6_final.odb $(call content,bank_vtlb_bank_lef,flow/bank/abstract.tcl)
 	$(call openroad_stage,flow/bank/abstract.tcl,$(BANK_OUT)/logs/abstract.log,$(BANK_BE_ENV))
 
-$(BANK_OUT)/vtlb_bank.v: $(BANK_OUT)/6_final.odb flow/bank/netlist.tcl
+$(BANK_OUT)/vtlb_bank.v: $(BANK_OUT)/6_final.odb $(call content,bank_vtlb_bank_v,flow/bank/netlist.tcl)
 	$(call openroad_stage,flow/bank/netlist.tcl,$(BANK_OUT)/logs/netlist.log,$(BANK_BE_ENV))
 
 $(BANK_OUT)/vtlb_bank_fast.spef $(BANK_OUT)/vtlb_bank_typical.spef: $(BANK_OUT)/vtlb_bank_slow.spef
-$(BANK_OUT)/vtlb_bank_slow.spef: $(BANK_OUT)/6_final.odb flow/bank/parasitics.tcl
+$(BANK_OUT)/vtlb_bank_slow.spef: $(BANK_OUT)/6_final.odb $(call content,bank_vtlb_bank_slow_spef,flow/bank/parasitics.tcl)
 	$(call openroad_stage,flow/bank/parasitics.tcl,$(BANK_OUT)/logs/parasitics.log,$(BANK_BE_ENV) \
 	  PARASITICS_DB=$< PARASITICS_PREFIX=$(BANK_OUT)/vtlb_bank_)
 
 # One corner per session: with both loaded, the fast view would take the
 # slow corner's clock to output.
-$(BANK_OUT)/vtlb_bank_%.lib: $(BANK_OUT)/6_final.odb $(BANK_OUT)/vtlb_bank_%.spef flow/bank/timing_view.tcl $(BANK_FUNC_SDC)
+$(BANK_OUT)/vtlb_bank_%.lib: $(BANK_OUT)/6_final.odb $(BANK_OUT)/vtlb_bank_%.spef $(call content,bank_vtlb_bank_corner_lib,flow/bank/timing_view.tcl $(BANK_FUNC_SDC))
 	$(call openroad_stage,flow/bank/timing_view.tcl,$(BANK_OUT)/logs/view_$*.log,$(BANK_BE_ENV) VIEW_CORNER=$*)
 
 # Sign-off of the partition, both modes and corners
@@ -129,7 +129,7 @@ KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 KIT_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
   $(KIT_LEF)/fakeram7_64x256.lef
 
-$(BANK_OUT)/place.png: $(BANK_OUT)/4_place.odb flow/bank/image.tcl flow/common/layout_image.py
+$(BANK_OUT)/place.png: $(BANK_OUT)/4_place.odb $(call content,bank_place_png,flow/bank/image.tcl flow/common/layout_image.py)
 	$(call openroad_stage,flow/bank/image.tcl,$(BANK_SCRATCH)/logs/image.log,$(BANK_ENV))
 	klayout -zz -r flow/common/layout_image.py -rd layout=$(BANK_SCRATCH)/4_place.def \
 	  -rd lefs="$(KIT_LEFS)" -rd png=$@ -rd width=900 -rd height=860
