@@ -200,8 +200,9 @@ synthesis replaces it with a measured mean, and the width moves in steps of
 The first synthesis at ``QUEUE_DEPTH`` 24 (run B2) gave 2,994 um2 of cells
 with scan flops. With the 3,112 um2 of macros at 54% of a 99.36 um tall
 core and the 1.08 um margins, the partition is 115.968 x 100.44 um (run B3).
-The top's floorplan takes its positions from the abstract, so the die is
-272.064 um wide with a 40.128 um spine. Placement and repair add about 7% of
+The top's floorplan takes its positions from the abstract, so the east
+partitions start at 157.248 um, a 41.28 um spine, and the die is
+273.24 x 481.944 um. Placement and repair add about 7% of
 cell area, so the placed partition stands at 55.9% (run B5); the outline is
 fixed again from the routed partition at RTL freeze.
 
