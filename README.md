@@ -41,6 +41,7 @@ estimate until routing and extraction.
 | Skew across both levels | at most 100 ps | not measured yet (partition alone: 23 ps) | B4 |
 | Static IR drop | 2.0% top, 1.0% partition | partition passed in B4's partial sign-off; top not measured | B4 |
 | Full sign-off at either level | SIGNOFF PASS | not reached | |
+| CI (`make check` in an empty clone) | passes | function checks passed at 37b1ea0 (42 minutes with 4 cores); the flow checks passed at 427f51e | |
 
 ## Status
 
