@@ -39,26 +39,6 @@ if {$setup >= 0 && $hold >= 0} {
   exit
 }
 
-# Vt swaps alone
-# A cell swapped for another flavour of the same footprint keeps its pins,
-# so the routing stands as it is. Where that mends setup, with hold already
-# met, the database is written without touching the router. The routing
-# layers are set only after this step: with the global router set up but not
-# run, a swap crashes it (addDirtyNet).
-if {$hold >= 0} {
-  repair_timing -setup -sequence vt_swap -match_cell_footprint -repair_tns 100
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  puts [format "After Vt swaps: worst setup slack %.1f ps" $setup]
-  if {$setup >= 0} {
-    set report [open $out/reports/5_3_eco.slack a]
-    puts $report "After Vt swaps on the routed wires:\n[format_slacks [corner_slacks]]"
-    close $report
-    report_stage $out/reports/5_3_eco
-    write_stage $out 5_3_eco
-    exit
-  }
-}
-
 # Repair
 # Every placed cell is locked while the new cells are legalized, and only
 # the nets on new or changed cells lose their wires.
@@ -66,7 +46,15 @@ set_kit_layers M2 M6
 set before [instance_snapshot]
 global_route -start_incremental
 if {$setup < 0} {
-  repair_timing -setup -repair_tns 100
+  # Vt swaps first: a cell swapped for another flavour of the same footprint
+  # keeps its pins, so its wires need at most a reconnection. Other moves
+  # only if swaps leave a miss.
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -repair_tns 100
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "After Vt swaps: worst setup slack %.1f ps" $setup]
+  if {$setup < 0} {
+    repair_timing -setup -repair_tns 100
+  }
 }
 if {$hold < 0} {
   unset_case_analysis [get_ports scan_en]
@@ -81,8 +69,9 @@ set nets [touched_nets $before]
 puts "ECO touches [llength $nets] nets, [unroute_nets $nets] of them routed"
 global_route -end_incremental
 
-detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+eco_detailed_route $out/reports/5_3_eco_drc.rpt
 
+check_routed
 check_placement -verbose
 report_stage $out/reports/5_3_eco
 write_stage $out 5_3_eco

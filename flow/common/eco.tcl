@@ -59,3 +59,44 @@ proc unroute_nets {nets} {
   }
   return $count
 }
+
+# Stop if a signal net with a driver and a load has no routed wire: the
+# router would leave it open without an error
+proc check_routed {} {
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend open [$net getName] }
+  }
+  if {[llength $open]} {
+    error "[llength $open] nets have no routed wire: [lrange $open 0 9]"
+  }
+  puts "Every connected signal net has a routed wire"
+}
+
+# Detailed routing after an ECO. It can stop with DRT-1231 (a pin without an
+# access point) on a net the ECO did not touch: that net loses its wires too,
+# and routing starts again.
+proc eco_detailed_route {report} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 6} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} { error "no instance for $pin" }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      puts "Routing again without the wires of [$net getName], for $pin"
+      unroute_nets [list $net]
+    }
+  }
+  error "detailed routing still stops after $attempt attempts"
+}

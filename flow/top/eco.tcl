@@ -34,31 +34,21 @@ if {$setup >= 0 && $hold >= 0} {
   exit
 }
 
-# Vt swaps alone
-# A cell swapped for another flavour of the same footprint keeps its pins,
-# so the routing stands as it is. Where that mends setup, with hold already
-# met, the database is written without touching the router.
-if {$hold >= 0} {
-  repair_timing -setup -sequence vt_swap -match_cell_footprint -repair_tns 100
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  puts [format "After Vt swaps: worst setup slack %.1f ps" $setup]
-  if {$setup >= 0} {
-    set report [open $top_dir/reports/5_3_eco.slack a]
-    puts $report "After Vt swaps on the routed wires:\n[format_slacks [corner_slacks]]"
-    close $report
-    report_stage $top_dir/reports/5_3_eco
-    write_stage $top_dir 5_3_eco
-    exit
-  }
-}
-
 # Repair
 # Placed cells are locked while new cells are legalized, and only the nets
 # on new or changed cells lose their wires.
 set before [instance_snapshot]
 global_route -start_incremental
 if {$setup < 0} {
-  repair_timing -setup -repair_tns 100
+  # Vt swaps first: a cell swapped for another flavour of the same footprint
+  # keeps its pins, so its wires need at most a reconnection. Other moves
+  # only if swaps leave a miss.
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -repair_tns 100
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "After Vt swaps: worst setup slack %.1f ps" $setup]
+  if {$setup < 0} {
+    repair_timing -setup -repair_tns 100
+  }
 }
 if {$hold < 0} {
   unset_case_analysis [get_ports scan_en]
@@ -76,12 +66,13 @@ set nets [touched_nets $before]
 puts "ECO touches [llength $nets] nets, [unroute_nets $nets] of them routed"
 global_route -end_incremental
 
-detailed_route -output_drc $top_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+eco_detailed_route $top_dir/reports/5_3_eco_drc.rpt
 
 set report [open $top_dir/reports/5_3_eco.slack a]
 estimate_parasitics -global_routing
 puts $report "After the ECO, estimated:\n[format_slacks [corner_slacks]]"
 close $report
+check_routed
 check_placement -verbose
 report_stage $top_dir/reports/5_3_eco
 write_stage $top_dir 5_3_eco
