@@ -1,115 +1,31 @@
-# vtlb clock tree, then repair at both corners with the tree built
+# vtlb repair at both corners on the balanced tree
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/corners.tcl
 source [file dirname [info script]]/../common/clock.tcl
 source [file dirname [info script]]/../common/scan.tcl
-source [file dirname [info script]]/clock_balance.tcl
 set sdc constraints/vtlb.func.sdc
 
-read_db $top_dir/4_place.odb
+read_db $top_dir/5_1_cts_tree.odb
 read_top_corners
-read_constraints $sdc
-top_settings
-set block [ord::get_db_block]
-
-# Partition obstructions
-# The database holds the placed partition's abstract. The routed partition's
-# abstract blocks each layer a little further towards its edges, so its
-# blockages go in over every copy as the top's own, before anything is routed.
-set lef [open $::env(BANK_FINAL_VIEWS)/vtlb_bank.lef]
-set obstructions {}
-set in_obs 0
-foreach line [split [read $lef] \n] {
-  if {[regexp {^\s*OBS\s*$} $line]} {
-    set in_obs 1
-  } elseif {$in_obs && [regexp {^\s*LAYER\s+(M\d)\s*;} $line -> layer]} {
-    set current $layer
-  } elseif {$in_obs && [info exists current] && [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
-    lappend obstructions [list $current $x1 $y1 $x2 $y2]
-    unset current
-  } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
-    set in_obs 0
-  }
-}
-close $lef
-if {![llength $obstructions]} {
-  error "no routing obstruction in $::env(BANK_FINAL_VIEWS)/vtlb_bank.lef"
-}
-set units [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set outline [$inst getBBox]
-  set orient [$inst getOrient]
-  foreach entry $obstructions {
-    lassign [lmap value $entry {expr {[string is double $value] ? round($value * $units) : $value}}] layer x1 y1 x2 y2
-    switch $orient {
-      R0 { set xs [list [expr {[$outline xMin] + $x1}] [expr {[$outline xMin] + $x2}]] }
-      MY { set xs [list [expr {[$outline xMax] - $x2}] [expr {[$outline xMax] - $x1}]] }
-      default { error "[$inst getName] is placed $orient" }
-    }
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-      [lindex $xs 0] [expr {[$outline yMin] + $y1}] [lindex $xs 1] [expr {[$outline yMin] + $y2}]
-  }
-}
-puts "Partition obstructions: [llength $obstructions] layers over each copy"
-
-# Tree
-# The partitions' clock pins come off the net, so that the tree builder
-# gives them no macro tree of their own; they are hung on the finished tree
-# below. The tree builder's macro tree then holds only the clock gates, and
-# without its insertion delays it is built like the register tree. Long
-# wires get a buffer every 50 um.
-set partition_pins [detach_macro_clocks clk]
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -dont_use_dummy_load -no_insertion_delay \
-  -distance_between_buffers 50
 set ::clock_tree_built 1
 read_constraints $sdc
+top_settings
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-file mkdir $top_dir/reports
-set report [open $top_dir/reports/5_1_cts.clock w]
-puts $report "From the tree builder, partitions not yet hung:\n[format_arrivals [clock_arrivals clk]]"
-
-# Balance
-# Gated branches to the ungated registers, then every branch to the latest
-# leaf net, then each partition pin to that arrival less the partition's own
-# mean insertion, all at the slow corner. Pads are BUFx4, taken as 18 ps a
-# stage (a little over their delay, so that a pass pads short rather than
-# long and the next pass tops up).
-set pad_cell BUFx4_ASAP7_75t_L
-set pads [balance_clock_gates clk slow $pad_cell 18.0 1]
-lappend pads {*}[pad_clock_tree clk slow $pad_cell 18.0 3]
-set register_mean [mean_arrival [dict get [clock_sink_groups clk] free] slow]
-set insertion [block_insertion $::env(BANK_FINAL_VIEWS)/vtlb_bank_slow.lib]
-puts [format "Top registers' mean arrival %.1f ps; partition insertion %.1f ps" $register_mean $insertion]
-lappend pads {*}[hang_partition_clocks $partition_pins clk [expr {$register_mean - $insertion}] slow $pad_cell BUFx8_ASAP7_75t_L 18.0]
-puts "Clock balance added [llength $pads] buffers"
-puts $report "Balanced with [llength $pads] buffers; top registers' mean [format %.1f $register_mean] ps, partition insertion [format %.1f $insertion] ps (slow)"
-close $report
-
-global_connect
+set block [ord::get_db_block]
 set displacement [expr {[[[ord::get_db] findMaster vtlb_bank] getWidth] / [$block getDbUnitsPerMicron]}]
-detailed_placement -max_displacement $displacement
-write_db $top_dir/5_1_cts_tree.odb
 estimate_parasitics -placement
-
-set report [open $top_dir/reports/5_1_cts.clock a]
-puts $report "Balanced and placed:\n[format_arrivals [clock_arrivals clk]]"
-puts $report "Before repair:\n[format_slacks [corner_slacks]]"
-close $report
-puts [exec cat $top_dir/reports/5_1_cts.clock]
 
 # Repair
-# Setup in the functional mode, hold with scan enable free so that the shift
-# paths into the lockup latches and partitions are fixed in the same pass.
-# Hold repair is capped at 5% more cells, here and at global route, so that
-# a tree gone wrong shows as a miss instead of stopping the run (RSZ-0060).
+# Hold with scan enable free, so that the shift paths into the lockup
+# latches and partitions are fixed in the same pass, capped at 5% more cells
+# so that a tree gone wrong shows as a miss instead of stopping the run
+# (RSZ-0060). Setup is not repaired with the tree built: every move retimed
+# the whole design, and the first of 635 endpoints was still open after 50
+# minutes (run T9). Its misses are the clock gates' enables, which the
+# balanced tree clocks about 130 ps ahead of their registers.
 repair_design
 detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5} message]} {
   puts "Hold repair stopped: $message"

@@ -28,8 +28,8 @@ set_case_analysis 0 [get_ports scan_en]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts [format "Worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
 
-if {$setup >= 0 && $hold >= 0} {
-  puts "Nothing violated: the routed database is kept as it is"
+if {$hold >= 0} {
+  puts "Hold is met, and setup waits: the routed database is kept as it is"
   write_stage $top_dir 5_3_eco
   exit
 }
@@ -39,17 +39,8 @@ if {$setup >= 0 && $hold >= 0} {
 # on new or changed cells lose their wires.
 set before [instance_snapshot]
 global_route -start_incremental
-if {$setup < 0} {
-  # Vt swaps first: a cell swapped for another flavour of the same footprint
-  # keeps its pins, so its wires need at most a reconnection. Other moves
-  # only if swaps leave a miss.
-  repair_timing -setup -sequence vt_swap -match_cell_footprint -repair_tns 100
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  puts [format "After Vt swaps: worst setup slack %.1f ps" $setup]
-  if {$setup < 0} {
-    repair_timing -setup -repair_tns 100
-  }
-}
+# Setup waits: with the tree built, each repair move retimes the whole
+# design (run T9), and the misses are the clock gates' enables.
 if {$hold < 0} {
   unset_case_analysis [get_ports scan_en]
   if {[catch {repair_timing -hold -hold_margin 2 -max_buffer_percent 5} message]} {

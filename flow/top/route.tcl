@@ -26,9 +26,10 @@ puts $report "After global route:\n[format_slacks [corner_slacks]]"
 close $report
 
 # Repair at global route
+# Hold and design rules only, as after the tree: setup repair retimes the
+# whole design at every move.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5} message]} {
   puts "Hold repair stopped: $message"

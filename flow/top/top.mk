@@ -87,7 +87,10 @@ top-route: $(TOP_OUT)/5_2_route.odb
 top-eco: $(TOP_OUT)/5_3_eco.odb
 top-final: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds
 
-$(TOP_OUT)/5_1_cts.odb: $(TOP_OUT)/4_place.odb $(call content,top_cts,flow/top/cts.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_BE_TCL) $(TOP_FUNC_SDC) $(TOP_CORNER_VIEWS),$(BANK_CHAIN_LENGTH))
+$(TOP_OUT)/5_1_cts_tree.odb: $(TOP_OUT)/4_place.odb $(call content,top_cts_tree,flow/top/cts_tree.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_BE_TCL) $(TOP_FUNC_SDC) $(TOP_CORNER_VIEWS))
+	$(TOP_OPENROAD) flow/top/cts_tree.tcl 2>&1 | tee $(TOP_OUT)/logs/5_1_cts_tree.log
+
+$(TOP_OUT)/5_1_cts.odb: $(TOP_OUT)/5_1_cts_tree.odb $(call content,top_cts,flow/top/cts.tcl flow/common/clock.tcl $(TOP_BE_TCL) $(TOP_FUNC_SDC) $(TOP_CORNER_VIEWS),$(BANK_CHAIN_LENGTH))
 	$(TOP_OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_OUT)/logs/5_1_cts.log
 
 $(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_1_cts.odb $(call content,top_route,flow/top/route.tcl $(TOP_BE_TCL) $(TOP_FUNC_SDC))
