@@ -39,6 +39,23 @@ if {$setup >= 0 && $hold >= 0} {
   exit
 }
 
+# Vt swaps alone
+# Where hold is met and setup misses, the cells on the failing paths take
+# their SLVT twins. The swap runs in a session of its own with only the
+# database loaded: here, with the timing views and parasitics read, a swap
+# reaches the global router's callbacks, which crash (addDirtyNet) or
+# reroute its nets.
+if {$hold >= 0} {
+  set swaps [setup_vt_swaps]
+  set list [open $scratch/5_3_eco.swaps w]
+  puts $list $swaps
+  close $list
+  puts "Vt swaps for setup: [expr {[llength $swaps] / 2}] cells"
+  exec env SWAP_IN=$out/5_2_route.odb SWAP_LIST=$scratch/5_3_eco.swaps SWAP_OUT=$out/5_3_eco.odb \
+    openroad -no_init -exit flow/common/apply_swaps.tcl >@ stdout 2>@ stderr
+  exit
+}
+
 # Repair
 # Every placed cell is locked while the new cells are legalized, and only
 # the nets on new or changed cells lose their wires.

@@ -100,3 +100,25 @@ proc eco_detailed_route {report} {
   }
   error "detailed routing still stops after $attempt attempts"
 }
+
+# Faster flavours for the cells on every failing setup path: each cell of
+# LVT or RVT on such a path gets its SLVT twin, which has the same outline
+# and pins. Returns a list of instance and master names.
+proc setup_vt_swaps {{paths 200}} {
+  set swaps {}
+  set seen {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      if {![$pin is_driver]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      set master [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL faster]} continue
+      if {[[ord::get_db] findMaster $faster] eq "NULL"} continue
+      if {[string match DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} continue
+      lappend swaps [$inst getName] $faster
+    }
+  }
+  return $swaps
+}
