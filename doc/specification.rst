@@ -199,12 +199,13 @@ synthesis replaces it with a measured mean, and the width moves in steps of
 
 The first synthesis at ``QUEUE_DEPTH`` 24 (run B2) gave 2,994 um2 of cells
 with scan flops. With the 3,112 um2 of macros at 54% of a 99.36 um tall
-core and the 1.08 um margins, the partition is 115.968 x 100.44 um (run B3).
-The top's floorplan takes its positions from the abstract, so the east
-partitions start at 157.248 um, a 41.28 um spine, and the die is
-273.24 x 481.944 um. Placement and repair add about 7% of
-cell area, so the placed partition stands at 55.9% (run B5); the outline is
-fixed again from the routed partition at RTL freeze.
+core and the 1.08 um margins, the partition was 115.968 x 100.44 um (run B3),
+and the routed partition stood at 58.2% (run B6). For the freeze the width
+comes from B6's routed area instead: 3,468 um2 of cells and the macros at
+54% need a 122.64 um wide core, so the partition is 124.992 x 100.44 um.
+Run B7 in that outline needed less repair and ends at 52.2%. The top's
+floorplan takes its positions from the abstract, so the top is laid out
+again for that width (about 291.264 x 481.944 um).
 
 Rows, channels and the track grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -323,6 +324,17 @@ insertion delay, and the top's registers are balanced to the partition pins
 plus that delay. Macro clock pins hang on the register tree, not on a tree
 of their own.
 
+At the top the tree builder does not balance this by itself. It puts the
+clock gates on its macro tree and leaves the gated branches up to 250 ps
+apart (run T8). The flow therefore builds the tree with the partition pins
+taken off, and then balances it in three steps. Each gate's clock pin moves
+up the tree, or gets pad buffers, until its registers meet the ungated mean.
+Every branch is then padded from the root down by the smallest lateness
+below it. Each partition pin finally gets a buffer of its own, hung where
+its arrival plus the partition's mean insertion (186.4 ps at SS, from the
+view) meets the top's registers. A gate's clock then runs about 130 ps
+ahead of its registers, which the enable paths must absorb.
+
 ``pclk`` has a small local tree in the APB unit. In shift mode both clocks
 come from one 100 MHz tester source.
 
@@ -349,6 +361,12 @@ about 55 um, so the taps of rows 1 and 2 get the extra delay. The worst pair
 of registers anywhere in the block then differs by 60 ps, and the
 remaining 40 ps of the 100 ps skew budget covers the difference between the
 slow and fast corners, where cell and wire delays do not scale alike.
+
+The balanced tree of run T9 (placement parasitics) lands later than this
+plan: the top's registers at 500 to 605 ps and the partition pins at 342 to
+364 ps at SS, so the flops of both levels span 500 to 605 ps, 5 ps over the
+budget. At FF they span 295 to 360 ps. The padding that balances the gated
+branches (1,155 buffers) is what adds the insertion.
 
 Port budgets count from the mean clock arrival at the port registers, so the
 insertion does not charge any port budget. It still matters for on-chip
@@ -550,10 +568,11 @@ clock-gate test pin, and it is not registered anywhere. A registered
 while ``clk`` is low) sits ahead of every partition scan input, because the
 partition's flops are clocked later than the top's by the partition's
 insertion. The ``pclk`` flops close the first chain, so no chain passes from
-``pclk`` flops to ``clk`` flops. Inside the partition the chains are
-stitched by location across the gated and free branches of its tree without
-a latch. The largest rise of clock arrival along a chain link there was
-15 ps at SS (run B6), and hold repair with ``scan_en`` free covers it. The
+``pclk`` flops to ``clk`` flops. Inside the partition the flops are taken
+clock branch by clock branch (the net on their clock pin before the tree),
+each branch in 10 um stripes, and the sequence is cut into the eight chains.
+Where a chain leaves a branch, a ``DLLx1`` clocked by the branch it leaves
+holds the bit for half a cycle (36 latches in run B7). The
 macro wrapper holds chip enable low while ``scan_en`` is high.
 
 In shift mode the functional ``pclk`` to ``clk`` paths are timed as

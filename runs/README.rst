@@ -15,6 +15,8 @@ B2      vtlb_bank   1e5b95c    placement   +1.4      0           --      --     
 B3      vtlb_bank   86194c9    placement   +3.1      0           --      --        --     22,079  3,196       55.8%
 B4      vtlb_bank   b3e2062    GDS         +32.6     0           +0.56   0         0      23,264  3,317       56.9%
 B5      vtlb_bank   e3bad6b    placement   +2.6      0           --      --        --     22,151  3,205       55.9%
+B6      vtlb_bank   0457d18    GDS         +1.6      0           +4.9    0         0      24,904  3,468       58.2%
+B7      vtlb_bank   6564a3d    GDS         +7.7      0           +3.5    0         0      21,964  3,261       52.2%
 T1      vtlb        b60931c    placement   -428.8    -4,710      --      --        --     81,177  11,760      --
 T2      vtlb        1394a29    placement   -133.7    -382.9      --      --        --     80,075  11,769      --
 T3      vtlb        69eb0bd    placement   -208.5    -699.3      --      --        --     79,622  11,777      --
@@ -22,7 +24,15 @@ T4      vtlb        86b0e93    stopped     --        --          --      --     
 T5      vtlb        b24a919    placement   -79.0     -477.9      --      --        --     58,458  8,696       --
 T6      vtlb        56185ed    placement   -60.2     -635.4      --      --        --     59,103  8,779       --
 T7      vtlb        7ab32f7    placement   -9.0      -17.5       --      --        --     58,504  8,775       --
+T8      vtlb        2d3c142    tree        -335.9    -79,589     -303.5  --        --     59,894  --          --
+T9      vtlb        16ec139    tree        -231.7    -18,130     -56.6   stopped   --     60,952  --          --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  =====  ======  ==========  =====
+
+B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
+full run on its first ECO, which had left three nets open, and B7's from
+its first full run. T8 and T9 are after the clock tree and before repair,
+with placement parasitics, hold at either corner. T9's global route was
+stopped after 17 rounds of overflow removal.
 
 Records of the runs that decided something:
 
@@ -32,3 +42,5 @@ Records of the runs that decided something:
 - `T1: first placed top level <t1_top_place.rst>`_
 - `T2 and T3: the invalidation broadcast <t2_t3_broadcast.rst>`_
 - `T5 to T7: the top placed within the setup target <t5_t7_top_place.rst>`_
+- `B6 and B7: the partition routed, its ECO and the freeze candidate <b6_b7_bank_route.rst>`_
+- `T8 and T9: the top's clock tree <t8_t9_top_clock.rst>`_

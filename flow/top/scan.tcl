@@ -155,7 +155,7 @@ proc scan_stitch {chains bank_chain_length report} {
       if {$tie ne "NULL"} {
         $input disconnect
       }
-      set latched [odb::dbNet_create $block $name]
+      set latched [odb::dbNet_create $block ${name}_q]
       [$latch findITerm Q] connect $latched
       $input connect $latched
       lassign [$input getAvgXY] found x y

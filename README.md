@@ -33,37 +33,42 @@ estimate until routing and extraction.
 | Mutants at the top, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | `signoff --only mutants`, 37b1ea0 |
 | Coverage, lines / branches | 90% / 90% | 99.3% / 98.9% | `signoff --only coverage`, 3e3be0c |
 | Partition setup at SS, placed | WNS no worse than -50 ps | +2.6 ps | B5, e3bad6b |
-| Partition setup and hold at SS and FF, routed and extracted | 0 ps | +32.6 ps setup, +0.56 ps hold (on a reverted RTL) | B4, b3e2062 |
+| Partition setup and hold at SS and FF, routed and extracted | 0 ps | +7.7 ps setup, +3.5 ps hold (sign-off) | B7, 6564a3d |
 | Top setup at SS, placed | WNS no worse than -50 ps | -9.0 ps, TNS -17.5 ps (four `hart_inv_done` outputs) | T7, 7ab32f7 |
+| Top setup at SS, after the clock tree | 0 ps | -231.7 ps on the clock gates' enables, before repair | T9, 16ec139 |
 | Partition cells | about 24,000 | 20,808 at `QUEUE_DEPTH` 24, the largest allowed | B2, 1e5b95c |
 | Top cells without the partitions | about 17,000 | 54,331 with the eight banks; about 48,700 logic cells | T1 |
 | SLVT share | at most 32% per level | partition 16.1%, top 13.4% | B3, T7 |
-| Partition utilization | 54% | 55.8% placed, 56.9% routed | B3, B4 |
+| Partition utilization | 54% | 52.2% routed in the 124.992 um outline (58.2% in B6's 115.968 um) | B7 |
 | Channels between partitions | at most 12 um | 8.04 um | T7 |
-| Scan chains, partition | 8, within 10% | 8 of 463 or 464 flops | B3 |
+| Scan chains, partition | 8, within 10%, lockup latches between clock branches | 8 of 463 or 464 flops, 36 lockup latches | B7 |
 | Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,268 to 6,679 flops (6.6% apart), through all 64 partition chains | T7 |
-| Skew across both levels | at most 100 ps | not measured yet (partition alone: 23 ps) | B4 |
+| Skew across both levels | at most 100 ps | estimate 105 ps at SS, 65 ps at FF (placement parasitics, not routed) | T9 |
 | Static IR drop | 2.0% top, 1.0% partition | partition passed in B4's partial sign-off; top not measured | B4 |
-| Full sign-off at either level | SIGNOFF PASS | not reached | |
+| Full sign-off at either level | SIGNOFF PASS | partition: 19 checks pass, among them slack, drc, lvs, routing, bench, coverage and mutants; 7 could not read the netlist and parasitics missed 36 nets, all from one naming fault (fixed, not rerun). Top: not run | B7 |
 | CI (`make check` in an empty clone) | passes | function checks passed at 37b1ea0 (42 minutes with 4 cores); the flow checks passed at 427f51e | |
 
 ## Status
 
 Tablan-VTLB is **not signed off**. The RTL of both levels is complete and
-passes its testbench, with mutants and coverage above their bars. Both
-levels are placed on their floorplans within the setup target (partition
-+2.6 ps in B5, top -9.0 ps in T7), with the top's six scan chains running
-through all 64 partition chains. A first pass took the partition through the
-clock tree, routing and GDS on an RTL revision that was reverted afterwards.
-Every open item is listed with its figure in `signoff/pending` or in the run
-records.
+passes its testbench, with mutants and coverage above their bars. The
+partition's freeze candidate (run B7) is routed, extracted and through a
+full `signoff run`: timing in both modes at every corner, DRC, LVS,
+routing, the testbench, coverage and mutants pass, and the checks that read
+the final netlist stopped on a lockup latch whose output net had its name.
+That is fixed and the partition is being rebuilt from placement. The top's
+clock tree is balanced across gates, branches and partitions (run T9), but
+its global route overflows and the clock gates' enables miss setup by up to
+232 ps, so the top has no route, GDS or sign-off yet. Every open item is
+listed with its figure in `signoff/pending` or in the run records.
 
 Open:
-- the partition's route and full sign-off on the current RTL, its outline
-  from the routed utilization, and the RTL freeze;
-- the top's clock tree, routing, GDS and sign-off, flat timing and skew
-  across both levels, and the port budgets rebudgeted from flat timing;
-- the cell counts: the partition is about 3,200 cells under the plan at the
+- the partition's sign-off on the rebuilt B7, and with it the RTL freeze;
+- the top laid out again for B7's wider outline, its routing (overflow over
+  the west partitions and the north band), the enable paths of its clock
+  gates, GDS and sign-off, flat timing and skew across both levels, and the
+  port budgets rebudgeted from flat timing;
+- the cell counts: the partition is about 3,300 cells under the plan at the
   largest queue depth, and the top about three times over it.
 
 `signoff` is the project's sign-off command; the project's own scripts in
