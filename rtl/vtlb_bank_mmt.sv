@@ -90,7 +90,7 @@ module vtlb_bank_mmt
     logic [CAUSE_W-1:0] cause;
   } result_t;
 
-  state_t                   state [MMT_ENTRIES];
+  state_t [MMT_ENTRIES-1:0] state;
   state_t                   state_next [MMT_ENTRIES];
   logic [MMT_ENTRIES-1:0]   stale;
   logic [VPN_W-1:0]         entry_vpn [MMT_ENTRIES];

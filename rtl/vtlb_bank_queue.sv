@@ -75,7 +75,7 @@ module vtlb_bank_queue
   logic [DEPTH-1:0] entry_ready;
   logic [DEPTH-1:0] entry_issued;
   logic [DEPTH-1:0] entry_parked;
-  logic [MMT_W-1:0] entry_mmt [DEPTH];
+  logic [DEPTH-1:0][MMT_W-1:0] entry_mmt;
   logic [VPN_W-1:0]  entry_vpn [DEPTH];
   logic [ASID_W-1:0] entry_asid [DEPTH];
   logic              entry_store [DEPTH];

@@ -32,3 +32,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched into eight chains after global placement; scan_out is tied low in the RTL"
+
+# Lockup latches where a chain passes between clock branches
+[[allow]]
+what = "latch"
+names = ["*_scan_lockup"]
+reason = "lockup latches of the scan chains, transparent while the branch the chain leaves is low"

@@ -23,4 +23,4 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 # The stock adder map (FAx1, HAxp5) gives slow carry chains at the slow
 # corner, so adders go to ABC as plain logic instead.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm

@@ -37,9 +37,10 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # Scan chains
-# Eight chains, stitched by location once the flops have their places
-set lengths [stitch_scan_chains 8 scan_in scan_out BUFx2_ASAP7_75t_L]
-puts "Scan chains: $lengths"
+# Eight chains, stitched by clock branch and location once the flops have
+# their places
+lassign [stitch_scan_chains 8 scan_in scan_out BUFx2_ASAP7_75t_L DLLx1_ASAP7_75t_L] lengths latches
+puts "Scan chains: $lengths, $latches lockup latches"
 
 # Repair
 # Scan enable is released for the electrical repair only, so its tree to

@@ -131,44 +131,88 @@ proc scan_tail {port tail_net buffer_master} {
   $input connect $tail_net
 }
 
-# Stitch every scan flop into count chains of equal length by location. The
-# core is cut into count horizontal bands of equal flop count. Each chain runs
-# east along the lower half of its band and back west along the upper half,
-# so both of its ends lie near the pins on the west edge.
-proc stitch_scan_chains {count in_port out_port buffer_cell} {
-  set buffer_master [[ord::get_db] findMaster $buffer_cell]
-  if {$buffer_master eq "NULL"} {
-    error "no cell $buffer_cell"
+# Stitch every scan flop into count chains of equal length. Flops are taken
+# clock branch by clock branch (the net on their clock pin before the tree
+# is built), branches in order of their mean height and each branch in a
+# serpentine of 10 um stripes, and the sequence is cut into equal chains.
+# Where a chain passes from one branch to the next, a lockup latch clocked by
+# the branch it leaves holds the bit for half a cycle, so that the skew
+# between gated and free branches cannot break hold in shift. Returns the
+# chain lengths and the number of latches.
+proc stitch_scan_chains {count in_port out_port buffer_cell latch_cell} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set buffer_master [$db findMaster $buffer_cell]
+  set latch_master [$db findMaster $latch_cell]
+  if {$buffer_master eq "NULL" || $latch_master eq "NULL"} {
+    error "no cell $buffer_cell or $latch_cell"
   }
-  set flops {}
+  set stripe [expr {10 * [$block getDbUnitsPerMicron]}]
+
+  # Flops by clock branch
+  set branches {}
   foreach inst [scan_flops] {
+    set clock [[$inst findITerm CLK] getNet]
     lassign [inst_center $inst] x y
-    lappend flops [list $inst $x $y]
+    dict lappend branches $clock [list $inst $x $y]
   }
-  set flops [lsort -integer -index 2 $flops]
-  set total [llength $flops]
+  set order {}
+  dict for {clock flops} $branches {
+    set sum 0
+    foreach flop $flops { incr sum [lindex $flop 2] }
+    lappend order [list $clock [expr {$sum / [llength $flops]}]]
+  }
+  set sequence {}
+  foreach entry [lsort -integer -index 1 $order] {
+    set rows {}
+    foreach flop [dict get $branches [lindex $entry 0]] {
+      dict lappend rows [expr {[lindex $flop 2] / $stripe}] $flop
+    }
+    set direction -increasing
+    foreach row [lsort -integer [dict keys $rows]] {
+      lappend sequence {*}[lsort $direction -integer -index 1 [dict get $rows $row]]
+      set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
+    }
+  }
+  set total [llength $sequence]
   if {$total < $count} {
     error "$total scan flops for $count chains"
   }
+
+  # Chains
   set lengths {}
+  set latches 0
   set start 0
   for {set chain 0} {$chain < $count} {incr chain} {
     set end [expr {($chain + 1) * $total / $count}]
-    set band [lrange $flops $start [expr {$end - 1}]]
-    set half [expr {[llength $band] / 2}]
-    set outward [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
-    set inward [lsort -integer -decreasing -index 1 [lrange $band $half end]]
     set net [scan_head "$in_port\[$chain\]" $buffer_master]
-    foreach entry [concat $outward $inward] {
+    set previous ""
+    foreach entry [lrange $sequence $start [expr {$end - 1}]] {
       set flop [lindex $entry 0]
+      if {$previous ne ""} {
+        set clock [[$previous findITerm CLK] getNet]
+        if {$clock ne [[$flop findITerm CLK] getNet]} {
+          set name "[$previous getName]_scan_lockup"
+          set latch [odb::dbInst_create $block $latch_master $name]
+          [$latch findITerm CLK] connect $clock
+          [$latch findITerm D] connect $net
+          set net [odb::dbNet_create $block $name]
+          [$latch findITerm Q] connect $net
+          lassign [[$previous findITerm QN] getAvgXY] found x y
+          $latch setLocation $x $y
+          $latch setPlacementStatus PLACED
+          incr latches
+        }
+      }
       [$flop findITerm SI] connect $net
       set net [pin_net [$flop findITerm QN] "[$flop getName]_scan"]
+      set previous $flop
     }
     scan_tail "$out_port\[$chain\]" $net $buffer_master
     lappend lengths [expr {$end - $start}]
     set start $end
   }
-  return $lengths
+  return [list $lengths $latches]
 }
 
 # Loads reached from a net through buffers, inverters and lockup latches:
