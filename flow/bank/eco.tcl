@@ -40,23 +40,20 @@ if {$setup >= 0 && $hold >= 0} {
 }
 
 # Vt swaps alone
-# A cell swapped for another flavour of the same footprint keeps its pins,
-# so the routing stands as it is. Where that mends setup, with hold already
-# met, the database is written without touching the router. The routing
-# layers are set only after this step: with the global router set up but not
-# run, a swap crashes it (addDirtyNet).
+# Where hold is met and setup misses, the cells on the failing paths take
+# their SLVT twins. The swap runs in a session of its own with only the
+# database loaded: here, with the timing views and parasitics read, a swap
+# reaches the global router's callbacks, which crash (addDirtyNet) or
+# reroute its nets.
 if {$hold >= 0} {
-  repair_timing -setup -sequence vt_swap -match_cell_footprint -repair_tns 100
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  puts [format "After Vt swaps: worst setup slack %.1f ps" $setup]
-  if {$setup >= 0} {
-    set report [open $out/reports/5_3_eco.slack a]
-    puts $report "After Vt swaps on the routed wires:\n[format_slacks [corner_slacks]]"
-    close $report
-    report_stage $out/reports/5_3_eco
-    write_stage $out 5_3_eco
-    exit
-  }
+  set swaps [setup_vt_swaps]
+  set list [open $scratch/5_3_eco.swaps w]
+  puts $list $swaps
+  close $list
+  puts "Vt swaps for setup: [expr {[llength $swaps] / 2}] cells"
+  exec env SWAP_IN=$out/5_2_route.odb SWAP_LIST=$scratch/5_3_eco.swaps SWAP_OUT=$out/5_3_eco.odb \
+    openroad -no_init -exit flow/common/apply_swaps.tcl >@ stdout 2>@ stderr
+  exit
 }
 
 # Repair
@@ -66,7 +63,15 @@ set_kit_layers M2 M6
 set before [instance_snapshot]
 global_route -start_incremental
 if {$setup < 0} {
-  repair_timing -setup -repair_tns 100
+  # Vt swaps first: a cell swapped for another flavour of the same footprint
+  # keeps its pins, so its wires need at most a reconnection. Other moves
+  # only if swaps leave a miss.
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -repair_tns 100
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "After Vt swaps: worst setup slack %.1f ps" $setup]
+  if {$setup < 0} {
+    repair_timing -setup -repair_tns 100
+  }
 }
 if {$hold < 0} {
   unset_case_analysis [get_ports scan_en]
@@ -81,8 +86,9 @@ set nets [touched_nets $before]
 puts "ECO touches [llength $nets] nets, [unroute_nets $nets] of them routed"
 global_route -end_incremental
 
-detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+eco_detailed_route $out/reports/5_3_eco_drc.rpt
 
+check_routed
 check_placement -verbose
 report_stage $out/reports/5_3_eco
 write_stage $out 5_3_eco
