@@ -196,7 +196,7 @@ proc stitch_scan_chains {count in_port out_port buffer_cell latch_cell} {
           set latch [odb::dbInst_create $block $latch_master $name]
           [$latch findITerm CLK] connect $clock
           [$latch findITerm D] connect $net
-          set net [odb::dbNet_create $block $name]
+          set net [odb::dbNet_create $block ${name}_q]
           [$latch findITerm Q] connect $net
           lassign [[$previous findITerm QN] getAvgXY] found x y
           $latch setLocation $x $y
