@@ -26,13 +26,17 @@ T6      vtlb        56185ed    placement   -60.2     -635.4      --      --     
 T7      vtlb        7ab32f7    placement   -9.0      -17.5       --      --        --     58,504  8,775       --
 T8      vtlb        2d3c142    tree        -335.9    -79,589     -303.5  --        --     59,894  --          --
 T9      vtlb        16ec139    tree        -231.7    -18,130     -56.6   stopped   --     60,952  --          --
+T10     vtlb        (below)    placement   -7.5      -8.1        --      --        --     58,360  8,738       --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  =====  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
 full run on its first ECO, which had left three nets open, and B7's from
 its first full run. T8 and T9 are after the clock tree and before repair,
 with placement parasitics, hold at either corner. T9's global route was
-stopped after 17 rounds of overflow removal.
+stopped after 17 rounds of overflow removal. T10 is the top placed again on
+B7's abstract (die 290.898 x 481.944 um), at the commit that brings the
+bump sites to that die; the floorplan check passes, with chains of 6,070 to
+6,663 flops.
 
 Records of the runs that decided something:
 

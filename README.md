@@ -34,7 +34,7 @@ estimate until routing and extraction.
 | Coverage, lines / branches | 90% / 90% | 99.3% / 98.9% | `signoff --only coverage`, 3e3be0c |
 | Partition setup at SS, placed | WNS no worse than -50 ps | +2.6 ps | B5, e3bad6b |
 | Partition setup and hold at SS and FF, routed and extracted | 0 ps | +7.7 ps setup, +3.5 ps hold (sign-off) | B7, 6564a3d |
-| Top setup at SS, placed | WNS no worse than -50 ps | -9.0 ps, TNS -17.5 ps (four `hart_inv_done` outputs) | T7, 7ab32f7 |
+| Top setup at SS, placed | WNS no worse than -50 ps | -7.5 ps, TNS -8.1 ps on B7's abstract | T10 |
 | Top setup at SS, after the clock tree | 0 ps | -231.7 ps on the clock gates' enables, before repair | T9, 16ec139 |
 | Partition cells | about 24,000 | 20,808 at `QUEUE_DEPTH` 24, the largest allowed | B2, 1e5b95c |
 | Top cells without the partitions | about 17,000 | 54,331 with the eight banks; about 48,700 logic cells | T1 |
@@ -42,7 +42,7 @@ estimate until routing and extraction.
 | Partition utilization | 54% | 52.2% routed in the 124.992 um outline (58.2% in B6's 115.968 um) | B7 |
 | Channels between partitions | at most 12 um | 8.04 um | T7 |
 | Scan chains, partition | 8, within 10%, lockup latches between clock branches | 8 of 463 or 464 flops, 36 lockup latches | B7 |
-| Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,268 to 6,679 flops (6.6% apart), through all 64 partition chains | T7 |
+| Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,070 to 6,663 flops (9.3% apart), through all 64 partition chains | T10 |
 | Skew across both levels | at most 100 ps | estimate 105 ps at SS, 65 ps at FF (placement parasitics, not routed) | T9 |
 | Static IR drop | 2.0% top, 1.0% partition | partition passed in B4's partial sign-off; top not measured | B4 |
 | Full sign-off at either level | SIGNOFF PASS | partition: 19 checks pass, among them slack, drc, lvs, routing, bench, coverage and mutants; 7 could not read the netlist and parasitics missed 36 nets, all from one naming fault (fixed, not rerun). Top: not run | B7 |
@@ -64,8 +64,8 @@ listed with its figure in `signoff/pending` or in the run records.
 
 Open:
 - the partition's sign-off on the rebuilt B7, and with it the RTL freeze;
-- the top laid out again for B7's wider outline, its routing (overflow over
-  the west partitions and the north band), the enable paths of its clock
+- the top's clock tree and routing on B7's outline (placed as T10; T9's
+  route overflowed over the west partitions and the north band), the enable paths of its clock
   gates, GDS and sign-off, flat timing and skew across both levels, and the
   port budgets rebudgeted from flat timing;
 - the cell counts: the partition is about 3,300 cells under the plan at the
