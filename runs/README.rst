@@ -26,7 +26,7 @@ T6      vtlb        56185ed    placement   -60.2     -635.4      --      --     
 T7      vtlb        7ab32f7    placement   -9.0      -17.5       --      --        --     58,504  8,775       --
 T8      vtlb        2d3c142    tree        -335.9    -79,589     -303.5  --        --     59,894  --          --
 T9      vtlb        16ec139    tree        -231.7    -18,130     -56.6   stopped   --     60,952  --          --
-T10     vtlb        (below)    placement   -7.5      -8.1        --      --        --     58,360  8,738       --
+T10     vtlb        804a0d7    placement   -7.5      -8.1        --      --        --     58,360  8,738       --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  =====  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
