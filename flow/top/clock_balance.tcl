@@ -76,7 +76,7 @@ proc sta_pin {iterm} {
 proc pad_loads {net loads cell count prefix} {
   set block [ord::get_db_block]
   set made {}
-  lassign [[lindex $loads 0] getAvgXY] found x y
+  lassign [inst_center [[lindex $loads 0] getInst]] x y
   set units [$block getDbUnitsPerMicron]
   for {set i 0} {$i < $count} {incr i} {
     set name [clock_pad_name $prefix]
@@ -331,10 +331,11 @@ proc hang_partition_clocks {pins port want corner cell hang_cell step} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
     $pin connect $output
-    # beside the pin, outside the partition
+    # beside the partition's spine edge, outside it
     set box [[$pin getInst] getBBox]
     set gap [expr {2 * [$block getDbUnitsPerMicron]}]
-    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+    if {[$box xMin] > $die_centre} {
       set x [expr {[$box xMin] - $gap - [[$buffer getMaster] getWidth]}]
     } else {
       set x [expr {[$box xMax] + $gap}]
