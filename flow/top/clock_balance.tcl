@@ -78,6 +78,12 @@ proc pad_loads {net loads cell count prefix} {
   set made {}
   lassign [inst_center [[lindex $loads 0] getInst]] x y
   set units [$block getDbUnitsPerMicron]
+  # insert_buffer stops on a location near the die's edge (RSZ-0086, run
+  # T11), so pads go at least 5 um inside the core; placement legalizes them
+  set core [$block getCoreArea]
+  set inset [expr {5 * $units}]
+  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
   for {set i 0} {$i < $count} {incr i} {
     set name [clock_pad_name $prefix]
     set result [insert_buffer -buffer_cell $cell -net [$net getName] \
