@@ -14,7 +14,9 @@ not repeat it.
 Every size and margin below that depends on cell counts is a first
 estimate, made before any synthesis. The first synthesis sets the
 partition's cell count and mean cell area, and the outline is fixed from
-those at RTL freeze. No figure in this document is a measured result.
+those at RTL freeze. The partition's RTL is frozen at commit 791e698, whose
+run B7 passed the partition's full sign-off. Figures that name a run are
+measured in it, and the others are estimates.
 
 Design
 ------

@@ -62,5 +62,19 @@ Chains                 463 or 464      463 or 464
 
 "Ours" is the flow's own extraction and timing before the ECO, at SS for
 setup and FF for hold. B7 needed less repair than B6 in its wider outline,
-so it ends at 52.2%, under the 54% it was sized for. The full sign-off of B7
-is recorded in ``runs/signoff.csv``.
+so it ends at 52.2%, under the 54% it was sized for. 
+
+B7's first full run failed on one naming fault: each lockup latch's output
+net had the latch's own name, which Verilog cannot hold, so every check that
+reads the final netlist stopped::
+
+    ERROR: Cannot add cell `\b0_req_vpn[5]$_DFF_P__scan_lockup' because a
+    signal with the same name was already created
+
+Commit 791e698 names the net apart, and B7 was rebuilt from placement (the
+same tree, +13.1 ps, and the same 36 swaps). Its full run passes::
+
+    SIGNOFF PASS vtlb_bank: 27 passed
+    setup_slack_ns=0.007651 hold_slack_ns=0.003474 power_mw=10.564
+
+The figures are in ``runs/signoff.csv``. ``rtl`` now pairs every register.

@@ -45,25 +45,22 @@ estimate until routing and extraction.
 | Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,070 to 6,663 flops (9.3% apart), through all 64 partition chains | T10 |
 | Skew across both levels | at most 100 ps | estimate 105 ps at SS, 65 ps at FF (placement parasitics, not routed) | T9 |
 | Static IR drop | 2.0% top, 1.0% partition | partition passed in B4's partial sign-off; top not measured | B4 |
-| Full sign-off at either level | SIGNOFF PASS | partition: 19 checks pass, among them slack, drc, lvs, routing, bench, coverage and mutants; 7 could not read the netlist and parasitics missed 36 nets, all from one naming fault (fixed, not rerun). Top: not run | B7 |
+| Full sign-off at either level | SIGNOFF PASS | partition: SIGNOFF PASS, 27 checks (setup +7.7 ps, hold +3.5 ps, 10.6 mW). Top: not run | B7 rebuilt at 791e698 |
 | CI (`make check` in an empty clone) | passes | function checks passed at 37b1ea0 (42 minutes with 4 cores); the flow checks passed at 427f51e | |
 
 ## Status
 
-Tablan-VTLB is **not signed off**. The RTL of both levels is complete and
-passes its testbench, with mutants and coverage above their bars. The
-partition's freeze candidate (run B7) is routed, extracted and through a
-full `signoff run`: timing in both modes at every corner, DRC, LVS,
-routing, the testbench, coverage and mutants pass, and the checks that read
-the final netlist stopped on a lockup latch whose output net had its name.
-That is fixed and the partition is being rebuilt from placement. The top's
-clock tree is balanced across gates, branches and partitions (run T9), but
-its global route overflows and the clock gates' enables miss setup by up to
-232 ps, so the top has no route, GDS or sign-off yet. Every open item is
-listed with its figure in `signoff/pending` or in the run records.
+Tablan-VTLB is **not signed off** as a whole. The partition `vtlb_bank` is
+signed off: run B7, rebuilt from placement at 791e698, passes the full
+`signoff run` (SIGNOFF PASS, 27 checks), and its RTL is frozen at that
+revision. The top's clock tree is balanced across gates, branches and
+partitions (run T9), but its global route overflowed and the clock gates'
+enables miss setup by up to 232 ps, so the top has no route, GDS or
+sign-off yet. It is placed again on the frozen partition's abstract (run
+T10, -7.5 ps at SS). Every open item is listed with its figure in
+`signoff/pending` or in the run records.
 
 Open:
-- the partition's sign-off on the rebuilt B7, and with it the RTL freeze;
 - the top's clock tree and routing on B7's outline (placed as T10; T9's
   route overflowed over the west partitions and the north band), the enable paths of its clock
   gates, GDS and sign-off, flat timing and skew across both levels, and the
