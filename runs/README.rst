@@ -16,7 +16,7 @@ B3      vtlb_bank   86194c9    placement   +3.1      0           --      --     
 B4      vtlb_bank   b3e2062    GDS         +32.6     0           +0.56   0         0      23,264  3,317       56.9%
 B5      vtlb_bank   e3bad6b    placement   +2.6      0           --      --        --     22,151  3,205       55.9%
 B6      vtlb_bank   0457d18    GDS         +1.6      0           +4.9    0         0      24,904  3,468       58.2%
-B7      vtlb_bank   6564a3d    GDS         +7.7      0           +3.5    0         0      21,964  3,261       52.2%
+B7      vtlb_bank   791e698    GDS         +7.7      0           +3.5    0         0      21,964  3,261       52.2%
 T1      vtlb        b60931c    placement   -428.8    -4,710      --      --        --     81,177  11,760      --
 T2      vtlb        1394a29    placement   -133.7    -382.9      --      --        --     80,075  11,769      --
 T3      vtlb        69eb0bd    placement   -208.5    -699.3      --      --        --     79,622  11,777      --
@@ -31,7 +31,7 @@ T10     vtlb        804a0d7    placement   -7.5      -8.1        --      --     
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
 full run on its first ECO, which had left three nets open, and B7's from
-its first full run. T8 and T9 are after the clock tree and before repair,
+its rebuild at 791e698, which passed. T8 and T9 are after the clock tree and before repair,
 with placement parasitics, hold at either corner. T9's global route was
 stopped after 17 rounds of overflow removal. T10 is the top placed again on
 B7's abstract (die 290.898 x 481.944 um), at the commit that brings the
