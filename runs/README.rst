@@ -27,6 +27,7 @@ T7      vtlb        7ab32f7    placement   -9.0      -17.5       --      --     
 T8      vtlb        2d3c142    tree        -335.9    -79,589     -303.5  --        --     59,894  --          --
 T9      vtlb        16ec139    tree        -231.7    -18,130     -56.6   stopped   --     60,952  --          --
 T10     vtlb        804a0d7    placement   -7.5      -8.1        --      --        --     58,360  8,738       --
+T11     vtlb        d10820b    tree        -196.8    -18,935     -54.3   --        --     --      --          --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  =====  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
@@ -47,4 +48,4 @@ Records of the runs that decided something:
 - `T2 and T3: the invalidation broadcast <t2_t3_broadcast.rst>`_
 - `T5 to T7: the top placed within the setup target <t5_t7_top_place.rst>`_
 - `B6 and B7: the partition routed, its ECO and the freeze candidate <b6_b7_bank_route.rst>`_
-- `T8 and T9: the top's clock tree <t8_t9_top_clock.rst>`_
+- `T8, T9 and T11: the top's clock tree <t8_t9_top_clock.rst>`_

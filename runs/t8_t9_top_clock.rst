@@ -72,3 +72,17 @@ T9     16ec139  500 to 605                  342 to 364  -231.7     -56.6
 
 Both rows are before repair, with placement parasitics. Both runs used the
 routed partition's views from before its ECO (run B6).
+
+Run T11 (commit d10820b) built the balanced tree on T10's placement, with
+the views of B7's first build (the same timing as the signed-off rebuild).
+Its first attempt stopped in ``insert_buffer`` on a negative location
+(RSZ-0086); pads now stay 5 um inside the core. Before repair::
+
+    Balanced with 1397 buffers; top registers' mean 575.2 ps, partition insertion 181.1 ps
+    slow register  8996 pins, arrival min 522.0 mean 586.9 max 635.6 ps
+    slow macro        8 pins, arrival min 380.2 mean 392.4 max 401.1 ps
+    fast register  8996 pins, arrival min 314.7 mean 356.0 max 377.2 ps
+    slow: setup WNS -196.8 ps, hold WNS -54.3 ps
+
+The registers' spread grew to 114 ps at SS, so the tree still misses the
+100 ps across both levels, and the gates' enables still miss setup.
