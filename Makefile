@@ -29,10 +29,11 @@ CI_OUT ?= build/ci
 check: check-function check-flow
 
 # Mutants are drawn at the top only, over every module the partition's
-# included; the partition's own draw runs in its full sign-off.
+# included; the partition's own draw runs in its full sign-off. Coverage
+# (90% of lines and branches) is judged at both levels.
 check-function:
-	signoff run signoff/vtlb.toml --only lock,design,bench,mutants --out $(CI_OUT)/vtlb.function -j $(CI_CORES)
-	signoff run signoff/vtlb_bank.toml --only lock,design,bench --out $(CI_OUT)/vtlb_bank.function -j $(CI_CORES)
+	signoff run signoff/vtlb.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/vtlb.function -j $(CI_CORES)
+	signoff run signoff/vtlb_bank.toml --only lock,design,bench,coverage --out $(CI_OUT)/vtlb_bank.function -j $(CI_CORES)
 
 # The partition through placement with its guards and floorplan check,
 # then each level's constraints before routing. The top is synthesized on

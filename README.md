@@ -99,7 +99,7 @@ Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command, run by `.ci/run`: function checks of both levels through `signoff` (lock, design, bench, mutants), the partition through placement with the flow's guards and the floorplan check (and that check on a broken copy), and `signoff run --early` on both levels |
+| `make check` | The test command, run by `.ci/run`: function checks of both levels through `signoff` (lock, design, bench, coverage, and mutants at the top), the partition through placement with the flow's guards and the floorplan check (and that check on a broken copy), and `signoff run --early` on both levels |
 | `make bank-place`, `make top-place` | Each level through placement; results under `build/vtlb_bank/` and `build/vtlb/` |
 | `make model` | The two Murphi models (outside CI, about eight minutes) |
 | `make own-checks`, `make own-checks-selftest` | The project's own checks, and each on a bad input |
