@@ -12,13 +12,34 @@ top_settings
 set block [ord::get_db_block]
 set displacement [expr {[[[ord::get_db] findMaster vtlb_bank] getWidth] / [$block getDbUnitsPerMicron]}]
 
+# Clock nets without non-default rules
+# With the tree's double-spacing rule kept, global routing gave up the rule
+# net by net and had not converged after 17 rounds (run T9). The clock
+# nets are routed at the default width and spacing, which gives up the
+# rule's extra spacing against coupling on the tree's upper nets.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Non-default rule taken off $ndr_nets nets"
+
 # Global route
 # M2 and M3 carry most pin access under the cells, so they keep more room
 # back than the upper layers.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
-global_route -congestion_iterations 100 -congestion_report_file $top_dir/reports/5_2_congestion.rpt -verbose
+# The global router reports no vertical capacity over the partitions, though
+# their abstract blocks only M1 to M6 and M7 carries only the straps there
+# (run T12: nearly every overflowing gcell over a partition reports capacity 0). Each
+# net that crosses a partition on M7 then counts as overflow, and the
+# congestion rounds cannot remove it, so global routing stops after a fixed
+# number of rounds with the overflow reported, and the detailed router, which
+# sees the M7 tracks, is the judge.
+global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $top_dir/reports/5_2_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 set report [open $top_dir/reports/5_2_route.slack w]
@@ -37,7 +58,7 @@ if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5} message]}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement $displacement
 global_connect
-global_route -end_incremental -congestion_report_file $top_dir/reports/5_2_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $top_dir/reports/5_2_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 set report [open $top_dir/reports/5_2_route.slack a]
