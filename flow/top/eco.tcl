@@ -1,5 +1,5 @@
-# vtlb timing ECO on the routed database. With nothing violated the
-# database passes through unchanged.
+# vtlb timing ECO on the routed database: hold buffers, then Vt swaps for
+# setup. With nothing violated the database passes through unchanged.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/corners.tcl
 source [file dirname [info script]]/../common/eco.tcl
@@ -12,6 +12,21 @@ read_constraints $sdc
 set_propagated_clock [all_clocks]
 top_settings
 set block [ord::get_db_block]
+
+# Setup by Vt swaps
+# The LVT and RVT cells on the failing paths take their SLVT twins, in a
+# session that loads only the database, so every wire stands (as in the
+# partition's ECO). Setup repair by sizing or buffering waits: with the tree
+# built, each of its moves retimes the whole design (run T9).
+proc apply_setup_swaps {} {
+  set swaps [setup_vt_swaps 3000]
+  set list [open $::env(TOP_SCRATCH)/5_3_eco.swaps w]
+  puts $list $swaps
+  close $list
+  puts "Vt swaps for setup: [expr {[llength $swaps] / 2}] cells"
+  exec env SWAP_IN=$::top_dir/5_3_eco.odb SWAP_LIST=$::env(TOP_SCRATCH)/5_3_eco.swaps SWAP_OUT=$::top_dir/5_3_eco.odb \
+    openroad -no_init -exit flow/common/apply_swaps.tcl >@ stdout 2>@ stderr
+}
 
 # Extracted parasitics
 foreach corner {slow fast} {
@@ -28,19 +43,22 @@ set_case_analysis 0 [get_ports scan_en]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts [format "Worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
 
-if {$hold >= 0} {
-  puts "Hold is met, and setup waits: the routed database is kept as it is"
+if {$setup >= 0 && $hold >= 0} {
+  puts "Setup and hold are met: the routed database is kept as it is"
   write_stage $top_dir 5_3_eco
   exit
 }
+if {$hold >= 0} {
+  write_stage $top_dir 5_3_eco
+  apply_setup_swaps
+  exit
+}
 
-# Repair
+# Hold repair
 # Placed cells are locked while new cells are legalized, and only the nets
 # on new or changed cells lose their wires.
 set before [instance_snapshot]
 global_route -start_incremental
-# Setup waits: with the tree built, each repair move retimes the whole
-# design (run T9), and the misses are the clock gates' enables.
 if {$hold < 0} {
   unset_case_analysis [get_ports scan_en]
   if {[catch {repair_timing -hold -hold_margin 2 -max_buffer_percent 5} message]} {
@@ -67,3 +85,6 @@ check_routed
 check_placement -verbose
 report_stage $top_dir/reports/5_3_eco
 write_stage $top_dir 5_3_eco
+if {$setup < 0} {
+  apply_setup_swaps
+}
