@@ -36,10 +36,11 @@ set_global_routing_layer_adjustment M4-M7 0.15
 # their abstract blocks only M1 to M6 and M7 carries only the straps there
 # (run T12: nearly every overflowing gcell over a partition reports capacity 0). Each
 # net that crosses a partition on M7 then counts as overflow, and the
-# congestion rounds cannot remove it, so global routing stops after a fixed
-# number of rounds with the overflow reported, and the detailed router, which
-# sees the M7 tracks, is the judge.
-global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $top_dir/reports/5_2_congestion.rpt -verbose
+# congestion rounds cannot remove it. In run T12 twenty rounds took an hour
+# and left more overflow than two (49,796 against 34,277, with 17% more
+# wire), so global routing stops after three rounds with the overflow
+# reported, and the detailed router, which sees the M7 tracks, is the judge.
+global_route -congestion_iterations 3 -allow_congestion -congestion_report_file $top_dir/reports/5_2_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 set report [open $top_dir/reports/5_2_route.slack w]
@@ -67,7 +68,9 @@ close $report
 write_stage $top_dir 5_2_groute
 
 # Detailed route
-detailed_route -output_drc $top_dir/reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+# The rounds are capped, so that a congested first pass ends with its
+# violations counted rather than running on for hours.
+detailed_route -output_drc $top_dir/reports/5_2_route_drc.rpt -droute_end_iter 16 -verbose 1
 
 check_antennas -report_file $top_dir/reports/5_2_antenna.rpt
 check_placement -verbose
