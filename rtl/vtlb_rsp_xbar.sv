@@ -157,12 +157,16 @@ module vtlb_rsp_xbar
     assign push = r3_valid && !(buffer_empty && taken[bank]);
     assign pop = !buffer_empty && taken[bank];
 
+    // The slot gates open on R3's valid alone, which keeps the grant out of
+    // their enables. A response that goes straight to its lane is also written
+    // into the slot at the write pointer, but the buffer is then empty, so
+    // that slot is rewritten by the next push before it can be read.
     for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_slot
       logic slot_clk;
 
       vtlb_clock_gate u_gate (
         .clk         (clk),
-        .enable      ((push && (write_pointer == POINTER_W'(slot))) || !rst_n),
+        .enable      ((r3_valid && (write_pointer == POINTER_W'(slot))) || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (slot_clk)
       );
