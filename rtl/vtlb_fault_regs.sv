@@ -76,8 +76,11 @@ module vtlb_fault_regs
   for (genvar hart = 0; hart < HARTS; hart++) begin : g_hart
     logic [LANES-1:0]  candidate;
     logic [LANES-1:0]  winner;
+    logic [LANES-1:0]  source;
     logic              best_valid;
     logic [LANE_W-1:0] best_lane;
+    logic [ID_W-1:0]   best_id;
+    logic [ELEM_W-1:0] best_elem;
     record_t           best;
     logic              presented_valid;
     logic              valid_seen;
@@ -120,6 +123,23 @@ module vtlb_fault_regs
       end
     end
 
+    // The pending gate compares a copy of best_lane's id and element, taken
+    // from R4 by the same rule that loads R5, so its enable starts at a
+    // register rather than at the R5 lane select. With no winner best_lane
+    // is lane 0, which may hold an older response in R5.
+    assign source = (winner != '0) ? winner : LANES'(1);
+
+    always_ff @(posedge clk) begin
+      best_id <= '0;
+      best_elem <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (source[lane]) begin
+          best_id <= lane_valid[lane] ? lane_id[lane*ID_W +: ID_W] : port_id[lane*ID_W +: ID_W];
+          best_elem <= lane_valid[lane] ? lane_elem[lane*ELEM_W +: ELEM_W] : port_elem[lane*ELEM_W +: ELEM_W];
+        end
+      end
+    end
+
     assign best.id = port_id[best_lane*ID_W +: ID_W];
     assign best.elem = port_elem[best_lane*ELEM_W +: ELEM_W];
     assign best.vpn = port_ppn[best_lane*PPN_W +: PPN_W];
@@ -128,7 +148,7 @@ module vtlb_fault_regs
     // An acknowledge counts if the record was presented in its cycle and the
     // acknowledge of the cycle before was not taken.
     assign take = ack_q[hart] && valid_seen && !take_q;
-    assign new_ahead = ranks_ahead(best.id, best.elem, pending.id, pending.elem);
+    assign new_ahead = ranks_ahead(best_id, best_elem, pending.id, pending.elem);
     assign load_presented = take || (!presented_valid && best_valid);
     assign load_pending = take ? (pending_valid && best_valid)
                                : (presented_valid && best_valid && (!pending_valid || new_ahead));
