@@ -108,6 +108,7 @@ module vtlb_lane_in
     logic              held_valid;
     logic [BANKS-1:0]  held_target;
     logic              skid_valid;
+    logic              skid_load;
     logic              skid_clk;
     logic              r1_free;
     logic              held_valid_next;
@@ -129,16 +130,22 @@ module vtlb_lane_in
     assign held_valid_next = r1_free ? (skid_valid || lane_valid_q[lane]) : held_valid;
     assign skid_valid_next = r1_free ? (skid_valid && lane_valid_q[lane]) : (skid_valid || lane_valid_q[lane]);
 
-    // Skid buffer
+    // Skid buffer. The gate opens with any lane in R0, and the load selects
+    // the D input. The load waits on the crossbar's grant through r1_free,
+    // which would not fit the gate's shorter budget.
+    assign skid_load = (lane_valid_q[lane] && (skid_valid ? r1_free : !r1_free)) || !rst_n;
+
     vtlb_clock_gate u_skid_gate (
       .clk         (clk),
-      .enable      ((lane_valid_q[lane] && (skid_valid ? r1_free : !r1_free)) || !rst_n),
+      .enable      (lane_valid_q[lane] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (skid_clk)
     );
 
     always_ff @(posedge skid_clk) begin
-      skid <= incoming;
+      if (skid_load) begin
+        skid <= incoming;
+      end
     end
 
     // Lane register R1
