@@ -168,13 +168,18 @@ module vtlb_walk_cache
     end
   end
 
-  // Entry fields, one clock gate per entry
+  // Entry fields, one clock gate per entry. The gates open on any insert,
+  // and the entry's write bit selects the D input. The placement compare
+  // behind that bit would not fit the gate's shorter budget.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic entry_clk;
+    logic load;
+
+    assign load = write[e] || !rst_n;
 
     vtlb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write[e] || !rst_n),
+      .enable      (insert_valid || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -187,12 +192,14 @@ module vtlb_walk_cache
     logic [PERM_W-1:0] perm;
 
     always_ff @(posedge entry_clk) begin
-      level1 <= insert_level1;
-      leaf <= insert_leaf;
-      tag <= insert_tag;
-      asid <= insert_asid;
-      ppn <= insert_ppn;
-      perm <= insert_perm;
+      if (load) begin
+        level1 <= insert_level1;
+        leaf <= insert_leaf;
+        tag <= insert_tag;
+        asid <= insert_asid;
+        ppn <= insert_ppn;
+        perm <= insert_perm;
+      end
     end
 
     assign entry_level1[e] = level1;
