@@ -15,8 +15,11 @@ Every size and margin below that depends on cell counts is a first
 estimate, made before any synthesis. The first synthesis sets the
 partition's cell count and mean cell area, and the outline is fixed from
 those at RTL freeze. The partition's RTL is frozen at commit 791e698, whose
-run B7 passed the partition's full sign-off. Figures that name a run are
-measured in it, and the others are estimates.
+run B7 passed the partition's full sign-off. The top's RTL is frozen at
+commit c5ed094, after the clock gates' enables were moved onto registers
+for the misses of run T11. From freeze on, an RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit.
+Figures that name a run are measured in it, and the others are estimates.
 
 Design
 ------
@@ -336,6 +339,17 @@ below it. Each partition pin finally gets a buffer of its own, hung where
 its arrival plus the partition's mean insertion (186.4 ps at SS, from the
 view) meets the top's registers. A gate's clock then runs about 130 ps
 ahead of its registers, which the enable paths must absorb.
+
+Every gate's enable therefore comes from registers through a few gates.
+Where the exact load condition is deeper, the gate opens on a cheaper
+condition and the exact one moves to the D side: the skid buffers open on
+any lane in R0 and the walk cache's entries on any insert, and each holds
+its value unless it loads. The response crossbar's slot gates open on R3's
+valid and the write pointer. A response that goes straight to its lane is
+then written into a slot as well, which is harmless because the buffer is
+empty and that slot is written again before it is read. The fault unit
+registers the winning lane's id and element in R4, so the comparison that
+opens the pending gate starts at registers instead of the R5 lane select.
 
 ``pclk`` has a small local tree in the APB unit. In shift mode both clocks
 come from one 100 MHz tester source.

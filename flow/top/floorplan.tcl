@@ -128,8 +128,8 @@ proc port_names {pattern} {
   return $names
 }
 
-# The centre channel between rows 1 and 2 carries the clock, reset, scan and
-# APB pins on the outer edges.
+# The centre channel between rows 1 and 2 carries the clock, reset and scan
+# pins on the east edge.
 set centre_low [expr {$south_band + 2 * $row_pitch - $channel + 0.5}]
 set centre_high [expr {$south_band + 2 * $row_pitch - 0.5}]
 set spine_low [expr {$bank_width - 30.0}]
@@ -137,7 +137,12 @@ set spine_high [expr {$east_x + 30.0}]
 
 set_io_pin_constraint -pin_names [concat [port_names vu_*] [port_names hart_*]] -region top:*
 set_io_pin_constraint -pin_names [port_names l2_*] -region bottom:$spine_low-$spine_high
-set_io_pin_constraint -pin_names [concat [port_names apb_*] pclk presetn] -region left:$centre_low-$centre_high
+# APB enters through the south channel, between rows 2 and 3, because its
+# root PPN registers feed the walk sharer in the south band. From the centre
+# channel its nets crossed two partitions on M7 (placement trial T13).
+set south_channel_low [expr {$south_band + $row_pitch - $channel + 0.5}]
+set south_channel_high [expr {$south_band + $row_pitch - 0.5}]
+set_io_pin_constraint -pin_names [concat [port_names apb_*] pclk presetn] -region left:$south_channel_low-$south_channel_high
 set_io_pin_constraint -pin_names [concat clk rst_n scan_en [port_names scan_in*] [port_names scan_out*]] \
   -region right:$centre_low-$centre_high
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 1 -min_distance_in_tracks -corner_avoidance 2
