@@ -47,23 +47,14 @@ set report [open $top_dir/reports/5_2_route.slack w]
 puts $report "After global route:\n[format_slacks [corner_slacks]]"
 close $report
 
-# Repair at global route
-# Hold and design rules only, as after the tree: setup repair retimes the
-# whole design at every move.
-global_route -start_incremental
-repair_design
-unset_case_analysis [get_ports scan_en]
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5} message]} {
-  puts "Hold repair stopped: $message"
-}
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement -max_displacement $displacement
-global_connect
-global_route -end_incremental -allow_congestion -congestion_report_file $top_dir/reports/5_2_congestion_repair.rpt
+# No repair at global route
+# repair_design with global-route parasitics had not finished its first
+# pass over the 65,959 nets after 30 minutes (run T12). Hold is repaired in
+# the ECO stage, on the extracted routed database.
 
 estimate_parasitics -global_routing
 set report [open $top_dir/reports/5_2_route.slack a]
-puts $report "After repair at global route:\n[format_slacks [corner_slacks]]"
+puts $report "Before detailed route:\n[format_slacks [corner_slacks]]"
 close $report
 write_stage $top_dir 5_2_groute
 
