@@ -30,20 +30,21 @@ estimate until routing and extraction.
 | Peak throughput, distinct-bank hits | 8 per cycle | 8.0 per cycle | testbench `workload`, 37b1ea0 |
 | Hit latency, farthest bank | at most 11 cycles | 10 cycles in every bank | testbench `workload`, 37b1ea0 |
 | Testbench, twelve runs | all pass | all pass | `signoff --only lock,design,bench`, 37b1ea0 |
-| Mutants at the top, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | `signoff --only mutants`, 37b1ea0 |
-| Coverage, lines / branches | 90% / 90% | 99.3% / 98.9% | `signoff --only coverage`, 3e3be0c |
+| Mutants at the top, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20, one equivalent in each draw | `signoff --only mutants`, 9b8e048 |
+| Coverage, lines / branches | 90% / 90% | top 99.3% / 98.9%, partition 99.6% / 99.4%, judged in CI | `signoff --only coverage`, top at 9b8e048, partition at 704e9b0 |
 | Partition setup at SS, placed | WNS no worse than -50 ps | +2.6 ps | B5, e3bad6b |
 | Partition setup and hold at SS and FF, routed and extracted | 0 ps | +7.7 ps setup, +3.5 ps hold (sign-off) | B7, 6564a3d |
 | Top setup at SS, placed | WNS no worse than -50 ps | -7.5 ps, TNS -8.1 ps on B7's abstract | T10 |
-| Top setup at SS, after the clock tree | 0 ps | -231.7 ps on the clock gates' enables, before repair | T9, 16ec139 |
+| Top setup at SS, after the clock tree | 0 ps | -194.5 ps on the clock gates' enables after hold repair (placement parasitics); -213.9 ps at global route | T12, f2545fc |
+| Top setup at SS, placed, frozen RTL | WNS no worse than -50 ps | 0.0 ps, 63,022 cells | T14, 5c91b55 |
 | Partition cells | about 24,000 | 20,808 at `QUEUE_DEPTH` 24, the largest allowed | B2, 1e5b95c |
 | Top cells without the partitions | about 17,000 | 54,331 with the eight banks; about 48,700 logic cells | T1 |
 | SLVT share | at most 32% per level | partition 16.1%, top 13.4% | B3, T7 |
-| Partition utilization | 54% | 52.2% routed in the 124.992 um outline (58.2% in B6's 115.968 um) | B7 |
+| Partition utilization | 54% | 52.5% in the 124.992 um outline (own check on the final database); 54% gives 121.728 um | B7 |
 | Channels between partitions | at most 12 um | 8.04 um | T7 |
 | Scan chains, partition | 8, within 10%, lockup latches between clock branches | 8 of 463 or 464 flops, 36 lockup latches | B7 |
-| Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,070 to 6,663 flops (9.3% apart), through all 64 partition chains | T10 |
-| Skew across both levels | at most 100 ps | estimate 105 ps at SS, 65 ps at FF (placement parasitics, not routed) | T9 |
+| Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,348 to 6,613 flops (4.2% apart), through all 64 partition chains | T14 |
+| Skew across both levels | at most 100 ps | estimate 105 ps at SS, 65 ps at FF (placement parasitics, not routed); top registers alone 113 ps at SS | T9, T12 |
 | Static IR drop | 2.0% top, 1.0% partition | partition passed in B4's partial sign-off; top not measured | B4 |
 | Full sign-off at either level | SIGNOFF PASS | partition: SIGNOFF PASS, 27 checks (setup +7.7 ps, hold +3.5 ps, 10.6 mW). Top: not run | B7 rebuilt at 791e698 |
 | CI (`make check` in an empty clone) | passes | function checks passed at 37b1ea0 (42 minutes with 4 cores); the flow checks passed at 427f51e | |
@@ -53,18 +54,25 @@ estimate until routing and extraction.
 Tablan-VTLB is **not signed off** as a whole. The partition `vtlb_bank` is
 signed off: run B7, rebuilt from placement at 791e698, passes the full
 `signoff run` (SIGNOFF PASS, 27 checks), and its RTL is frozen at that
-revision. The top's clock tree is balanced across gates, branches and
-partitions (run T9), but its global route overflowed and the clock gates'
-enables miss setup by up to 232 ps, so the top has no route, GDS or
-sign-off yet. It is placed again on the frozen partition's abstract (run
-T10, -7.5 ps at SS). Every open item is listed with its figure in
+revision. The top's RTL is frozen at c5ed094, after the clock gates'
+enables were moved onto registers for the misses that the balanced tree
+showed (runs T11 and T12). Coverage is judged in CI at both levels.
+
+The top has no GDS or sign-off yet. Run T12 took the last pre-freeze
+netlist through the balanced tree and hold repair to global routing, where
+it ends with 30,555 overflow, two thirds of it counted on M7 over the
+partitions, where the global router reports no capacity. Its detailed
+routing had not finished when these figures were recorded. Run T14 places
+the frozen RTL with the APB pins moved to the south channel, and meets setup
+at placement. Every open item is listed with its figure in
 `signoff/pending` or in the run records.
 
 Open:
-- the top's clock tree and routing on B7's outline (placed as T10; T9's
-  route overflowed over the west partitions and the north band), the enable paths of its clock
-  gates, GDS and sign-off, flat timing and skew across both levels, and the
-  port budgets rebudgeted from flat timing;
+- the top's route, ECO, GDS and sign-off, flat timing and skew across both
+  levels, scan shift through the top's chains, and the port budgets
+  rebudgeted from flat timing;
+- setup after the tree on about 600 register inputs that the tree's spread
+  leaves 30 to 85 ps short, and hold repair beyond its cap;
 - the cell counts: the partition is about 3,300 cells under the plan at the
   largest queue depth, and the top about three times over it.
 
