@@ -58,6 +58,9 @@ if {$hold >= 0} {
 # Placed cells are locked while new cells are legalized, and only the nets
 # on new or changed cells lose their wires.
 set before [instance_snapshot]
+# M8 in range, with no capacity, as at global routing
+set_routing_layers -signal M2-M8 -clock M4-M8
+set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental
 if {$hold < 0} {
   unset_case_analysis [get_ports scan_en]
@@ -74,6 +77,7 @@ global_connect
 set nets [touched_nets $before]
 puts "ECO touches [llength $nets] nets, [unroute_nets $nets] of them routed"
 global_route -end_incremental
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 eco_detailed_route $top_dir/reports/5_3_eco_drc.rpt
 

@@ -27,20 +27,20 @@ foreach net [$block getNets] {
 puts "Non-default rule taken off $ndr_nets nets"
 
 # Global route
-# M2 and M3 carry most pin access under the cells, so they keep more room
-# back than the upper layers.
+# M8 joins the range with no capacity. The global router blocks the top
+# layer of its range over any macro whose obstructions reach the layer
+# below, so with M7 on top it read no capacity over the partitions, and
+# every net crossing one counted as overflow (runs T9 and T12). With M8 on
+# top, M7 is as free over the partitions as it really is: T14's overflow
+# after three rounds fell from 43,583 to 9,190. M2 and M3 carry most pin
+# access under the cells, so they keep more room back than the upper layers.
+set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
-# The global router reports no vertical capacity over the partitions, though
-# their abstract blocks only M1 to M6 and M7 carries only the straps there
-# (run T12: nearly every overflowing gcell over a partition reports capacity 0). Each
-# net that crosses a partition on M7 then counts as overflow, and the
-# congestion rounds cannot remove it. In run T12 twenty rounds took an hour
-# and left more overflow than two (49,796 against 34,277, with 17% more
-# wire), so global routing stops after three rounds with the overflow
-# reported, and the detailed router, which sees the M7 tracks, is the judge.
-global_route -congestion_iterations 3 -allow_congestion -congestion_report_file $top_dir/reports/5_2_congestion.rpt -verbose
+set_global_routing_layer_adjustment M8 1.0
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $top_dir/reports/5_2_congestion.rpt -verbose
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 estimate_parasitics -global_routing
 set report [open $top_dir/reports/5_2_route.slack w]
@@ -51,17 +51,13 @@ close $report
 # repair_design with global-route parasitics had not finished its first
 # pass over the 65,959 nets after 30 minutes (run T12). Hold is repaired in
 # the ECO stage, on the extracted routed database.
-
-estimate_parasitics -global_routing
-set report [open $top_dir/reports/5_2_route.slack a]
-puts $report "Before detailed route:\n[format_slacks [corner_slacks]]"
-close $report
 write_stage $top_dir 5_2_groute
 
 # Detailed route
-# The rounds are capped, so that a congested first pass ends with its
-# violations counted rather than running on for hours.
-detailed_route -output_drc $top_dir/reports/5_2_route_drc.rpt -droute_end_iter 16 -verbose 1
+# The rounds are capped, so that a congested pass ends with its violations
+# counted rather than running on for hours.
+detailed_route -output_drc $top_dir/reports/5_2_route_drc.rpt -droute_end_iter 24 \
+  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 check_antennas -report_file $top_dir/reports/5_2_antenna.rpt
 check_placement -verbose
