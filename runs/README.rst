@@ -28,9 +28,9 @@ T8      vtlb        2d3c142    tree        -335.9    -79,589     -303.5  --     
 T9      vtlb        16ec139    tree        -231.7    -18,130     -56.6   stopped   --     60,952  --          --
 T10     vtlb        804a0d7    placement   -7.5      -8.1        --      --        --     58,360  8,738       --
 T11     vtlb        d10820b    tree        -196.8    -18,935     -54.3   --        --     --      --          --
-T12     vtlb        f2545fc    gl. route   -213.9    -38,467     -54.2   30,555    --     64,422  --          --
+T12     vtlb        f2545fc    stopped     -213.9    -38,467     -54.2   30,555    64,573 64,422  --          --
 T13     vtlb        3b35391    placement   -7.5      -8.2        --      19,281    --     --      --          --
-T14     vtlb        5c91b55    placement   0.0       0           --      --        --     63,022  9,215       --
+T14     vtlb        5c91b55    gl. route   -135.7    -35,688     -19.3   9,190     --     63,022  9,215       --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  =====  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
@@ -42,13 +42,17 @@ B7's abstract (die 290.898 x 481.944 um), at the commit that brings the
 bump sites to that die; the floorplan check passes, with chains of 6,070 to
 6,663 flops.
 
-T12 takes T11's tree through repair and routing. Its figures are at
-global route, after three rounds of congestion removal, with hold repaired
-after the tree up to the 5% cap (the cell count is after that repair). T13
+T12 takes T11's tree through repair and routing. Its timing and overflow
+are at global route, after three rounds of congestion removal, with hold
+repaired after the tree up to the 5% cap (the cell count is after that
+repair). It was stopped after the detailed router's first pass, whose
+violation count is in the DRC column. T13
 is a placement trial of two pin changes on T10's netlist, judged by two
 rounds of global routing on the placed database. T14 places the frozen RTL
 (the clock gates' enables on registers) with the APB pins in the channel
-between rows 2 and 3.
+between rows 2 and 3. Its hold is after the tree's repair with placement
+parasitics, its cells and area at placement, and its overflow and setup
+from global routing with M7 free over the partitions (commit 1e1e197).
 
 Records of the runs that decided something:
 
@@ -60,4 +64,4 @@ Records of the runs that decided something:
 - `T5 to T7: the top placed within the setup target <t5_t7_top_place.rst>`_
 - `B6 and B7: the partition routed, its ECO and the freeze candidate <b6_b7_bank_route.rst>`_
 - `T8, T9 and T11: the top's clock tree <t8_t9_top_clock.rst>`_
-- `T12 and T13: the top's first route <t12_t13_top_route.rst>`_
+- `T12 to T14: the top's first route <t12_t13_top_route.rst>`_

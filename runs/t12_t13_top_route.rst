@@ -1,5 +1,5 @@
-T12 and T13: the top's first route
-==================================
+T12 to T14: the top's first route
+=================================
 
 Run T12 takes T11's balanced tree through repair and routing. It uses the
 views of the signed-off partition (B7 rebuilt at 791e698).
@@ -31,7 +31,10 @@ global router reports overflow in two kinds of place:
 
 - Over the partitions. Nearly every overflowing gcell there reports a
   vertical capacity of 0, although the abstract blocks only M1 to M6 and the
-  top has only its M7 straps there. Each net that crosses a partition on M7
+  top has only its M7 straps there. The cause is in the global router
+  (``GlobalRouter::extendObstructions``): when a macro's obstructions reach
+  the layer below the top of the routing range, it blocks the top layer
+  over the macro as well, so M7 counted as blocked over every partition. Each net that crosses a partition on M7
   then counts one overflow per gcell. Most of these nets belong to the APB
   unit, which placement put in the south band's west end while its pins sit
   on the west edge in the centre channel, and to the north band's logic
@@ -51,8 +54,16 @@ Rounds                 Overflow    On M7       Wire (um)
 =====================  ==========  ==========  ===========
 
 The rounds moved the crossings off M7 onto the lower layers at the cost of
-detours. T12 therefore stops after three rounds and leaves the crossings
-to the detailed router, which sees the M7 tracks.
+detours. T12 stopped after three rounds and left the crossings to the
+detailed router. Repair at global route was then dropped: ``repair_design``
+with global-route parasitics had not finished its first pass after 30
+minutes. The detailed router's first pass took 32 minutes on 12 threads and
+ended at 64,573 violations, mostly shorts and end-of-line keep-outs on M2
+to M6, and T12 was stopped there::
+
+    [INFO DRT-0199]   Number of violations = 64573.
+    Total wire length = 1104008 um.
+    Total wire length on LAYER M7 = 137599 um.
 
 Placement trial T13
 -------------------
@@ -73,3 +84,32 @@ they still cross row 3's. Keeping the vector unit and hart pins within
 55 um of the spine did not relieve the north end of the spine and added
 crossings over rows 0 and 1, so that change is dropped. An inclusive region
 for the APB unit in the spine stopped global placement (GPL-0305).
+
+T14: the frozen RTL
+-------------------
+
+T14 (commit 5c91b55) places the frozen RTL with the APB pins in the south
+channel and builds the balanced tree. The enables of the fault unit's and
+the response crossbar's gates no longer appear among the misses::
+
+    cells 63022, flops 9163, SLVT 10886 (17.3%), setup WNS 0.0 ps (placed)
+    slow register  9092 pins, arrival min 503.2 mean 574.1 max 602.8 ps
+    slow macro        8 pins, arrival min 372.0 mean 387.0 max 396.4 ps
+    slow: setup WNS -116.0 ps, TNS -12580.3 ps, hold WNS -19.3 ps (after repair)
+
+The worst path is the lockup latch ahead of ``u_bank6/scan_in[1]`` in the
+functional mode (-116.0 ps, the latch borrowing 408 ps), then the walk
+cache's gate enables (-80.2 ps), where the reset leaf's NAND2x1 drives 16
+gates with a 272 ps slew, and about 570 register inputs 30 to 70 ps short.
+
+Global routing with M8 in the range at no capacity leaves M7 free over the
+partitions. On T14's database, after three rounds:
+
+==========================  ==========  ========  ========  ================
+Top of the range            Overflow    M3        M7        Setup WNS, TNS
+==========================  ==========  ========  ========  ================
+M7                          43,583      12,223    18,902    -180.2, -51,885
+M8, at no capacity          9,190       1,247     679       -135.7, -35,688
+==========================  ==========  ========  ========  ================
+
+The route stage now works that way, and T14 is routed with it.
