@@ -56,8 +56,7 @@ write_stage $top_dir 5_2_groute
 # Detailed route
 # The rounds are capped, so that a congested pass ends with its violations
 # counted rather than running on for hours.
-detailed_route -output_drc $top_dir/reports/5_2_route_drc.rpt -droute_end_iter 24 \
-  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $top_dir/reports/5_2_route_drc.rpt -droute_end_iter 24 -verbose 1
 
 check_antennas -report_file $top_dir/reports/5_2_antenna.rpt
 check_placement -verbose
