@@ -35,7 +35,7 @@ estimate until routing and extraction.
 | Partition setup at SS, placed | WNS no worse than -50 ps | +2.6 ps | B5, e3bad6b |
 | Partition setup and hold at SS and FF, routed and extracted | 0 ps | +7.7 ps setup, +3.5 ps hold (sign-off) | B7, 6564a3d |
 | Top setup at SS, placed | WNS no worse than -50 ps | -7.5 ps, TNS -8.1 ps on B7's abstract | T10 |
-| Top setup at SS, after the clock tree | 0 ps | -194.5 ps on the clock gates' enables after hold repair (placement parasitics); -213.9 ps at global route | T12, f2545fc |
+| Top setup at SS, after the clock tree | 0 ps | -116.0 ps after hold repair (placement parasitics), the clock gates' enables no longer worst; -240.0 ps at global route | T14, 5c91b55 and 1e1e197 |
 | Top setup at SS, placed, frozen RTL | WNS no worse than -50 ps | 0.0 ps, 63,022 cells | T14, 5c91b55 |
 | Partition cells | about 24,000 | 20,808 at `QUEUE_DEPTH` 24, the largest allowed | B2, 1e5b95c |
 | Top cells without the partitions | about 17,000 | 54,331 with the eight banks; about 48,700 logic cells | T1 |
@@ -59,13 +59,14 @@ enables were moved onto registers for the misses that the balanced tree
 showed (runs T11 and T12). Coverage is judged in CI at both levels.
 
 The top has no GDS or sign-off yet. Run T12 took the last pre-freeze
-netlist through the balanced tree and hold repair to global routing, where
-it ends with 30,555 overflow, two thirds of it counted on M7 over the
-partitions, where the global router reports no capacity. Its detailed
-routing had not finished when these figures were recorded. Run T14 places
-the frozen RTL with the APB pins moved to the south channel, and meets setup
-at placement. Every open item is listed with its figure in
-`signoff/pending` or in the run records.
+netlist to detailed routing, which ended its first pass at 64,573
+violations. Its global route had counted M7 as blocked over every
+partition, because the router blocks the top layer of its range over a
+macro whose obstructions reach the layer below. With M8 in the range at no
+capacity, run T14, on the frozen RTL with the APB pins moved to the south
+channel, ends global routing at 7,561 overflow and is being routed. Every
+open item is listed with its figure in `signoff/pending` or in the run
+records.
 
 Open:
 - the top's route, ECO, GDS and sign-off, flat timing and skew across both
