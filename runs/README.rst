@@ -30,7 +30,7 @@ T10     vtlb        804a0d7    placement   -7.5      -8.1        --      --     
 T11     vtlb        d10820b    tree        -196.8    -18,935     -54.3   --        --     --      --          --
 T12     vtlb        f2545fc    stopped     -213.9    -38,467     -54.2   30,555    64,573 64,422  --          --
 T13     vtlb        3b35391    placement   -7.5      -8.2        --      19,281    --     --      --          --
-T14     vtlb        5c91b55    gl. route   -135.7    -35,688     -19.3   9,190     --     63,022  9,215       --
+T14     vtlb        5c91b55    det. route  -240.0    -67,387     -114.7  7,561     98,362 63,022  9,215       --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  =====  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
@@ -50,9 +50,12 @@ violation count is in the DRC column. T13
 is a placement trial of two pin changes on T10's netlist, judged by two
 rounds of global routing on the placed database. T14 places the frozen RTL
 (the clock gates' enables on registers) with the APB pins in the channel
-between rows 2 and 3. Its hold is after the tree's repair with placement
-parasitics, its cells and area at placement, and its overflow and setup
-from global routing with M7 free over the partitions (commit 1e1e197).
+between rows 2 and 3. Its cells and area are at placement. Timing and
+overflow are from global routing with M7 free over the partitions, after
+ten rounds (commit 1e1e197), and the DRC column is the detailed router's
+count after its first pass, resumed from the saved global route after the
+stage stopped on DRT-0509. Further rounds were running when this row was
+written.
 
 Records of the runs that decided something:
 

@@ -112,4 +112,36 @@ M7                          43,583      12,223    18,902    -180.2, -51,885
 M8, at no capacity          9,190       1,247     679       -135.7, -35,688
 ==========================  ==========  ========  ========  ================
 
-The route stage now works that way, and T14 is routed with it.
+The route stage now works that way. With ten rounds T14 ends global
+routing at 7,561 overflow, most of it on M6 in the north end of the spine,
+but its timing estimate there is worse than after three rounds::
+
+    M6   728149   107561   14.77%   6 /  0 / 3296
+    Total  6389610 1974539   30.90%  22 / 16 / 7561
+    slow: setup WNS -240.0 ps, TNS -67386.6 ps, hold WNS -114.7 ps
+    fast: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS -120.5 ps
+
+The stage then stopped at ``detailed_route``, whose layer options are
+deprecated (DRT-0509). Its last lines were resumed from the saved
+``5_2_groute.odb``, and the detailed router's first pass, 37 minutes on 12
+threads, ended at more violations than T12's::
+
+    [INFO DRT-0199]   Number of violations = 98362.
+    Short         M2 3778  M3 5621  M4 5341  M5 3893  M6 6128  M7 3408
+    eolKeepOut    M2 9273  M4 13359  M5 6134  M6 6941  M7 4485
+    Total wire length on LAYER M7 = 147398 um.
+
+So global overflow is not what limits the detailed router here. Where the
+violations sit was not yet read, since the router writes its report at the
+end of its rounds. The hold estimate at global route (-114.7 ps) also wants
+a look at the clock nets' routes before the ECO.
+
+============  ========  ===========  ==========  =============
+Run           Rounds    Overflow     DRT pass 0  Setup at GRT
+============  ========  ===========  ==========  =============
+T12 (M7 top)  3         30,555       64,573      -213.9 ps
+T14 (M8 top)  10        7,561        98,362      -240.0 ps
+============  ========  ===========  ==========  =============
+
+Not done in these runs: the detailed router's later rounds, the ECO, GDS
+and sign-off of the top.

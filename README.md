@@ -64,9 +64,10 @@ violations. Its global route had counted M7 as blocked over every
 partition, because the router blocks the top layer of its range over a
 macro whose obstructions reach the layer below. With M8 in the range at no
 capacity, run T14, on the frozen RTL with the APB pins moved to the south
-channel, ends global routing at 7,561 overflow and is being routed. Every
-open item is listed with its figure in `signoff/pending` or in the run
-records.
+channel, ends global routing at 7,561 overflow, but its detailed router's
+first pass ends at 98,362 violations, so the top's congestion is not yet
+solved. Every open item is listed with its figure in `signoff/pending` or
+in the run records.
 
 Open:
 - the top's route, ECO, GDS and sign-off, flat timing and skew across both
