@@ -78,11 +78,11 @@ proc check_routed {} {
 # Detailed routing after an ECO. It can stop with DRT-1231 (a pin without an
 # access point) on a net the ECO did not touch: that net loses its wires too,
 # and routing starts again.
-proc eco_detailed_route {report} {
+proc eco_detailed_route {report {iterations 64}} {
   set block [ord::get_db_block]
   for {set attempt 0} {$attempt < 6} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} return
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
