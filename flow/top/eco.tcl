@@ -79,8 +79,9 @@ puts "ECO touches [llength $nets] nets, [unroute_nets $nets] of them routed"
 global_route -end_incremental
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Two rounds, as at the route stage, while the top's routing does not converge
-eco_detailed_route $top_dir/reports/5_3_eco_drc.rpt 2
+# One round while the top's routing does not converge: a round over the
+# whole congested top takes about 50 minutes on 12 threads (run T14)
+eco_detailed_route $top_dir/reports/5_3_eco_drc.rpt 1
 
 set report [open $top_dir/reports/5_3_eco.slack a]
 estimate_parasitics -global_routing
