@@ -46,7 +46,8 @@ def resolve(path, scratch):
     if not path.is_file():
         raise NetlistError(f"{path} is missing")
     if path.suffix == ".odb":
-        return from_database(path, Path(scratch) / (path.stem + ".v"))
+        # Both levels' final databases are called 6_final.odb
+        return from_database(path, Path(scratch) / f"{path.resolve().parent.name}_{path.stem}.v")
     return path
 
 
