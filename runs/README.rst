@@ -31,6 +31,9 @@ T11     vtlb        d10820b    tree        -196.8    -18,935     -54.3   --     
 T12     vtlb        f2545fc    stopped     -213.9    -38,467     -54.2   30,555    64,573 64,422  --          --
 T13     vtlb        3b35391    placement   -7.5      -8.2        --      19,281    --     --      --          --
 T14     vtlb        5c91b55    det. route  -240.0    -67,387     -114.7  7,561     98,362 63,022  9,215       --
+T15     vtlb        3f09e13    placement   0.0       0           --      9,569     --     63,189  9,296       --
+T16     vtlb        1d433a7    gl. route   -187.6    -86,189     -37.9   0         --     69,211  9,795       --
+T17     vtlb        faab948    placement   -113.4    -743.5      --      0         --     62,743  9,126       --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  =====  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
@@ -57,6 +60,15 @@ count after its first pass, resumed from the saved global route after the
 stage stopped on DRT-0509. Further rounds were running when this row was
 written.
 
+T15 to T17 are floorplan trials on T14's netlist, judged by three rounds of
+global routing on the placed database (T14's own placement gives 6,519
+there). T15 spreads the north pins over 200 um, T16 makes the north band
+48 um high, and T17 does both. T16 was taken on through the tree (its cells
+and area are after the tree and hold repair) and the route stage's global
+route, where its timing and overflow are read. Its detailed routing was
+started on 2 threads beside T14's ECO and sign-off and had not ended when
+this row was written.
+
 Records of the runs that decided something:
 
 - `B1 and B2: first synthesis and the queue depth <b1_b2_queue_depth.rst>`_
@@ -68,3 +80,4 @@ Records of the runs that decided something:
 - `B6 and B7: the partition routed, its ECO and the freeze candidate <b6_b7_bank_route.rst>`_
 - `T8, T9 and T11: the top's clock tree <t8_t9_top_clock.rst>`_
 - `T12 to T14: the top's first route <t12_t13_top_route.rst>`_
+- `T14 to T17: the top's first pass to GDS, and the north band <t14_t17_first_pass.rst>`_
