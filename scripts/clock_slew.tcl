@@ -52,7 +52,7 @@ if {![file isfile $database]} {
 set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set failures 0
 foreach {corner process} {slow SS fast FF} {
-  set spef $::env(SLEW_SPEF)/$corner.spef
+  set spef $::env(SLEW_SPEF)/$process.spef
   if {![file isfile $spef]} {
     slew_fail "$spef is missing"
   }

@@ -33,8 +33,8 @@ if {![dict exists {slow SS fast FF} $flat_corner]} {
 }
 set flat_process [dict get {slow SS fast FF} $flat_corner]
 set flat_libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set flat_top_spef [flat_file $flat_top_spef/$flat_corner.spef]
-set flat_bank_spef [flat_file $flat_bank_spef/$flat_corner.spef]
+set flat_top_spef [flat_file $flat_top_spef/$flat_process.spef]
+set flat_bank_spef [flat_file $flat_bank_spef/$flat_process.spef]
 
 # Libraries of the corner
 set files {}
