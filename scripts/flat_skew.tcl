@@ -106,6 +106,10 @@ if {$flat_mode eq "func" && $flat_corner eq "slow" && [dict exists $arrival clk]
   }
 }
 
+if {$flat_unannotated > 0} {
+  puts "FLAT_SKEW FAIL: $flat_unannotated drivers without parasitics"
+  incr failures
+}
 if {$failures > 0} {
   puts "FLAT_SKEW FAIL: $failures misses, mode $flat_mode, corner $flat_corner"
   exit 1

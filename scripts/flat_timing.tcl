@@ -4,7 +4,7 @@ set flat_check FLAT_TIMING
 source [file join [file dirname [info script]] flat_setup.tcl]
 
 proc worst_slack {delay args} {
-  set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args]
+  set paths [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1 {*}$args]
   if {[llength $paths] == 0} {
     return ""
   }
@@ -52,6 +52,10 @@ foreach bank $flat_banks {
   puts [format "%-8s %10s %10s %10s %10s" $bank {*}$row]
 }
 
+if {$flat_unannotated > 0} {
+  puts "FLAT_TIMING FAIL: $flat_unannotated drivers without parasitics"
+  incr failures
+}
 if {$failures > 0} {
   puts "FLAT_TIMING FAIL: $failures negative or missing slacks, mode $flat_mode, corner $flat_corner"
   exit 1
