@@ -1,4 +1,20 @@
 name,figure,value
+vtlb,bench_cycles,3707
+vtlb,bench_hit_latency_cycles,10
+vtlb,bench_peak_translations_per_cycle,8
+vtlb,cell_area_um2,9860.99
+vtlb,core_area_um2,139491
+vtlb,die_area_um2,140197
+vtlb,excepted_endpoints,1247
+vtlb,exceptions,11
+vtlb,hold_slack_ns,-0.171603
+vtlb,max_delays_ns,11
+vtlb,period_ns,1
+vtlb,power_mw,103.183
+vtlb,setup_slack_ns,-0.313237
+vtlb,synth_cells,57744
+vtlb,timed_endpoints,40490
+vtlb,wire_length_um,1.13652e+06
 vtlb_bank,bench_cycles,3707
 vtlb_bank,bench_hit_latency_cycles,10
 vtlb_bank,bench_peak_translations_per_cycle,8
