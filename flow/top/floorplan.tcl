@@ -29,7 +29,7 @@ set spine_width [expr {$east_x - $bank_width}]
 set row_pitch [on_grid [expr {$bank_height + 8.0}]]
 set channel [expr {$row_pitch - $bank_height}]
 set south_band [on_grid 32.0]
-set north_band 24.0
+set north_band 48.0
 set site_width 0.054
 set die_width [expr {ceil((2 * $bank_width + $spine_width) / $site_width - 1e-6) * $site_width}]
 set die_height [expr {$south_band + 3 * $row_pitch + $bank_height + $north_band}]
