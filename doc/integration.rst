@@ -137,7 +137,7 @@ capture runs at the shift frequency.
 Layout
 ------
 
-The outline is a rectangle of about 280 x 482 um, fixed at RTL freeze from
+The outline is a rectangle of about 291 x 506 um, fixed at RTL freeze from
 the partition's utilization. Signals use M1 to M7, and M8 and M9 carry the
 supply mesh. The supply pins are the M9 straps of that mesh, and the chip's
 bumps must land on them at the sites used in the block's IR analysis, which

@@ -210,7 +210,7 @@ comes from B6's routed area instead: 3,468 um2 of cells and the macros at
 54% need a 122.64 um wide core, so the partition is 124.992 x 100.44 um.
 Run B7 in that outline needed less repair and ends at 52.2%. The top's
 floorplan takes its positions from the abstract, so the top is laid out
-again for that width (about 291.264 x 481.944 um).
+again for that width (about 291.264 um wide).
 
 Rows, channels and the track grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,8 +264,15 @@ Bands and die
 
 The north band holds the request and response port registers, the skid
 buffer and the fault and invalidation logic, about 2,000 flops, under about
-1,220 north pins. A band 24 um high gives it 6,700 um2, so each port
-register can sit within the band's height of its pin. The south band holds
+1,220 north pins. Its height is set by wiring, not by area. The port
+registers of every lane and hart feed the spine's north end, so the band's
+horizontal tracks carry most of the north pins' wires sideways into the
+spine, beside the request pins of banks 0 and 1. At 24 um the band had
+about 1,080 horizontal tracks on M2, M4 and M6 after the router's
+reserve, and global routing overflowed most there and over the row 0
+partitions beside it (run T14: 7,561 overflow, nearly all of it north of
+row 1). At 48 um a placement-level global route of the same netlist ends
+with no overflow (run T16). The south band holds
 the walk sharer, the walk cache and the L2 port, and must clear the 30 um
 keep-out. 32.064 um (167 x 0.192) leaves about 2 um between the keep-out and
 the bottom row.
@@ -277,13 +284,13 @@ Partition outline                      120.0 x 100.44 um
 Spine                                  40.32 um
 Channel between rows                   8.04 um
 Row pitch                              108.48 um
-North band                             24.0 um
+North band                             48.0 um
 South band                             32.064 um
-Die                                    280.32 x 481.944 um
+Die                                    280.32 x 505.944 um
 Keep-out                               30 x 30 um at the south-west
 =====================================  =================================
 
-The die height is 32.064 + 3 x 108.48 + 100.44 + 24.0 um. The keep-out
+The die height is 32.064 + 3 x 108.48 + 100.44 + 48.0 um. The keep-out
 lies inside the south band below ``u_bank6``. It is a placement blockage
 and a routing blockage on M1 to M7, and the M8 and M9 mesh passes over it.
 

@@ -29,6 +29,9 @@ set spine_width [expr {$east_x - $bank_width}]
 set row_pitch [on_grid [expr {$bank_height + 8.0}]]
 set channel [expr {$row_pitch - $bank_height}]
 set south_band [on_grid 32.0]
+# The north band is twice the plan's 24 um: its horizontal tracks carry the
+# north pins' wires into the spine, and at 24 um global routing overflowed
+# there (run T14).
 set north_band 48.0
 set site_width 0.054
 set die_width [expr {ceil((2 * $bank_width + $spine_width) / $site_width - 1e-6) * $site_width}]
