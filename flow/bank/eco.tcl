@@ -57,10 +57,12 @@ if {$hold >= 0} {
 }
 
 # Repair
-# Every placed cell is locked while the new cells are legalized, and only
-# the nets on new or changed cells lose their wires.
+# Every placed cell is locked before the repairs, which legalize the whole
+# design after inserting buffers (at the top this moved 70,707 cells, run
+# T14). Only the nets on new or changed cells lose their wires.
 set_kit_layers M2 M6
 set before [instance_snapshot]
+set locked [lock_cells]
 global_route -start_incremental
 if {$setup < 0} {
   # Vt swaps first: a cell swapped for another flavour of the same footprint
@@ -78,7 +80,6 @@ if {$hold < 0} {
   repair_timing -hold -hold_margin 2
   set_case_analysis 0 [get_ports scan_en]
 }
-set locked [lock_cells]
 detailed_placement
 unlock_cells $locked
 global_connect

@@ -55,9 +55,12 @@ if {$hold >= 0} {
 }
 
 # Hold repair
-# Placed cells are locked while new cells are legalized, and only the nets
-# on new or changed cells lose their wires.
+# Placed cells are locked before the repair, which legalizes the whole
+# design once it has inserted buffers. Unlocked, that moved 70,707 cells and
+# cost 51,134 nets their wires (run T14). Only the nets on new cells lose
+# their wires.
 set before [instance_snapshot]
+set locked [lock_cells]
 # M8 in range, with no capacity, as at global routing
 set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M8 1.0
@@ -69,7 +72,6 @@ if {$hold < 0} {
   }
   set_case_analysis 0 [get_ports scan_en]
 }
-set locked [lock_cells]
 set displacement [expr {[[[ord::get_db] findMaster vtlb_bank] getWidth] / [$block getDbUnitsPerMicron]}]
 detailed_placement -max_displacement $displacement
 unlock_cells $locked
