@@ -1,4 +1,4 @@
-# Render a placed DEF to PNG with KLayout, for the README and run records
+# Render a placed or routed DEF to PNG with KLayout, for the README and run records
 
 import pya
 
@@ -17,8 +17,8 @@ view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 
 # Cell outlines, supply straps and pins; the standard cells' own shapes
-# would only grey the picture
-shown = {"OUTLINE", "M4", "M5", "M6"}
+# would only grey the picture. A routed layout names its own layers.
+shown = {"OUTLINE", *globals().get("layers", "M4 M5 M6").split()}
 index = view.begin_layers()
 while not index.at_end():
     node = index.current()

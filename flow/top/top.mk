@@ -26,7 +26,7 @@ BANK_CHAIN_LENGTH ?= 464
 TOP_ENV = TOP_DIR=$(TOP_OUT) TOP_SCRATCH=$(TOP_SCRATCH) BANK_VIEWS=$(BANK_VIEWS) BANK_FINAL_VIEWS=$(BANK_FINAL_VIEWS) ASAP7_DONT_USE='$(ASAP7_DONT_USE)' BANK_CHAIN_LENGTH=$(BANK_CHAIN_LENGTH)
 TOP_OPENROAD = set -o pipefail; mkdir -p $(TOP_OUT)/logs; $(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-check top-image top-early
+.PHONY: top-synth top-floorplan top-pdn top-place top-check top-image top-final-image top-early
 
 top-synth: $(TOP_OUT)/1_synth.v
 top-floorplan: $(TOP_OUT)/2_floorplan.odb
@@ -65,12 +65,22 @@ TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
   $(abspath $(BANK_VIEWS))/vtlb_bank.lef
 
+TOP_FINAL_IMAGE_LEFS = $(filter-out %/vtlb_bank.lef,$(TOP_IMAGE_LEFS)) $(abspath $(BANK_FINAL_VIEWS))/vtlb_bank.lef
+
 top-image: $(TOP_OUT)/place.png
 
 $(TOP_OUT)/place.png: $(TOP_OUT)/4_place.odb flow/top/image.tcl flow/common/layout_image.py
 	$(TOP_OPENROAD) flow/top/image.tcl 2>&1 | tee $(TOP_OUT)/logs/image.log
 	klayout -zz -r flow/common/layout_image.py -rd layout=$(TOP_OUT)/4_place.def \
 	  -rd lefs="$(TOP_IMAGE_LEFS)" -rd png=$@ -rd width=600 -rd height=1030
+	test -s $@
+
+# Picture of the routed top: outlines and the top's own M7
+top-final-image: $(TOP_OUT)/final.png
+
+$(TOP_OUT)/final.png: $(TOP_OUT)/6_final.odb flow/common/layout_image.py
+	klayout -zz -r flow/common/layout_image.py -rd layout=$(TOP_OUT)/6_final.def \
+	  -rd lefs="$(TOP_FINAL_IMAGE_LEFS)" -rd layers="M7" -rd png=$@ -rd width=600 -rd height=1050
 	test -s $@
 
 # Constraints before routing
