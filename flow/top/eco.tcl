@@ -81,14 +81,17 @@ puts "ECO touches [llength $nets] nets, [unroute_nets $nets] of them routed"
 global_route -end_incremental
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# One round while the top's routing does not converge: a round over the
-# whole congested top takes about 50 minutes on 12 threads (run T14)
+# A pass and one round of repair (-droute_end_iter 1) while the top's
+# routing does not converge: each took about 40 minutes on 12 threads in
+# run T14
 eco_detailed_route $top_dir/reports/5_3_eco_drc.rpt 1
 
 set report [open $top_dir/reports/5_3_eco.slack a]
 estimate_parasitics -global_routing
 puts $report "After the ECO, estimated:\n[format_slacks [corner_slacks]]"
 close $report
+# Kept for a look when the checks below stop the stage, as in run T14
+write_db $top_dir/5_3_eco.unchecked.odb
 check_routed
 check_placement -verbose
 report_stage $top_dir/reports/5_3_eco

@@ -54,9 +54,10 @@ close $report
 write_stage $top_dir 5_2_groute
 
 # Detailed route
-# Two rounds only, with the violations written after each: a round of the
-# congested top takes 30 to 40 minutes on 12 threads (runs T12 and T14), and
-# the ECO stage's routing goes on from the saved database.
+# The first pass and two rounds of repair (-droute_end_iter 2), with the
+# violations written after each: a round over the congested top took 23 to
+# 50 minutes on 12 threads (runs T12 and T14), and the ECO stage's routing
+# goes on from the saved database.
 detailed_route -output_drc $top_dir/reports/5_2_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 2 -verbose 1
 
 check_antennas -report_file $top_dir/reports/5_2_antenna.rpt
