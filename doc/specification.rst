@@ -272,7 +272,8 @@ about 1,080 horizontal tracks on M2, M4 and M6 after the router's
 reserve, and global routing overflowed most there and over the row 0
 partitions beside it (run T14: 7,561 overflow, nearly all of it north of
 row 1). At 48 um a placement-level global route of the same netlist ends
-with no overflow (run T16). The south band holds
+with no overflow, and so does the route stage's after the clock tree
+(run T16). The south band holds
 the walk sharer, the walk cache and the L2 port, and must clear the 30 um
 keep-out. 32.064 um (167 x 0.192) leaves about 2 um between the keep-out and
 the bottom row.

@@ -7,34 +7,34 @@ the clock is ideal and wires are estimated, so hold, overflow and DRC are not
 measured there (a dash). The commit is the one whose RTL and scripts the run
 used. Area is the standard-cell area without fill, taps or macros.
 
-======  ==========  =========  ==========  ========  ==========  ======  ========  =====  ======  ==========  =====
-Run     Level       Commit     Stage       WNS (ps)  TNS (ps)    Hold    Overflow  DRC    Cells   Area (um2)  Util
-======  ==========  =========  ==========  ========  ==========  ======  ========  =====  ======  ==========  =====
-B1      vtlb_bank   66a2103    placement   +5.6      0           --      --        --     17,645  2,585       54.8%
-B2      vtlb_bank   1e5b95c    placement   +1.4      0           --      --        --     21,978  3,174       60.5%
-B3      vtlb_bank   86194c9    placement   +3.1      0           --      --        --     22,079  3,196       55.8%
-B4      vtlb_bank   b3e2062    GDS         +32.6     0           +0.56   0         0      23,264  3,317       56.9%
-B5      vtlb_bank   e3bad6b    placement   +2.6      0           --      --        --     22,151  3,205       55.9%
-B6      vtlb_bank   0457d18    GDS         +1.6      0           +4.9    0         0      24,904  3,468       58.2%
-B7      vtlb_bank   791e698    GDS         +7.7      0           +3.5    0         0      21,964  3,261       52.2%
-T1      vtlb        b60931c    placement   -428.8    -4,710      --      --        --     81,177  11,760      --
-T2      vtlb        1394a29    placement   -133.7    -382.9      --      --        --     80,075  11,769      --
-T3      vtlb        69eb0bd    placement   -208.5    -699.3      --      --        --     79,622  11,777      --
-T4      vtlb        86b0e93    stopped     --        --          --      --        --     --      --          --
-T5      vtlb        b24a919    placement   -79.0     -477.9      --      --        --     58,458  8,696       --
-T6      vtlb        56185ed    placement   -60.2     -635.4      --      --        --     59,103  8,779       --
-T7      vtlb        7ab32f7    placement   -9.0      -17.5       --      --        --     58,504  8,775       --
-T8      vtlb        2d3c142    tree        -335.9    -79,589     -303.5  --        --     59,894  --          --
-T9      vtlb        16ec139    tree        -231.7    -18,130     -56.6   stopped   --     60,952  --          --
-T10     vtlb        804a0d7    placement   -7.5      -8.1        --      --        --     58,360  8,738       --
-T11     vtlb        d10820b    tree        -196.8    -18,935     -54.3   --        --     --      --          --
-T12     vtlb        f2545fc    stopped     -213.9    -38,467     -54.2   30,555    64,573 64,422  --          --
-T13     vtlb        3b35391    placement   -7.5      -8.2        --      19,281    --     --      --          --
-T14     vtlb        5c91b55    det. route  -240.0    -67,387     -114.7  7,561     98,362 63,022  9,215       --
-T15     vtlb        3f09e13    placement   0.0       0           --      9,569     --     63,189  9,296       --
-T16     vtlb        1d433a7    gl. route   -187.6    -86,189     -37.9   0         --     69,211  9,795       --
-T17     vtlb        faab948    placement   -113.4    -743.5      --      0         --     62,743  9,126       --
-======  ==========  =========  ==========  ========  ==========  ======  ========  =====  ======  ==========  =====
+======  ==========  =========  ==========  ========  ==========  ======  ========  ======  ======  ==========  =====
+Run     Level       Commit     Stage       WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Cells   Area (um2)  Util
+======  ==========  =========  ==========  ========  ==========  ======  ========  ======  ======  ==========  =====
+B1      vtlb_bank   66a2103    placement   +5.6      0           --      --        --      17,645  2,585       54.8%
+B2      vtlb_bank   1e5b95c    placement   +1.4      0           --      --        --      21,978  3,174       60.5%
+B3      vtlb_bank   86194c9    placement   +3.1      0           --      --        --      22,079  3,196       55.8%
+B4      vtlb_bank   b3e2062    GDS         +32.6     0           +0.56   0         0       23,264  3,317       56.9%
+B5      vtlb_bank   e3bad6b    placement   +2.6      0           --      --        --      22,151  3,205       55.9%
+B6      vtlb_bank   0457d18    GDS         +1.6      0           +4.9    0         0       24,904  3,468       58.2%
+B7      vtlb_bank   791e698    GDS         +7.7      0           +3.5    0         0       21,964  3,261       52.2%
+T1      vtlb        b60931c    placement   -428.8    -4,710      --      --        --      81,177  11,760      --
+T2      vtlb        1394a29    placement   -133.7    -382.9      --      --        --      80,075  11,769      --
+T3      vtlb        69eb0bd    placement   -208.5    -699.3      --      --        --      79,622  11,777      --
+T4      vtlb        86b0e93    stopped     --        --          --      --        --      --      --          --
+T5      vtlb        b24a919    placement   -79.0     -477.9      --      --        --      58,458  8,696       --
+T6      vtlb        56185ed    placement   -60.2     -635.4      --      --        --      59,103  8,779       --
+T7      vtlb        7ab32f7    placement   -9.0      -17.5       --      --        --      58,504  8,775       --
+T8      vtlb        2d3c142    tree        -335.9    -79,589     -303.5  --        --      59,894  --          --
+T9      vtlb        16ec139    tree        -231.7    -18,130     -56.6   stopped   --      60,952  --          --
+T10     vtlb        804a0d7    placement   -7.5      -8.1        --      --        --      58,360  8,738       --
+T11     vtlb        d10820b    tree        -196.8    -18,935     -54.3   --        --      --      --          --
+T12     vtlb        f2545fc    stopped     -213.9    -38,467     -54.2   30,555    64,573  64,422  --          --
+T13     vtlb        3b35391    placement   -7.5      -8.2        --      19,281    --      --      --          --
+T14     vtlb        751cfce    GDS         -313.2    -144,200    -117.5  7,561     53,884  63,022  9,215       --
+T15     vtlb        3f09e13    placement   0.0       0           --      9,569     --      63,189  9,296       --
+T16     vtlb        1d433a7    gl. route   -187.6    -86,189     -37.9   0         --      69,211  9,795       --
+T17     vtlb        faab948    placement   -113.4    -743.5      --      0         --      62,743  9,126       --
+======  ==========  =========  ==========  ========  ==========  ======  ========  ======  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
 full run on its first ECO, which had left three nets open, and B7's from
@@ -57,8 +57,11 @@ between rows 2 and 3. Its cells and area are at placement. Timing and
 overflow are from global routing with M7 free over the partitions, after
 ten rounds (commit 1e1e197), and the DRC column is the detailed router's
 count after its first pass, resumed from the saved global route after the
-stage stopped on DRT-0509. Further rounds were running when this row was
-written.
+stage stopped on DRT-0509. The stage at 20f204d then ended at 53,884
+violations after three passes (the DRC column), and T14 went to GDS and its
+full sign-off without its ECO, which had stopped (see its record). Its
+timing is the sign-off's, setup at SS and hold at SS (-111.5 ps at FF),
+placed at 5c91b55.
 
 T15 to T17 are floorplan trials on T14's netlist, judged by three rounds of
 global routing on the placed database (T14's own placement gives 6,519
@@ -66,8 +69,8 @@ there). T15 spreads the north pins over 200 um, T16 makes the north band
 48 um high, and T17 does both. T16 was taken on through the tree (its cells
 and area are after the tree and hold repair) and the route stage's global
 route, where its timing and overflow are read. Its detailed routing was
-started on 2 threads beside T14's ECO and sign-off and had not ended when
-this row was written.
+started beside T14's ECO and again beside its sign-off, and stopped both
+times in its first pass to leave them memory.
 
 Records of the runs that decided something:
 

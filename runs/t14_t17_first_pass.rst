@@ -1,5 +1,5 @@
 T14 to T17: the top's first pass to GDS, and the north band
-==========================================================
+===========================================================
 
 Run T14 takes the frozen RTL through detailed routing and fill to
 GDS and the full sign-off, as dirty as it comes out. Runs T15 to T17 are
@@ -82,6 +82,49 @@ only the 224 nets that they split. That fix comes too late for T14. Its
 final stage, GDS and sign-off were run on the routed database without the
 ECO, copied as ``5_3_eco.odb`` by hand, so T14's hold is unrepaired.
 
+T14: sign-off
+-------------
+
+The full ``signoff run signoff/vtlb.toml`` on T14's GDS, both modes and all
+three corners, took about 80 minutes on 12 cores, DRC the longest. It
+fails, as it was bound to. What passed and what missed:
+
+=============  ========================================================
+Check          Result
+=============  ========================================================
+passed         lock, design, placement, bench (16 runs), coverage,
+               gatesim (24 runs), mutants, grid, parasitics, corners,
+               power, exceptions, constrained, sdc
+slack          setup -313.2 ps at SS, hold -117.5 ps at SS and
+               -111.5 ps at FF (no ECO), 1,925 setup endpoints
+clocks         port registers up to 112.1 ps from their mean (limit 50)
+electrical     2,183 pins over the slew limit at SS
+ir             4.59% on VDD and 4.08% on VSS (limit 2.0%)
+drc            16 of 19 rule groups on 294 sampled windows
+lvs            215 shorts traced in the GDS
+equiv, rtl     the partitions' ``scan_in`` pins, which the chains drive,
+               and registers that synthesis merged
+structure      3 constant outputs and 31 unread inputs not yet listed
+crossings      2,203 crossings not yet listed (APB unit, resets)
+size           51,500 cells against at most 51,000
+macros         the partition's LEF against the one the layout used
+=============  ========================================================
+
+Flat timing across both levels (``scripts/flat_timing.tcl``, the functional
+mode) read 244,807 instances with the sign-off's parasitics. It gives WNS
+-665.3 ps, TNS -518,148 ps and worst hold -662.8 ps at SS, and WNS -228.3 ps
+and worst hold -430.3 ps at FF. That is far worse than the top's own
+sign-off, and 55 top-level drivers had no parasitics (nets that the router
+left open). The difference has not been read yet.
+
+The top's six scan chains (6,339 to 6,601 flops, through all 64 partition
+chains) shifted without error on T14's routed netlist in 1 hour 45 minutes
+of Icarus (``scripts/scan_shift.py`` on ``5_2_groute.odb``). Its first run
+on the final database compiled the partition's netlist twice, since both
+levels' databases are called ``6_final.odb``. That was mended (commit
+9b60c7e), as were the flat scripts' names for the sign-off's parasitics and
+the kit's two releases of some fast-corner libraries.
+
 T14's final layout shows where the top's own M7 went (the partitions'
 outlines, with the top's M7 in blue, from ``make top-final-image``). Beside
 the straps, M7 fills the spine's north half and crosses bank 0 to reach the
@@ -139,6 +182,10 @@ stage's global route::
     [INFO GRT-0303] Global routing runtime = 00:05:43
     slow: setup WNS -187.6 ps, TNS -86189.3 ps, hold WNS -37.9 ps
     fast: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS -43.2 ps
+
+T16's detailed routing was started twice, beside T14's ECO and then its
+sign-off, and stopped both times in its first pass to leave them memory. At
+30% of that pass it counted 5,893 violations, where T14 had 16,478.
 
 T14's global route had taken 24 minutes to end at 7,561 overflow, with
 hold at -114.7 ps. Setup after T16's tree is worse than T14's (-222.4 ps

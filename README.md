@@ -9,14 +9,14 @@ the walk sharer, the walk cache, the fault and invalidation logic and the APB
 registers, and eight instances of one hardened bank partition `vtlb_bank`
 hold the translations, each in two `fakeram7_64x256` macros.
 
-<img src="runs/vtlb_place.png" width="200" alt="The placed top level"> <img src="runs/vtlb_bank_place.png" width="240" alt="The placed bank partition">
+<img src="runs/t14_final.png" width="200" alt="The routed top level"> <img src="runs/vtlb_bank_place.png" width="240" alt="The placed bank partition">
 
-The placed top level (run T7) and bank partition (run B5), from
-[runs/](runs/README.rst). At the top, the eight partitions stand in four rows
-either side of the spine, their SRAMs (hatched) on the outer edges, with the
-north and south bands and the keep-out in the south-west corner. In the
-partition, the logic faces the spine and the two SRAM macros are stacked on
-the far edge.
+The routed top level (run T14, with the top's own M7 in blue) and the placed
+bank partition (run B5), from [runs/](runs/README.rst). At the top, the
+eight partitions stand in four rows either side of the spine, their SRAMs
+(hatched) on the outer edges, with the north and south bands and the
+keep-out in the south-west corner. In the partition, the logic faces the
+spine and the two SRAM macros are stacked on the far edge.
 
 ## Targets and results
 
@@ -35,7 +35,8 @@ estimate until routing and extraction.
 | Partition setup at SS, placed | WNS no worse than -50 ps | +2.6 ps | B5, e3bad6b |
 | Partition setup and hold at SS and FF, routed and extracted | 0 ps | +7.7 ps setup, +3.5 ps hold (sign-off) | B7, 6564a3d |
 | Top setup at SS, placed | WNS no worse than -50 ps | -7.5 ps, TNS -8.1 ps on B7's abstract | T10 |
-| Top setup at SS, after the clock tree | 0 ps | -116.0 ps after hold repair (placement parasitics), the clock gates' enables no longer worst; -240.0 ps at global route | T14, 5c91b55 and 1e1e197 |
+| Top setup at SS, after the clock tree | 0 ps | -116.0 ps after hold repair (placement parasitics); -240.0 ps at global route. With the 48 um north band: -222.4 ps, -187.6 ps at global route | T14, 5c91b55 and 1e1e197; T16, 1d433a7 |
+| Top setup and hold, routed and extracted | 0 ps | setup -313.2 ps at SS, hold -117.5 ps at SS and -111.5 ps at FF (sign-off, no ECO); flat across both levels -665.3 ps setup and -662.8 ps hold at SS | T14, 751cfce |
 | Top setup at SS, placed, frozen RTL | WNS no worse than -50 ps | 0.0 ps, 63,022 cells | T14, 5c91b55 |
 | Partition cells | about 24,000 | 20,808 at `QUEUE_DEPTH` 24, the largest allowed | B2, 1e5b95c |
 | Top cells without the partitions | about 17,000 | 54,331 with the eight banks; about 48,700 logic cells | T1 |
@@ -43,10 +44,10 @@ estimate until routing and extraction.
 | Partition utilization | 54% | 52.5% in the 124.992 um outline (own check on the final database); 54% gives 121.728 um | B7 |
 | Channels between partitions | at most 12 um | 8.04 um | T7 |
 | Scan chains, partition | 8, within 10%, lockup latches between clock branches | 8 of 463 or 464 flops, 36 lockup latches | B7 |
-| Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,348 to 6,613 flops (4.2% apart), through all 64 partition chains | T14 |
-| Skew across both levels | at most 100 ps | estimate 105 ps at SS, 65 ps at FF (placement parasitics, not routed); top registers alone 113 ps at SS | T9, T12 |
-| Static IR drop | 2.0% top, 1.0% partition | partition passed in B4's partial sign-off; top not measured | B4 |
-| Full sign-off at either level | SIGNOFF PASS | partition: SIGNOFF PASS, 27 checks (setup +7.7 ps, hold +3.5 ps, 10.6 mW). Top: not run | B7 rebuilt at 791e698 |
+| Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,339 to 6,601 flops (4.1% apart), through all 64 partition chains; shift passes on the routed netlist | T14 |
+| Skew across both levels | at most 100 ps | not measured on the routed top; estimate 105 ps at SS (placement parasitics); the port registers of T14 spread up to 112.1 ps from their mean (sign-off, limit 50) | T9, T14 |
+| Static IR drop | 2.0% top, 1.0% partition | partition passed in B7; top 4.59% on VDD and 4.08% on VSS (sign-off) | B7, T14 |
+| Full sign-off at either level | SIGNOFF PASS | partition: SIGNOFF PASS, 27 checks (setup +7.7 ps, hold +3.5 ps, 10.6 mW). Top: fails (slack, clocks, electrical, ir, drc, lvs, equiv, rtl, structure, crossings, size, macros), every miss in `signoff/pending` | B7 rebuilt at 791e698; T14, 751cfce |
 | CI (`make check` in an empty clone) | passes | function checks passed at 37b1ea0 (42 minutes with 4 cores); the flow checks passed at 427f51e | |
 
 ## Status
@@ -58,23 +59,27 @@ revision. The top's RTL is frozen at c5ed094, after the clock gates'
 enables were moved onto registers for the misses that the balanced tree
 showed (runs T11 and T12). Coverage is judged in CI at both levels.
 
-The top has no GDS or sign-off yet. Run T12 took the last pre-freeze
-netlist to detailed routing, which ended its first pass at 64,573
-violations. Its global route had counted M7 as blocked over every
-partition, because the router blocks the top layer of its range over a
-macro whose obstructions reach the layer below. With M8 in the range at no
-capacity, run T14, on the frozen RTL with the APB pins moved to the south
-channel, ends global routing at 7,561 overflow, but its detailed router's
-first pass ends at 98,362 violations, so the top's congestion is not yet
-solved. Every open item is listed with its figure in `signoff/pending` or
-in the run records.
+The top has reached GDS once, dirty, and has had its first full `signoff
+run` (run T14). Its detailed routing ended at 53,884 violations, three
+quarters of them at one partition's request pins where the north band meets
+the spine. The cause is the 24 um north band, whose horizontal tracks cannot
+carry the north pins' wires into the spine. With a 48 um band (run T16) the
+global route has no overflow, before and after the clock tree, and the
+floorplan now uses it. T14's ECO stopped after its hold repair had
+legalized every cell and cost most nets their wires, so T14's GDS and
+sign-off are of the routed database without the ECO. That repair now
+locks the placed cells first. Every miss of T14's sign-off is listed with
+its figure in `signoff/pending`, and the run records give the detail.
 
 Open:
-- the top's route, ECO, GDS and sign-off, flat timing and skew across both
-  levels, scan shift through the top's chains, and the port budgets
-  rebudgeted from flat timing;
-- setup after the tree on about 600 register inputs that the tree's spread
-  leaves 30 to 85 ps short, and hold repair beyond its cap;
+- the top's route, ECO and sign-off on the 48 um north band (run T16 has
+  reached global route), then flat timing and skew across both levels on
+  that layout, and the port budgets rebudgeted from flat timing;
+- setup after the tree: the walk cache's gate enables behind the reset
+  register `walk_reset_n` (-222 ps in T16), the invalidation unit placed in
+  the south band, and hold repair beyond its 5% cap;
+- the sign-off configuration's crossing, structure and inserted-scan
+  entries for the top, and the register pairing of its RTL check;
 - the cell counts: the partition is about 3,300 cells under the plan at the
   largest queue depth, and the top about three times over it.
 
