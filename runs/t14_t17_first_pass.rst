@@ -115,7 +115,12 @@ mode) read 244,807 instances with the sign-off's parasitics. It gives WNS
 -665.3 ps, TNS -518,148 ps and worst hold -662.8 ps at SS, and WNS -228.3 ps
 and worst hold -430.3 ps at FF. That is far worse than the top's own
 sign-off, and 55 top-level drivers had no parasitics (nets that the router
-left open). The difference has not been read yet.
+left open). The difference has not been read yet. Flat skew
+(``scripts/flat_skew.tcl``) puts the 39,036 clock pins of both levels
+between 517.8 and 760.1 ps at SS (242.3 ps of skew, limit 100) and between
+323.7 and 510.1 ps at FF (186.4 ps). Its reading at the partitions' clk
+pins came out as -inf, since the script asks a hierarchical pin, which has
+no arrival of its own. That is a fault of the script and is still open.
 
 The top's six scan chains (6,339 to 6,601 flops, through all 64 partition
 chains) shifted without error on T14's routed netlist in 1 hour 45 minutes
