@@ -86,8 +86,14 @@ T14: sign-off
 -------------
 
 The full ``signoff run signoff/vtlb.toml`` on T14's GDS, both modes and all
-three corners, took about 80 minutes on 12 cores, DRC the longest. It
-fails, as it was bound to. What passed and what missed:
+three corners, took 100 minutes on 12 cores, the routing check the longest
+(95 minutes). It fails, as it was bound to::
+
+    SIGNOFF FAIL vtlb (not signed off): 15 passed; failed: size, equiv, rtl,
+    structure, crossings, macros, ir, drc, lvs, clocks, electrical, levels;
+    open: routing, slack
+
+What passed and what missed:
 
 =============  ========================================================
 Check          Result
@@ -108,6 +114,8 @@ structure      3 constant outputs and 31 unread inputs not yet listed
 crossings      2,203 crossings not yet listed (APB unit, resets)
 size           51,500 cells against at most 51,000
 macros         the partition's LEF against the one the layout used
+levels         the partition's sign-off predates the top's RTL freeze
+routing        4 of 41 items, cut shorts on V2 to V5 by the hundred
 =============  ========================================================
 
 Flat timing across both levels (``scripts/flat_timing.tcl``, the functional
