@@ -55,9 +55,12 @@ if {$hold >= 0} {
 }
 
 # Hold repair
-# Placed cells are locked while new cells are legalized, and only the nets
-# on new or changed cells lose their wires.
+# Placed cells are locked before the repair, which legalizes the whole
+# design once it has inserted buffers. Unlocked, that moved 70,707 cells and
+# cost 51,134 nets their wires (run T14). Only the nets on new cells lose
+# their wires.
 set before [instance_snapshot]
+set locked [lock_cells]
 # M8 in range, with no capacity, as at global routing
 set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M8 1.0
@@ -69,7 +72,6 @@ if {$hold < 0} {
   }
   set_case_analysis 0 [get_ports scan_en]
 }
-set locked [lock_cells]
 set displacement [expr {[[[ord::get_db] findMaster vtlb_bank] getWidth] / [$block getDbUnitsPerMicron]}]
 detailed_placement -max_displacement $displacement
 unlock_cells $locked
@@ -79,14 +81,17 @@ puts "ECO touches [llength $nets] nets, [unroute_nets $nets] of them routed"
 global_route -end_incremental
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# One round while the top's routing does not converge: a round over the
-# whole congested top takes about 50 minutes on 12 threads (run T14)
+# A pass and one round of repair (-droute_end_iter 1) while the top's
+# routing does not converge: each took about 40 minutes on 12 threads in
+# run T14
 eco_detailed_route $top_dir/reports/5_3_eco_drc.rpt 1
 
 set report [open $top_dir/reports/5_3_eco.slack a]
 estimate_parasitics -global_routing
 puts $report "After the ECO, estimated:\n[format_slacks [corner_slacks]]"
 close $report
+# Kept for a look when the checks below stop the stage, as in run T14
+write_db $top_dir/5_3_eco.unchecked.odb
 check_routed
 check_placement -verbose
 report_stage $top_dir/reports/5_3_eco
