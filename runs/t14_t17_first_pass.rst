@@ -132,9 +132,10 @@ no arrival of its own. That is a fault of the script and is still open.
 
 The top's six scan chains (6,339 to 6,601 flops, through all 64 partition
 chains) shifted without error on T14's routed netlist in 1 hour 45 minutes
-of Icarus (``scripts/scan_shift.py`` on ``5_2_groute.odb``). Its first run
-on the final database compiled the partition's netlist twice, since both
-levels' databases are called ``6_final.odb``. That was mended (commit
+of Icarus (``scripts/scan_shift.py`` on ``5_2_groute.odb``), and again on
+T14's final database. Its first run on the final database compiled the
+partition's netlist twice, since both levels' databases are called
+``6_final.odb``. That was mended (commit
 9b60c7e), as were the flat scripts' names for the sign-off's parasitics and
 the kit's two releases of some fast-corner libraries.
 

@@ -44,7 +44,7 @@ estimate until routing and extraction.
 | Partition utilization | 54% | 52.5% in the 124.992 um outline (own check on the final database); 54% gives 121.728 um | B7 |
 | Channels between partitions | at most 12 um | 8.04 um | T7 |
 | Scan chains, partition | 8, within 10%, lockup latches between clock branches | 8 of 463 or 464 flops, 36 lockup latches | B7 |
-| Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,339 to 6,601 flops (4.1% apart), through all 64 partition chains; shift passes on the routed netlist | T14 |
+| Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,339 to 6,601 flops (4.1% apart), through all 64 partition chains; shift passes on the final netlist (own check) | T14 |
 | Skew across both levels | at most 100 ps | 242.3 ps at SS and 186.4 ps at FF, flat across both levels on the routed top (own script); the port registers spread up to 112.1 ps from their mean (sign-off, limit 50) | T14 |
 | Static IR drop | 2.0% top, 1.0% partition | partition passed in B7; top 4.59% on VDD and 4.08% on VSS (sign-off) | B7, T14 |
 | Full sign-off at either level | SIGNOFF PASS | partition: SIGNOFF PASS, 27 checks (setup +7.7 ps, hold +3.5 ps, 10.6 mW). Top: SIGNOFF FAIL, 15 checks passed, 14 missed (slack, routing, clocks, electrical, ir, drc, lvs, equiv, rtl, structure, crossings, size, macros, levels), every miss in `signoff/pending` | B7 rebuilt at 791e698; T14, 751cfce |
