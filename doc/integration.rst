@@ -141,7 +141,8 @@ The outline is a rectangle of about 291 x 506 um, fixed at RTL freeze from
 the partition's utilization. Signals use M1 to M7, and M8 and M9 carry the
 supply mesh. The supply pins are the M9 straps of that mesh, and the chip's
 bumps must land on them at the sites used in the block's IR analysis, which
-are listed in the power-grid script. The IR budget inside the block is 3%
+are listed in the power-grid script. Each bump needs a pad of at least 16 um
+that joins every strap of its net beneath it. The IR budget inside the block is 3%
 of the supply, so the chip's own drop to the bumps is not part of it.
 
 A 30 x 30 um keep-out in the south-west corner is reserved for the

@@ -557,7 +557,15 @@ Partition      1.0%    The partition's own M6 supply pins to its cells
 
 The top gets the larger share because every partition's current passes
 through its M9, M8 and M7 from the bumps, while inside a partition no cell
-is more than half a strap pitch from an M6 strap. Each macro must count at
+is more than half a strap pitch from an M6 strap.
+
+Bumps stand on a 50 um array with VDD and VSS alternating. Each lands on a
+16 um pad that joins every M9 strap of its net beneath it, so the IR
+analysis feeds those straps at points every 2 um under the pad. M9 is thin
+(0.4 ohm a square), and the mesh is the top's main drop. We therefore make
+the M8 and M9 straps 2 um wide, the widest the deck allows, on a 6 um pitch.
+Run T14's mesh of 1.6 um straps on a 21.6 um pitch, fed at one point a
+bump, dropped 4.6%. Each macro must count at
 least 2.5 mW. The kit's Liberty already gives about 2.8 mW for a macro
 clocked every cycle, so no power is added, and a project script checks each
 macro's figure in the power report. The logic's power comes from the

@@ -17,8 +17,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.50
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.608 -pitch 10.752 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# M8 and M9 at the deck's widest strap (2 um) on a 6 um pitch. The 1.6 um
+# straps on a 21.6 um pitch dropped 4.6% (run T14).
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
 
 # Vias. Between M6 and M7, and between M8 and M9, pdngen's default arrays break
 # the cut spacing rules, so both get an explicit cut pitch.
@@ -63,17 +65,20 @@ if {$intruders} {
 check_supplies {VDD VSS}
 
 # Bump sites: the feed points of the M9 mesh for static drop. Bumps stand on a
-# 50 um array, VDD and VSS alternating, each taken at the nearest M9 strap of
-# its net, and the list is written in the form of signoff's power.sources.
+# 50 um array, VDD and VSS alternating, each on a 16 um pad that joins every
+# M9 strap of its net beneath it. The sources are points every 2 um along
+# those straps, in the form of signoff's power.sources.
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set bump_pitch 50.0
+set pad_half 8.0
 set straps [dict create VDD {} VSS {}]
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
-      dict lappend straps $name [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $units}]
+      set width [expr {double([$wire xMax] - [$wire xMin]) / $units}]
+      dict lappend straps $name [list [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $units}] $width]
     }
   }
 }
@@ -85,13 +90,18 @@ for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {($column + 0.5) * [$die dx] / $units / $columns}]
     set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
-    set nearest ""
-    foreach strap [dict get $straps $net] {
-      if {$nearest eq "" || abs($strap - $x) < abs($nearest - $x)} {
-        set nearest $strap
+    set found 0
+    foreach strap [lsort -unique [dict get $straps $net]] {
+      lassign $strap center width
+      if {abs($center - $x) + $width / 2.0 > $pad_half} continue
+      for {set step -4} {$step <= 4} {incr step} {
+        dict lappend sources $net [format {["M9", %.3f, %.3f]} $center [expr {$y + 2.0 * $step}]]
       }
+      incr found
     }
-    dict lappend sources $net [format {["M9", %.3f, %.3f]} $nearest $y]
+    if {!$found} {
+      error "no $net strap lies under the bump pad at ($x, $y)"
+    }
   }
 }
 set out [open $::env(TOP_DIR)/bumps.toml w]
@@ -100,6 +110,6 @@ dict for {net points} $sources {
   puts $out "sources.$net = \[[join $points {, }]\]"
 }
 close $out
-puts "Bumps: [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS sites"
+puts "Bump sources: [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS points"
 
 write_stage $top_dir 3_pdn
