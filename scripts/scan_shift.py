@@ -105,8 +105,10 @@ class Tracer:
                 net = bits(pins["SI"], module.widths)[0]
             elif base.startswith(("DLL", "DHL")):
                 net = bits(pins["D"], module.widths)[0]
+            elif base.startswith("AND2") and "_scan_gate_" in instance:
+                net = bits(pins["A"], module.widths)[0]
             else:
-                raise NetlistError(f"{name} chain {index} passes {instance} ({cell}), which is not a buffer, inverter, scan flop or lockup latch")
+                raise NetlistError(f"{name} chain {index} passes {instance} ({cell}), which is not a buffer, inverter, scan flop, lockup latch or scan gate")
         raise NetlistError(f"{name} chain {index} does not end within 200000 steps")
 
 

@@ -249,6 +249,11 @@ proc scan_fanout {net} {
         if {$output ne "NULL"} {
           lappend pending $output
         }
+      } elseif {[string match *_scan_gate_* [$inst getName]] && $pin eq "A"} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
       }
     }
   }

@@ -55,7 +55,8 @@ proc scan_position {inst stripe} {
 #
 # A DLLx1 lockup latch on clk sits ahead of every partition scan input: the
 # partition's flops are clocked later than the top's by the partition's
-# insertion, and the latch holds the shifted bit for half a cycle more. The
+# insertion, and the latch holds the shifted bit for half a cycle more. An
+# AND with scan_en follows the latch. The
 # pclk flops close the first chain. The clk tree has far more insertion than
 # the local pclk tree, so the one step from clk to pclk flops is safe for hold
 # and needs no latch, while a step from pclk to clk flops would.
@@ -65,7 +66,9 @@ proc scan_stitch {chains bank_chain_length report} {
   set stripe [expr {10 * [$block getDbUnitsPerMicron]}]
   set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
   set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+  set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
   set clock_net [[$block findBTerm clk] getNet]
+  set enable_net [[$block findBTerm scan_en] getNet]
 
   # Top flops by clock, partition chains by their scan input
   set items {}
@@ -157,10 +160,20 @@ proc scan_stitch {chains bank_chain_length report} {
       }
       set latched [odb::dbNet_create $block ${name}_q]
       [$latch findITerm Q] connect $latched
-      $input connect $latched
       lassign [$input getAvgXY] found x y
       $latch setLocation $x $y
       $latch setPlacementStatus PLACED
+
+      # The partition input is held at 0 outside shift, as the RTL ties it,
+      # so that its logic stays quiet and the input compares equal
+      set gate [odb::dbInst_create $block $gate_master "[$inst getName]_scan_gate_$index"]
+      [$gate findITerm A] connect $latched
+      [$gate findITerm B] connect $enable_net
+      set gated [odb::dbNet_create $block "[$inst getName]_scan_in_$index"]
+      [$gate findITerm Y] connect $gated
+      $input connect $gated
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
       set previous [pin_net [$inst findITerm "scan_out\[$index\]"] "[$inst getName]_scan_out_$index"]
       incr length $bank_chain_length
       incr segments
