@@ -1,5 +1,5 @@
-# vtlb timing ECO on the routed database: hold buffers, then Vt swaps for
-# setup. With nothing violated the database passes through unchanged.
+# vtlb timing ECO on the routed database: slew and hold buffers, then Vt
+# swaps for setup. With nothing violated the database passes through unchanged.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/corners.tcl
 source [file dirname [info script]]/../common/eco.tcl
@@ -41,20 +41,21 @@ unset_case_analysis [get_ports scan_en]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set_case_analysis 0 [get_ports scan_en]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-puts [format "Worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "Worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew and capacitance misses" $setup $hold $electrical]
 
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   puts "Setup and hold are met: the routed database is kept as it is"
   write_stage $top_dir 5_3_eco
   exit
 }
-if {$hold >= 0} {
+if {$hold >= 0 && $electrical == 0} {
   write_stage $top_dir 5_3_eco
   apply_setup_swaps
   exit
 }
 
-# Hold repair
+# Slew, capacitance and hold repair
 # Placed cells are locked before the repair, which legalizes the whole
 # design once it has inserted buffers. Unlocked, that moved 70,707 cells and
 # cost 51,134 nets their wires (run T14). Only the nets on new cells lose
@@ -65,6 +66,9 @@ set locked [lock_cells]
 set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental
+if {$electrical > 0} {
+  repair_design
+}
 if {$hold < 0} {
   unset_case_analysis [get_ports scan_en]
   if {[catch {repair_timing -hold -hold_margin 2 -max_buffer_percent 5} message]} {
