@@ -8,6 +8,17 @@ read_constraints constraints/vtlb.func.sdc
 top_settings
 set block [ord::get_db_block]
 
+# Clock gates' early clock
+# The balanced tree clocks each gate about 150 ps ahead of the registers
+# that feed its enable (run T16: 450 against 600 to 730 ps at SS), so the
+# gates' clock pins are taken that early while clocks are ideal. Their
+# outputs are set back to zero, since an ideal latency passes on downstream.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set_clock_latency -150 [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+  set_clock_latency 0 [get_pins -of_objects [get_cells [$inst getName]] -filter "name == GCLK"]
+}
+
 # Scan flops in, with scan_en on every SE pin
 puts "Scan: [swap_scan_flops scan_en] flops swapped for scan flops"
 
