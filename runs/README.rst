@@ -34,6 +34,9 @@ T14     vtlb        751cfce    GDS         -313.2    -144,200    -117.5  7,561  
 T15     vtlb        3f09e13    placement   0.0       0           --      9,569     --      63,189  9,296       --
 T16     vtlb        1d433a7    gl. route   -187.6    -86,189     -37.9   0         --      69,211  9,795       --
 T17     vtlb        faab948    placement   -113.4    -743.5      --      0         --      62,743  9,126       --
+T18     vtlb        8994394    route       -187.6    -86,189     -37.9   0         3,123   69,211  9,795       --
+T19     vtlb        a0f0e96    placement   -280.1    -3,881      --      --        --      63,276  9,091       --
+T20     vtlb        152fe30    gl. route   -58.0     -8,350      -36.7   0         --      66,593  9,207       --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  ======  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
@@ -72,6 +75,14 @@ route, where its timing and overflow are read. Its detailed routing was
 started beside T14's ECO and again beside its sign-off, and stopped both
 times in its first pass to leave them memory.
 
+T18 routes T16's database with the flow of 8994394, whose route stage
+differs from T16's by comments. Its timing is at global route (as T16's),
+its DRC column the detailed router's count after three passes, and it was
+stopped before the ECO. T19 is synthesized with the changes for the rtl
+check and placed without its pins' pull (``-skip_io``), T20 the same with
+it. T19's figures are at placement. T20's cells and area are after the tree
+and hold repair, its timing and overflow at the route stage's global route.
+
 Records of the runs that decided something:
 
 - `B1 and B2: first synthesis and the queue depth <b1_b2_queue_depth.rst>`_
@@ -84,3 +95,4 @@ Records of the runs that decided something:
 - `T8, T9 and T11: the top's clock tree <t8_t9_top_clock.rst>`_
 - `T12 to T14: the top's first route <t12_t13_top_route.rst>`_
 - `T14 to T17: the top's first pass to GDS, and the north band <t14_t17_first_pass.rst>`_
+- `T18 to T20: the 48 um north band routed, and the top placed within target <t18_t20.rst>`_
