@@ -59,26 +59,27 @@ module vtlb_inv_ctrl
   // In-flight counters
   logic [3:0]            taken_count_q;
   logic                  taken_epoch_q;
-  logic [3:0]            answered_count_q [2];
+  logic [3:0]            answered_epoch0_q;
+  logic [3:0]            answered_epoch1_q;
   logic [INFLIGHT_W-1:0] inflight [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken_count_q <= '0;
       taken_epoch_q <= 1'b0;
-      answered_count_q[0] <= '0;
-      answered_count_q[1] <= '0;
+      answered_epoch0_q <= '0;
+      answered_epoch1_q <= '0;
       inflight[0] <= '0;
       inflight[1] <= '0;
     end else begin
       taken_count_q <= population(taken_valid);
       taken_epoch_q <= taken_epoch;
-      answered_count_q[0] <= population(rsp_valid & ~rsp_epoch);
-      answered_count_q[1] <= population(rsp_valid & rsp_epoch);
+      answered_epoch0_q <= population(rsp_valid & ~rsp_epoch);
+      answered_epoch1_q <= population(rsp_valid & rsp_epoch);
       for (int index = 0; index < 2; index++) begin
         inflight[index] <= inflight[index]
                          + ((taken_epoch_q == index[0]) ? INFLIGHT_W'(taken_count_q) : '0)
-                         - INFLIGHT_W'(answered_count_q[index]);
+                         - INFLIGHT_W'(index == 0 ? answered_epoch0_q : answered_epoch1_q);
       end
     end
   end

@@ -290,7 +290,8 @@ module vtlb_walk_sharer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // One copy of the granted hart for each partition, kept apart in synthesis
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       hart_pointer <= '0;
       bank_pointer <= '0;
@@ -576,15 +577,21 @@ module vtlb_walk_sharer
     end
   end
 
+  // Only the access flag of the cause is stored, since the two causes differ
+  // in bit 1 alone
+  logic fill_access;
+
   always_ff @(posedge clk) begin
     if (fill_pick != '0) begin
       fill_tag <= pick_tag;
-      fill_cause <= pick_access ? CAUSE_ACCESS : CAUSE_LOAD_PAGE;
+      fill_access <= pick_access;
       fill_ppn <= pick_ppn;
       fill_size <= pick_size;
       fill_perm <= pick_perm;
     end
   end
+
+  assign fill_cause = fill_access ? CAUSE_ACCESS : CAUSE_LOAD_PAGE;
 
   // Per-slot sequencing
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot

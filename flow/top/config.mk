@@ -32,8 +32,9 @@ export ADDITIONAL_LIBS = $(BANK_VIEWS)/vtlb_bank_slow.lib
 
 # Mapping at the slow corner, for the core clock, with the Vt flavours of the
 # shared settings. The stock adder map and ABC's pre-mapping are slow at SS, so
-# both are left out, as in the partition.
+# both are left out, as in the partition. State machines keep their RTL
+# encoding, so that sign-off can pair their registers with the RTL's.
 export CORNER = WC
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
