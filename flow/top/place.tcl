@@ -23,7 +23,9 @@ foreach inst [$block getInsts] {
 puts "Scan: [swap_scan_flops scan_en] flops swapped for scan flops"
 
 # Global placement. The target density sits 10 points above the cells' share
-# of the free core, which leaves room for repair buffers.
+# of the free core, which leaves room for repair buffers. The pins are placed
+# at the floorplan and pull their registers here: with -skip_io the hart
+# port registers landed at the south edge, 480 um from their pins (run T19).
 set free_area [expr {double([[$block getCoreArea] dx]) * [[$block getCoreArea] dy]}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -37,7 +39,7 @@ foreach inst [$block getInsts] {
 }
 set density [expr {min(0.9, $cell_area / $free_area + 0.10)}]
 puts [format "Placement density %.2f" $density]
-global_placement -skip_io -density $density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+global_placement -density $density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
 # Port buffers ahead of the chains, so that each chain starts and ends on one
 estimate_parasitics -placement
