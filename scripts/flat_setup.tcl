@@ -13,6 +13,13 @@ proc flat_fail {message} {
   exit 1
 }
 
+# A file that does not parse stops the check with a FAIL line, not a Tcl error
+proc flat_read {args} {
+  if {[catch {uplevel 1 $args} message]} {
+    flat_fail "[lindex $args 0] [lindex $args end]: $message"
+  }
+}
+
 proc flat_file {path} {
   if {![file isfile $path]} {
     flat_fail "$path is missing"
@@ -33,8 +40,17 @@ if {![dict exists {slow SS fast FF} $flat_corner]} {
 }
 set flat_process [dict get {slow SS fast FF} $flat_corner]
 set flat_libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set flat_top_spef [flat_file $flat_top_spef/$flat_process.spef]
-set flat_bank_spef [flat_file $flat_bank_spef/$flat_process.spef]
+
+# A sign-off folder holds SS.spef and FF.spef. Any other name is taken as the
+# prefix of a block's own extraction (build/vtlb_bank/vtlb_bank_slow.spef).
+proc flat_spef {place} {
+  if {[file isdirectory $place]} {
+    return [flat_file $place/$::flat_process.spef]
+  }
+  return [flat_file ${place}_$::flat_corner.spef]
+}
+set flat_top_spef [flat_spef $flat_top_spef]
+set flat_bank_spef [flat_spef $flat_bank_spef]
 
 # Libraries of the corner
 set files {}
@@ -57,8 +73,8 @@ foreach file $files {
 read_liberty [flat_file $flat_libraries/fakeram7_64x256.lib]
 
 # Netlists
-read_verilog $flat_bank_netlist
-read_verilog $flat_top_netlist
+flat_read read_verilog $flat_bank_netlist
+flat_read read_verilog $flat_top_netlist
 if {![link_design vtlb]} {
   flat_fail "vtlb does not link"
 }
@@ -69,14 +85,35 @@ foreach bank $flat_banks {
 }
 
 # Parasitics, the partition's once per copy
-read_spef $flat_top_spef
+flat_read read_spef $flat_top_spef
 foreach bank $flat_banks {
-  read_spef -path $bank $flat_bank_spef
+  flat_read read_spef -path $bank $flat_bank_spef
 }
 
-# Constraints of the mode, with the built tree
-read_sdc $flat_sdc
+# Constraints of the mode, with the built tree. The flag must be set before
+# read_sdc, or at_mean_arrival returns a bare clock and every port budget
+# counts from the ideal edge instead of the mean register arrival.
+set ::clock_tree_built 1
+flat_read read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
+
+# In shift, scan_en is held at the scan flops' SE pins only. Held at the
+# clock gates' SE as well, it disables their CLK to GCLK arc in sta, and
+# every register behind a gate loses its rising edge.
+if {$flat_mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
+}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set chosen [array names ::clock_arrival::chosen $name,*]
+  if {[llength $chosen] == 0} {
+    flat_fail "the port budgets of $name count from the ideal clock edge"
+  }
+  set reference $::clock_arrival::chosen([lindex $chosen 0])
+  puts [format "$flat_check: port budgets of %s count from %s, %.1f ps" \
+    $name [get_full_name $reference] [get_property $reference arrival_max_rise]]
+}
 
 # Every driven net must carry parasitics
 with_output_to_variable report { report_parasitic_annotation }
@@ -90,5 +127,24 @@ if {$missing > 0} {
   with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
   puts "$flat_check: $missing drivers without parasitics"
   puts [join [lrange [split [string trim $listing] "\n"] 0 12] "\n"]
+}
+
+# Every register must see both clock edges. With scan_en held at 1, sta
+# disables the unconditional CLK to GCLK arc of ICGx1, so the registers behind
+# a clock gate see only the falling edge and drop out of the shift mode's
+# paths. Such pins count as a miss, like the drivers without parasitics.
+set flat_unclocked {}
+foreach pin [all_registers -clock_pins] {
+  foreach edge {rise fall} {
+    set value [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      lappend flat_unclocked [get_full_name $pin]
+      break
+    }
+  }
+}
+if {[llength $flat_unclocked] > 0} {
+  puts "$flat_check: [llength $flat_unclocked] register clock pins without both clock edges"
+  puts [join [lrange $flat_unclocked 0 4] "\n"]
 }
 puts "$flat_check read [llength [get_cells -hierarchical *]] instances, mode $flat_mode, corner $flat_corner"

@@ -20,7 +20,7 @@ own_expect_fail = mkdir -p $(OWN)/selftest; \
   echo "SELFTEST PASS $(1)"
 
 .PHONY: own-checks own-checks-selftest reset-xcheck reset-xcheck-netlist vt-mix scan-shift scan-shift-top \
-        flat-timing flat-skew sram-power clock-slew utilization \
+        flat-timing flat-skew flat-tiny sram-power clock-slew utilization \
         reset-xcheck-selftest vt-mix-selftest scan-shift-selftest flat-timing-selftest flat-skew-selftest \
         sram-power-selftest clock-slew-selftest utilization-selftest
 
@@ -83,11 +83,37 @@ flat-skew:
 	for mode in func shift; do for corner in slow fast; do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(OWN_STA) scripts/flat_skew.tcl || exit 1; done; done
 
-flat-timing-selftest:
-	@$(call own_expect_fail,flat-timing,FLAT_BANK_NETLIST=$(OWN)/selftest/no_such_netlist.v $(OWN_STA) scripts/flat_timing.tcl)
+# A top and one copy of one flop each, with parasitics on one net of each
+FLAT_TINY = FLAT_TOP_NETLIST=$(OWN)/selftest/flat_top.v FLAT_BANK_NETLIST=$(OWN)/selftest/flat_bank.v \
+  FLAT_TOP_SPEF=$(OWN)/selftest/flat_top FLAT_BANK_SPEF=$(OWN)/selftest/flat_bank FLAT_BANKS=u_bank0
+SPEF_HEADER = '*SPEF "IEEE 1481-1998"' '*DESIGN "vtlb"' '*DATE ""' '*VENDOR ""' '*PROGRAM ""' '*VERSION ""' \
+  '*DESIGN_FLOW ""' '*DIVIDER /' '*DELIMITER :' '*BUS_DELIMITER [ ]' '*T_UNIT 1 PS' '*C_UNIT 1 FF' '*R_UNIT 1 OHM' \
+  '*L_UNIT 1 HENRY'
 
-flat-skew-selftest:
+flat-tiny:
+	mkdir -p $(OWN)/selftest
+	printf '%s\n' 'module vtlb_bank (clk, d, q);' ' input clk, d;' ' output q;' \
+	  ' DFFHQNx1_ASAP7_75t_R r (.CLK(clk), .D(d), .QN(q));' 'endmodule' > $(OWN)/selftest/flat_bank.v
+	printf '%s\n' 'module vtlb (clk, d, q);' ' input clk, d;' ' output q;' ' wire m;' \
+	  ' DFFHQNx1_ASAP7_75t_R r (.CLK(clk), .D(d), .QN(m));' ' vtlb_bank u_bank0 (.clk(clk), .d(m), .q(q));' \
+	  'endmodule' > $(OWN)/selftest/flat_top.v
+	printf '%s\n' $(SPEF_HEADER) '*D_NET m 1.0' '*CONN' '*I r:QN O' '*I u_bank0:d I' '*CAP' '1 r:QN 0.5' \
+	  '2 u_bank0:d 0.5' '*RES' '1 r:QN u_bank0:d 10' '*END' > $(OWN)/selftest/flat_top_slow.spef
+	printf '%s\n' $(SPEF_HEADER) '*D_NET d 1.0' '*CONN' '*P d I' '*I r:D I' '*CAP' '1 d 0.5' '2 r:D 0.5' \
+	  '*RES' '1 d r:D 10' '*END' > $(OWN)/selftest/flat_bank_slow.spef
+	printf '%s\n' 'create_clock -name clk -period 1000 [get_ports clk]' 'source /opt/signoff/sdc.tcl' \
+	  'set_input_delay {*}[at_mean_arrival clk] -max 600 [get_ports d]' \
+	  'set_output_delay {*}[at_mean_arrival clk] -max 600 [get_ports q]' > $(OWN)/selftest/flat.sdc
+	printf '%s\n' 'create_clock -name clk -period 1000 [get_ports clk]' 'set_input_delay -clock clk -max 600 [get_ports d]' \
+	  'set_output_delay -clock clk -max 600 [get_ports q]' > $(OWN)/selftest/flat_ideal.sdc
+
+flat-timing-selftest: flat-tiny
+	@$(call own_expect_fail,flat-timing,FLAT_BANK_NETLIST=$(OWN)/selftest/no_such_netlist.v $(OWN_STA) scripts/flat_timing.tcl)
+	@$(call own_expect_fail,flat-timing-unannotated,$(FLAT_TINY) FLAT_SDC=$(OWN)/selftest/flat.sdc $(OWN_STA) scripts/flat_timing.tcl)
+
+flat-skew-selftest: flat-tiny
 	@$(call own_expect_fail,flat-skew,FLAT_TOP_SPEF=$(OWN)/selftest/no_such_folder $(OWN_STA) scripts/flat_skew.tcl)
+	@$(call own_expect_fail,flat-skew-ideal,$(FLAT_TINY) FLAT_SDC=$(OWN)/selftest/flat_ideal.sdc $(OWN_STA) scripts/flat_skew.tcl)
 
 # SRAM power in the sign-off power report
 sram-power:
