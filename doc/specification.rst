@@ -451,8 +451,40 @@ run to the south or north band is a path inside the spine, timed by the
 top's own constraints. The hold budget is 0 ps on both sides, so each level
 fixes its own hold without counting on the other's wire.
 
-These budgets are written before placement. They are set again once, from
-flat timing of all eight placed contexts, and then hold at both corners.
+These budgets were written before placement. They are set again once, from
+flat timing of the routed top (run T14) in all eight contexts. Each worst
+port path is split where it crosses the partition's edge, and the wire
+across the edge counts to the spine. The partition side of an input path
+includes the setup time and the uncertainty.
+
+=====================  ================  ================  ===================
+Ports                  Spine, worst      Partition, worst  Worst context
+=====================  ================  ================  ===================
+``fill_`` inputs       877 ps            161 ps            ``u_bank0``, ``u_bank1``
+Other inputs           683 ps            158 ps            ``u_bank5`` (``req_lane``)
+Outputs                467 ps            298 ps            ``u_bank1`` (``walk_req_``)
+=====================  ================  ================  ===================
+
+The partition side of an input never takes more than 161 ps of its 400 ps,
+while the spine side of the ``fill_`` broadcast runs past its 600 ps. The
+inputs therefore move 170 ps to the spine. The outputs fit their first split
+with at least 70 ps to spare on each side and keep it.
+
+======================  ==========  ==============
+Ports                   Spine side  Partition side
+======================  ==========  ==============
+Inputs                  770 ps      200 ps
+Outputs                 600 ps      370 ps
+======================  ==========  ==============
+
+The ``fill_`` nets are one broadcast from the walk sharer to four
+partitions, and in T14 they reached the pins with up to 1.16 ns of slew,
+unrepaired after the tree. With their slew repaired they must fit 770 ps.
+The hold budget stays at 0 ps on both sides. At FF the worst hold crossing is
+``rsp_`` out of ``u_bank0`` into the spine's first register beside the pins
+(-26 ps), which the top's own hold repair must fix. The partition takes the
+new input budget at its next run, since a change of its constraints
+rebuilds it. By T14's flat figures, B7 already meets it with 69 ps to spare.
 
 Resets
 ------
