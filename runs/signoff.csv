@@ -25,7 +25,7 @@ vtlb_bank,excepted_endpoints,0
 vtlb_bank,exceptions,2
 vtlb_bank,hold_slack_ns,0.003474
 vtlb_bank,period_ns,1
-vtlb_bank,power_mw,10.5639
+vtlb_bank,power_mw,10.564
 vtlb_bank,setup_slack_ns,0.007651
 vtlb_bank,synth_cells,20627
 vtlb_bank,timed_endpoints,16240
