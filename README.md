@@ -36,8 +36,8 @@ estimate until routing and extraction.
 | Partition setup and hold at SS and FF, routed and extracted | 0 ps | +7.7 ps setup, +3.5 ps hold (sign-off) | B7, 6564a3d |
 | Top setup at SS, placed | WNS no worse than -50 ps | -7.5 ps, TNS -8.1 ps on B7's abstract | T10 |
 | Top setup at SS, after the clock tree | 0 ps | -116.0 ps after hold repair (placement parasitics); -240.0 ps at global route. With the 48 um north band: -222.4 ps, -187.6 ps at global route | T14, 5c91b55 and 1e1e197; T16, 1d433a7 |
-| Top setup and hold, routed and extracted | 0 ps | setup -313.2 ps at SS, hold -117.5 ps at SS and -111.5 ps at FF (sign-off, no ECO); flat across both levels -665.3 ps setup and -662.8 ps hold at SS | T14, 751cfce |
-| Top setup at SS, placed, frozen RTL | WNS no worse than -50 ps | 0.0 ps, 63,022 cells | T14, 5c91b55 |
+| Top setup and hold, routed and extracted | 0 ps | setup -313.2 ps at SS, hold -117.5 ps at SS and -111.5 ps at FF (sign-off, no ECO); flat across both levels the same. T20 before its ECO (extracted, flow's own figures): setup -50.1 ps at SS, hold -33.5 ps at SS and -39.2 ps at FF | T14, 751cfce; T20, 152fe30 |
+| Top setup at SS, placed, frozen RTL | WNS no worse than -50 ps | 0.0 ps, 63,022 cells (T14); 0.0 ps, 60,474 cells, with the pins pulling their registers (T20) | T14, 5c91b55; T20, 152fe30 |
 | Partition cells | about 24,000 | 20,808 at `QUEUE_DEPTH` 24, the largest allowed | B2, 1e5b95c |
 | Top cells without the partitions | about 17,000 | 54,331 with the eight banks; about 48,700 logic cells | T1 |
 | SLVT share | at most 32% per level | partition 16.1%, top 13.4% | B3, T7 |
@@ -46,8 +46,8 @@ estimate until routing and extraction.
 | Scan chains, partition | 8, within 10%, lockup latches between clock branches | 8 of 463 or 464 flops, 36 lockup latches | B7 |
 | Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,339 to 6,601 flops (4.1% apart), through all 64 partition chains; shift passes on the final netlist (own check) | T14 |
 | Skew across both levels | at most 100 ps | 242.3 ps at SS and 186.4 ps at FF, flat across both levels on the routed top (own script); the port registers spread up to 112.1 ps from their mean (sign-off, limit 50) | T14 |
-| Static IR drop | 2.0% top, 1.0% partition | partition passed in B7; top 4.59% on VDD and 4.08% on VSS (sign-off) | B7, T14 |
-| Full sign-off at either level | SIGNOFF PASS | partition: SIGNOFF PASS, 27 checks (setup +7.7 ps, hold +3.5 ps, 10.6 mW). Top: SIGNOFF FAIL, 15 checks passed, 14 missed (slack, routing, clocks, electrical, ir, drc, lvs, equiv, rtl, structure, crossings, size, macros, levels), every miss in `signoff/pending` | B7 rebuilt at 791e698; T14, 751cfce |
+| Static IR drop | 2.0% top, 1.0% partition | partition passed in B7; top 4.59% on VDD and 4.08% on VSS (sign-off). The mesh is now 2 um M8 and M9 straps on a 6 um pitch fed under 16 um bump pads (a trial on T14's database read 1.28% with equivalent metal); not yet signed off | B7, T14; cd82c5b |
+| Full sign-off at either level | SIGNOFF PASS | partition: SIGNOFF PASS, 27 checks (setup +7.7 ps, hold +3.5 ps, 10.6 mW), run again at the top's current RTL (fb628f1). Top: SIGNOFF FAIL, 15 checks passed, 14 missed (slack, routing, clocks, electrical, ir, drc, lvs, equiv, rtl, structure, crossings, size, macros, levels), every miss in `signoff/pending`; structure and crossings pass on T14 with the entries of 5c5fa3f (`signoff --only`) | B7 rebuilt at 791e698; T14, 751cfce |
 | CI (`make check` in an empty clone) | passes | function checks passed at 37b1ea0 (42 minutes with 4 cores); the flow checks passed at 427f51e | |
 
 ## Status
@@ -57,31 +57,38 @@ signed off: run B7, rebuilt from placement at 791e698, passes the full
 `signoff run` (SIGNOFF PASS, 27 checks), and its RTL is frozen at that
 revision. The top's RTL is frozen at c5ed094, after the clock gates'
 enables were moved onto registers for the misses that the balanced tree
-showed (runs T11 and T12). Coverage is judged in CI at both levels.
+showed (runs T11 and T12). Since the freeze it has changed once, for a
+report: the rtl check of T14's sign-off could not pair registers that
+synthesis had merged or re-encoded (a0f0e96). Coverage is judged in CI at
+both levels.
 
 The top has reached GDS once, dirty, and has had its first full `signoff
-run` (run T14). Its detailed routing ended at 53,884 violations, three
-quarters of them at one partition's request pins where the north band meets
-the spine. The cause is the 24 um north band, whose horizontal tracks cannot
-carry the north pins' wires into the spine. With a 48 um band (run T16) the
-global route has no overflow, before and after the clock tree, and the
-floorplan now uses it. T14's ECO stopped after its hold repair had
-legalized every cell and cost most nets their wires, so T14's GDS and
-sign-off are of the routed database without the ECO. That repair now
-locks the placed cells first. Every miss of T14's sign-off is listed with
-its figure in `signoff/pending`, and the run records give the detail.
+run` (run T14). Every miss of that sign-off is listed with its figure in
+`signoff/pending`, and the run records give the detail. Since then the
+north band is 48 um, which took the detailed router's first three passes
+from 53,884 to 3,123 violations on the same netlist (run T18). Run T20
+carries the fixes that T14's sign-off called for: placement that lets the
+fixed pins pull their registers (setup met at placement, -58.0 ps at global
+route against T16's -187.6 ps), a supply mesh of 2 um M8 and M9 straps fed
+under the bump pads, the partitions' scan inputs gated by `scan_en`, RTL
+and synthesis changes so that the rtl check can pair registers, a slew
+repair in the ECO, and the sign-off entries for crossings, constant outputs
+and unread inputs.
 
 Open:
-- the top's route, ECO and sign-off on the 48 um north band (run T16 has
-  reached global route), then flat timing and skew across both levels on
-  that layout, and the port budgets rebudgeted from flat timing;
-- setup after the tree: the walk cache's gate enables behind the reset
-  register `walk_reset_n` (-222 ps in T16), the invalidation unit placed in
-  the south band, and hold repair beyond its 5% cap;
-- the sign-off configuration's crossing, structure and inserted-scan
-  entries for the top, and the register pairing of its RTL check;
-- the cell counts: the partition is about 3,300 cells under the plan at the
-  largest queue depth, and the top about three times over it.
+- T20's GDS and its full sign-off (the partition's sign-off at the same RTL
+  has passed), then flat timing and skew on that layout;
+- detailed routing that converges: T20 left 2,521 violations after three
+  passes, in the spine beside rows 0 and 1 on M2 and M3 and in the north
+  band;
+- the top's clock tree: clock-pin slew (128 ps at TT against 60) and the
+  spread of the port registers' clock (112 ps against 50), and the clock
+  latency against its budget of 360 +/- 30 ps (about 570 ps at SS);
+- the partition's constraints at the new input budget (770 ps spine,
+  200 ps partition), taken at its next run, and the RTL four-state check,
+  which Icarus cannot compile (`vtlb_bank_mmt.sv:199`);
+- the cell counts: the top is over the 1.5-times allowance (51,500 logic
+  cells in T14 against 51,000).
 
 `signoff` is the project's sign-off command; the project's own scripts in
 `scripts/` cover only what it does not measure (scan shift, four-state reset
