@@ -19,7 +19,10 @@ run B7 passed the partition's full sign-off. The top's RTL is frozen at
 commit c5ed094, after the clock gates' enables were moved onto registers
 for the misses of run T11. From freeze on, an RTL change needs a reason
 from a report, a review finding or a failing test, named in its commit.
-Figures that name a run are measured in it, and the others are estimates.
+The top's RTL has changed once since, at a0f0e96, because the rtl check of
+run T14's sign-off could not pair registers that synthesis had merged or
+re-encoded. Figures that name a run are measured in it, and the others are
+estimates.
 
 Design
 ------
