@@ -36,7 +36,7 @@ T16     vtlb        1d433a7    gl. route   -187.6    -86,189     -37.9   0      
 T17     vtlb        faab948    placement   -113.4    -743.5      --      0         --      62,743  9,126       --
 T18     vtlb        8994394    route       -187.6    -86,189     -37.9   0         3,123   69,211  9,795       --
 T19     vtlb        a0f0e96    placement   -280.1    -3,881      --      --        --      63,276  9,091       --
-T20     vtlb        152fe30    gl. route   -58.0     -8,350      -36.7   0         --      66,593  9,207       --
+T20     vtlb        152fe30    ECO         -50.1     -2,079      -39.2   0         2,678   66,593  9,207       --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  ======  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
@@ -81,7 +81,10 @@ its DRC column the detailed router's count after three passes, and it was
 stopped before the ECO. T19 is synthesized with the changes for the rtl
 check and placed without its pins' pull (``-skip_io``), T20 the same with
 it. T19's figures are at placement. T20's cells and area are after the tree
-and hold repair, its timing and overflow at the route stage's global route.
+and hold repair, its overflow at the route stage's global route, its timing
+from the routed and extracted database before the ECO (hold at FF), and its
+DRC count after the ECO's routing, whose stage then stopped at its
+placement check.
 
 Records of the runs that decided something:
 

@@ -100,3 +100,43 @@ T20      0.0       0          60,474  11.6%      8,552
 
 After the tree, before repair, T20 read -97.5 ps of setup (TNS -3,544 ps)
 where T16 read -227.8 ps (TNS -64,082 ps), and -95.9 ps of hold.
+
+T20: routing and the ECO
+------------------------
+
+Global routing after the tree had no overflow and took 2.3 minutes, with
+1.08 m of wire against T18's 1.27 m. Setup read -58.0 ps at SS there, hold
+-36.7 ps at SS and -33.5 ps at FF. The detailed router's three passes on
+10 threads read::
+
+    [INFO DRT-0199]   Number of violations = 22162.
+    [INFO DRT-0199]   Number of violations = 3962.
+    [INFO DRT-0199]   Number of violations = 2521.
+
+They lie where T18's did, in the spine beside rows 0 and 1 on M2 and M3
+and in the north band, and are mostly end-of-line keep-out and metal
+spacing. The global route shows no overflow there, so the next step is to
+keep it off M2 and M3 where the cells are dense.
+
+Extracted, the routed database read::
+
+    slow: setup WNS -50.1 ps, TNS -2079.0 ps, hold WNS -33.5 ps
+    fast: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS -39.2 ps
+
+with 73 slew and capacitance misses, where T14's sign-off counted 2,183.
+The ECO repaired them (28 buffers, 8 cells resized) and inserted 1,157 hold
+buffers. With the placed cells locked it touched 2,377 nets, against T14's
+51,134. Its two routing passes ended at 2,678 violations, with every net
+routed, and the stage then stopped at its placement check::
+
+    [WARNING DPL-0005] Overlap check failed (2).
+     _100334_ (OA222x2_ASAP7_75t_R) overlaps _057167_ (INVx3_ASAP7_75t_R)
+
+The resized cells had stayed locked through detailed placement. They now
+move with the new buffers (9d8f1c5). T20's ECO, final stage and sign-off
+are left for the next session. The ECO's database before its checks is
+kept as ``5_3_eco.unchecked.odb``.
+
+``runs/t20_eco.png`` shows T20 after the ECO's routing, with the top's own
+M7 (signals in the spine and bands, and the straps), drawn from that
+database by ``flow/common/layout_image.py``.
