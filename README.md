@@ -76,8 +76,10 @@ repair in the ECO, and the sign-off entries for crossings, constant outputs
 and unread inputs.
 
 Open:
-- T20's GDS and its full sign-off (the partition's sign-off at the same RTL
-  has passed), then flat timing and skew on that layout;
+- T20's ECO, GDS and full sign-off (the partition's sign-off at the same RTL
+  has passed), then flat timing and skew on that layout. T20's ECO repaired
+  slew and hold with the cells locked, then stopped at its placement check
+  on two resized cells, which now move with the new buffers;
 - detailed routing that converges: T20 left 2,521 violations after three
   passes, in the spine beside rows 0 and 1 on M2 and M3 and in the north
   band;
