@@ -30,7 +30,7 @@ estimate until routing and extraction.
 | Peak throughput, distinct-bank hits | 8 per cycle | 8.0 per cycle | testbench `workload`, 37b1ea0 |
 | Hit latency, farthest bank | at most 11 cycles | 10 cycles in every bank | testbench `workload`, 37b1ea0 |
 | Testbench, twelve runs | all pass | all pass | `signoff --only lock,design,bench`, 37b1ea0 |
-| Mutants at the top, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20, one equivalent in each draw | `signoff --only mutants`, 9b8e048 |
+| Mutants at the top, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20, one equivalent in each draw; the one survivor (`u_apb_reset_sync.meta` never reset) still wants a test | `signoff --only mutants`, fb628f1 |
 | Coverage, lines / branches | 90% / 90% | top 99.3% / 98.9%, partition 99.6% / 99.4%, judged in CI | `signoff --only coverage`, top at 9b8e048, partition at 704e9b0 |
 | Partition setup at SS, placed | WNS no worse than -50 ps | +2.6 ps | B5, e3bad6b |
 | Partition setup and hold at SS and FF, routed and extracted | 0 ps | +7.7 ps setup, +3.5 ps hold (sign-off) | B7, 6564a3d |
