@@ -67,24 +67,50 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
+
+# Tidy
+# The H-tree's leaf buffers move to the middle of their clusters, which lie
+# to one side of them in the bands, and each gated subtree's root buffer
+# halfway to its gate. Loads that span more than 60 um are split in two,
+# each half behind a buffer of its own. Every wire over 70 um then gets
+# buffers, the wires from the clk and pclk pins to their root buffers (150
+# and 190 um) included, along a path around the partitions, and buffers
+# whose loads lie 200 um from them in all become BUFx24.
+foreach port {clk pclk} {
+  puts "Tree buffers moved to their loads under $port: [centre_tree_buffers $port 4]"
+}
+puts "Subtree buffers moved to their gates: [pull_gate_buffers clk]"
+foreach port {clk pclk} {
+  puts "Wide nets split under $port: [split_wide_nets $port 60.0 BUFx12_ASAP7_75t_L]"
+  puts "Long wires buffered under $port: [llength [repeat_clock_wires $port BUFx12_ASAP7_75t_L 70.0]]"
+  puts "Wide nets strengthened under $port: [strengthen_wide_nets $port 200.0 BUFx24_ASAP7_75t_L]"
+}
 estimate_parasitics -placement
 file mkdir $top_dir/reports
 set report [open $top_dir/reports/5_1_cts.clock w]
 puts $report "From the tree builder, partitions not yet hung:\n[format_arrivals [clock_arrivals clk]]"
 
 # Balance
-# Gated branches to the ungated registers, then every branch to the latest
-# leaf net, then each partition pin to that arrival less the partition's own
-# mean insertion, all at the slow corner. Pads are BUFx4, taken as 18 ps a
-# stage (a little over their delay, so that a pass pads short rather than
-# long and the next pass tops up).
-set pad_cell BUFx4_ASAP7_75t_L
-set pads [balance_clock_gates clk slow $pad_cell 18.0 1]
-lappend pads {*}[pad_clock_tree clk slow $pad_cell 18.0 3]
+# Gated branches to the ungated registers, then leaf nets later than 90% of
+# the registers back to them, then every branch to the latest leaf net, then
+# the port registers to the mean of every register, then each partition pin
+# to the ungated registers' mean less the partition's own mean insertion,
+# all at the slow corner. Pads are BUFx6f, 19 ps a stage at SS with a short
+# wire and 0.15 ps more for each um that they drive. A pin that moves up
+# the tree gets its pads from its new driver onwards, at least one for
+# every 60 um of its wire.
+set pad_cell BUFx6f_ASAP7_75t_L
+set step 19.0
+set reach 60.0
+set wire 0.15
+set pads [balance_clock_gates clk slow $pad_cell $step $reach $wire 1]
+lappend pads {*}[pull_late_leaves clk slow 0.9 $pad_cell $step $reach $wire]
+lappend pads {*}[pad_clock_tree clk slow $pad_cell $step 3]
+lappend pads {*}[balance_port_registers [port_register_pins] slow $pad_cell $step 12.0 $reach $wire]
 set register_mean [mean_arrival [dict get [clock_sink_groups clk] free] slow]
 set insertion [block_insertion $::env(BANK_FINAL_VIEWS)/vtlb_bank_slow.lib]
 puts [format "Top registers' mean arrival %.1f ps; partition insertion %.1f ps" $register_mean $insertion]
-lappend pads {*}[hang_partition_clocks $partition_pins clk [expr {$register_mean - $insertion}] slow $pad_cell BUFx8_ASAP7_75t_L 18.0]
+lappend pads {*}[hang_partition_clocks $partition_pins clk [expr {$register_mean - $insertion}] slow $pad_cell BUFx8_ASAP7_75t_L $step $reach $wire]
 puts "Clock balance added [llength $pads] buffers"
 puts $report "Balanced with [llength $pads] buffers; top registers' mean [format %.1f $register_mean] ps, partition insertion [format %.1f $insertion] ps (slow)"
 close $report
