@@ -637,13 +637,15 @@ proc pull_gate_buffers {port} {
 }
 
 # Split the loads of every buffer of the tree rooted at the port whose loads
-# span more than span um, into two halves across the longer side, each
-# behind a buffer of the cell at its middle. A driver in the middle of such
-# a net is still half the span from its farthest loads. Gated subtrees are
-# left whole, since a stage more below a gate moves the gate a stage earlier,
-# and its enable loses that much setup slack. Returns the number of nets
-# split.
-proc split_wide_nets {port span cell} {
+# span more than span um, or number most or more, into two halves across
+# the longer side, each behind a buffer of the cell at its middle. A driver
+# in the middle of a wide net is still half the span from its farthest
+# loads, and the router's trees for the H-tree leaves with 17 to 23 loads
+# came out at twice the slew of the placement estimate (99 ps at TT on
+# global-route parasitics). Gated subtrees are left whole, since a stage
+# more below a gate moves the gate a stage earlier, and its enable loses
+# that much setup slack. Returns the number of nets split.
+proc split_wide_nets {port span most cell} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set split 0
   foreach buffer [clock_tree_buffers $port 0] {
@@ -658,7 +660,7 @@ proc split_wide_nets {port span cell} {
     set ys [lmap load $loads {lindex $load 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {max($width, $height) < $span * $units} continue
+    if {max($width, $height) < $span * $units && [llength $loads] < $most} continue
     set axis [expr {$width > $height ? 1 : 2}]
     set sorted [lsort -integer -index $axis $loads]
     set half [expr {[llength $sorted] / 2}]

@@ -71,17 +71,18 @@ set_propagated_clock [all_clocks]
 # Tidy
 # The H-tree's leaf buffers move to the middle of their clusters, which lie
 # to one side of them in the bands, and each gated subtree's root buffer
-# halfway to its gate. Loads that span more than 60 um are split in two,
-# each half behind a buffer of its own. Every wire over 70 um then gets
-# buffers, the wires from the clk and pclk pins to their root buffers (150
-# and 190 um) included, along a path around the partitions, and buffers
-# whose loads lie 200 um from them in all become BUFx24.
+# halfway to its gate. Loads that span more than 60 um or number 16 or more
+# are split in two, each half behind a buffer of its own. Every wire over
+# 70 um then gets buffers, the wires from the clk and pclk pins to their
+# root buffers (150 and 190 um) included, along a path around the
+# partitions, and buffers whose loads lie 200 um from them in all become
+# BUFx24.
 foreach port {clk pclk} {
   puts "Tree buffers moved to their loads under $port: [centre_tree_buffers $port 4]"
 }
 puts "Subtree buffers moved to their gates: [pull_gate_buffers clk]"
 foreach port {clk pclk} {
-  puts "Wide nets split under $port: [split_wide_nets $port 60.0 BUFx12_ASAP7_75t_L]"
+  puts "Wide nets split under $port: [split_wide_nets $port 60.0 16 BUFx12_ASAP7_75t_L]"
   puts "Long wires buffered under $port: [llength [repeat_clock_wires $port BUFx12_ASAP7_75t_L 70.0]]"
   puts "Wide nets strengthened under $port: [strengthen_wide_nets $port 200.0 BUFx24_ASAP7_75t_L]"
 }
