@@ -140,3 +140,32 @@ kept as ``5_3_eco.unchecked.odb``.
 ``runs/t20_eco.png`` shows T20 after the ECO's routing, with the top's own
 M7 (signals in the spine and bands, and the straps), drawn from that
 database by ``flow/common/layout_image.py``.
+
+Top clock tree, trial on T16's placed database
+----------------------------------------------
+
+T14's sign-off failed clock-pin slew (128.2 ps at TT against 60) and the
+port registers' spread (112.1 ps against 50). On T16's placed database the
+tree stage's own figures showed why. Gates moved up the tree left their pad
+chains beside the gate, up to 150 um from the new driver. The H-tree's leaf
+buffers in the bands sat 50 to 90 um to one side of their clusters, and the
+clk and pclk pins were 150 and 190 um from their root buffers. Pads were
+counted at 18 ps where a BUFx4 pad takes 29.8 ps at SS, so each balancing
+pass overshot. The tree step now tidies leaves, root wires and long nets,
+pads with BUFx6f at their measured delay, and balances the port registers
+to the register mean. Estimated at the tree stage (T16 against the new
+tree):
+
+==========================================  ============  ============
+Figure                                      T16           New tree
+==========================================  ============  ============
+Clock-pin slew at TT, worst                 198.1 ps      48.4 ps
+Port registers off their mean, SS/TT/FF     53/29/22 ps   13/13/14 ps
+Register spread, SS                         102.8 ps      76.2 ps
+Setup after repair, SS                      -222.4 ps     -197.6 ps
+Hold after repair, SS / FF                  -42.0/-31.3   -9.6/-21.3
+==========================================  ============  ============
+
+After a global route the new tree read 54.6 ps of slew and 29.1 ps of
+port-register spread at SS. It has not been detail-routed or signed off,
+and T20 was built before it.
