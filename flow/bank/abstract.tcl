@@ -1,13 +1,14 @@
 # vtlb_bank abstract and pin order for the top, from the final database
 
 source flow/common/flow.tcl
+source flow/bank/abstract_outline.tcl
 set out $::env(BANK_OUT)
 
 read_db $out/6_final.odb
 
 # Every layer that the partition uses is blocked whole over its area, so the
 # top routes across it only on M7 and above.
-write_abstract_lef -bloat_occupied_layers $out/vtlb_bank.lef
+write_bank_abstract $out/vtlb_bank.lef
 
 # Pin order, north to south along the west edge, as the floorplan placed it
 set pins {}

@@ -101,11 +101,11 @@ bank-early-views: $(BANK_OUT)/early/vtlb_bank.lef $(foreach corner,slow typical 
 
 $(BANK_OUT)/early/vtlb_bank.lef: $(BANK_OUT)/early/vtlb_bank_slow.lib
 
-$(BANK_OUT)/early/vtlb_bank_%.lib: $(BANK_OUT)/4_place.odb $(call content,bank_early_vtlb_bank_corner_lib,flow/bank/early_views.tcl $(BANK_FUNC_SDC))
+$(BANK_OUT)/early/vtlb_bank_%.lib: $(BANK_OUT)/4_place.odb $(call content,bank_early_vtlb_bank_corner_lib,flow/bank/early_views.tcl flow/bank/abstract_outline.tcl $(BANK_FUNC_SDC))
 	$(call openroad_stage,flow/bank/early_views.tcl,$(BANK_OUT)/logs/early_view_$*.log,$(BANK_ENV) VIEW_CORNER=$*)
 
 # Views for the top
-$(BANK_OUT)/vtlb_bank.lef: $(BANK_OUT)/6_final.odb $(call content,bank_vtlb_bank_lef,flow/bank/abstract.tcl)
+$(BANK_OUT)/vtlb_bank.lef: $(BANK_OUT)/6_final.odb $(call content,bank_vtlb_bank_lef,flow/bank/abstract.tcl flow/bank/abstract_outline.tcl)
 	$(call openroad_stage,flow/bank/abstract.tcl,$(BANK_OUT)/logs/abstract.log,$(BANK_BE_ENV))
 
 $(BANK_OUT)/vtlb_bank.v: $(BANK_OUT)/6_final.odb $(call content,bank_vtlb_bank_v,flow/bank/netlist.tcl)

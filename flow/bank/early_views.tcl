@@ -2,12 +2,13 @@
 # the top's synthesis and placement before the partition is routed
 
 source flow/common/flow.tcl
+source flow/bank/abstract_outline.tcl
 set out $::env(BANK_OUT)
 set corner $::env(VIEW_CORNER)
 file mkdir $out/early
 
 read_db $out/4_place.odb
-write_abstract_lef -bloat_occupied_layers $out/early/vtlb_bank.lef
+write_bank_abstract $out/early/vtlb_bank.lef
 
 # The view leaves out the clock port's driving cell, which write_timing_model
 # would otherwise add to every arc. The clock is ideal, so these arcs carry
