@@ -1017,6 +1017,32 @@ module vtlb_tb;
     presetn = 1;
   endtask
 
+  // The APB side leaves reset on the second pclk edge after presetn rises,
+  // whatever its synchronizer held before. A read set up in the first pclk
+  // cycle after the rise, with the clk side idle, must then see apb_pready on
+  // the same edge after every presetn. The first presetn after power-up sets
+  // that edge. A synchronizer stage that keeps its value through reset
+  // releases early on every later presetn, but only if it powered up low.
+  int preset_ready_edge = -1;
+
+  task automatic read_after_preset(bit [11:0] addr, output bit [31:0] data);
+    int edge_count;
+    edge_count = 0;
+    fork
+      apb_read(addr, data, 1);
+      do begin
+        @(negedge pclk);
+        edge_count++;
+      end while (apb_pready !== 1 && edge_count <= APB_TIMEOUT);
+    join
+    if (preset_ready_edge < 0) begin
+      preset_ready_edge = edge_count;
+    end else if (edge_count != preset_ready_edge) begin
+      fail($sformatf("APB read of 0x%03h right after presetn: apb_pready on pclk edge %0d after presetn rose, expected edge %0d as after the first presetn",
+                     addr, edge_count, preset_ready_edge));
+    end
+  endtask
+
   // Page tables
   function automatic bit [7:0] leaf_flags();
     int roll;
@@ -2558,7 +2584,19 @@ module vtlb_tb;
     bit [31:0] new_value;
     bit [31:0] counter_value;
     asid_index = '{1, 2, 3, 4, 5, 6, 7, 8};
-    bring_up(asid_index);
+
+    // rst_n released ahead of presetn, so that the first presetn release meets an idle clk side
+    preset_grace = 2;
+    presetn = 0;
+    rst_drive = 0;
+    wait_cycles(RST_CYCLES + 2);
+    rst_drive = 1;
+    wait (vu_req_ready === 1);
+    @(negedge pclk);
+    presetn = 1;
+    read_after_preset(12'h060, data);
+    if (data !== ID_VALUE) fail($sformatf("APB read of 0x060 after the first presetn returned 0x%08h, expected 0x%08h", data, ID_VALUE));
+    program_roots(asid_index);
 
     // presetn alone in mid-traffic
     lane_percent = 40;
@@ -2567,7 +2605,8 @@ module vtlb_tb;
       begin
         wait_cycles(100);
         apb_reset();
-        apb_expect(12'h060, ID_VALUE, 1);
+        read_after_preset(12'h060, data);
+        if (data !== ID_VALUE) fail($sformatf("APB read of 0x060 after presetn returned 0x%08h, expected 0x%08h", data, ID_VALUE));
         apb_expect(12'h004, {5'd0, root_reg[1]});
       end
     join
@@ -2590,7 +2629,7 @@ module vtlb_tb;
           apb_reset();
         end
       join
-      apb_read(12'h040, data, 1);
+      read_after_preset(12'h040, data);
       if (data != old_value && data != new_value) fail($sformatf("HITS 0x%08h after a write cut by presetn, expected 0x%08h or 0x%08h", data, old_value, new_value));
       apb_expect(12'h000, {5'd0, root_reg[0]});
     end
