@@ -387,6 +387,12 @@ Port                                      Rule
 APB transfer                              Waits while the ``clk`` side is in
                                           reset
 ``apb_pready``, ``apb_pslverr``           0 while ``presetn`` is low
+APB transfer right after ``presetn``      Set up in the first ``pclk`` cycle
+                                          after ``presetn`` rises, with the
+                                          ``clk`` side idle, it completes
+                                          exactly five ``pclk`` cycles later
+                                          than the same transfer with both
+                                          sides idle
 ========================================  ======================================
 
 Requests that meet

@@ -8,6 +8,7 @@ module vtlb_tb;
   localparam int HIT_LATENCY = 10;
   localparam int RST_CYCLES = 128;
   localparam int PRESET_CYCLES = 8;
+  localparam int PRESET_START_CYCLES = 5;
   localparam int ZERO_AFTER_EDGES = 4;
   localparam int HART_IGNORE_CYCLES = 8;
   localparam int FIRST_CREDIT_CYCLES = 16;
@@ -1024,6 +1025,22 @@ module vtlb_tb;
   // that edge. A synchronizer stage that keeps its value through reset
   // releases early on every later presetn, but only if it powered up low.
   int preset_ready_edge = -1;
+  int idle_ready_edge = -1;
+
+  // Edges from setup to apb_pready for a read with both sides idle
+  task automatic read_when_idle(bit [11:0] addr, output bit [31:0] data);
+    int edge_count;
+    edge_count = 0;
+    @(negedge pclk);
+    fork
+      apb_read(addr, data, 1);
+      do begin
+        @(negedge pclk);
+        edge_count++;
+      end while (apb_pready !== 1 && edge_count <= APB_TIMEOUT);
+    join
+    idle_ready_edge = edge_count;
+  endtask
 
   task automatic read_after_preset(bit [11:0] addr, output bit [31:0] data);
     int edge_count;
@@ -1035,6 +1052,10 @@ module vtlb_tb;
         edge_count++;
       end while (apb_pready !== 1 && edge_count <= APB_TIMEOUT);
     join
+    if (edge_count != idle_ready_edge + PRESET_START_CYCLES) begin
+      fail($sformatf("APB read of 0x%03h right after presetn: apb_pready on pclk edge %0d after presetn rose, expected edge %0d (%0d for an idle read and %0d of start-up)",
+                     addr, edge_count, idle_ready_edge + PRESET_START_CYCLES, idle_ready_edge, PRESET_START_CYCLES));
+    end
     if (preset_ready_edge < 0) begin
       preset_ready_edge = edge_count;
     end else if (edge_count != preset_ready_edge) begin
@@ -2594,6 +2615,9 @@ module vtlb_tb;
     wait (vu_req_ready === 1);
     @(negedge pclk);
     presetn = 1;
+    repeat (20) @(negedge pclk);
+    read_when_idle(12'h060, data);
+    apb_reset();
     read_after_preset(12'h060, data);
     if (data !== ID_VALUE) fail($sformatf("APB read of 0x060 after the first presetn returned 0x%08h, expected 0x%08h", data, ID_VALUE));
     program_roots(asid_index);
