@@ -41,6 +41,21 @@ set density [expr {min(0.9, $cell_area / $free_area + 0.10)}]
 puts [format "Placement density %.2f" $density]
 global_placement -density $density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
+# A tie cell beside each load
+# Synthesis leaves one tie cell for each constant. One TIEHI drove both reset
+# synchronizers and the eight partitions' fill_cause[0] across the die, with
+# 1.9 ns of slew at SS (run T20).
+set ties {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TIE* $master]} { dict set ties $master 1 }
+}
+foreach master [dict keys $ties] {
+  set library [get_full_name [get_property [lindex [get_lib_cells */$master] 0] library]]
+  set port [expr {[string match TIEHI* $master] ? "H" : "L"}]
+  repair_tie_fanout -separation 2 $library/$master/$port
+}
+
 # Port buffers ahead of the chains, so that each chain starts and ends on one
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
