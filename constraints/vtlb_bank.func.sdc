@@ -37,15 +37,17 @@ if {![info exists ::vtlb_timing_view]} {
 # Port budgets
 # Both sides of every partition port are registered, so each path is one
 # register in the spine, wire, and one register in the bank. Of the 970 ps
-# left after setup uncertainty, the spine takes 600 ps: clock to output
-# (about 50 ps at SS), up to 170 um of repeated spine wire to the response
-# crossbar or from the walk sharer's port registers (about 400 ps), and its
-# setup time. The bank keeps 370 ps, enough for the pin buffer, up to 100 um
-# to a register placed near its load, and setup. The minimum delays are 0, so
-# each level fixes its own hold as if the other added no delay.
+# left after setup uncertainty, an input gives the spine 770 ps and the bank
+# 200 ps; an output gives the spine 600 ps and the bank 370 ps. The split
+# was set again from flat timing of the routed top in all eight contexts
+# (specification, Port budgets): the bank side of an input took at most
+# 161 ps, while the spine side of the fill_ broadcast took up to 877 ps.
+# An output keeps its first split, with at least 70 ps to spare on each side.
+# The minimum delays are 0, so each level fixes its own hold as if the other
+# added no delay.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 600 $inputs
+set_input_delay {*}$outside -max 770 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 600 $outputs
 set_output_delay {*}$outside -min 0 $outputs

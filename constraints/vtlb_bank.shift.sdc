@@ -35,7 +35,7 @@ if {![info exists ::vtlb_timing_view]} {
 # period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 600 $inputs
+set_input_delay {*}$outside -max 770 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 600 $outputs
 set_output_delay {*}$outside -min 0 $outputs

@@ -196,7 +196,7 @@ module vtlb_bank_mmt
   // Next state
   always_comb begin
     for (int k = 0; k < MMT_ENTRIES; k++) begin
-      state_next[k] = state[k];
+      state_next[k] = state_t'(state[k]);
       if (alloc_write[k]) begin
         state_next[k] = WAIT;
       end else if (send_write[k]) begin

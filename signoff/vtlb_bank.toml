@@ -15,10 +15,11 @@ name = "shift"
 sdc = ["constraints/vtlb_bank.shift.sdc"]
 
 # Port budgets of the partition, from the mean clock arrival at the port
-# registers: the spine takes 600 ps of each 1 ns cycle, the bank the rest
+# registers: of each 1 ns cycle the spine takes 770 ps of an input and 600 ps
+# of an output, the bank the rest
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.770]
 output_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
