@@ -76,6 +76,14 @@ if {$hold < 0} {
   }
   set_case_analysis 0 [get_ports scan_en]
 }
+
+# Resized cells move with the new ones, since a wider master can overlap a
+# locked neighbour (run T20: two overlaps stopped the stage)
+foreach inst $locked {
+  if {[lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 set displacement [expr {[[[ord::get_db] findMaster vtlb_bank] getWidth] / [$block getDbUnitsPerMicron]}]
 detailed_placement -max_displacement $displacement
 unlock_cells $locked
