@@ -21,8 +21,10 @@ for the misses of run T11. From freeze on, an RTL change needs a reason
 from a report, a review finding or a failing test, named in its commit.
 The top's RTL has changed once since, at a0f0e96, because the rtl check of
 run T14's sign-off could not pair registers that synthesis had merged or
-re-encoded. Figures that name a run are measured in it, and the others are
-estimates.
+re-encoded. The partition's RTL has changed once since, at 818c678, with an
+explicit enum cast in the MMT's next state, because the four-state reset
+simulation could not compile the RTL in Icarus. Figures that name a run are
+measured in it, and the others are estimates.
 
 Design
 ------

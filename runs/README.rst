@@ -17,6 +17,7 @@ B4      vtlb_bank   b3e2062    GDS         +32.6     0           +0.56   0      
 B5      vtlb_bank   e3bad6b    placement   +2.6      0           --      --        --      22,151  3,205       55.9%
 B6      vtlb_bank   0457d18    GDS         +1.6      0           +4.9    0         0       24,904  3,468       58.2%
 B7      vtlb_bank   791e698    GDS         +7.7      0           +3.5    0         0       21,964  3,261       52.2%
+B8      vtlb_bank   94d064c    GDS         +5.1      0           +6.2    0         0       22,024  3,263       52.6%
 T1      vtlb        b60931c    placement   -428.8    -4,710      --      --        --      81,177  11,760      --
 T2      vtlb        1394a29    placement   -133.7    -382.9      --      --        --      80,075  11,769      --
 T3      vtlb        69eb0bd    placement   -208.5    -699.3      --      --        --      79,622  11,777      --
@@ -36,7 +37,7 @@ T16     vtlb        1d433a7    gl. route   -187.6    -86,189     -37.9   0      
 T17     vtlb        faab948    placement   -113.4    -743.5      --      0         --      62,743  9,126       --
 T18     vtlb        8994394    route       -187.6    -86,189     -37.9   0         3,123   69,211  9,795       --
 T19     vtlb        a0f0e96    placement   -280.1    -3,881      --      --        --      63,276  9,091       --
-T20     vtlb        152fe30    ECO         -50.1     -2,079      -39.2   0         2,678   66,593  9,207       --
+T20     vtlb        d6b1a56    GDS         -50.2     -2,495      -53.7   0         2,678   67,778  9,293       --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  ======  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
@@ -83,8 +84,16 @@ check and placed without its pins' pull (``-skip_io``), T20 the same with
 it. T19's figures are at placement. T20's cells and area are after the tree
 and hold repair, its overflow at the route stage's global route, its timing
 from the routed and extracted database before the ECO (hold at FF), and its
-DRC count after the ECO's routing, whose stage then stopped at its
-placement check.
+DRC count after the ECO's routing. The ECO was run again at d6b1a56, whose
+only change moves the resized cells in detailed placement, and T20 went to
+GDS and its full sign-off. Its timing is the sign-off's, setup at SS and the
+worst hold of both modes (shift mode at FF; -5.0 ps in the functional mode).
+
+B8 is the partition at the 770 ps input budget, from synthesis; its first
+try at 818c678 stopped in the route stage on congestion after the repair,
+and the stage at 94d064c routed it. Its figures are the sign-off's. T21 takes
+T20's placed database through the merged clock tree on B8's views, with
+more capacity kept back on M2 and M3 at global route.
 
 Records of the runs that decided something:
 
@@ -99,3 +108,4 @@ Records of the runs that decided something:
 - `T12 to T14: the top's first route <t12_t13_top_route.rst>`_
 - `T14 to T17: the top's first pass to GDS, and the north band <t14_t17_first_pass.rst>`_
 - `T18 to T20: the 48 um north band routed, and the top placed within target <t18_t20.rst>`_
+- `T20 signed off, B8 at the new port budget, and T21's clock tree <t20_b8_t21.rst>`_

@@ -2,31 +2,31 @@ name,figure,value
 vtlb,bench_cycles,3707
 vtlb,bench_hit_latency_cycles,10
 vtlb,bench_peak_translations_per_cycle,8
-vtlb,cell_area_um2,9860.99
-vtlb,core_area_um2,139491
-vtlb,die_area_um2,140197
-vtlb,excepted_endpoints,1247
+vtlb,cell_area_um2,9293.18
+vtlb,core_area_um2,146482
+vtlb,die_area_um2,147178
+vtlb,excepted_endpoints,1250
 vtlb,exceptions,11
-vtlb,hold_slack_ns,-0.171603
+vtlb,hold_slack_ns,-0.053666
 vtlb,max_delays_ns,11
 vtlb,period_ns,1
-vtlb,power_mw,103.183
-vtlb,setup_slack_ns,-0.313237
-vtlb,synth_cells,57744
-vtlb,timed_endpoints,40490
-vtlb,wire_length_um,1.13652e+06
+vtlb,power_mw,102.453
+vtlb,setup_slack_ns,-0.050234
+vtlb,synth_cells,58205
+vtlb,timed_endpoints,40494
+vtlb,wire_length_um,945217
 vtlb_bank,bench_cycles,3707
 vtlb_bank,bench_hit_latency_cycles,10
 vtlb_bank,bench_peak_translations_per_cycle,8
-vtlb_bank,cell_area_um2,3261.39
+vtlb_bank,cell_area_um2,3263.14
 vtlb_bank,core_area_um2,12201
 vtlb_bank,die_area_um2,12554.2
 vtlb_bank,excepted_endpoints,0
 vtlb_bank,exceptions,2
-vtlb_bank,hold_slack_ns,0.003474
+vtlb_bank,hold_slack_ns,0.006199
 vtlb_bank,period_ns,1
-vtlb_bank,power_mw,10.564
-vtlb_bank,setup_slack_ns,0.007651
+vtlb_bank,power_mw,10.5378
+vtlb_bank,setup_slack_ns,0.005107
 vtlb_bank,synth_cells,20627
 vtlb_bank,timed_endpoints,16240
-vtlb_bank,wire_length_um,222927
+vtlb_bank,wire_length_um,222377
