@@ -48,7 +48,7 @@ estimate until routing and extraction.
 | Skew across both levels | at most 100 ps | 121.9 ps at SS and 61.4 ps at FF, flat across both levels on the routed top (own script); the port registers' spread passes the sign-off's clocks check. Clock latency 505 to 627 ps against the budget of 360 +/- 30 ps | T20 |
 | Static IR drop | 2.0% top, 1.0% partition | partition passes (B8); top 0.98% on VDD and 0.93% on VSS (sign-off), with 2 um M8 and M9 straps on a 6 um pitch fed under 16 um bump pads; T14 4.59% | B8, T20 |
 | Full sign-off at either level | SIGNOFF PASS | partition: SIGNOFF PASS, 27 checks (setup +5.1 ps, hold +6.2 ps, 10.5 mW). Top: SIGNOFF FAIL, 16 checks passed; seven open (slack, routing, drc, lvs, electrical, size, macros), every one in `signoff/pending`; crossings passes with the entry of 75db73d (`signoff --only crossings`), and the other failures were pending rows left from T14 | B8, 94d064c; T20, d6b1a56 |
-| CI (`make check` in an empty clone) | passes | function checks passed at 37b1ea0 (42 minutes with 4 cores); the flow checks passed at 427f51e | |
+| CI (`make check` in an empty clone) | passes | `.ci/run` passed at 7cfb6c5 with an empty HOME (33 minutes with 4 cores, beside a routing run) | 7cfb6c5 |
 
 ## Status
 
