@@ -34,9 +34,12 @@ puts "Non-default rule taken off $ndr_nets nets"
 # top, M7 is as free over the partitions as it really is: T14's overflow
 # after three rounds fell from 43,583 to 9,190. M2 and M3 carry most pin
 # access under the cells, so they keep more room back than the upper layers.
+# At 0.5 and 0.3, T20's detailed routing still ended its third pass at 2,521
+# violations, two thirds of them end-of-line rules on M2 and M3 in the
+# north half of the spine, while global routing left M6 and M7 at 11% and 7%.
 set_routing_layers -signal M2-M8 -clock M4-M8
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4-M7 0.15
 set_global_routing_layer_adjustment M8 1.0
 global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $top_dir/reports/5_2_congestion.rpt -verbose
