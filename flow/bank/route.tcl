@@ -36,7 +36,12 @@ repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $out/reports/5_2_congestion_repair.rpt
+global_route -end_incremental -allow_congestion
+
+# Global routing again from scratch. The incremental router runs no extra
+# rounds, and after 57 repair buffers it stopped on congestion that the first
+# routing had cleared in two (run B8).
+global_route -congestion_iterations 100 -congestion_report_file $out/reports/5_2_congestion_repair.rpt -verbose
 
 estimate_parasitics -global_routing
 set report [open $out/reports/5_2_route.slack a]
