@@ -38,6 +38,7 @@ T17     vtlb        faab948    placement   -113.4    -743.5      --      0      
 T18     vtlb        8994394    route       -187.6    -86,189     -37.9   0         3,123   69,211  9,795       --
 T19     vtlb        a0f0e96    placement   -280.1    -3,881      --      --        --      63,276  9,091       --
 T20     vtlb        d6b1a56    GDS         -50.2     -2,495      -53.7   0         2,678   67,778  9,293       --
+T21     vtlb        101b34d    route       -57.5     -11,845     -29.2   0         1,828   66,133  9,223       --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  ======  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
@@ -93,7 +94,10 @@ B8 is the partition at the 770 ps input budget, from synthesis; its first
 try at 818c678 stopped in the route stage on congestion after the repair,
 and the stage at 94d064c routed it. Its figures are the sign-off's. T21 takes
 T20's placed database through the merged clock tree on B8's views, with
-more capacity kept back on M2 and M3 at global route.
+more capacity kept back on M2 and M3 at global route. Its timing and
+overflow are at global route (hold at FF), its cells and area after the
+tree and hold repair, and its DRC count after the route stage's three
+passes.
 
 Records of the runs that decided something:
 

@@ -195,6 +195,20 @@ Hold at SS / FF, global route      -36.7 / -33.5 ps  -24.9 / -29.2 ps
 Wire at global route               1.08 m            1.10 m
 =================================  ================  ================
 
-T21's detailed routing had not ended when this record was written; its
-first pass stood at 8,975 violations at half way, where T20's stood at
-12,686.
+The route stage's three passes of the detailed router on 8 threads read::
+
+    [INFO DRT-0199]   Number of violations = 20812.
+    [INFO DRT-0199]   Number of violations = 3198.
+    [INFO DRT-0199]   Number of violations = 1828.
+
+against T20's 22,162, 3,962 and 2,521, 27% fewer after the third. They lie
+where T20's did: 780 in the north band, 705 in the spine beside rows 0 and
+1, 153 further south in the spine and 190 elsewhere. End-of-line keep-out
+on M2 is still the largest kind (714), followed by end-of-line spacing on
+M2 (143) and metal spacing on M3 (142). Keeping capacity back on M2 and M3
+helped, but did not clear the spine's north half, so the cause there is
+the demand through the 40 um spine into the north band rather than how
+global routing shares it out between layers.
+
+T21's ECO, final stage and GDS were started after this record was written,
+and its sign-off has not run.
