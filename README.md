@@ -76,7 +76,8 @@ flat timing and skew across both levels use B7.
 Open:
 - a top built on B8 through sign-off. Run T21 takes T20's placement through
   the merged clock tree on B8's views, with more of M2 and M3 kept back at
-  global route;
+  global route, and reached detailed routing with 1,828 violations (T20
+  2,521); its ECO and sign-off have not run;
 - detailed routing that converges in the spine's north half and the north
   band;
 - hold in the shift mode between `pclk` and `clk` registers, which the ECO's
