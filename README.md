@@ -63,8 +63,10 @@ check of T14's sign-off could not pair registers that synthesis had merged
 or re-encoded (a0f0e96). Coverage is judged in CI at both levels.
 
 The top's second full `signoff run` (run T20, at the current RTL) passes 16
-checks, among them equivalence, the rtl check, crossings, IR drop (0.98%),
-the clock checks and the levels check, and leaves seven open, each with its
+checks. Equivalence, the rtl check, IR drop (0.98%), the clock checks and
+the levels check met their limits too and failed only on pending rows left
+from T14, now removed, and crossings passes with the entry of 75db73d
+(`signoff run --only crossings`). Seven checks stay open, each with its
 figure in `signoff/pending`: setup -50.2 ps at SS, hold -5.0 ps at FF and
 -53.7 ps in the shift mode; routing and DRC, where the detailed router left
 2,678 violations in the spine's north half and the north band, and LVS's
