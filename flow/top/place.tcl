@@ -76,9 +76,14 @@ set_case_analysis 0 [get_ports scan_en]
 set displacement [expr {[[[ord::get_db] findMaster vtlb_bank] getWidth] / [$block getDbUnitsPerMicron]}]
 detailed_placement -max_displacement $displacement
 
-# Setup repair at the slow corner
+# Setup repair at the slow corner, to a margin of 50 ps. T22 left placement
+# at 0.0 ps and lost 136 ps by extraction on the routed database: on its
+# worst path (lane_in.held_valid to req_xbar.req_vpn[200]) about 47 ps of
+# that is data path that routing added over the placement estimate, and the
+# rest clock skew between the tree's branches. The margin is for the first
+# part; the tree of dd1400b is for the second.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 50 -repair_tns 100
 detailed_placement -max_displacement $displacement
 optimize_mirroring
 global_connect
