@@ -17,17 +17,21 @@ estimate_parasitics -placement
 
 # Repair
 # Hold with scan enable free, so that the shift paths into the lockup
-# latches and partitions are fixed in the same pass, capped at 5% more cells
-# so that a tree gone wrong shows as a miss instead of stopping the run
-# (RSZ-0060). Setup is not repaired with the tree built: every move retimed
-# the whole design, and the first of 635 endpoints was still open after 50
+# latches and partitions are fixed in the same pass, capped so that a tree
+# gone wrong shows as a miss instead of stopping the run (RSZ-0060). Setup
+# is not repaired with the tree built: every move retimed the whole design, and the first of 635 endpoints was still open after 50
 # minutes (run T9). Its misses are the clock gates' enables, which the
 # balanced tree clocks about 130 ps ahead of their registers.
 repair_design
 detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5} message]} {
+# T22 stopped at that cap (RSZ-0060) with 3,446 buffers and 4,113 endpoints
+# found; its ECO then added 3,956 more on the routed database, and 3,366 of
+# all 7,402 stood in the north band, where the ECO's detailed routing ended
+# at 9,507 violations. The cap is 12% here, so that hold buffers are placed
+# before the route stage, which routes them from its first pass.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 12} message]} {
   puts "Hold repair stopped: $message"
 }
 set_case_analysis 0 [get_ports scan_en]
