@@ -20,8 +20,9 @@ estimate_parasitics -placement
 # latches and partitions are fixed in the same pass, capped so that a tree
 # gone wrong shows as a miss instead of stopping the run (RSZ-0060). Setup
 # is not repaired with the tree built: every move retimed the whole design,
-# and the first of 635 endpoints was still open after 50 minutes (run T9). Its misses are the clock gates' enables, which the
-# balanced tree clocks about 130 ps ahead of their registers.
+# and the first of 635 endpoints was still open after 50 minutes (run T9).
+# Its misses are the clock gates' enables, which the balanced tree clocks
+# about 130 ps ahead of their registers.
 repair_design
 detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
