@@ -1,5 +1,6 @@
-# vtlb timing ECO on the routed database: slew and hold buffers, then Vt
-# swaps for setup. With nothing violated the database passes through unchanged.
+# vtlb timing ECO on the routed database: slew buffers, setup by sizing,
+# hold buffers, then Vt swaps for setup. With nothing violated the database
+# passes through unchanged.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/corners.tcl
 source [file dirname [info script]]/../common/eco.tcl
@@ -109,13 +110,7 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   write_stage $top_dir 5_3_eco
   exit
 }
-if {$hold >= 0 && $electrical == 0} {
-  write_stage $top_dir 5_3_eco
-  apply_setup_swaps
-  exit
-}
-
-# Slew, capacitance and hold repair
+# Slew, capacitance, setup and hold repair
 # Placed cells are locked before the repair, which legalizes the whole
 # design once it has inserted buffers. Unlocked, that moved 70,707 cells and
 # cost 51,134 nets their wires (run T14). Only the nets on new cells lose
@@ -128,6 +123,19 @@ set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental
 if {$electrical > 0} {
   repair_design
+}
+# Setup by sizing and Vt swaps, without new buffers, ahead of hold repair so
+# that hold is repaired on the final sizes. On T22's routed database this
+# took setup from -136.1 to -59.8 ps at SS in 19 s (9 cells resized), and
+# then stopped with RSZ-0074 on a net of four pins within 1 um, whose global
+# route it could not rebuild; the stop is caught and the sizes made so far
+# stay. Hold repair after it inserted 71 buffers, and setup ended at
+# -61.8 ps (trial on T22's database in the functional mode).
+if {$setup < 0} {
+  if {[catch {repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -repair_tns 100} message]} {
+    puts "Setup repair stopped: $message"
+  }
+  puts "After setup repair by sizing: [format_slacks [corner_slacks]]"
 }
 # Hold is repaired to a margin of 10 ps: T20's ECO repaired to 2 ps, and
 # sign-off then read -5.0 ps at FF on the paths from hart_inv_asid. On T21's
