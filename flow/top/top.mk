@@ -34,9 +34,15 @@ top-pdn: $(TOP_OUT)/3_pdn.odb
 top-place: $(TOP_OUT)/4_place.odb top-check
 
 # Synthesis
-$(TOP_OUT)/1_synth.v: $(TOP_BANK_VIEWS) $(call content,top_synth,$(TOP_RTL) $(TOP_FUNC_SDC) flow/top/config.mk,$(ASAP7_DONT_USE))
+# The top maps to the platform's xp cells too, which carry most of ASAP7's
+# AOI and OAI gates: barred, as the stages after synthesis keep them, the
+# netlist had 52,104 logic cells against the specification's 51,000 (T22);
+# with them, a trial at the same RTL had 49,163. The hold buffers (HB) stay
+# out, or the mapper takes HB1xp67 for its buffers (4,826 in that trial).
+TOP_SYNTH_DONT_USE := *x1p*_ASAP7* HB*_ASAP7* SDF* ICG* DFFHQx4_*
+$(TOP_OUT)/1_synth.v: $(TOP_BANK_VIEWS) $(call content,top_synth,$(TOP_RTL) $(TOP_FUNC_SDC) flow/top/config.mk,$(TOP_SYNTH_DONT_USE))
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_ORFS) \
-	  BANK_VIEWS=$(abspath $(BANK_VIEWS)) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' \
+	  BANK_VIEWS=$(abspath $(BANK_VIEWS)) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' \
 	  $(TOP_ORFS_RESULTS)/1_2_yosys.v
 	mkdir -p $(TOP_OUT)/reports
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
