@@ -238,6 +238,17 @@ The other own checks on T22's final databases pass: SLVT 10.0% at the top
 and 16.7% in B8 (limit 32%), B8's utilization 52.6% with channels of
 8.04 um between the partitions, and the top's six chains of 6,311 to 6,652
 flops (5.4% apart) as the scan script traces them. The SDCs set no clock
-transition limit, so the clock-slew script has nothing to measure. The
-scan shift simulation through the six chains on the final netlist was
-still running when this record was written.
+transition limit, so the clock-slew script has nothing to measure.
+
+The scan shift simulation through the six chains of T22's final netlist
+(``make scan-shift-top``: Icarus, both levels' final netlists, 1 h 31 min)
+passes::
+
+    SCAN_SHIFT chain 0: length 6513, 203 bits checked after 6513 cycles, 0 errors
+    SCAN_SHIFT chain 1: length 6311, 405 bits checked after 6311 cycles, 0 errors
+    SCAN_SHIFT chain 2: length 6381, 335 bits checked after 6381 cycles, 0 errors
+    SCAN_SHIFT chain 3: length 6652, 64 bits checked after 6652 cycles, 0 errors
+    SCAN_SHIFT chain 4: length 6362, 354 bits checked after 6362 cycles, 0 errors
+    SCAN_SHIFT chain 5: length 6597, 119 bits checked after 6597 cycles, 0 errors
+    SCAN_SHIFT SIMULATION PASS
+    SCAN_SHIFT PASS: 6 chains of vtlb shift

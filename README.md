@@ -44,7 +44,7 @@ estimate until routing and extraction.
 | Partition utilization | 54% | 52.6% in the 124.992 um outline (own check on the final database); 54% gives 121.728 um | B8 |
 | Channels between partitions | at most 12 um | 8.04 um | T7 |
 | Scan chains, partition | 8, within 10%, lockup latches between clock branches | 8 of 463 or 464 flops, 36 lockup latches | B7 |
-| Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,361 to 6,655 flops, through all 64 partition chains; shift passes on the final netlist (own check) | T20 |
+| Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,311 to 6,652 flops (5.4% apart), through all 64 partition chains; shift passes through every chain on the final netlist (own check, 6,311 to 6,652 cycles) | T22 |
 | Skew across both levels | at most 100 ps | 97.2 ps at SS and 83.5 ps at FF, flat across both levels on the routed top in both modes (own script; T20 121.9 ps). Clock latency misses its budget: registers 500.5 to 597.7 ps against 360 +/- 30 ps, partition clk pins 309.7 to 362.3 ps against 180 +/- 10 | T22 |
 | Static IR drop | 2.0% top, 1.0% partition | partition passes (B8); top 0.98% on VDD and 0.93% on VSS (sign-off), with 2 um M8 and M9 straps on a 6 um pitch fed under 16 um bump pads; T14 4.59% | B8, T20 |
 | Full sign-off at either level | SIGNOFF PASS | partition: SIGNOFF PASS, 27 checks (setup +5.1 ps, hold +6.2 ps, 10.5 mW). Top, T22: SIGNOFF OPEN, 22 checks passed, among them equivalence, crossings, clocks, levels, IR drop and power; seven open with their figures in `signoff/pending` (slack, routing, drc, lvs, electrical, size, macros). T20: 16 passed, seven failed | B8, 94d064c; T22, 5473723; T20, d6b1a56 |
