@@ -405,14 +405,25 @@ proc pad_subtree {net applied memo_name deficits cell step added_name} {
   upvar $memo_name memo
   upvar $added_name added
   set by_count {}
-  foreach load [clock_loads $net] {
+  set loads [clock_loads $net]
+  set branches 0
+  foreach load $loads {
+    if {[lindex $load 1] ne ""} { incr branches }
+  }
+  foreach load $loads {
     lassign $load iterm child
     if {$child ne ""} {
       if {![dict exists $memo $child]} continue
       set room [expr {[dict get $memo $child] - $applied}]
-    } else {
-      # registers on this net are padded with their neighbours only
+    } elseif {$branches == 0 || ![dict exists $deficits $iterm] || [[[$iterm getInst] getMaster] isBlock]} {
+      # registers on a leaf net are padded with their neighbours, from
+      # above, and the partitions' pins are hung later
       continue
+    } else {
+      # A register on a net that also drives tree buffers gets a chain of
+      # its own: T24's tree left one register of the response crossbar on
+      # an upper net of the H-tree, 104 ps ahead of the registers' mean
+      set room [expr {[dict get $deficits $iterm] - $applied}]
     }
     if {$room == inf} continue
     set count [expr {int(floor($room / $step))}]
@@ -425,7 +436,9 @@ proc pad_subtree {net applied memo_name deficits cell step added_name} {
       if {$count > 0} {
         lappend added {*}[pad_loads $net [list [lindex $load 0]] $cell $count clock_pad]
       }
-      pad_subtree [lindex $load 1] [expr {$applied + $count * $step}] memo $deficits $cell $step added
+      if {[lindex $load 1] ne ""} {
+        pad_subtree [lindex $load 1] [expr {$applied + $count * $step}] memo $deficits $cell $step added
+      }
     }
   }
 }
