@@ -97,9 +97,14 @@ top-early: $(TOP_OUT)/4_place.odb
 TOP_BE_TCL := $(TOP_TCL) flow/common/corners.tcl
 TOP_CORNER_VIEWS := $(BANK_FINAL_VIEWS)/vtlb_bank_slow.lib $(BANK_FINAL_VIEWS)/vtlb_bank_fast.lib $(BANK_FINAL_VIEWS)/vtlb_bank.lef
 
-# The partition's views are built ahead of the stages that read them (order
-# only, so that their dates alone rebuild nothing). Without this, T22's
-# 'make top-route' went on with B8's abstract from before 57980c2.
+# The partition's views are built ahead of the stages that read them, and a
+# view newer than a stage's result rebuilds it. They are plain prerequisites
+# and stay out of the content stamps: a stamp is computed when make reads
+# the rules, before the view is rebuilt, so T23's 'make top-route' stamped
+# the tree stage with the old abstract while the stage read the new one, and
+# the next make ran the tree, repair and routing again for nothing. Without
+# any prerequisite, T22's 'make top-route' went on with B8's abstract from
+# before 57980c2.
 
 .PHONY: top-cts top-route top-eco top-final top-signoff
 top-cts: $(TOP_OUT)/5_1_cts.odb
@@ -107,10 +112,10 @@ top-route: $(TOP_OUT)/5_2_route.odb
 top-eco: $(TOP_OUT)/5_3_eco.odb
 top-final: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds
 
-$(TOP_OUT)/5_1_cts_tree.odb: $(TOP_OUT)/4_place.odb $(call content,top_cts_tree,flow/top/cts_tree.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_BE_TCL) $(TOP_FUNC_SDC) $(TOP_CORNER_VIEWS)) | $(TOP_CORNER_VIEWS)
+$(TOP_OUT)/5_1_cts_tree.odb: $(TOP_OUT)/4_place.odb $(call content,top_cts_tree,flow/top/cts_tree.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_BE_TCL) $(TOP_FUNC_SDC)) $(TOP_CORNER_VIEWS)
 	$(TOP_OPENROAD) flow/top/cts_tree.tcl 2>&1 | tee $(TOP_OUT)/logs/5_1_cts_tree.log
 
-$(TOP_OUT)/5_1_cts.odb: $(TOP_OUT)/5_1_cts_tree.odb $(call content,top_cts,flow/top/cts.tcl flow/common/clock.tcl $(TOP_BE_TCL) $(TOP_FUNC_SDC) $(TOP_CORNER_VIEWS),$(BANK_CHAIN_LENGTH)) | $(TOP_CORNER_VIEWS)
+$(TOP_OUT)/5_1_cts.odb: $(TOP_OUT)/5_1_cts_tree.odb $(call content,top_cts,flow/top/cts.tcl flow/common/clock.tcl $(TOP_BE_TCL) $(TOP_FUNC_SDC),$(BANK_CHAIN_LENGTH)) $(TOP_CORNER_VIEWS)
 	$(TOP_OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_OUT)/logs/5_1_cts.log
 
 $(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_1_cts.odb $(call content,top_route,flow/top/route.tcl $(TOP_BE_TCL) $(TOP_FUNC_SDC))
@@ -118,7 +123,7 @@ $(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_1_cts.odb $(call content,top_route,flow/t
 
 # The ECO reads parasitics extracted in a session of their own, since
 # extraction drops the router's patches from the database in memory.
-$(TOP_OUT)/5_3_eco.odb: $(TOP_OUT)/5_2_route.odb $(call content,top_eco,flow/top/eco.tcl flow/bank/parasitics.tcl flow/common/eco.tcl flow/common/apply_swaps.tcl $(TOP_BE_TCL) $(TOP_FUNC_SDC) constraints/vtlb.shift.sdc $(TOP_CORNER_VIEWS)) | $(TOP_CORNER_VIEWS)
+$(TOP_OUT)/5_3_eco.odb: $(TOP_OUT)/5_2_route.odb $(call content,top_eco,flow/top/eco.tcl flow/bank/parasitics.tcl flow/common/eco.tcl flow/common/apply_swaps.tcl $(TOP_BE_TCL) $(TOP_FUNC_SDC) constraints/vtlb.shift.sdc) $(TOP_CORNER_VIEWS)
 	set -o pipefail; mkdir -p $(TOP_SCRATCH); $(TOP_ENV) PARASITICS_DB=$< PARASITICS_PREFIX=$(TOP_SCRATCH)/5_2_route_ \
 	  openroad -no_init -exit -threads $(TOP_THREADS) flow/bank/parasitics.tcl 2>&1 | tee $(TOP_OUT)/logs/5_2_route_rcx.log
 	$(TOP_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_OUT)/logs/5_3_eco.log
