@@ -40,6 +40,8 @@ T19     vtlb        a0f0e96    placement   -280.1    -3,881      --      --     
 T20     vtlb        d6b1a56    GDS         -50.2     -2,495      -53.7   0         2,678   67,778  9,293       --
 T21     vtlb        101b34d    route       -57.5     -11,845     -29.2   0         1,828   66,133  9,223       --
 T22     vtlb        5473723    GDS         -133.9    -7,481      -14.3   0         9,701   70,130  9,510       --
+T23     vtlb        8b5ac0f    GDS         +0.3      0           -4.1    0         5       72,746  9,827       --
+T24     vtlb        2b4994f    tree        -33.6     -33.8       +5.5    --        --      68,641  8,653       --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  ======  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
@@ -103,6 +105,17 @@ passes. T22 is the top from synthesis on B8 at 2d47456, with its ECO at
 modes and corners), its DRC count the router's after the ECO (the route
 stage had left 56), and its cells and area after the ECO.
 
+T23 is the top from placement on T22's netlist at 8b5ac0f, with setup
+repaired to a 50 ps margin at placement, the SLVT tree, hold repaired at
+the tree stage up to 12% more cells, and setup sizing in the ECO. Its
+timing is the sign-off's: setup at SS on the worst register (the five
+scan lockup latches borrow, at 0.0 ps), and the worst hold of both modes
+and corners (at FF). Its DRC count is the router's after the ECO (the
+route stage also left 5), its cells and area after the ECO. T24 is the top
+synthesized on the xp cells, through the tree stage on 3 threads beside
+T23: timing after the tree's repair with placement parasitics (hold at FF),
+cells and area after that repair.
+
 Records of the runs that decided something:
 
 - `B1 and B2: first synthesis and the queue depth <b1_b2_queue_depth.rst>`_
@@ -118,3 +131,4 @@ Records of the runs that decided something:
 - `T18 to T20: the 48 um north band routed, and the top placed within target <t18_t20.rst>`_
 - `T20 signed off, B8 at the new port budget, and T21's clock tree <t20_b8_t21.rst>`_
 - `T21 read again, and T22: the top from synthesis on B8 <t21_t22.rst>`_
+- `T23: the top with margin at placement, and T24: the top on xp cells <t23_t24.rst>`_

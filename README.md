@@ -9,9 +9,9 @@ the walk sharer, the walk cache, the fault and invalidation logic and the APB
 registers, and eight instances of one hardened bank partition `vtlb_bank`
 hold the translations, each in two `fakeram7_64x256` macros.
 
-<img src="runs/t22_final.png" width="200" alt="The routed top level"> <img src="runs/vtlb_bank_place.png" width="240" alt="The placed bank partition">
+<img src="runs/t23_final.png" width="200" alt="The routed top level"> <img src="runs/vtlb_bank_place.png" width="240" alt="The placed bank partition">
 
-The routed top level (run T22, with the top's own M7 in blue) and the placed
+The routed top level (run T23, with the top's own M7 in blue) and the placed
 bank partition (run B5), from [runs/](runs/README.rst). At the top, the
 eight partitions stand in four rows either side of the spine, their SRAMs
 (hatched) on the outer edges, with the north and south bands and the
@@ -35,20 +35,20 @@ estimate until routing and extraction.
 | Partition setup at SS, placed | WNS no worse than -50 ps | +2.6 ps | B5, e3bad6b |
 | Partition setup and hold at SS and FF, routed and extracted | 0 ps | +5.1 ps setup, +6.2 ps hold (sign-off) at the 770 ps input budget; B7 +7.7 ps and +3.5 ps | B8, 94d064c; B7, 6564a3d |
 | Top setup at SS, placed | WNS no worse than -50 ps | -7.5 ps, TNS -8.1 ps on B7's abstract | T10 |
-| Top setup at SS, after the clock tree | 0 ps | -116.0 ps after hold repair (placement parasitics); -240.0 ps at global route. With the 48 um north band: -222.4 ps, -187.6 ps at global route. T22: -68.1 ps after repair, -104.2 ps at global route | T14, 5c91b55 and 1e1e197; T16, 1d433a7; T22, 2d47456 |
-| Top setup and hold, routed and extracted | 0 ps | T22 (from synthesis on B8): setup -133.9 ps at SS (337 endpoints), hold -14.3 ps at SS and -13.6 ps at FF in both modes (sign-off, after the ECO over both modes). T20: setup -50.2 ps, hold -5.0 ps, shift-mode hold -53.7 ps | T22, 5473723; T20, d6b1a56 |
-| Top setup at SS, placed, frozen RTL | WNS no worse than -50 ps | 0.0 ps, 63,022 cells (T14); 0.0 ps, 60,474 cells, with the pins pulling their registers (T20) | T14, 5c91b55; T20, 152fe30 |
+| Top setup at SS, after the clock tree | 0 ps | T23: met after repair (7,021 hold buffers, hold +9.1 ps), -30.2 ps at global route. T22: -68.1 ps after repair, -104.2 ps at global route. T14: -116.0 ps after hold repair (placement parasitics); -240.0 ps at global route | T23, 8b5ac0f; T22, 2d47456; T14, 5c91b55 |
+| Top setup and hold, routed and extracted | 0 ps | T23: setup met at SS, TT and FF in both modes; hold -4.1 ps at FF in both modes on 2 endpoints, SS and TT met (sign-off, after the ECO with setup sizing and hold repair over both modes). T22: setup -133.9 ps at SS (337 endpoints), hold -14.3 ps | T23, 8b5ac0f; T22, 5473723 |
+| Top setup at SS, placed, frozen RTL | WNS no worse than -50 ps | T23: met, the worst register +53.3 ps with repair to a 50 ps margin (the five lockup latches borrow, and read 0.0 ps), 60,570 cells; T24 (xp cells): +48.9 ps, 59,714 cells. T20: 0.0 ps, 60,474 cells | T23, e5b90c6; T24, 2b4994f; T20, 152fe30 |
 | Partition cells | about 24,000 | 20,808 at `QUEUE_DEPTH` 24, the largest allowed | B2, 1e5b95c |
-| Top cells without the partitions | about 17,000 | 54,331 with the eight banks; about 48,700 logic cells | T1 |
-| SLVT share | at most 32% per level | partition 16.7%, top 10.0% (own check on the final databases) | B8, T22 |
+| Top cells without the partitions | about 17,000 | 52,104 logic cells, buffers and ties aside, against the size check's 51,000 (T22 and T23); 49,197 with synthesis on the xp cells (T24, not yet signed off). T1: 54,331 with the eight banks, about 48,700 logic cells | T23, T24 (2b4994f), T1 |
+| SLVT share | at most 32% per level | partition 16.7%, top 12.6% (own check on the final databases) | B8, T23 |
 | Partition utilization | 54% | 52.6% in the 124.992 um outline (own check on the final database); 54% gives 121.728 um | B8 |
 | Channels between partitions | at most 12 um | 8.04 um | T7 |
 | Scan chains, partition | 8, within 10%, lockup latches between clock branches | 8 of 463 or 464 flops, 36 lockup latches | B7 |
 | Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,311 to 6,652 flops (5.4% apart), through all 64 partition chains; shift passes through every chain on the final netlist (own check, 6,311 to 6,652 cycles) | T22 |
-| Skew across both levels | at most 100 ps | 97.2 ps at SS and 83.5 ps at FF, flat across both levels on the routed top in both modes (own script; T20 121.9 ps). Clock latency misses its budget: registers 500.5 to 597.7 ps against 360 +/- 30 ps, partition clk pins 309.7 to 362.3 ps against 180 +/- 10 | T22 |
+| Skew across both levels | at most 100 ps | 92.1 ps at SS in both modes; 101.1 ps at FF, a miss by 1.1 ps (flat across both levels on the routed top, own script; T22 97.2 and 83.5 ps). Clock latency misses its budget, by less than before: registers 379.5 to 471.6 ps against 360 +/- 30 ps, partition clk pins 187.3 to 212.8 ps against 180 +/- 10 | T23 |
 | Static IR drop | 2.0% top, 1.0% partition | partition passes (B8); top 0.98% on VDD and 0.93% on VSS (sign-off), with 2 um M8 and M9 straps on a 6 um pitch fed under 16 um bump pads; T14 4.59% | B8, T20 |
-| Full sign-off at either level | SIGNOFF PASS | partition: SIGNOFF PASS, 27 checks (setup +5.1 ps, hold +6.2 ps, 10.5 mW). Top, T22: SIGNOFF OPEN, 22 checks passed, among them equivalence, crossings, clocks, levels, IR drop and power; seven open with their figures in `signoff/pending` (slack, routing, drc, lvs, electrical, size, macros). T20: 16 passed, seven failed | B8, 94d064c; T22, 5473723; T20, d6b1a56 |
-| CI (`make check` in an empty clone) | passes | `.ci/run` passed at 7cfb6c5 with an empty HOME (33 minutes with 4 cores, beside a routing run) | 7cfb6c5 |
+| Full sign-off at either level | SIGNOFF PASS | partition: SIGNOFF PASS, 27 checks (setup +5.1 ps, hold +6.2 ps, 10.5 mW). Top, T23: SIGNOFF FAIL, 21 checks passed; open with their figures in `signoff/pending`: slack (hold -4.1 ps at FF; setup met), routing (6), drc (7 markers), lvs (1 short), electrical (9), size; failed: macros (passes, its pending row removed after the run) and clocks (one pin over the slew limit, listed after the run). T22: SIGNOFF OPEN, 22 passed | B8, 94d064c; T23, 8b5ac0f; T22, 5473723 |
+| CI (`make check` in an empty clone) | passes | `.ci/run` passed at 5483d00 with an empty HOME (51 minutes with 2 cores, beside the top's ECO) | 5483d00 |
 
 ## Status
 
@@ -62,33 +62,41 @@ RTL is frozen at c5ed094 and has changed once since, for a report: the rtl
 check of T14's sign-off could not pair registers that synthesis had merged
 or re-encoded (a0f0e96). Coverage is judged in CI at both levels.
 
-The top's third full `signoff run` is run T22's, the top built from
-synthesis on B8 with the ECO that repairs hold in both modes. It ends
-SIGNOFF OPEN: 22 checks pass, and every item that fails is in
-`signoff/pending` with its figure: setup -133.9 ps at SS
-(337 endpoints), hold -14.3 ps at SS and -13.6 ps at FF; routing, DRC and
-LVS (109 shorts), which follow from the ECO's detailed routing (9,701
-violations at its end, 9,507 of them in the north band among the hold
-buffers of the north ports) and from 12 APB pins placed on an M6 supply
-pair; 26 slew misses at SS; 52,104 cells against 51,000; and the
-partition's abstract, which the partial make of T22 left at B8's version
-from before 57980c2. T20's shift-mode hold misses and its tie net are gone.
-The route stage itself ended at 56 violations after seven passes.
+The top's fourth full `signoff run` is run T23's: the top placed on T22's
+netlist with setup repaired to a 50 ps margin, the SLVT tree, hold repaired
+before routing, the floorplan that spreads the north pins and keeps the APB
+pins off the M6 supply pair, and an ECO that sizes cells for setup ahead of
+its hold repair. Setup is met at SS, TT and FF in both modes for the first
+time (T22: -133.9 ps on 337 endpoints), and hold misses by 4.1 ps at FF on
+2 endpoints. The route stage and the ECO's routing each ended at 5
+violations, all at two partition edges (T22: 9,701 after its ECO), and
+sign-off finds 6 routing violations and 1 LVS short there (T22: 4,635 and
+109), 7 DRC markers of one rule on the keep-out's edge (T22: 627), and 9
+slew misses at SS (T22: 26). The run's verdict is SIGNOFF FAIL (21 checks
+passed): every open item is in `signoff/pending`, and two checks failed
+outright. The partition's abstract now passes the macro check, whose
+pending row the run asked to remove (removed after the run). One clock pin
+breaks the clock-slew limit at TT, a register at the die's west edge fed
+from the spine without a repeater (listed after the run). With those two
+rows as they now stand the verdict would be SIGNOFF OPEN; that has not
+been run.
 
 Open:
-- setup at the top. T22's worst paths run from the lane inputs into the
-  request crossbar with about 990 ps of data path and a launch clock 51 ps
-  late, and the walk cache holds 252 of the 337 failing endpoints;
-- the clock latency. A tree of SLVT f-buffers (dd1400b) brought T21's
-  placement from 503 to 389 ps at the registers and the partition pins to
-  180 to 199 ps, before repair and routing; no build carries it yet;
-- the north band. The ECO's hold buffers for the north inputs crowd it, and
-  its pins sat on consecutive tracks; the floorplan of 7aa499b spreads them,
-  keeps the APB pins off the M6 supply pair and puts the rail-stack pads on
-  the tracks, and the ECO now routes six rounds; not yet built;
-- the top's cell count (52,104 against 51,000);
-- hold across the hierarchy: flat timing on T22 reads -24.1 ps at SS and
-  -23.6 ps at FF, about 10 ps worse than the top's own sign-off.
+- the size check: T23 carries T22's netlist (52,104 cells against 51,000).
+  Synthesis on the xp cells (2b4994f) gives 49,197; T24 takes it through
+  the tree stage, where one clock gate's enable misses setup by 33.6 ps
+  (the ECO's sizing is the repair for it); not yet routed;
+- hold: -4.1 ps at FF in the top's sign-off, and -26.2 ps flat at FF;
+- the partition edges: the short at `u_bank2`'s pin `req_vpn[62]` and the
+  spacing at `u_bank0`, which the route stage leaves, and the V7 vias on
+  the keep-out's edge;
+- the clock pin of `u_apb_regs.pwdata_q[20]` (96.6 ps of slew at TT);
+- skew across both levels at FF: 101.1 ps against 100, since the
+  partitions' pins hang about 37 ps early for the fast corner (92.1 ps at
+  SS);
+- the clock latency budgets (partition pins 187.3 to 212.8 ps against
+  180 +/- 10, registers 379.5 to 471.6 ps against 360 +/- 30), nearer than
+  T22's but not met.
 
 `signoff` is the project's sign-off command; the project's own scripts in
 `scripts/` cover only what it does not measure (scan shift, four-state reset
