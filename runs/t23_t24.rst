@@ -190,4 +190,18 @@ hold at SS and 2.9 ps of output hold at FF. 53 drivers carry no
 parasitics (T22: 71), which flat timing and skew count as a miss. SLVT is
 12.6% at the top and 16.7% in B8, B8's utilization 52.6%, the channels
 8.04 um, the SRAMs 2.82 mW each, and the partition's eight chains shift
-(463 and 464 cycles). Every check failed on its bad input.
+(463 and 464 cycles). Every check failed on its bad input. The make ended
+with status 2, from flat-timing and flat-skew, whose misses are listed.
+
+The scan shift simulation through the top's six chains on T23's final
+netlist (Icarus, both levels' final netlists, 1 h 43 min beside the
+sign-off) passes::
+
+    SCAN_SHIFT chain 0: length 6508, 213 bits checked after 6508 cycles, 0 errors
+    SCAN_SHIFT chain 1: length 6287, 434 bits checked after 6287 cycles, 0 errors
+    SCAN_SHIFT chain 2: length 6410, 311 bits checked after 6410 cycles, 0 errors
+    SCAN_SHIFT chain 3: length 6657, 64 bits checked after 6657 cycles, 0 errors
+    SCAN_SHIFT chain 4: length 6359, 362 bits checked after 6359 cycles, 0 errors
+    SCAN_SHIFT chain 5: length 6595, 126 bits checked after 6595 cycles, 0 errors
+    SCAN_SHIFT SIMULATION PASS
+    SCAN_SHIFT PASS: 6 chains of vtlb shift

@@ -44,7 +44,7 @@ estimate until routing and extraction.
 | Partition utilization | 54% | 52.6% in the 124.992 um outline (own check on the final database); 54% gives 121.728 um | B8 |
 | Channels between partitions | at most 12 um | 8.04 um | T7 |
 | Scan chains, partition | 8, within 10%, lockup latches between clock branches | 8 of 463 or 464 flops, 36 lockup latches | B7 |
-| Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,311 to 6,652 flops (5.4% apart), through all 64 partition chains; shift passes through every chain on the final netlist (own check, 6,311 to 6,652 cycles) | T22 |
+| Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,287 to 6,657 flops (5.9% apart), through all 64 partition chains; shift passes through every chain on the final netlist (own check, 6,287 to 6,657 cycles; T22 the same) | T23, T22 |
 | Skew across both levels | at most 100 ps | 92.1 ps at SS in both modes; 101.1 ps at FF, a miss by 1.1 ps (flat across both levels on the routed top, own script; T22 97.2 and 83.5 ps). Clock latency misses its budget, by less than before: registers 379.5 to 471.6 ps against 360 +/- 30 ps, partition clk pins 187.3 to 212.8 ps against 180 +/- 10 | T23 |
 | Static IR drop | 2.0% top, 1.0% partition | partition passes (B8); top 0.98% on VDD and 0.93% on VSS (sign-off), with 2 um M8 and M9 straps on a 6 um pitch fed under 16 um bump pads; T14 4.59% | B8, T20 |
 | Full sign-off at either level | SIGNOFF PASS | partition: SIGNOFF PASS, 27 checks (setup +5.1 ps, hold +6.2 ps, 10.5 mW). Top, T23: SIGNOFF FAIL, 21 checks passed; open with their figures in `signoff/pending`: slack (hold -4.1 ps at FF; setup met), routing (6), drc (7 markers), lvs (1 short), electrical (9), size; failed: macros (passes, its pending row removed after the run) and clocks (one pin over the slew limit, listed after the run). T22: SIGNOFF OPEN, 22 passed | B8, 94d064c; T23, 8b5ac0f; T22, 5473723 |
