@@ -29,3 +29,9 @@ top_supply_layer = "M6"
 
 [power]
 corner = "SS"
+
+# outline at RTL freeze: 54% utilization on the routed partition gives
+# 121.728 x 100.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 12226.4
