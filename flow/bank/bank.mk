@@ -6,10 +6,11 @@ BANK_ORFS := $(BANK_SCRATCH)/orfs
 BANK_ORFS_RESULTS := $(BANK_ORFS)/results/asap7/vtlb_bank/base
 BANK_ORFS_REPORTS := $(BANK_ORFS)/reports/asap7/vtlb_bank/base
 
-# Outline width in um, from the routed partition of run B6: 3468 um2 of
-# cells and 3112 um2 of SRAMs at 54% of a 99.36 um tall core give 122.64 um,
-# plus the 1.08 um margins, rounded up to the 0.192 um grid.
-BANK_WIDTH ?= 124.992
+# Outline width in um, set at RTL freeze from the routed partition of run
+# B8: 3,300.8 um2 of cells and 3,112.2 um2 of SRAMs at 54% of a 99.36 um
+# tall core give 119.52 um, plus the 1.08 um margins, rounded up to the
+# 0.192 um grid.
+BANK_WIDTH ?= 121.728
 
 # No asynchronous flops in the bank: rst_n arrives synchronized, and scan
 # flops have no asynchronous reset.
