@@ -40,6 +40,49 @@ add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
+# Vias outside their straps
+# Where an M7 strap stops at the keep-out, pdngen still joins it to the M8
+# strap that it overlaps by 20 nm, with a cut that sticks out of both (DRC
+# V7.AUX.1, run T23). From M7 up, a via whose box is not inside a wire of
+# its net on each of its layers is removed.
+proc inside_wire {wires layer box} {
+  foreach wire $wires {
+    if {[$wire getTechLayer] ne $layer} continue
+    if {[$wire xMin] <= [$box xMin] && [$wire yMin] <= [$box yMin] &&
+        [$wire xMax] >= [$box xMax] && [$wire yMax] >= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set dropped 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    set wires {}
+    set vias {}
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        lappend vias $wire
+      } else {
+        lappend wires $wire
+      }
+    }
+    foreach via $vias {
+      set definition [$via getBlockVia]
+      if {$definition eq "NULL"} {
+        set definition [$via getTechVia]
+      }
+      if {[[$definition getBottomLayer] getRoutingLevel] < 7} continue
+      if {![inside_wire $wires [$definition getBottomLayer] $via] ||
+          ![inside_wire $wires [$definition getTopLayer] $via]} {
+        odb::dbSBox_destroy $via
+        incr dropped
+      }
+    }
+  }
+}
+puts "Supply vias outside their straps: $dropped removed"
+
 # No supply wire may enter the monitor keep-out on M1 to M7
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
