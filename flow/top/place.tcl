@@ -41,6 +41,37 @@ set density [expr {min(0.9, $cell_area / $free_area + 0.10)}]
 puts [format "Placement density %.2f" $density]
 global_placement -density $density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
+# APB unit together
+# The placer pulls an APB port register towards its pin on the west edge,
+# and in T23 one stood there, 135 um from the rest of the unit in the south
+# band, clocked over unbuffered wire (96.6 ps of slew at TT). The unit
+# spreads about 120 um along the band, so a cell of u_apb_regs more than
+# 100 um from the unit's median goes to the median. The pclk tree stays
+# compact, and repair buffers the data wire from the pin instead.
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+set apb_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_apb_regs.* [$inst getName]]} {
+    lappend apb_cells $inst
+  }
+}
+set apb_x [median [lmap inst $apb_cells {lindex [$inst getLocation] 0}]]
+set apb_y [median [lmap inst $apb_cells {lindex [$inst getLocation] 1}]]
+set apb_reach [expr {100 * [$block getDbUnitsPerMicron]}]
+set apb_moved 0
+foreach inst $apb_cells {
+  lassign [$inst getLocation] x y
+  if {abs($x - $apb_x) + abs($y - $apb_y) > $apb_reach} {
+    $inst setLocation $apb_x $apb_y
+    incr apb_moved
+  }
+}
+puts [format "APB unit: %d cells, median at (%.1f, %.1f) um, %d moved to it" [llength $apb_cells] \
+  [expr {$apb_x / double([$block getDbUnitsPerMicron])}] [expr {$apb_y / double([$block getDbUnitsPerMicron])}] $apb_moved]
+
 # A tie cell beside each load
 # Synthesis leaves one tie cell for each constant. One TIEHI drove both reset
 # synchronizers and the eight partitions' fill_cause[0] across the die, with
