@@ -1,6 +1,6 @@
-# vtlb timing ECO on the routed database: slew buffers, setup by sizing,
-# hold buffers, then Vt swaps for setup. With nothing violated the database
-# passes through unchanged.
+# vtlb timing ECO round on a routed database: slew buffers, setup by
+# sizing, hold buffers, then Vt swaps for setup. With nothing violated the
+# database passes through unchanged.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/corners.tcl
 source [file dirname [info script]]/../common/eco.tcl
@@ -34,7 +34,16 @@ proc corner_liberty_files {corner} {
   return $files
 }
 
-read_db $top_dir/5_2_route.odb
+# Rounds
+# Each round times the database before it with parasitics extracted from
+# it, at both corners in both modes, as sign-off does. The first round
+# works on the routed database and the second on the first's result, whose
+# extracted slacks the second's report gives. T23's one round reported its
+# result from global-route estimates, -21 ps of hold where sign-off read
+# -4.1 ps, and left 9 slew misses on wires that it had routed itself.
+set eco_from $::env(ECO_FROM)
+set eco_stage $::env(ECO_STAGE)
+read_db $top_dir/$eco_from.odb
 set_mode func
 read_top_corners
 set_mode shift
@@ -68,18 +77,18 @@ set block [ord::get_db_block]
 # built, each of its moves retimes the whole design (run T9).
 proc apply_setup_swaps {} {
   set swaps [setup_vt_swaps 3000]
-  set list [open $::env(TOP_SCRATCH)/5_3_eco.swaps w]
+  set list [open $::env(TOP_SCRATCH)/$::eco_stage.swaps w]
   puts $list $swaps
   close $list
   puts "Vt swaps for setup: [expr {[llength $swaps] / 2}] cells"
-  exec env SWAP_IN=$::top_dir/5_3_eco.odb SWAP_LIST=$::env(TOP_SCRATCH)/5_3_eco.swaps SWAP_OUT=$::top_dir/5_3_eco.odb \
+  exec env SWAP_IN=$::top_dir/$::eco_stage.odb SWAP_LIST=$::env(TOP_SCRATCH)/$::eco_stage.swaps SWAP_OUT=$::top_dir/$::eco_stage.odb \
     openroad -no_init -exit flow/common/apply_swaps.tcl >@ stdout 2>@ stderr
 }
 
 # Extracted parasitics
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(TOP_SCRATCH)/5_2_route_$corner.spef
-  read_spef -corner shift_$corner $::env(TOP_SCRATCH)/5_2_route_$corner.spef
+  read_spef -corner $corner $::env(TOP_SCRATCH)/${eco_from}_$corner.spef
+  read_spef -corner shift_$corner $::env(TOP_SCRATCH)/${eco_from}_$corner.spef
 }
 
 proc shift_slacks {} {
@@ -92,8 +101,8 @@ proc shift_slacks {} {
   return [join $lines \n]
 }
 
-set report [open $top_dir/reports/5_3_eco.slack w]
-puts $report "Routed, extracted:\n[format_slacks [corner_slacks]]\n[shift_slacks]"
+set report [open $top_dir/reports/$eco_stage.slack w]
+puts $report "$eco_from, extracted:\n[format_slacks [corner_slacks]]\n[shift_slacks]"
 close $report
 
 # Violations, hold with scan enable free in the functional mode, and in the
@@ -107,7 +116,7 @@ puts [format "Worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew and c
 
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   puts "Setup and hold are met: the routed database is kept as it is"
-  write_stage $top_dir 5_3_eco
+  write_stage $top_dir $eco_stage
   exit
 }
 # Slew, capacitance, setup and hold repair
@@ -170,18 +179,18 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # in its third pass, and its four passes after that ended at 9,701
 # violations, 9,507 of them in the north band among the hold buffers of
 # the north ports.
-eco_detailed_route $top_dir/reports/5_3_eco_drc.rpt 6
+eco_detailed_route $top_dir/reports/${eco_stage}_drc.rpt 6
 
-set report [open $top_dir/reports/5_3_eco.slack a]
+set report [open $top_dir/reports/$eco_stage.slack a]
 estimate_parasitics -global_routing
 puts $report "After the ECO, estimated:\n[format_slacks [corner_slacks]]\n[shift_slacks]"
 close $report
 # Kept for a look when the checks below stop the stage, as in run T14
-write_db $top_dir/5_3_eco.unchecked.odb
+write_db $top_dir/$eco_stage.unchecked.odb
 check_routed
 check_placement -verbose
-report_stage $top_dir/reports/5_3_eco
-write_stage $top_dir 5_3_eco
+report_stage $top_dir/reports/$eco_stage
+write_stage $top_dir $eco_stage
 if {$setup < 0} {
   apply_setup_swaps
 }

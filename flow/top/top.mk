@@ -109,7 +109,7 @@ TOP_CORNER_VIEWS := $(BANK_FINAL_VIEWS)/vtlb_bank_slow.lib $(BANK_FINAL_VIEWS)/v
 .PHONY: top-cts top-route top-eco top-final top-signoff
 top-cts: $(TOP_OUT)/5_1_cts.odb
 top-route: $(TOP_OUT)/5_2_route.odb
-top-eco: $(TOP_OUT)/5_3_eco.odb
+top-eco: $(TOP_OUT)/5_4_eco.odb
 top-final: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds
 
 $(TOP_OUT)/5_1_cts_tree.odb: $(TOP_OUT)/4_place.odb $(call content,top_cts_tree,flow/top/cts_tree.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_BE_TCL) $(TOP_FUNC_SDC)) $(TOP_CORNER_VIEWS)
@@ -121,14 +121,22 @@ $(TOP_OUT)/5_1_cts.odb: $(TOP_OUT)/5_1_cts_tree.odb $(call content,top_cts,flow/
 $(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_1_cts.odb $(call content,top_route,flow/top/route.tcl $(TOP_BE_TCL) $(TOP_FUNC_SDC))
 	$(TOP_OPENROAD) flow/top/route.tcl 2>&1 | tee $(TOP_OUT)/logs/5_2_route.log
 
-# The ECO reads parasitics extracted in a session of their own, since
-# extraction drops the router's patches from the database in memory.
-$(TOP_OUT)/5_3_eco.odb: $(TOP_OUT)/5_2_route.odb $(call content,top_eco,flow/top/eco.tcl flow/bank/parasitics.tcl flow/common/eco.tcl flow/common/apply_swaps.tcl $(TOP_BE_TCL) $(TOP_FUNC_SDC) constraints/vtlb.shift.sdc) $(TOP_CORNER_VIEWS)
-	set -o pipefail; mkdir -p $(TOP_SCRATCH); $(TOP_ENV) PARASITICS_DB=$< PARASITICS_PREFIX=$(TOP_SCRATCH)/5_2_route_ \
-	  openroad -no_init -exit -threads $(TOP_THREADS) flow/bank/parasitics.tcl 2>&1 | tee $(TOP_OUT)/logs/5_2_route_rcx.log
-	$(TOP_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_OUT)/logs/5_3_eco.log
+# Two ECO rounds, each on parasitics extracted in a session of their own,
+# since extraction drops the router's patches from the database in memory
+TOP_ECO_TCL := flow/top/eco.tcl flow/bank/parasitics.tcl flow/common/eco.tcl flow/common/apply_swaps.tcl \
+  $(TOP_BE_TCL) $(TOP_FUNC_SDC) constraints/vtlb.shift.sdc
+top_eco_round = set -o pipefail; mkdir -p $(TOP_SCRATCH) $(TOP_OUT)/logs; export ECO_FROM=$(1) ECO_STAGE=$(2); \
+	$(TOP_ENV) PARASITICS_DB=$(TOP_OUT)/$(1).odb PARASITICS_PREFIX=$(TOP_SCRATCH)/$(1)_ \
+	  openroad -no_init -exit -threads $(TOP_THREADS) flow/bank/parasitics.tcl 2>&1 | tee $(TOP_OUT)/logs/$(1)_rcx.log && \
+	$(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS) flow/top/eco.tcl 2>&1 | tee $(TOP_OUT)/logs/$(2).log
 
-$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_3_eco.odb $(call content,top_final,flow/top/finish.tcl $(TOP_TCL))
+$(TOP_OUT)/5_3_eco.odb: $(TOP_OUT)/5_2_route.odb $(call content,top_eco,$(TOP_ECO_TCL)) $(TOP_CORNER_VIEWS)
+	$(call top_eco_round,5_2_route,5_3_eco)
+
+$(TOP_OUT)/5_4_eco.odb: $(TOP_OUT)/5_3_eco.odb $(call content,top_eco,$(TOP_ECO_TCL)) $(TOP_CORNER_VIEWS)
+	$(call top_eco_round,5_3_eco,5_4_eco)
+
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_4_eco.odb $(call content,top_final,flow/top/finish.tcl $(TOP_TCL))
 	$(TOP_OPENROAD) flow/top/finish.tcl 2>&1 | tee $(TOP_OUT)/logs/6_final.log
 
 # GDS, with the partition's own GDS for its eight copies
