@@ -33,7 +33,8 @@ bank-cts: $(BANK_OUT)/5_1_cts.odb
 bank-route: $(BANK_OUT)/5_2_route.odb
 bank-eco: $(BANK_OUT)/5_3_eco.odb
 bank-final: $(BANK_OUT)/6_final.odb $(BANK_OUT)/6_final.gds
-bank-views: $(BANK_OUT)/vtlb_bank.lef $(foreach corner,slow typical fast,$(BANK_OUT)/vtlb_bank_$(corner).lib) \
+bank-views: $(BANK_OUT)/vtlb_bank.lef $(foreach corner,slow typical fast,$(BANK_OUT)/vtlb_bank_$(corner).lib \
+  $(BANK_OUT)/vtlb_bank_$(corner).insertion) \
   $(BANK_OUT)/vtlb_bank.v $(BANK_OUT)/vtlb_bank_slow.spef $(BANK_OUT)/vtlb_bank_fast.spef $(BANK_OUT)/6_final.gds
 bank-image: $(BANK_OUT)/place.png
 
@@ -121,6 +122,11 @@ $(BANK_OUT)/vtlb_bank_slow.spef: $(BANK_OUT)/6_final.odb $(call content,bank_vtl
 # slow corner's clock to output.
 $(BANK_OUT)/vtlb_bank_%.lib: $(BANK_OUT)/6_final.odb $(BANK_OUT)/vtlb_bank_%.spef $(call content,bank_vtlb_bank_corner_lib,flow/bank/timing_view.tcl $(BANK_FUNC_SDC))
 	$(call openroad_stage,flow/bank/timing_view.tcl,$(BANK_OUT)/logs/view_$*.log,$(BANK_BE_ENV) VIEW_CORNER=$*)
+
+# Mean clock insertion at each corner, written beside each view
+BANK_INSERTIONS := $(foreach corner,slow typical fast,$(BANK_OUT)/vtlb_bank_$(corner).insertion)
+$(BANK_INSERTIONS): $(BANK_OUT)/vtlb_bank_%.insertion: $(BANK_OUT)/vtlb_bank_%.lib
+	test -s $@
 
 # Sign-off of the partition, both modes and corners
 bank-signoff: $(BANK_OUT)/6_final.odb $(BANK_OUT)/6_final.gds

@@ -475,31 +475,26 @@ proc pad_clock_tree {port corner cell step {passes 2}} {
   return $added
 }
 
-# Mean of a block's clock insertion at a corner, from the min and max clock
-# tree paths (rising) of its Liberty view, in ps
-proc block_insertion {lib_file} {
-  set text [read [set f [open $lib_file]]]
-  close $f
-  set times {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern "timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)"
-    if {![regexp $pattern $text -> value]} {
-      error "no $kind rise in $lib_file"
-    }
-    lappend times $value
+# Mean clock insertion of a block at a corner, in ps, as its view's session
+# wrote it beside the Liberty view
+proc block_insertion {views corner} {
+  set path $views/vtlb_bank_$corner.insertion
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {^mean (-?[0-9.]+) ps} $text -> mean]} {
+    error "no mean insertion in $path"
   }
-  return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+  return $mean
 }
 
-# Hang each detached partition clock pin on the register tree so that its
-# arrival at the corner is want ps: a buffer beside the pin, first driven
-# from the net of the nearest leaf buffer, which then moves up the tree as a
-# gate would. Returns the buffers added.
-proc hang_partition_clocks {pins port want corner cell hang_cell step reach wire} {
+# Hang each detached partition clock pin on the register tree, with a buffer
+# beside the pin, first driven from the net of the nearest leaf buffer.
+# Returns the pins and their buffers, in pairs.
+proc hang_partition_clocks {pins port hang_cell} {
   set block [ord::get_db_block]
   set root [[$block findBTerm $port] getNet]
   set leaf_buffers [tree_buffers $root]
-  set added {}
   set hung {}
   foreach pin $pins {
     lassign [$pin getAvgXY] found pin_x pin_y
@@ -531,23 +526,37 @@ proc hang_partition_clocks {pins port want corner cell hang_cell step reach wire
     }
     $buffer setLocation $x [expr {$pin_y - [[$buffer getMaster] getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    lappend added $buffer
     lappend hung $pin $buffer
     puts "[[$pin getInst] getName]/clk hangs beside [$nearest getName]"
   }
   estimate_parasitics -placement
+  return $hung
+}
 
+# Move each hung partition pin along the tree until it arrives at want ps,
+# a dict by corner, as near at the slow and the fast corner at once. A pin
+# early by e_slow and e_fast gets shift = -(e_slow + e_fast) / (1 + r) at
+# the slow corner, where r is the fast to slow ratio of its own arrival, so
+# that it ends as late at one corner as it is early at the other. Returns
+# the buffers added.
+proc level_partition_clocks {hung wants cell step reach wire} {
+  set added {}
   for {set pass 0} {$pass < 4} {incr pass} {
     set shifts {}
     foreach {pin buffer} $hung {
-      set now [dict get [iterm_arrival $pin] $corner]
-      puts [format "%s/clk at %.1f ps for %.1f" [[$pin getInst] getName] $now $want]
-      if {abs($want - $now) > $step / 2} {
-        lappend shifts [$buffer findITerm A] [expr {$want - $now}]
+      set now [iterm_arrival $pin]
+      set early_slow [expr {[dict get $now slow] - [dict get $wants slow]}]
+      set early_fast [expr {[dict get $now fast] - [dict get $wants fast]}]
+      set ratio [expr {[dict get $now fast] / [dict get $now slow]}]
+      set shift [expr {-($early_slow + $early_fast) / (1.0 + $ratio)}]
+      puts [format "%s/clk at %.1f and %.1f ps for %.1f and %.1f (slow, fast): shift %.1f" [[$pin getInst] getName] \
+        [dict get $now slow] [dict get $now fast] [dict get $wants slow] [dict get $wants fast] $shift]
+      if {abs($shift) > $step / 2} {
+        lappend shifts [$buffer findITerm A] $shift
       }
     }
     if {![llength $shifts]} break
-    lappend added {*}[shift_branches $shifts $corner $cell $step $reach $wire]
+    lappend added {*}[shift_branches $shifts slow $cell $step $reach $wire]
   }
   return $added
 }

@@ -95,7 +95,8 @@ top-early: $(TOP_OUT)/4_place.odb
 
 # Clock tree, routing and fill
 TOP_BE_TCL := $(TOP_TCL) flow/common/corners.tcl
-TOP_CORNER_VIEWS := $(BANK_FINAL_VIEWS)/vtlb_bank_slow.lib $(BANK_FINAL_VIEWS)/vtlb_bank_fast.lib $(BANK_FINAL_VIEWS)/vtlb_bank.lef
+TOP_CORNER_VIEWS := $(foreach corner,slow fast,$(BANK_FINAL_VIEWS)/vtlb_bank_$(corner).lib $(BANK_FINAL_VIEWS)/vtlb_bank_$(corner).insertion) \
+  $(BANK_FINAL_VIEWS)/vtlb_bank.lef
 
 # The partition's views are built ahead of the stages that read them, and a
 # view newer than a stage's result rebuilds it. They are plain prerequisites
