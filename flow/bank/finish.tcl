@@ -5,6 +5,11 @@ set out $::env(BANK_OUT)
 
 read_db $out/5_3_eco.odb
 
+# Tie cells without a load
+# Synthesis leaves one TIELO whose net reaches nothing. Its output carries no
+# parasitics, which flat timing counts against each of the eight copies.
+puts "Unloaded tie cells removed: [remove_unloaded_cells {TIE*}]"
+
 # Fill
 # Plain fill in every gap of every row, in each flavour, since the filler
 # beside a cell must match its implant. Decap cells are left out, since they

@@ -155,6 +155,46 @@ proc check_supplies {nets} {
   }
 }
 
+# Cells of the given masters whose outputs drive nothing, removed with
+# their output nets until none is left. Returns how many went.
+proc remove_unloaded_cells {patterns} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      set match 0
+      foreach pattern $patterns {
+        if {[string match $pattern $master]} {
+          set match 1
+        }
+      }
+      if {!$match} continue
+      set outputs {}
+      set loaded 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
+        lappend outputs $net
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+          set loaded 1
+        }
+      }
+      if {$loaded} continue
+      puts "Removed [$inst getName] ($master), whose output drives nothing"
+      odb::dbInst_destroy $inst
+      foreach net $outputs {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
 proc write_stage {directory name} {
   file mkdir $directory
   write_db $directory/$name.odb
