@@ -22,11 +22,14 @@ set in_obs 0
 foreach line [split [read $lef] \n] {
   if {[regexp {^\s*OBS\s*$} $line]} {
     set in_obs 1
-  } elseif {$in_obs && [regexp {^\s*LAYER\s+(M\d)\s*;} $line -> layer]} {
-    set current $layer
+  } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    if {[regexp {^M\d$} $layer]} {
+      set current $layer
+    } else {
+      unset -nocomplain current
+    }
   } elseif {$in_obs && [info exists current] && [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
     lappend obstructions [list $current $x1 $y1 $x2 $y2]
-    unset current
   } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
     set in_obs 0
   }
@@ -51,7 +54,7 @@ foreach inst [$block getInsts] {
       [lindex $xs 0] [expr {[$outline yMin] + $y1}] [lindex $xs 1] [expr {[$outline yMin] + $y2}]
   }
 }
-puts "Partition obstructions: [llength $obstructions] layers over each copy"
+puts "Partition obstructions: [llength $obstructions] rectangles over each copy"
 
 # Tree
 # The partitions' clock pins come off the net, so that the tree builder
@@ -97,9 +100,8 @@ puts $report "From the tree builder, partitions not yet hung:\n[format_arrivals 
 # Balance
 # Gated branches to the ungated registers, then leaf nets later than 90% of
 # the registers back to them, then every branch to the latest leaf net, then
-# the port registers to the mean of every register, then each partition pin
-# to the ungated registers' mean less the partition's own mean insertion,
-# all at the slow corner. Pads are SLVT BUFx6f, 16 ps a stage at SS with a
+# the port registers to the mean of every register, all at the slow corner.
+# Pads are SLVT BUFx6f, 16 ps a stage at SS with a
 # short wire and 0.13 ps more for each um that they drive. A pin that moves
 # up the tree gets its pads from its new driver onwards, at least one for
 # every 60 um of its wire.
@@ -111,24 +113,56 @@ set pads [balance_clock_gates clk slow $pad_cell $step $reach $wire 1]
 lappend pads {*}[pull_late_leaves clk slow 0.9 $pad_cell $step $reach $wire]
 lappend pads {*}[pad_clock_tree clk slow $pad_cell $step 3]
 lappend pads {*}[balance_port_registers [port_register_pins] slow $pad_cell $step 12.0 $reach $wire]
-set register_mean [mean_arrival [dict get [clock_sink_groups clk] free] slow]
-set insertion [block_insertion $::env(BANK_FINAL_VIEWS)/vtlb_bank_slow.lib]
-puts [format "Top registers' mean arrival %.1f ps; partition insertion %.1f ps" $register_mean $insertion]
 
 # Partition pins
-# The outer rows' pins hang from the top of the tree, up to 260 um away, so
-# their pads are BUFx12f, one for every 100 um, at 20 ps and 0.17 ps an um.
-# With the BUFx6f pads and one for every 60 um no net was early enough for
-# rows 0 and 3 on the west side, and their pins stayed at 381 and 388 ps.
-lappend pads {*}[hang_partition_clocks $partition_pins clk [expr {$register_mean - $insertion}] slow \
-  BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL 20.0 100.0 0.17]
+# Each copy's registers should come at the top registers' mean at both
+# corners, so its pin is wanted at that mean less the partition's own mean
+# insertion there. T23 hung them for the slow corner alone, from the view's
+# extremes, and its partitions' registers came 31 ps early at SS and 37 ps
+# at FF. The outer rows' pins hang from the top of the tree, up to 260 um
+# away, so their pads are BUFx12f, one for every 100 um, at 20 ps and
+# 0.17 ps an um. With the BUFx6f pads and one for every 60 um no net was
+# early enough for rows 0 and 3 on the west side.
+proc partition_targets {registers} {
+  set wants {}
+  foreach corner {slow fast} {
+    set mean [mean_arrival $registers $corner]
+    set insertion [block_insertion $::env(BANK_FINAL_VIEWS) $corner]
+    puts [format "Top registers' mean arrival %.1f ps, partition insertion %.1f ps (%s)" $mean $insertion $corner]
+    dict set wants $corner [expr {$mean - $insertion}]
+  }
+  return $wants
+}
+set registers [dict get [clock_sink_groups clk] free]
+set wants [partition_targets $registers]
+set hung [hang_partition_clocks $partition_pins clk BUFx12f_ASAP7_75t_SL]
+foreach {pin buffer} $hung {
+  lappend pads $buffer
+}
+lappend pads {*}[level_partition_clocks $hung $wants BUFx12f_ASAP7_75t_SL 20.0 100.0 0.17]
 puts "Clock balance added [llength $pads] buffers"
-puts $report "Balanced with [llength $pads] buffers; top registers' mean [format %.1f $register_mean] ps, partition insertion [format %.1f $insertion] ps (slow)"
+puts $report [format "Balanced with %d buffers; partition pins wanted at %.1f ps (slow) and %.1f ps (fast)" \
+  [llength $pads] [dict get $wants slow] [dict get $wants fast]]
 close $report
 
 global_connect
 set displacement [expr {[[[ord::get_db] findMaster vtlb_bank] getWidth] / [$block getDbUnitsPerMicron]}]
 detailed_placement -max_displacement $displacement
+
+# Tree buffers left without loads once balancing has moved their sinks
+# (14 in T23, each a driver without parasitics in flat timing)
+puts "Unloaded tree buffers removed: [remove_unloaded_cells {BUF*f_ASAP7_75t_*}]"
+
+# Partition pins once more, since legalization moves the pads and with them
+# the registers' mean (T23: from 402.2 to 409.2 ps at SS)
+estimate_parasitics -placement
+set wants [partition_targets $registers]
+set moved [level_partition_clocks $hung $wants BUFx12f_ASAP7_75t_SL 20.0 100.0 0.17]
+if {[llength $moved]} {
+  global_connect
+  detailed_placement -max_displacement $displacement
+}
+puts "Partition pins levelled again with [llength $moved] buffers"
 
 estimate_parasitics -placement
 set report [open $top_dir/reports/5_1_cts.clock a]
