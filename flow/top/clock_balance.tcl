@@ -561,6 +561,30 @@ proc level_partition_clocks {hung wants cell step reach wire} {
   return $added
 }
 
+# Each hung pin's buffer takes the master, among the given ones, that leaves
+# its worse corner nearest its want. A pad or a move up the tree changes an
+# arrival by 15 to 20 ps, the buffer's size and flavour by a few.
+proc tune_partition_clocks {hung wants masters} {
+  foreach {pin buffer} $hung {
+    set best ""
+    foreach name $masters {
+      set master [[ord::get_db] findMaster $name]
+      if {$master eq "NULL"} {
+        error "no master $name"
+      }
+      $buffer swapMaster $master
+      set now [iterm_arrival $pin]
+      set off [expr {max(abs([dict get $now slow] - [dict get $wants slow]), abs([dict get $now fast] - [dict get $wants fast]))}]
+      if {$best eq "" || $off < $best_off} {
+        set best $master
+        set best_off $off
+      }
+    }
+    $buffer swapMaster $best
+    puts [format "%s/clk hangs from %s, %.1f ps off at the worse corner" [[$pin getInst] getName] [$best getName] $best_off]
+  }
+}
+
 # Buffers of the tree rooted at the port, and of the gated subtrees below
 # its clock gates unless gates is 0
 proc clock_tree_buffers {port {gates 1}} {
