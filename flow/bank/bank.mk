@@ -23,7 +23,7 @@ BANK_ENV = BANK_OUT=$(BANK_OUT) BANK_SCRATCH=$(BANK_SCRATCH) BANK_WIDTH=$(BANK_W
 
 .PHONY: bank-early-views
 .PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-cts bank-route bank-eco bank-final \
-        bank-views bank-signoff bank-image bank-early bank-check bank-check-broken bank-guards
+        bank-views bank-signoff bank-image bank-final-image bank-early bank-check bank-check-broken bank-guards
 
 bank-synth: $(BANK_OUT)/1_synth.v
 bank-floorplan: $(BANK_OUT)/2_floorplan.odb
@@ -140,6 +140,14 @@ $(BANK_OUT)/place.png: $(BANK_OUT)/4_place.odb $(call content,bank_place_png,flo
 	$(call openroad_stage,flow/bank/image.tcl,$(BANK_SCRATCH)/logs/image.log,$(BANK_ENV))
 	klayout -zz -r flow/common/layout_image.py -rd layout=$(BANK_SCRATCH)/4_place.def \
 	  -rd lefs="$(KIT_LEFS)" -rd png=$@ -rd width=900 -rd height=860
+	test -s $@
+
+# Picture of the routed partition: outlines and its own M2 to M6 wires
+bank-final-image: $(BANK_OUT)/final.png
+
+$(BANK_OUT)/final.png: $(BANK_OUT)/6_final.odb flow/common/layout_image.py
+	klayout -zz -r flow/common/layout_image.py -rd layout=$(BANK_OUT)/6_final.def \
+	  -rd lefs="$(KIT_LEFS)" -rd layers="M2 M3 M4 M5 M6" -rd png=$@ -rd width=900 -rd height=760
 	test -s $@
 
 # Constraints and taps, judged before routing
