@@ -53,13 +53,23 @@ proc scan_position {inst stripe} {
 # it holds, and each chain is cut where its share of the total is reached, so
 # the chains differ by at most one partition chain.
 #
-# A DLLx1 lockup latch on clk sits ahead of every partition scan input: the
-# partition's flops are clocked later than the top's by the partition's
-# insertion, and the latch holds the shifted bit for half a cycle more. An
-# AND with scan_en follows the latch. The
-# pclk flops close the first chain. The clk tree has far more insertion than
-# the local pclk tree, so the one step from clk to pclk flops is safe for hold
-# and needs no latch, while a step from pclk to clk flops would.
+# The top's clk flops go clock branch by clock branch (the net on their
+# clock pin before the tree is built), each branch in serpentine order and
+# the branches in the order of their centres. Where a chain passes from one
+# branch to another, a DLLx1 lockup latch clocked by the branch it leaves
+# holds the bit for half a cycle. T23 stitched the whole die in one
+# serpentine, and 5,932 of its 9,962 hold buffers sat on links between flops
+# a few um apart under different clock gates, whose clocks share little of
+# the tree.
+#
+# A DLLx1 lockup latch on clk sits ahead of every partition scan input and
+# after every partition scan output that a top flop follows: the partition's
+# flops are clocked on a branch of their own, and the latch holds the
+# shifted bit for half a cycle more. An AND with scan_en follows the latch
+# ahead of a partition. The pclk flops close the first chain. The clk tree
+# has far more insertion than the local pclk tree, so the one step from clk
+# to pclk flops is safe for hold and needs no latch, while a step from pclk
+# to clk flops would.
 proc scan_stitch {chains bank_chain_length report} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -70,16 +80,15 @@ proc scan_stitch {chains bank_chain_length report} {
   set clock_net [[$block findBTerm clk] getNet]
   set enable_net [[$block findBTerm scan_en] getNet]
 
-  # Top flops by clock, partition chains by their scan input
-  set items {}
+  # Top flops by clock branch, partition chains by their scan input
+  set groups {}
   set apb_flops {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
       for {set index 0} {$index < 8} {incr index} {
         lassign [[$inst findITerm "scan_in\[$index\]"] getAvgXY] found x y
-        set band [expr {$y / $stripe}]
-        lappend items [list $band [expr {$band % 2 ? -$x : $x}] $bank_chain_length [list $inst $index]]
+        dict set groups [list $inst $index] [list [list $x $y $bank_chain_length [list $inst $index]]]
       }
       continue
     }
@@ -88,15 +97,44 @@ proc scan_stitch {chains bank_chain_length report} {
     if {$root eq "pclk"} {
       lappend apb_flops [list {*}[scan_position $inst $stripe] 1 $inst]
     } elseif {$root eq "clk"} {
-      lappend items [list {*}[scan_position $inst $stripe] 1 $inst]
+      lassign [$inst getLocation] x y
+      dict lappend groups [[$inst findITerm CLK] getNet] [list $x $y 1 $inst]
     } else {
       error "scan flop [$inst getName] is clocked from '$root'"
     }
   }
-  set items [lsort -integer -index 1 $items]
-  set items [lsort -integer -index 0 $items]
   set apb_flops [lsort -integer -index 1 $apb_flops]
   set apb_flops [lsort -integer -index 0 $apb_flops]
+  set pclk_flops {}
+  foreach flop $apb_flops {
+    dict set pclk_flops [lindex $flop 3] 1
+  }
+
+  # Branches in serpentine order of their centres, each in serpentine order
+  set centres {}
+  dict for {key members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    set band [expr {$sum_y / [llength $members] / $stripe}]
+    set along [expr {$sum_x / [llength $members]}]
+    lappend centres [list $band [expr {$band % 2 ? -$along : $along}] $key]
+  }
+  set centres [lsort -integer -index 1 $centres]
+  set items {}
+  foreach centre [lsort -integer -index 0 $centres] {
+    set members {}
+    foreach member [dict get $groups [lindex $centre 2]] {
+      lassign $member x y size object
+      set band [expr {$y / $stripe}]
+      lappend members [list $band [expr {$band % 2 ? -$x : $x}] $size $object]
+    }
+    set members [lsort -integer -index 1 $members]
+    lappend items {*}[lsort -integer -index 0 $members]
+  }
 
   # Cut points at equal shares of the weight
   set total [llength $apb_flops]
@@ -126,6 +164,7 @@ proc scan_stitch {chains bank_chain_length report} {
     error "the flops fill [llength $order] chains, not $chains"
   }
 
+  set latches 0
   set out [open $report w]
   puts $out "chain length partition_chains first last"
   set chain 0
@@ -140,11 +179,31 @@ proc scan_stitch {chains bank_chain_length report} {
     set previous [scan_head "scan_in\[$chain\]" $buffer_master]
     set length 0
     set segments 0
+    set branch ""
+    set anchor ""
     foreach entry $entries {
       set object [lindex $entry 3]
       if {[llength $object] == 1} {
+        set own [[$object findITerm CLK] getNet]
+        if {[dict exists $pclk_flops $object]} {
+          set branch ""
+        }
+        if {$branch ne "" && $branch ne $own} {
+          set latch [odb::dbInst_create $block $latch_master "scan_lockup_$latches"]
+          [$latch findITerm CLK] connect $latch_clock
+          [$latch findITerm D] connect $previous
+          set previous [odb::dbNet_create $block "scan_lockup_${latches}_q"]
+          [$latch findITerm Q] connect $previous
+          lassign [$anchor getAvgXY] found x y
+          $latch setLocation $x $y
+          $latch setPlacementStatus PLACED
+          incr latches
+        }
         [$object findITerm SI] connect $previous
         set previous [pin_net [$object findITerm QN] "[$object getName]_scan"]
+        set branch $own
+        set latch_clock $own
+        set anchor [$object findITerm QN]
         incr length
         continue
       }
@@ -175,6 +234,9 @@ proc scan_stitch {chains bank_chain_length report} {
       $gate setLocation $x $y
       $gate setPlacementStatus PLACED
       set previous [pin_net [$inst findITerm "scan_out\[$index\]"] "[$inst getName]_scan_out_$index"]
+      set branch partition
+      set latch_clock $clock_net
+      set anchor [$inst findITerm "scan_out\[$index\]"]
       incr length $bank_chain_length
       incr segments
     }
@@ -207,5 +269,5 @@ proc scan_stitch {chains bank_chain_length report} {
       odb::dbInst_destroy $inst
     }
   }
-  puts "Scan: $chains chains of $lengths flops"
+  puts "Scan: $chains chains of $lengths flops, $latches lockup latches between clock branches"
 }
