@@ -7,13 +7,18 @@ set sdc constraints/vtlb.func.sdc
 
 read_db $top_dir/5_1_cts_tree.odb
 read_top_corners
+top_settings
+
+# Parasitics ahead of the constraints, whose input delays count from a
+# register picked by its clock arrival. Picked without wires, T23's sat
+# 7.4 ps before the registers' mean at FF, and hold repair then buffered
+# every input path for it.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $sdc
-top_settings
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set displacement [expr {[[[ord::get_db] findMaster vtlb_bank] getWidth] / [$block getDbUnitsPerMicron]}]
-estimate_parasitics -placement
 
 # Repair
 # Hold with scan enable free, so that the shift paths into the lockup

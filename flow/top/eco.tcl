@@ -50,6 +50,13 @@ set_mode shift
 foreach corner {slow fast} {
   define_scene shift_$corner -mode shift -liberty [corner_liberty_files $corner]
 }
+
+# Extracted parasitics, ahead of the constraints, whose input delays count
+# from a register picked by its clock arrival
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(TOP_SCRATCH)/${eco_from}_$corner.spef
+  read_spef -corner shift_$corner $::env(TOP_SCRATCH)/${eco_from}_$corner.spef
+}
 sta::set_cmd_scene [sta::find_scene slow]
 set ::clock_tree_built 1
 read_constraints $sdc
@@ -85,11 +92,6 @@ proc apply_setup_swaps {} {
     openroad -no_init -exit flow/common/apply_swaps.tcl >@ stdout 2>@ stderr
 }
 
-# Extracted parasitics
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(TOP_SCRATCH)/${eco_from}_$corner.spef
-  read_spef -corner shift_$corner $::env(TOP_SCRATCH)/${eco_from}_$corner.spef
-}
 
 proc shift_slacks {} {
   set lines {}
