@@ -132,3 +132,4 @@ Records of the runs that decided something:
 - `T20 signed off, B8 at the new port budget, and T21's clock tree <t20_b8_t21.rst>`_
 - `T21 read again, and T22: the top from synthesis on B8 <t21_t22.rst>`_
 - `T23: the top with margin at placement, and T24: the top on xp cells <t23_t24.rst>`_
+- `T23's hold buffers by class and cause <hold_buffers_t23.rst>`_
