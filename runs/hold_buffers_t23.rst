@@ -5,9 +5,10 @@ T23 (8b5ac0f) carries 9,962 hold buffers for its 9,180 flops: 7,021 from the
 hold repair after the tree (``flow/top/cts.tcl``) and 2,941 from the ECO
 (``flow/top/eco.tcl``). We sorted them by the path each one serves and read
 the tree stage's database before repair (``5_1_cts_tree.odb``, placement
-parasitics) to see why those paths fail. Almost two thirds of the buffers
-sit on scan links whose two flops hang on different gated branches of the
-tree. Most of the rest sit behind the input ports.
+parasitics) to see why those paths fail. Three fifths of the buffers (5,932)
+sit on scan links between flops under two different clock gates, or under
+a gate and the ungated tree. Most of the rest (2,812) sit behind the input
+ports.
 
 How the buffers were sorted
 ---------------------------
