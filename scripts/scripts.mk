@@ -10,6 +10,7 @@ OWN_BANK_PLACED ?= build/vtlb_bank/4_place.odb
 OWN_TOP_PLACED ?= build/vtlb/4_place.odb
 OWN_STA = timeout 7200 sta -no_init -exit -threads 2
 OWN_OPENROAD = timeout 3600 openroad -no_init -exit -threads 2
+CASES := tests/cases
 
 # Run a check on a bad input and pass only if it fails with a FAIL line
 # $(call own_expect_fail,NAME,COMMAND)
@@ -37,13 +38,14 @@ reset-xcheck:
 reset-xcheck-netlist:
 	python3 scripts/reset_xcheck.py --netlist $(OWN_TOP_NETLIST) --netlist $(OWN_BANK_NETLIST) --out $(OWN)/reset_netlist
 
-# A top whose vu_req_ready is unknown and whose other outputs are 0
+# A top whose vu_req_ready is unknown and whose other outputs are 0. The
+# port list comes from the RTL, so the case follows any change to it.
 reset-xcheck-selftest:
 	mkdir -p $(OWN)/selftest
 	awk '/^module vtlb/,/^\);/' rtl/vtlb.sv > $(OWN)/selftest/vtlb_unknown_ready.sv
 	grep -o 'output logic *\(\[[^]]*\]\)* *[a-z_0-9]*' rtl/vtlb.sv | awk '{print $$NF}' | grep -v '^vu_req_ready$$' | \
 	  sed 's/.*/  assign & = '"'"'0;/' >> $(OWN)/selftest/vtlb_unknown_ready.sv
-	printf "  assign vu_req_ready = 1'bx;\nendmodule\n" >> $(OWN)/selftest/vtlb_unknown_ready.sv
+	cat $(CASES)/unknown_vu_req_ready.sv >> $(OWN)/selftest/vtlb_unknown_ready.sv
 	@$(call own_expect_fail,reset-xcheck,python3 scripts/reset_xcheck.py --netlist $(OWN)/selftest/vtlb_unknown_ready.sv --out $(OWN)/selftest/reset)
 
 # SLVT share at each level
@@ -51,9 +53,7 @@ vt-mix:
 	python3 scripts/vt_mix.py vtlb_bank=$(OWN_BANK_DB) vtlb=$(OWN_TOP_DB) --scratch $(OWN)/vt_mix
 
 vt-mix-selftest:
-	mkdir -p $(OWN)/selftest
-	printf 'module vtlb_bank (a, y);\n input a;\n output y;\n wire n;\n INVx1_ASAP7_75t_SL u0 (.A(a), .Y(n));\n INVx1_ASAP7_75t_SL u1 (.A(n), .Y(y));\n TIELOx1_ASAP7_75t_R u2 ();\nendmodule\n' > $(OWN)/selftest/slvt_heavy.v
-	@$(call own_expect_fail,vt-mix,python3 scripts/vt_mix.py vtlb_bank=$(OWN)/selftest/slvt_heavy.v)
+	@$(call own_expect_fail,vt-mix,python3 scripts/vt_mix.py vtlb_bank=$(CASES)/slvt_heavy.v)
 
 # Scan shift through every chain
 scan-shift:
@@ -62,17 +62,8 @@ scan-shift:
 scan-shift-top:
 	python3 scripts/scan_shift.py vtlb $(OWN_TOP_DB) $(OWN_BANK_DB) --out $(OWN)/scan_top --timeout 7200
 
-# Two chains of two flops; the second flop of chain 1 has its clock tied low
 scan-shift-selftest:
-	mkdir -p $(OWN)/selftest
-	printf '%s\n' 'module scan_stuck (clk, scan_en, scan_in, scan_out);' ' input clk, scan_en;' ' input [1:0] scan_in;' \
-	  ' output [1:0] scan_out;' ' wire a, b, c;' \
-	  ' SDFHx1_ASAP7_75t_R f0 (.CLK(clk), .D(1'"'"'b0), .SE(scan_en), .SI(scan_in[0]), .QN(a));' \
-	  ' SDFHx1_ASAP7_75t_R f1 (.CLK(clk), .D(1'"'"'b0), .SE(scan_en), .SI(a), .QN(scan_out[0]));' \
-	  ' SDFHx1_ASAP7_75t_R f2 (.CLK(clk), .D(1'"'"'b0), .SE(scan_en), .SI(scan_in[1]), .QN(b));' \
-	  ' SDFHx1_ASAP7_75t_R f3 (.CLK(1'"'"'b0), .D(1'"'"'b0), .SE(scan_en), .SI(b), .QN(c));' \
-	  ' BUFx2_ASAP7_75t_R b0 (.A(c), .Y(scan_out[1]));' 'endmodule' > $(OWN)/selftest/scan_stuck.v
-	@$(call own_expect_fail,scan-shift,python3 scripts/scan_shift.py scan_stuck $(OWN)/selftest/scan_stuck.v --out $(OWN)/selftest/scan)
+	@$(call own_expect_fail,scan-shift,python3 scripts/scan_shift.py scan_clock_tied_low $(CASES)/scan_clock_tied_low.v --out $(OWN)/selftest/scan)
 
 # Flat timing and skew across both levels, after routing. Every mode and
 # corner runs, and the target fails at the end if any of them failed.
@@ -86,44 +77,27 @@ flat-skew:
 
 # A top and one copy of one flop each, with parasitics on one net of each
 FLAT_TINY = FLAT_TOP_NETLIST=$(OWN)/selftest/flat_top.v FLAT_BANK_NETLIST=$(OWN)/selftest/flat_bank.v \
-  FLAT_TOP_SPEF=$(OWN)/selftest/flat_top FLAT_BANK_SPEF=$(OWN)/selftest/flat_bank FLAT_BANKS=u_bank0
-SPEF_HEADER = '*SPEF "IEEE 1481-1998"' '*DESIGN "vtlb"' '*DATE ""' '*VENDOR ""' '*PROGRAM ""' '*VERSION ""' \
-  '*DESIGN_FLOW ""' '*DIVIDER /' '*DELIMITER :' '*BUS_DELIMITER [ ]' '*T_UNIT 1 PS' '*C_UNIT 1 FF' '*R_UNIT 1 OHM' \
-  '*L_UNIT 1 HENRY'
+  FLAT_TOP_SPEF=$(OWN)/selftest/flat_top_one_net FLAT_BANK_SPEF=$(OWN)/selftest/flat_bank_one_net FLAT_BANKS=u_bank0
 
 flat-tiny:
 	mkdir -p $(OWN)/selftest
-	printf '%s\n' 'module vtlb_bank (clk, d, q);' ' input clk, d;' ' output q;' \
-	  ' DFFHQNx1_ASAP7_75t_R r (.CLK(clk), .D(d), .QN(q));' 'endmodule' > $(OWN)/selftest/flat_bank.v
-	printf '%s\n' 'module vtlb (clk, d, q);' ' input clk, d;' ' output q;' ' wire m;' \
-	  ' DFFHQNx1_ASAP7_75t_R r (.CLK(clk), .D(d), .QN(m));' ' vtlb_bank u_bank0 (.clk(clk), .d(m), .q(q));' \
-	  'endmodule' > $(OWN)/selftest/flat_top.v
-	printf '%s\n' $(SPEF_HEADER) '*D_NET m 1.0' '*CONN' '*I r:QN O' '*I u_bank0:d I' '*CAP' '1 r:QN 0.5' \
-	  '2 u_bank0:d 0.5' '*RES' '1 r:QN u_bank0:d 10' '*END' > $(OWN)/selftest/flat_top_slow.spef
-	printf '%s\n' $(SPEF_HEADER) '*D_NET d 1.0' '*CONN' '*P d I' '*I r:D I' '*CAP' '1 d 0.5' '2 r:D 0.5' \
-	  '*RES' '1 d r:D 10' '*END' > $(OWN)/selftest/flat_bank_slow.spef
-	printf '%s\n' 'create_clock -name clk -period 1000 [get_ports clk]' 'source /opt/signoff/sdc.tcl' \
-	  'set_input_delay {*}[at_mean_arrival clk] -max 600 [get_ports d]' \
-	  'set_output_delay {*}[at_mean_arrival clk] -max 600 [get_ports q]' > $(OWN)/selftest/flat.sdc
-	printf '%s\n' 'create_clock -name clk -period 1000 [get_ports clk]' 'set_input_delay -clock clk -max 600 [get_ports d]' \
-	  'set_output_delay -clock clk -max 600 [get_ports q]' > $(OWN)/selftest/flat_ideal.sdc
+	cp $(addprefix $(CASES)/,flat_top.v flat_bank.v flat_top_one_net_slow.spef flat_bank_one_net_slow.spef \
+	  flat_mean_arrival.sdc flat_ideal_clock.sdc) $(OWN)/selftest
 
 flat-timing-selftest: flat-tiny
 	@$(call own_expect_fail,flat-timing,FLAT_BANK_NETLIST=$(OWN)/selftest/no_such_netlist.v $(OWN_STA) scripts/flat_timing.tcl)
-	@$(call own_expect_fail,flat-timing-unannotated,$(FLAT_TINY) FLAT_SDC=$(OWN)/selftest/flat.sdc $(OWN_STA) scripts/flat_timing.tcl)
+	@$(call own_expect_fail,flat-timing-unannotated,$(FLAT_TINY) FLAT_SDC=$(OWN)/selftest/flat_mean_arrival.sdc $(OWN_STA) scripts/flat_timing.tcl)
 
 flat-skew-selftest: flat-tiny
 	@$(call own_expect_fail,flat-skew,FLAT_TOP_SPEF=$(OWN)/selftest/no_such_folder $(OWN_STA) scripts/flat_skew.tcl)
-	@$(call own_expect_fail,flat-skew-ideal,$(FLAT_TINY) FLAT_SDC=$(OWN)/selftest/flat_ideal.sdc $(OWN_STA) scripts/flat_skew.tcl)
+	@$(call own_expect_fail,flat-skew-ideal,$(FLAT_TINY) FLAT_SDC=$(OWN)/selftest/flat_ideal_clock.sdc $(OWN_STA) scripts/flat_skew.tcl)
 
 # SRAM power in the sign-off power report
 sram-power:
 	python3 scripts/sram_power.py build/signoff/vtlb_bank/power/instances.tsv
 
 sram-power-selftest:
-	mkdir -p $(OWN)/selftest
-	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nu_sram0/u_macro\tfakeram7_64x256\t0.0028\t0\t0\t0.0028\nu_sram1/u_macro\tfakeram7_64x256\t0.0009\t0\t0\t0.0009\n' > $(OWN)/selftest/instances.tsv
-	@$(call own_expect_fail,sram-power,python3 scripts/sram_power.py $(OWN)/selftest/instances.tsv)
+	@$(call own_expect_fail,sram-power,python3 scripts/sram_power.py $(CASES)/sram_power_low.tsv)
 
 # Clock-pin slew, where an SDC limits it
 clock-slew:
@@ -133,9 +107,7 @@ clock-slew:
 	  SLEW_SPEF=build/signoff/vtlb/parasitics $(OWN_OPENROAD) scripts/clock_slew.tcl
 
 clock-slew-selftest:
-	mkdir -p $(OWN)/selftest
-	printf 'create_clock -name clk -period 1000 [get_ports clk]\nset_max_transition 20 -clock_path [get_clocks clk]\n' > $(OWN)/selftest/slew_limit.sdc
-	@$(call own_expect_fail,clock-slew,SLEW_SDC=$(OWN)/selftest/slew_limit.sdc SLEW_ODB=$(OWN)/selftest/no_such.odb SLEW_SPEF=$(OWN)/selftest $(OWN_OPENROAD) scripts/clock_slew.tcl)
+	@$(call own_expect_fail,clock-slew,SLEW_SDC=$(CASES)/clock_slew_no_database.sdc SLEW_ODB=$(OWN)/selftest/no_such.odb SLEW_SPEF=$(OWN)/selftest $(OWN_OPENROAD) scripts/clock_slew.tcl)
 
 # Utilization and channels
 utilization:
