@@ -2,196 +2,425 @@ Tablan-VTLB integration notes
 =============================
 
 Tablan-VTLB is the vector TLB and page-walk sharer of one cluster. It sits
-between the vector unit and the cluster L2, serves the cluster's eight
-harts, and is delivered as one hardened block ``vtlb`` that contains eight
-copies of the bank partition ``vtlb_bank``. The ports, registers and
-protocols are specified in the interface specification. These notes list
-what the chip must provide and what each neighbour must do.
+between the vector unit and the cluster L2 and serves the cluster's eight
+harts. It is delivered as one hardened block ``vtlb``, a north-south spine
+with four of the eight copies ``u_bank0`` to ``u_bank7`` of the hardened
+partition ``vtlb_bank`` on either side of it. The ports, registers and protocols are
+specified in the interface specification, and these notes cover what the
+cluster must provide around the block.
 
-Clocks and resets
------------------
-
-=============  ==============================================================
-Port           What the chip provides
-=============  ==============================================================
-``clk``        1.0 GHz core clock, running whenever ``rst_n`` is low
-``pclk``       200 MHz APB clock, asynchronous to ``clk``, running whenever
-               ``presetn`` is low
-``rst_n``      Active low, asserted asynchronously, at least 128 ``clk``
-               cycles. It must reset the L2's side of the walk port at the
-               same time.
-``presetn``    Active low, asserted asynchronously, at least 8 ``pclk``
-               cycles
-=============  ==============================================================
-
-Either reset may be applied alone, at any time, and their release order is
-free. Every flop has a synchronous reset, so a reset takes effect only with
-its clock running. In shift mode ``clk`` and ``pclk`` both carry the
-100 MHz shift clock from one tester source, and both resets are held high.
-
-The port budgets count from the mean clock arrival at the block's port
-registers. The first estimate of that arrival is 360 ps after the ``clk``
-pin at the slow corner, and the hand-off Liberty gives the value of the
-routed block. A neighbour's registers should be clocked at that same time,
-so the chip's tree must reach the ``clk`` pin earlier by the block's
-insertion, or the chip's own budgets must allow for the difference.
-
-Vector unit
------------
-
-The vector unit must keep these rules, on which the block's ordering and
-fault reporting depend.
-
-* It never has two requests outstanding with the same hart, ``vu_req_id``
-  and ``vu_req_elem``.
-* It assigns ``vu_req_id`` to each hart's instructions in program order,
-  modulo 16, and has requests outstanding from at most eight instructions
-  of one hart. The fault records use this to tell an older instruction from
-  a younger one.
-* It takes every response in the cycle it is driven, up to one per lane per
-  cycle, in any order within a lane. There is no backpressure.
-* It sends on ``vu_req_asid`` the ASID of the requesting hart.
-* It allows ``vu_req_ready`` to stay low for as long as the block needs.
-  Ready is low during ``rst_n``, until every bank has left reset, and while
-  a ROOT write waits for every outstanding request to be answered.
-
-Harts and software
-------------------
-
-A hart traps on its presented fault record and then acknowledges it with
-``hart_fault_ack``. An acknowledge counts only while ``hart_fault_valid`` is
-1, an acknowledge in the cycle right after an accepted one is ignored, and
-the presented record changes exactly two cycles after the acknowledge. A
-record that the block drops always belongs to a younger instruction, or to
-a higher element of one already recorded, so the hart must replay younger
-instructions after the trap.
-
-A hart starts an invalidation with a one-cycle pulse on ``hart_inv_valid``
-and has at most one outstanding. It must wait for ``hart_inv_done`` before
-it frees a page-table page of the old mapping or reuses the ASID. Requests
-taken while an invalidation runs can get the old or the new translation,
-so a request that must see the new mapping is issued after
-``hart_inv_done``.
-
-Software must give every hart that uses one ASID the same root page table,
-because an ASID names one address space for the whole cluster. The block
-never writes the A and D bits, so software sets them in every leaf. A
-hart's root page number is written over APB before its first request.
-
-L2
---
-
-The L2 must keep these rules on the walk port.
-
-* It returns all eight credits after reset, at most one per cycle, the
-  first no earlier than 16 cycles after ``rst_n`` rises. After that it
-  returns one credit per read, no earlier than the read's response.
-* It answers every read once, in any order, at most one response per cycle
-  and at most 100 cycles after the read, with ``l2_rsp_error`` set for a
-  read that failed.
-* Its side of the port is reset by ``rst_n`` together with the block. It
-  drops every read that it holds and returns no response to a read issued
-  before ``rst_n`` fell.
-
-APB
----
-
-The block is an APB3 slave with a 12-bit address on ``pclk``. Every
-transfer crosses to the ``clk`` domain and back, so ``apb_pready`` rises a
-few ``pclk`` cycles into the access phase. The master must also allow a
-longer wait while ``rst_n`` is low and while a ROOT write waits for the
-block to drain. An unmapped address or a write to a read-only register
-ends with ``apb_pslverr``.
-
-Timing
-------
-
-Every budget holds in functional mode and counts from the mean clock
-arrival at the port registers. Every functional input goes straight to a
-register and every functional output comes straight from one.
-
-==================================  ==========  ==========  ============
-Interface                           Input       Output      Clock
-==================================  ==========  ==========  ============
-Vector unit (``vu_``)               400 ps      450 ps      ``clk``
-Harts (``hart_``)                   450 ps      450 ps      ``clk``
-L2 walk port (``l2_``)              550 ps      550 ps      ``clk``
-APB (``apb_``)                      2.5 ns      2.5 ns      ``pclk``
-Scan (``scan_in``, ``scan_out``)    2.0 ns      2.0 ns      shift clock
-==================================  ==========  ==========  ============
-
-Scan
-----
-
-The block has six scan chains, ``scan_in[5:0]`` to ``scan_out[5:0]``, of
-about 4,830 flops each by first estimate. Each runs through about ten of
-the partitions' chains and part of the top's own flops. ``scan_en`` is 1 for
-the whole of shift and 0 in functional mode. It goes unregistered through a
-buffered tree to every scan flop and clock-gate test pin. The ASAP7 scan
-flop has only an inverted output, so a chain's data can arrive inverted.
-The scan report of the hand-off gives each chain's exact length and
-inversion. The SRAM macros are not on any chain, and their wrappers hold
-chip enable low while ``scan_en`` is 1. Only shift is a timed mode, so
-capture runs at the shift frequency.
+The figures below come from run T23 for the top (commit 8b5ac0f) and run
+B8 for the partition (commit 94d064c), both recorded in ``runs/``. Both
+were laid out before the outlines were fixed at RTL freeze, so every
+position and timing figure is T23's or B8's and will be replaced from the
+first run in the frozen outlines. Rules that come from the scripts and
+constraints (layers, straps, budgets, resets) hold for either outline.
 
 Layout
 ------
 
-The outline is a rectangle of about 291 x 506 um, fixed at RTL freeze from
-the partition's utilization. Signals use M1 to M7, and M8 and M9 carry the
-supply mesh. The supply pins are the M9 straps of that mesh, and the chip's
-bumps must land on them at the sites used in the block's IR analysis, which
-are listed in the power-grid script. Each bump needs a pad of at least 16 um
-that joins every strap of its net beneath it. The IR budget inside the block is 3%
-of the supply, so the chip's own drop to the bumps is not part of it.
+Outline
+~~~~~~~
 
-A 30 x 30 um keep-out in the south-west corner is reserved for the
-cluster's process and voltage monitor. The block puts no cells and no M1 to
-M7 there, while its M8 and M9 mesh passes over it.
+Both levels are rectangles with their origin at the south-west corner. The
+partition's height is set by its two stacked SRAM macros, and its width by
+54% utilization of the routed partition. The top is two partitions and the
+spine wide, and a south band, four partition rows and a north band high.
 
-=================  ==============================================
-Edge               Pins
-=================  ==============================================
-North              ``vu_``, ``hart_``
-South              ``l2_``
-West               ``apb_``, ``pclk``, ``presetn``, in the channel
-                   between bank rows 2 and 3
-East               ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,
-                   ``scan_out``, in the channel between bank rows
-                   1 and 2
-=================  ==============================================
+==============  =========================  ================================
+Level           At RTL freeze              In T23 and B8
+==============  =========================  ================================
+``vtlb``        284.202 x 505.944 um       290.898 x 505.944 um (T23)
+``vtlb_bank``   121.728 x 100.44 um        124.992 x 100.44 um (B8)
+==============  =========================  ================================
 
-On each edge the pins of one interface are grouped by lane or hart, and
-within a lane or hart by field and bit, in the order of the interface
-specification's port tables. The abstract gives every pin's exact position.
+The frozen top is 40.704 um of spine between two 121.728 um partitions. The
+height is the 32.064 um south band, three row pitches of 108.48 um, one
+partition and the 48 um north band. Channels between partition rows are
+8.04 um. Even banks stand on the west side, mirrored (MY), and odd banks on
+the east side (R0), with row 0 (banks 0 and 1) at the north, so every
+partition's pin edge faces the spine.
 
-The partition abstract ``vtlb_bank`` is 120.0 x 100.44 um by first
-estimate, with its 239 signal pins on M4 and M6 along its spine-facing edge
-and its supply pins on M6 straps. The chip needs it only for flat timing
-or for a layout view that shows the hierarchy.
+Pins
+~~~~
+
+Every signal pin of ``vtlb`` is on the die's edge. North and south pins are
+on M5, and west and east pins on M4 and M6. The spans below are T23's, in
+die coordinates, and they move with the outline.
+
+=====  ==============================================  =====  =====  ===================
+Edge   Ports                                           Pins   Layer  Span in T23 (um)
+=====  ==============================================  =====  =====  ===================
+North  ``vu_``, ``hart_``                              1,218  M5     x 57.804 to 233.052
+South  ``l2_``                                         113    M5     x 95.052 to 149.388
+West   ``apb_``, ``pclk``, ``presetn``                 83     M4 M6  y 133.068 to 139.980
+East   ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,   15     M4 M6  y 241.548 to 248.464
+       ``scan_out``
+=====  ==============================================  =====  =====  ===================
+
+The north pins sit on every third M5 track (0.144 um apart), centred on the
+spine, in the order that the pin placer chose for their nets. The south
+pins stay within the spine's width and 30 um on either side of it. The
+west pins are in the channel between rows 2 and 3, beside the APB unit, and
+keep clear of the pair of M6 supply straps that crosses that channel. The east pins are in
+the channel between rows 1 and 2, where the clock enters. The order within
+an edge follows no name rule, so the abstract ``vtlb.lef`` is the only
+source for a pin's position.
+
+The partition's 239 signal pins are all on its spine-facing edge, on a
+0.192 um grid, alternating between M4 and M6 (``clk`` is on M6). The order
+is fixed in the partition's floorplan script and written to
+``vtlb_bank.pin_order`` with each pin's layer and height. From north to
+south, with one free slot pair between groups:
+
+=====  ================================================  ====================
+Group  Ports                                             Heights in B8 (um)
+=====  ================================================  ====================
+1      ``req_``, ``req_credit``                          97.356 to 75.472
+2      ``rsp_``, ``rsp_credit``                          74.700 to 55.120
+3      ``clk``, ``rst_n``                                54.352 and 53.968
+4      ``walk_``                                         53.196 to 33.228
+5      ``fill_``                                         32.076 to 17.872
+6      ``inv_``                                          14.796 to 10.576
+7      ``scan_en``, ``scan_in``, ``scan_out``            9.804 to 6.352
+=====  ================================================  ====================
+
+The cluster needs the partition's views only for flat timing and for a
+layout view that shows the hierarchy.
+
+Keep-out
+~~~~~~~~
+
+A 30 x 30 um keep-out in the south-west corner, from (0, 0) to (30, 30) um,
+is reserved for the cluster's process and voltage monitor. The block places
+no cells there and has no wire, signal or supply, on M1 to M7. It lies in
+the south band below ``u_bank6``, and the rows beside it start about 1 um
+east of its edge. The M8 and M9 mesh passes over it. The hand-off abstract
+therefore blocks only M8 and M9 over the keep-out and leaves M1 to M7 open
+for the monitor and its wiring.
+
+In T23, sign-off's DRC found 7 markers of one rule (V7.AUX.1) at
+y = 30.09 um on the keep-out's top edge, where the block's M7 straps end
+under the M8 mesh. They are listed as open in ``signoff/pending``.
+
+Layers and supply
+-----------------
+
+The kit's layers are M1 to M9. The block leaves none of them to the cluster
+over its outline, except M1 to M7 over the keep-out.
+
+==============  ================  ===============================  ==============
+Level           Signals           Supply                           Supply pins
+==============  ================  ===============================  ==============
+``vtlb``        M2 to M7 (clock   M1 and M2 rails, M5, M6 and M7   M9 straps
+                M4 to M7)         straps, M8 and M9 mesh
+``vtlb_bank``   M2 to M6          M1 and M2 rails, M5 and M6       M6 straps
+                                  straps
+==============  ================  ===============================  ==============
+
+The SRAM macros block M1 to M4 inside each partition. The top puts its M7
+straps across the partitions' M6 supply pins and routes its signals over
+the partitions on M7 only.
+
+==============  =====  ===========  ==========  ===========
+Level           Layer  Width (um)   Pitch (um)  Direction
+==============  =====  ===========  ==========  ===========
+``vtlb``        M1 M2  0.018        0.54        rails
+``vtlb``        M5     0.12         2.16        vertical
+``vtlb``        M6     0.288        4.32        horizontal
+``vtlb``        M7     0.544        10.752      vertical
+``vtlb``        M8     2.0          6.0         horizontal
+``vtlb``        M9     2.0          6.0         vertical
+``vtlb_bank``   M1 M2  0.018        0.54        rails
+``vtlb_bank``   M5     0.12         5.4         vertical
+``vtlb_bank``   M6     0.288        5.4         horizontal
+==============  =====  ===========  ==========  ===========
+
+Each entry is one VDD and VSS pair, so a pitch is the distance from one
+VDD strap to the next. M8 and M9 are at the widest strap the deck allows.
+
+Bumps
+~~~~~
+
+The block's static IR drop is measured from assumed bump sites on its M9
+mesh. Bumps stand on a 50 um array over the die, VDD and VSS alternating,
+each on a 16 um pad that joins every M9 strap of its net beneath it. The
+analysis feeds each such strap at points every 2 um under the pad. The
+power-grid script ``flow/top/pdn.tcl`` derives the sites from the die and
+the straps and writes them to ``build/vtlb/bumps.toml``, and the same list
+is in ``signoff/vtlb.toml``. In T23 that is 5 columns and 10 rows. The
+cluster's bumps must land on these sites, with pads at least that large,
+or the drop below no longer holds.
+
+IR drop
+~~~~~~~
+
+The static drop allowed is 3% of the supply on each rail, counted from the
+bump sites, so the cluster's own drop to the bumps is not part of it. The
+levels share it, because their drops add at every partition cell.
+
+==============  ======  ==================================  =================
+Level           Budget  Measured from                       Drop
+==============  ======  ==================================  =================
+``vtlb``        2.0%    The bump sites to every top cell    VDD 0.98%, VSS
+                        and partition supply pin            0.93% (T23)
+``vtlb_bank``   1.0%    The partition's M6 supply pins to   0.16% on each
+                        its cells and macros                rail (B8)
+==============  ======  ==================================  =================
+
+Clocks
+------
+
+=========  =========  ======================================================
+Clock      Period     Source
+=========  =========  ======================================================
+``clk``    1000 ps    Core clock, east edge, rooted at the spine's centre
+``pclk``   5000 ps    APB clock, west edge, asynchronous to ``clk``, with a
+                      small local tree in the APB unit
+Shift      10000 ps   Both ``clk`` and ``pclk``, driven from one tester
+                      source and timed as one synchronous pair
+=========  =========  ======================================================
+
+Every clock carries 30 ps of setup and 8 ps of hold uncertainty, and the
+constraints derate cells and nets by 5% early and late (10% on the SRAM).
+
+The port budgets below count from the mean clock arrival at the block's
+registers, not from the clock pin. A neighbour's registers should be
+clocked at that same time, so the cluster's tree must reach ``clk`` earlier
+by the block's insertion, or the cluster's own budgets must allow for the
+difference. The insertion is part of every arc in the hand-off Liberty.
+
+=========  ==========  ==========  ==========  ====================================
+Clock      SS          TT          FF          Measured
+=========  ==========  ==========  ==========  ====================================
+``clk``    410.4 ps    324.7 ps    280.7 ps    Mean register arrival, ``vtlb``
+                                               sign-off (T23)
+``pclk``   200.1 ps    159.4 ps    138.3 ps    Mean register arrival, ``vtlb``
+                                               sign-off (T23)
+``clk``    217.6 ps    159.4 ps    126.8 ps    Mean register arrival after the
+                                               ``vtlb_bank`` pin, its sign-off
+                                               (B8)
+=========  ==========  ==========  ==========  ====================================
+
+Across both levels, read flat, the clock arrivals and the port registers of
+each interface were as follows (own script ``flat_skew.tcl``, T23 with B8's
+partitions). The skew limit is 100 ps over all registers, and the port
+registers of one interface must stay within 30 ps of their mean.
+
+============================  =========================  ==================
+Registers                     SS                         FF
+============================  =========================  ==================
+Every ``clk`` register        379.5 to 471.6 ps, skew    237.0 to 338.1 ps,
+                              92.1 ps                    skew 101.1 ps
+Every ``pclk`` register       211.7 to 264.2 ps, skew    145.6 to 189.5 ps,
+                              52.5 ps                    skew 43.9 ps
+``vu_`` port registers        437.5 to 471.6 ps, mean
+                              453.1 ps
+``hart_`` port registers      418.4 to 471.5 ps, mean
+                              447.1 ps
+``l2_`` port registers        431.2 to 442.0 ps, mean
+                              436.2 ps
+``apb_`` port registers       211.7 to 264.2 ps, mean
+                              215.4 ps
+============================  =========================  ==================
+
+Two of these miss in T23. At FF the skew is 1.1 ps over its limit, because
+the partitions' pins are hung for the slow corner and come about 37 ps
+early at the fast one. The ``apb_`` port registers reach 48.8 ps past their
+mean. Sign-off adds a third miss on ``pclk``: the register
+``u_apb_regs.pwdata_q[20]``, at the west edge beside its pin, has 96.6 ps of
+clock slew at TT against the 60 ps allowed. All three are open items of the
+top.
+
+Port budgets
+------------
+
+The functional budgets count from the mean register arrival above, and
+the shift mode gives every port a fifth of its 10 ns period. Every
+functional input goes straight to a register and every functional output
+comes straight from one. The minimum delay is 0 at every
+port, so the block fixes its own hold as if the neighbour added no delay.
+The constraints drive every input through a ``BUFx4_ASAP7_75t_R`` and load
+every output with 4 fF.
+
+==================================  ==========  ==========  ==========
+Interface                           Input       Output      Clock
+==================================  ==========  ==========  ==========
+Vector unit (``vu_``)               400 ps      450 ps      ``clk``
+Harts (``hart_``)                   450 ps      450 ps      ``clk``
+L2 walk port (``l2_``)              550 ps      550 ps      ``clk``
+APB (``apb_``)                      2500 ps     2500 ps     ``pclk``
+Scan, functional mode               500 ps      250 ps      ``clk``
+Every port, shift mode              2000 ps     2000 ps     shift
+==================================  ==========  ==========  ==========
+
+The resets are asynchronous and get only a bound on their assertion:
+1000 ps from ``rst_n`` and ``presetn`` to every register they reach, with no
+hold check (10000 ps in the shift mode). The APB crossing is bounded in the
+same way inside the block and needs nothing from the cluster.
+
+In T23's sign-off, setup is met at SS, TT and FF in both modes. Hold misses
+at FF in both modes on two endpoints, by 4.1 ps inside the fault unit and
+by 3.6 ps from ``scan_in[3]`` into the lockup latch ahead of a ``u_bank3``
+chain.
+
+Inside the block each partition port is registered on both sides. Its
+budget splits the 970 ps left after uncertainty between the spine and the
+partition, and the partition keeps the same split in the shift mode.
+
+==============  ==========  ==============
+Partition port  Spine side  Partition side
+==============  ==========  ==============
+Inputs          770 ps      200 ps
+Outputs         600 ps      370 ps
+==============  ==========  ==============
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain. Every flop has a synchronous
+reset, so a reset takes effect only with its clock running, and the clock
+must run for the whole of the reset. Either reset may be applied alone, at
+any time, and they may be released in either order.
+
+===========  ==================  =========================================
+Reset        Minimum length      Notes
+===========  ==================  =========================================
+``rst_n``    128 ``clk`` cycles  Also resets the L2's side of the walk
+                                 port, which drops every read it holds
+``presetn``  8 ``pclk`` cycles   ``clk`` registers keep their values
+===========  ==================  =========================================
+
+``rst_n``'s length covers the synchronizer, the reset registers in the
+spine and in each partition, the credit pulses between them, and the L2's
+longest read of 100 cycles.
+
+The ports follow the resets as below. Cycles are ``clk`` cycles unless
+named.
+
+========================================  ======================================
+Port                                      After the reset
+========================================  ======================================
+``clk`` domain outputs                    0 from the fourth ``clk`` edge after
+                                          ``rst_n`` falls until it rises
+``vu_req_ready``                          0 until every bank has left reset and
+                                          returned its first credit
+``l2_req_credit``                         The L2 returns all eight credits, at
+                                          most one per cycle, the first no
+                                          earlier than 16 cycles after
+                                          ``rst_n`` rises
+``hart_inv_valid``, ``hart_fault_ack``    Ignored while ``rst_n`` is low, taken
+                                          or ignored in the first eight cycles
+                                          after it rises, taken from the ninth
+``apb_pready``, ``apb_pslverr``           0 while ``presetn`` is low
+APB transfer during ``rst_n``             Waits until the ``clk`` side leaves
+                                          reset
+APB transfer right after ``presetn``      Completes five ``pclk`` cycles later
+                                          than with both sides idle
+========================================  ======================================
+
+Scan
+----
+
+The block has six scan chains from ``scan_in[5:0]`` to ``scan_out[5:0]``.
+Each runs through a share of the top's own flops and through several of the
+64 partition chains, with a lockup latch (``DLLx1``, transparent while
+``clk`` is low) ahead of every partition chain. The latches add no shift
+cycle. The ASAP7 scan flop has only an inverted output, so a chain with an
+odd number of inversions delivers its data inverted. The SRAM macros are
+on no chain, and their wrappers hold chip enable low while ``scan_en`` is 1.
+
+=====  =================  ==========  =================
+Chain  Flops (shift       Inverting   Partition chains
+       cycles)
+=====  =================  ==========  =================
+0      6,508              no          10
+1      6,287              yes         12
+2      6,410              no          11
+3      6,657              yes         14
+4      6,359              yes         11
+5      6,595              yes         6
+=====  =================  ==========  =================
+
+Lengths and inversion are from the scan shift simulation on T23's final
+netlists, and the partition chains per chain from T23's stitching. Each
+partition has eight chains of 463 or 464 flops (B8).
+
+To shift, the tester drives the 100 MHz shift clock on both ``clk`` and
+``pclk``, holds ``rst_n`` and ``presetn`` high, and holds ``scan_en`` at 1
+for the whole of the shift. ``scan_en`` reaches every scan flop and
+clock-gate test pin through a buffered tree, unregistered. The project's
+scan shift simulation changes ``scan_in`` and samples ``scan_out`` at the falling edge
+of the shift clock, and a bit appears at ``scan_out`` after exactly its
+chain's length in rising edges. Both ports have 2.0 ns each way in the
+shift mode. ``scan_en`` is 0 in the functional mode, where the scan ports
+keep the small budgets above only so that they stay timed.
+
+Estimates
+---------
+
+Some views are weaker than the rest, and the cluster should treat what
+depends on them as an estimate.
+
+==========================  ==============================================
+Item                        Why it is an estimate
+==========================  ==============================================
+SRAM timing                 ``fakeram7_64x256`` has one typical Liberty
+                            view, used at every corner with a 10% derate
+                            instead of 5%. It gives 218 ps from clock to
+                            read data.
+SRAM power                  From the same typical view, 2.82 mW for each
+                            macro (B8, own check, at least 2.5 mW
+                            required), so the two macros are 5.6 mW of
+                            the partition's 10.5 mW under the testbench's
+                            workload (B8 sign-off).
+SRAM layout                 The kit has none. The GDS holds each macro as
+                            an empty cell of that name, to be replaced by
+                            the cluster's SRAM layout.
+Parasitics                  The kit has one set of extraction rules, so
+                            the SPEF is the same at every corner and only
+                            the cell libraries differ.
+==========================  ==============================================
+
+The partition is signed off (B8, SIGNOFF PASS). The top is not: T23's
+verdict is SIGNOFF FAIL, and its open items are listed in
+``signoff/pending``.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout and writes it to
-``build/handoff/``. Each Liberty view is written in a session with one
-corner loaded.
+``make handoff``, after ``make signoff``, writes every view to
+``build/handoff/`` and a ``MANIFEST`` with each file's size and SHA-256. It
+stops on a view that is missing or empty. The Liberty views are written one
+corner per session, without a driving cell on the clock ports, so the
+clock's insertion is part of every arc.
 
-===================  ========================================================
-View                 Files
-===================  ========================================================
-GDS                  ``vtlb.gds``, with both levels merged
-LEF                  ``vtlb.lef`` and ``vtlb_bank.lef``
-Liberty              ``vtlb_slow.lib`` and ``vtlb_fast.lib``, and the same
-                     pair for ``vtlb_bank``
-Netlist              ``vtlb.v`` and ``vtlb_bank.v``, after scan insertion
-SPEF                 One file per level and corner
-SDC                  ``vtlb.func.sdc`` and ``vtlb.shift.sdc``
-===================  ========================================================
+==========================  ===============================================
+File                        Contents
+==========================  ===============================================
+``vtlb.gds``                The top with the eight partitions merged
+``vtlb.lef``                Abstract, every layer blocked over the outline
+                            except M1 to M7 over the keep-out
+``vtlb_slow.lib``,          Timing views at SS, TT and FF, functional
+``vtlb_typical.lib``,       mode
+``vtlb_fast.lib``
+``vtlb.v``                  Netlist after scan insertion, without fill
+                            and taps
+``vtlb_slow.spef`` and      Parasitics at each corner
+the same for TT and FF
+``vtlb.func.sdc``,          Constraints of each mode, with the top's port
+``vtlb.shift.sdc``          budgets
+``vtlb_bank/``              The partition's GDS, abstract, pin order,
+                            netlist, Liberty and SPEF at each corner, and
+                            its SDC of each mode with its port budgets
+``timing/``                 Flat timing of both levels in each mode at SS
+                            and FF
+==========================  ===============================================
 
-The kit has no layout for ``fakeram7_64x256``, so the GDS holds each macro
-as an empty cell of that name, to be replaced by the chip's SRAM layout.
-The macro's Liberty has a single typical view, so timing through the
-macros is an estimate at both corners. For flat timing, read both netlists,
-link ``vtlb``, and read each level's SPEF, the partition's for each of
-``u_bank0`` to ``u_bank7``.
+The SDCs count port budgets from the mean register arrival with a procedure
+of the sign-off tool (``/opt/signoff/sdc.tcl``). A tool without it can use
+the arrivals in the clock table instead. For flat timing, read both
+netlists, link ``vtlb`` and read each level's SPEF, the partition's once
+for each of ``u_bank0`` to ``u_bank7``. The flat reports in ``timing/``
+are the project's own and carry its verdict, including any miss.
