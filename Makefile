@@ -8,6 +8,7 @@ include flow/bank/bank.mk
 include flow/top/top.mk
 include model/model.mk
 include scripts/scripts.mk
+include flow/handoff.mk
 
 .PHONY: all check check-function check-flow signoff
 

@@ -379,8 +379,9 @@ SRAM layout                 The kit has none. The GDS holds each macro as
                             an empty cell of that name, to be replaced by
                             the cluster's SRAM layout.
 Parasitics                  The kit has one set of extraction rules, so
-                            the SPEF is the same at every corner and only
-                            the cell libraries differ.
+                            every corner's SPEF carries the same
+                            parasitics and only the cell libraries
+                            differ.
 ==========================  ==============================================
 
 The partition is signed off (B8, SIGNOFF PASS). The top is not: T23's
