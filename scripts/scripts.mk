@@ -85,11 +85,11 @@ flat-tiny:
 	  flat_mean_arrival.sdc flat_ideal_clock.sdc) $(OWN)/selftest
 
 flat-timing-selftest: flat-tiny
-	@$(call own_expect_fail,flat-timing,FLAT_BANK_NETLIST=$(OWN)/selftest/no_such_netlist.v $(OWN_STA) scripts/flat_timing.tcl)
+	@$(call own_expect_fail,flat-timing,$(FLAT_TINY) FLAT_BANK_NETLIST=$(OWN)/selftest/no_such_netlist.v $(OWN_STA) scripts/flat_timing.tcl)
 	@$(call own_expect_fail,flat-timing-unannotated,$(FLAT_TINY) FLAT_SDC=$(OWN)/selftest/flat_mean_arrival.sdc $(OWN_STA) scripts/flat_timing.tcl)
 
 flat-skew-selftest: flat-tiny
-	@$(call own_expect_fail,flat-skew,FLAT_TOP_SPEF=$(OWN)/selftest/no_such_folder $(OWN_STA) scripts/flat_skew.tcl)
+	@$(call own_expect_fail,flat-skew,$(FLAT_TINY) FLAT_TOP_SPEF=$(OWN)/selftest/no_such_folder $(OWN_STA) scripts/flat_skew.tcl)
 	@$(call own_expect_fail,flat-skew-ideal,$(FLAT_TINY) FLAT_SDC=$(OWN)/selftest/flat_ideal_clock.sdc $(OWN_STA) scripts/flat_skew.tcl)
 
 # SRAM power in the sign-off power report
