@@ -5,9 +5,9 @@ Tablan-VTLB is the vector TLB and page-walk sharer of one cluster. It sits
 between the vector unit and the cluster L2 and serves the cluster's eight
 harts. It is delivered as one hardened block ``vtlb``, a north-south spine
 with four of the eight copies ``u_bank0`` to ``u_bank7`` of the hardened
-partition ``vtlb_bank`` on either side of it. The ports, registers and protocols are
-specified in the interface specification, and these notes cover what the
-cluster must provide around the block.
+partition ``vtlb_bank`` on either side of it. The ports, registers and
+protocols are specified in the interface specification, and these notes
+cover what the cluster must provide around the block.
 
 The figures below come from run T23 for the top (commit 8b5ac0f) and run
 B8 for the partition (commit 94d064c), both recorded in ``runs/``. Both
