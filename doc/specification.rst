@@ -47,8 +47,31 @@ Miss-merge table per bank      4 entries, one walk each
 Response credits per bank      ``RSP_CREDITS``, 4
 Walk slots                     8, one per L2 read ID
 Walk cache                     16 entries in flops
-Cell estimate                  24,000 per partition, 17,000 at the top
+Cell estimate                  24,000 per partition, 50,000 at the top
 =============================  ==========================================
+
+The spine was first estimated at 17,000 cells. Its first synthesis gave
+about 48,700 logic cells, and the estimate was corrected to 50,000 with a
+ceiling of twice that. The size comes from its flops, which the function
+and the ten-cycle pipeline fix: eight lanes of request and response
+registers at six stages, per-bank port registers and broadcast copies, the
+walk cache, eight walk slots and two fault records per hart. With synthesis
+on the xp cells the spine maps to 54,038 cells, of which 4,831 are buffers
+(run T25).
+
+=========================  =====  ==============================================
+Unit                       Flops  What they hold
+=========================  =====  ==============================================
+``vtlb_rsp_xbar``          2,892  Credited buffer per bank, lanes to the north
+``vtlb_walk_sharer``       2,614  Walk slots, walk cache, L2 port
+``vtlb_lane_in``           1,362  Request port registers and skid buffer
+``vtlb_fault_regs``          824  Presented and pending fault records
+``vtlb_req_xbar``            576  Lanes to the banks and their credits
+``vtlb_apb_regs``            530  APB slave and the core registers
+``vtlb_inv_ctrl``            361  Invalidation state and request epoch
+Reset synchronizers, other    21
+Total                      9,180
+=========================  =====  ==============================================
 
 Bank partition
 ~~~~~~~~~~~~~~
@@ -213,9 +236,16 @@ core and the 1.08 um margins, the partition was 115.968 x 100.44 um (run B3),
 and the routed partition stood at 58.2% (run B6). For the freeze the width
 comes from B6's routed area instead: 3,468 um2 of cells and the macros at
 54% need a 122.64 um wide core, so the partition is 124.992 x 100.44 um.
-Run B7 in that outline needed less repair and ends at 52.2%. The top's
-floorplan takes its positions from the abstract, so the top is laid out
-again for that width (about 291.264 um wide).
+Run B7 in that outline needed less repair and ends at 52.2%, and B8 at 52.6%.
+
+The outline was set for the last time at RTL freeze, from B8's routed
+partition. Its 3,300.8 um2 of cells and 3,112.2 um2 of macros need
+11,876 um2 of core at 54%. Over the 99.36 um tall core that is 119.52 um,
+and with the 1.08 um margins the partition is 121.728 x 100.44 um, 634 steps
+of the 0.192 um pin grid. The top's floorplan takes its positions from the
+abstract, so by the rules below the die is 284.202 x 505.944 um. Both
+outlines are limits from then on (``die_area_um2``: 12,226.4 um2 for the
+partition and 143,790.3 um2 for the top).
 
 Rows, channels and the track grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
