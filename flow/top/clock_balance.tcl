@@ -561,30 +561,6 @@ proc level_partition_clocks {hung wants cell step reach wire} {
   return $added
 }
 
-# Each hung pin's buffer takes the master, among the given ones, that leaves
-# its worse corner nearest its want. A pad or a move up the tree changes an
-# arrival by 15 to 20 ps, the buffer's size and flavour by a few.
-proc tune_partition_clocks {hung wants masters} {
-  foreach {pin buffer} $hung {
-    set best ""
-    foreach name $masters {
-      set master [[ord::get_db] findMaster $name]
-      if {$master eq "NULL"} {
-        error "no master $name"
-      }
-      $buffer swapMaster $master
-      set now [iterm_arrival $pin]
-      set off [expr {max(abs([dict get $now slow] - [dict get $wants slow]), abs([dict get $now fast] - [dict get $wants fast]))}]
-      if {$best eq "" || $off < $best_off} {
-        set best $master
-        set best_off $off
-      }
-    }
-    $buffer swapMaster $best
-    puts [format "%s/clk hangs from %s, %.1f ps off at the worse corner" [[$pin getInst] getName] [$best getName] $best_off]
-  }
-}
-
 # Buffers of the tree rooted at the port, and of the gated subtrees below
 # its clock gates unless gates is 0
 proc clock_tree_buffers {port {gates 1}} {
@@ -812,35 +788,47 @@ proc port_register_pins {} {
 }
 
 # Bring the port registers to within tolerance of the mean of every register
-# at the corner: a leaf net whose port registers are late on average has its
-# driver moved up the tree, and early ones get pads. Lockup latches count on
-# their active edge, the falling one. Returns the buffers added.
+# at the slow and the fast corner at once: a leaf net whose port registers
+# are off by e_slow and e_fast on average is shifted by
+# -(e_slow + e_fast) / (1 + r) at the slow corner, r being their own fast to
+# slow ratio. A late net has its driver moved up the tree, and an early one
+# gets pads. Balanced at SS alone, T23's port registers came 13.4 ps late at
+# FF, and hold repair buffered every input path for it. Lockup latches
+# count on their active edge, the falling one. Returns the buffers added.
 proc balance_port_registers {pins corner cell step tolerance reach wire {passes 2}} {
   set added {}
   for {set pass 0} {$pass < $passes} {incr pass} {
-    set arrivals [register_arrivals clk $corner]
-    set target [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    foreach side {slow fast} {
+      set arrivals($side) [register_arrivals clk $side]
+      set target($side) [expr {[tcl::mathop::+ {*}[dict values $arrivals($side)]] / [dict size $arrivals($side)]}]
+    }
     set by_net {}
     set worst 0
     foreach pin $pins {
       dict lappend by_net [$pin getNet] $pin
-      set worst [expr {max($worst, abs([dict get $arrivals $pin] - $target))}]
+      foreach side {slow fast} {
+        set worst [expr {max($worst, abs([dict get $arrivals($side) $pin] - $target($side)))}]
+      }
     }
     set shifts {}
     set early {}
     dict for {net loads} $by_net {
-      set mean [expr {[tcl::mathop::+ {*}[lmap load $loads {dict get $arrivals $load}]] / [llength $loads]}]
-      if {$mean > $target + $tolerance} {
+      foreach side {slow fast} {
+        set mean($side) [expr {[tcl::mathop::+ {*}[lmap load $loads {dict get $arrivals($side) $load}]] / [llength $loads]}]
+      }
+      set ratio [expr {$mean(fast) / $mean(slow)}]
+      set shift [expr {-($mean(slow) - $target(slow) + $mean(fast) - $target(fast)) / (1.0 + $ratio)}]
+      if {$shift < -$tolerance} {
         set input [[[$net getFirstOutput] getInst] findITerm A]
         if {$input ne "NULL"} {
-          lappend shifts $input [expr {$target - $mean}]
+          lappend shifts $input $shift
         }
-      } elseif {$mean < $target - $tolerance} {
-        lappend early $net $loads [expr {int(floor(($target - $mean) / $step + 0.5))}]
+      } elseif {$shift > $tolerance} {
+        lappend early $net $loads [expr {int(floor($shift / $step + 0.5))}]
       }
     }
-    puts [format "Port register pass %d: register mean %.1f ps, worst port register off by %.1f ps, %d nets late, %d early" \
-      $pass $target $worst [expr {[llength $shifts] / 2}] [expr {[llength $early] / 3}]]
+    puts [format "Port register pass %d: register mean %.1f and %.1f ps (slow, fast), worst port register off by %.1f ps, %d nets late, %d early" \
+      $pass $target(slow) $target(fast) $worst [expr {[llength $shifts] / 2}] [expr {[llength $early] / 3}]]
     if {![llength $shifts] && ![llength $early]} break
     foreach {net loads count} $early {
       if {$count > 0} {

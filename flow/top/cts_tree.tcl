@@ -160,14 +160,6 @@ set wants [partition_targets $registers]
 set moved [level_partition_clocks $hung $wants BUFx12f_ASAP7_75t_SL 20.0 100.0 0.17]
 puts "Partition pins levelled again with [llength $moved] buffers"
 
-# The last few ps, by the hang buffer's size and flavour
-set hang_masters {}
-foreach size {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24} {
-  foreach flavour {SL L R} {
-    lappend hang_masters ${size}_ASAP7_75t_$flavour
-  }
-}
-tune_partition_clocks $hung $wants $hang_masters
 global_connect
 detailed_placement -max_displacement $displacement
 
