@@ -162,3 +162,64 @@ bank-guards: $(BANK_OUT)/4_place.odb
 	    echo "guard $$guard: the flow went on"; exit 1; fi; \
 	  echo "guard $$guard stopped the flow: $$(grep -m1 -E '^\[ERROR|^Error' $(BANK_SCRATCH)/logs/guard_$$guard.log)"; \
 	done
+
+# Pin order and pin access of the abstracts
+# The pins of every abstract must match the committed table, which
+# bank-pin-table writes from the routed partition's abstract. The table is
+# written beside the abstract only when it matches.
+BANK_PIN_TABLE := flow/bank/vtlb_bank.pins
+BANK_PIN_TABLE_TCL := flow/bank/pin_table.tcl flow/common/flow.tcl
+BANK_PIN_ACCESS_ORIENTS ?= R0 R90 R180 R270 MX MY MXR90 MYR90
+BANK_PIN_ACCESS_DIR ?= $(BANK_SCRATCH)/pin_access
+
+.PHONY: bank-pin-table bank-pin-order bank-pin-order-broken bank-pin-access bank-pin-access-broken
+
+bank-views: $(BANK_OUT)/vtlb_bank.pins
+bank-early-views: $(BANK_OUT)/early/vtlb_bank.pins
+bank-pin-order: $(BANK_OUT)/vtlb_bank.pins
+
+$(BANK_OUT)/vtlb_bank.pins: $(BANK_OUT)/vtlb_bank.lef $(call content,bank_vtlb_bank_pins,$(BANK_PIN_TABLE) $(BANK_PIN_TABLE_TCL))
+	$(call openroad_stage,flow/bank/pin_table.tcl,$(BANK_OUT)/logs/pin_table.log,PIN_TABLE_LEF=$< PIN_TABLE=$(BANK_PIN_TABLE) PIN_TABLE_OUT=$@.new)
+	mv $@.new $@
+
+$(BANK_OUT)/early/vtlb_bank.pins: $(BANK_OUT)/early/vtlb_bank.lef $(call content,bank_early_vtlb_bank_pins,$(BANK_PIN_TABLE) $(BANK_PIN_TABLE_TCL))
+	$(call openroad_stage,flow/bank/pin_table.tcl,$(BANK_OUT)/logs/early_pin_table.log,PIN_TABLE_LEF=$< PIN_TABLE=$(BANK_PIN_TABLE) PIN_TABLE_OUT=$@.new)
+	mv $@.new $@
+
+bank-pin-table: $(BANK_OUT)/vtlb_bank.lef
+	PIN_TABLE_LEF=$< PIN_TABLE=$(BANK_PIN_TABLE) PIN_TABLE_WRITE=1 $(OPENROAD) flow/bank/pin_table.tcl
+
+# The check must fail on a table with two neighbouring pins swapped
+bank-pin-order-broken: $(BANK_OUT)/vtlb_bank.lef
+	mkdir -p $(BANK_SCRATCH)/logs
+	awk 'NR == 3 { held = $$0; next } NR == 4 { print; print held; next } { print }' $(BANK_PIN_TABLE) > $(BANK_SCRATCH)/swapped.pins
+	if PIN_TABLE_LEF=$< PIN_TABLE=$(BANK_SCRATCH)/swapped.pins PIN_TABLE_OUT=$(BANK_SCRATCH)/swapped.pins.out \
+	  $(OPENROAD) flow/bank/pin_table.tcl > $(BANK_SCRATCH)/logs/pin_order_broken.log 2>&1; then \
+	  echo "the pin order check passed a table with two pins swapped"; exit 1; fi
+	grep '^FAIL' $(BANK_SCRATCH)/logs/pin_order_broken.log
+
+# Pin access: one test block and session per orientation, each ending in a
+# PASS or FAIL line, and a table of all of them.
+# $(call bank_pin_access,ABSTRACT,DIRECTORY,ORIENTATIONS)
+bank_pin_access = rm -rf $(2); mkdir -p $(2); failed=0; \
+  for orient in $(3); do \
+    $(BANK_ENV) PIN_ACCESS_LEF=$(1) PIN_ACCESS_DIR=$(2) PIN_ACCESS_ORIENT=$$orient \
+      $(OPENROAD) flow/bank/pin_access.tcl > $(2)/$$orient.log 2>&1; \
+    grep -q "^PASS $$orient:" $(2)/$$orient.log || failed=1; \
+    grep -E "^(PASS $$orient: every|FAIL $$orient: [0-9]+ findings)" $(2)/$$orient.log \
+      || echo "FAIL $$orient: no result, see $(2)/$$orient.log"; \
+  done; \
+  { printf "%-6s %5s %9s %10s %7s %s\n" orient pins no_access violations unrouted result; \
+    cat $(2)/*/summary; } | tee $(2)/summary; \
+  test $$failed = 0
+
+bank-pin-access: $(BANK_OUT)/vtlb_bank.lef
+	$(call bank_pin_access,$<,$(BANK_PIN_ACCESS_DIR),$(BANK_PIN_ACCESS_ORIENTS))
+
+# The check must fail on a copy of the abstract whose first pin is covered
+bank-pin-access-broken: $(BANK_OUT)/vtlb_bank.lef
+	mkdir -p $(BANK_SCRATCH)
+	COVER_PIN_LEF=$< COVER_PIN_OUT=$(BANK_SCRATCH)/covered_pin.lef $(OPENROAD) flow/bank/cover_pin.tcl
+	if ( $(call bank_pin_access,$(BANK_SCRATCH)/covered_pin.lef,$(BANK_PIN_ACCESS_DIR)_broken,R0 MY) ); then \
+	  echo "pin access passed an abstract with a covered pin"; exit 1; fi
+	grep -h '^FAIL' $(BANK_PIN_ACCESS_DIR)_broken/*.log
