@@ -80,7 +80,8 @@ a pin without an access point, a violation or an unrouted net. Each
 orientation runs in a session of its own, since the router stops at the
 first pin without access (DRT-0073). Both abstracts below are of the
 124.992 um partition: T23's, and the new one written from B8's final
-database.
+database. The eight sessions took 11 minutes on 3 threads, most of it in
+routing MX and R180.
 
 ===========  ==========================  ==========================
 Orientation  T23's abstract              New abstract
@@ -129,7 +130,9 @@ Pin order
 flow/bank/vtlb_bank.pins lists the pins north to south with layer, edge and
 offset along the edge (the pin's centre), written by flow/bank/pin_table.tcl
 (``make bank-pin-table``) from B8's new abstract. The offsets do not depend
-on the width, so the 121.728 um partition must give the same table. Every
+on the width, so the 121.728 um partition must give the same table. A copy
+of B8's new abstract with its outline and obstruction bodies cut to
+121.728 um matches it, and passes pin access in R0 and MY. Every
 abstract the flow writes, final and early, is checked against it line for
 line, and ``bank-pin-order-broken`` shows the check failing on a table with
 two pins swapped. T23's final and early abstracts match the table.
