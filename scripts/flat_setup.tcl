@@ -115,18 +115,47 @@ foreach clock [all_clocks] {
     $name [get_full_name $reference] [get_property $reference arrival_max_rise]]
 }
 
-# Every driven net must carry parasitics
-with_output_to_variable report { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $report -> missing]} {
-  flat_fail "report_parasitic_annotation gave no count"
+# Every loaded net must carry parasitics. A driver whose net has no load (an
+# input port that nothing reads, a buffer left without fanout) has nothing to
+# time, so it is listed and accepted.
+with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
+set lines [split [string trim $listing] "\n"]
+if {![regexp {^Found (\d+) unannotated drivers\.$} [lindex $lines 0] -> missing]} {
+  flat_fail "report_parasitic_annotation gave no count: [lindex $lines 0]"
 }
-# A driver without parasitics is counted as a miss once timing has been
-# reported, so that an open net in the layout still leaves the figures
-set flat_unannotated $missing
-if {$missing > 0} {
-  with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
-  puts "$flat_check: $missing drivers without parasitics"
-  puts [join [lrange [split [string trim $listing] "\n"] 0 12] "\n"]
+set flat_unloaded {}
+set flat_loaded {}
+set names [lrange $lines 1 $missing]
+if {[llength $names] != $missing} {
+  flat_fail "report_parasitic_annotation counted $missing unannotated drivers and listed [llength $names]"
+}
+foreach line $names {
+  set name [string trim $line]
+  set pin [sta::find_pin $name]
+  if {$name eq "" || [string match "Found *" $name] || $pin in {"" NULL}} {
+    flat_fail "no driver pin for '$line' in the list of unannotated drivers"
+  }
+  set net [$pin net]
+  if {$net eq "NULL" && [$pin term] ne "NULL"} {
+    set net [[$pin term] net]
+  }
+  if {$net eq "NULL" || [llength [sta::net_load_pins $net]] == 0} {
+    lappend flat_unloaded $name
+  } else {
+    lappend flat_loaded $name
+  }
+}
+
+# A loaded driver without parasitics is counted as a miss once timing has
+# been reported, so that an open net in the layout still leaves the figures
+set flat_unannotated [llength $flat_loaded]
+if {[llength $flat_unloaded]} {
+  puts "$flat_check: [llength $flat_unloaded] drivers without parasitics and without loads, accepted"
+  puts "  [join $flat_unloaded "\n  "]"
+}
+if {[llength $flat_loaded]} {
+  puts "$flat_check: [llength $flat_loaded] drivers of loaded nets without parasitics"
+  puts "  [join $flat_loaded "\n  "]"
 }
 
 # Every register must see both clock edges. With scan_en held at 1, sta

@@ -205,7 +205,7 @@ if {$budget && [dict exists $arrival clk]} {
 }
 
 if {$flat_unannotated > 0} {
-  puts "FLAT_SKEW FAIL: $flat_unannotated drivers without parasitics"
+  puts "FLAT_SKEW FAIL: $flat_unannotated drivers of loaded nets without parasitics"
   incr failures
 }
 if {[llength $flat_unclocked] > 0} {

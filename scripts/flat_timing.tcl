@@ -223,7 +223,7 @@ if {$ports_file ne ""} {
 }
 
 if {$flat_unannotated > 0} {
-  puts "FLAT_TIMING FAIL: $flat_unannotated drivers without parasitics"
+  puts "FLAT_TIMING FAIL: $flat_unannotated drivers of loaded nets without parasitics"
   incr failures
 }
 if {[llength $flat_unclocked] > 0} {

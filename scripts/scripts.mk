@@ -143,3 +143,23 @@ utilization:
 
 utilization-selftest:
 	@$(call own_expect_fail,utilization,BANK_ODB=$(OWN)/selftest/no_such.odb $(OWN_OPENROAD) scripts/utilization.tcl)
+
+# Flat timing of a top whose input net d has no parasitics though r/D loads it. An
+# unread input bus without parasitics sits beside it and must be accepted.
+FLAT_OPEN = tests/cases/flat_loaded_open
+FLAT_OPEN_LOG = $(OWN)/selftest/flat-timing-loaded.log
+
+.PHONY: flat-timing-loaded-selftest
+own-checks-selftest: flat-timing-loaded-selftest
+
+flat-timing-loaded-selftest:
+	@mkdir -p $(OWN)/selftest; \
+	if FLAT_TOP_NETLIST=$(FLAT_OPEN)/top.v FLAT_BANK_NETLIST=$(FLAT_OPEN)/bank.v FLAT_TOP_SPEF=$(FLAT_OPEN)/top \
+	  FLAT_BANK_SPEF=$(FLAT_OPEN)/bank FLAT_BANKS=u_bank0 FLAT_SDC=$(FLAT_OPEN)/func.sdc FLAT_MODE=func FLAT_CORNER=slow \
+	  $(OWN_STA) scripts/flat_timing.tcl > $(FLAT_OPEN_LOG) 2>&1; then \
+	  cat $(FLAT_OPEN_LOG); echo "SELFTEST FAIL flat-timing-loaded: the check passed on a bad input"; exit 1; fi; \
+	grep -A1 "1 drivers of loaded nets without parasitics$$" $(FLAT_OPEN_LOG) | grep -qx "  d" && \
+	  grep -A2 "2 drivers without parasitics and without loads, accepted" $(FLAT_OPEN_LOG) | grep -qx "  spare\[1\]" && \
+	  grep -qx "FLAT_TIMING FAIL: 1 negative or missing slacks, mode func, corner slow" $(FLAT_OPEN_LOG) || \
+	  { cat $(FLAT_OPEN_LOG); echo "SELFTEST FAIL flat-timing-loaded: not failed on d alone"; exit 1; }; \
+	echo "SELFTEST PASS flat-timing-loaded: d fails, spare[1:0] accepted"
