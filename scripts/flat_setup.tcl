@@ -94,7 +94,46 @@ foreach bank $flat_banks {
 # read_sdc, or at_mean_arrival returns a bare clock and every port budget
 # counts from the ideal edge instead of the mean register arrival.
 set ::clock_tree_built 1
+
+# The top's port budgets count from the top's own registers, as in its
+# sign-off, where each partition is a Liberty view. The partitions' registers
+# arrive 20 to 23 ps ahead of the top's in T23, and counted in the mean they
+# moved every port launch that much earlier. The first cells of each
+# partition's tree are therefore cut off while the SDC is read.
+set cut {}
+foreach bank $flat_banks {
+  set pin [get_pins -quiet $bank/clk]
+  if {$pin eq "" || [$pin term] eq "NULL"} {
+    flat_fail "no clock pin $bank/clk"
+  }
+  foreach load [sta::net_load_pins [[$pin term] net]] {
+    if {[string first $bank/ [get_full_name $load]] == 0} {
+      lappend cut [get_cells -of_objects $load]
+    }
+  }
+}
+if {[llength $cut] == 0} {
+  flat_fail "no clock loads inside [join $flat_banks {, }]"
+}
+
+# The shift SDC holds scan_en at 1, which takes the rising edge from every
+# register behind a clock gate (see below). The gates' SE is held at 0 while
+# the SDC is read, so that shift counts from the same registers as the
+# functional mode, as in the top's sign-off.
+set gates {}
+if {$flat_mode eq "shift"} {
+  set icgs [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+  if {[llength $icgs]} {
+    set gates [get_pins -of_objects $icgs -filter "name == SE"]
+    set_case_analysis 0 $gates
+  }
+}
+set_disable_timing $cut
 flat_read read_sdc $flat_sdc
+unset_disable_timing $cut
+if {[llength $gates]} {
+  unset_case_analysis $gates
+}
 set_propagated_clock [all_clocks]
 
 # In shift, scan_en is held at the scan flops' SE pins only. Held at the
@@ -111,6 +150,9 @@ foreach clock [all_clocks] {
     flat_fail "the port budgets of $name count from the ideal clock edge"
   }
   set reference $::clock_arrival::chosen([lindex $chosen 0])
+  if {[lindex [split [get_full_name $reference] /] 0] in $flat_banks} {
+    flat_fail "the port budgets of $name count from [get_full_name $reference], inside a partition"
+  }
   puts [format "$flat_check: port budgets of %s count from %s, %.1f ps" \
     $name [get_full_name $reference] [get_property $reference arrival_max_rise]]
 }
