@@ -97,8 +97,8 @@ set ::clock_tree_built 1
 
 # The top's port budgets count from the top's own registers, as in its
 # sign-off, where each partition is a Liberty view. The partitions' registers
-# arrive 20 to 23 ps ahead of the top's in T23, and counted in the mean they
-# moved every port launch that much earlier. The first cells of each
+# arrive earlier than the top's, and counted in the mean they moved every
+# port launch 20 to 23 ps earlier in T23. The first cells of each
 # partition's tree are therefore cut off while the SDC is read.
 set cut {}
 foreach bank $flat_banks {
