@@ -94,7 +94,46 @@ foreach bank $flat_banks {
 # read_sdc, or at_mean_arrival returns a bare clock and every port budget
 # counts from the ideal edge instead of the mean register arrival.
 set ::clock_tree_built 1
+
+# The top's port budgets count from the top's own registers, as in its
+# sign-off, where each partition is a Liberty view. The partitions' registers
+# arrive earlier than the top's, and counted in the mean they moved every
+# port launch 20 to 23 ps earlier in T23. The first cells of each
+# partition's tree are therefore cut off while the SDC is read.
+set cut {}
+foreach bank $flat_banks {
+  set pin [get_pins -quiet $bank/clk]
+  if {$pin eq "" || [$pin term] eq "NULL"} {
+    flat_fail "no clock pin $bank/clk"
+  }
+  foreach load [sta::net_load_pins [[$pin term] net]] {
+    if {[string first $bank/ [get_full_name $load]] == 0} {
+      lappend cut [get_cells -of_objects $load]
+    }
+  }
+}
+if {[llength $cut] == 0} {
+  flat_fail "no clock loads inside [join $flat_banks {, }]"
+}
+
+# The shift SDC holds scan_en at 1, which takes the rising edge from every
+# register behind a clock gate (see below). The gates' SE is held at 0 while
+# the SDC is read, so that shift counts from the same registers as the
+# functional mode, as in the top's sign-off.
+set gates {}
+if {$flat_mode eq "shift"} {
+  set icgs [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+  if {[llength $icgs]} {
+    set gates [get_pins -of_objects $icgs -filter "name == SE"]
+    set_case_analysis 0 $gates
+  }
+}
+set_disable_timing $cut
 flat_read read_sdc $flat_sdc
+unset_disable_timing $cut
+if {[llength $gates]} {
+  unset_case_analysis $gates
+}
 set_propagated_clock [all_clocks]
 
 # In shift, scan_en is held at the scan flops' SE pins only. Held at the
@@ -111,22 +150,54 @@ foreach clock [all_clocks] {
     flat_fail "the port budgets of $name count from the ideal clock edge"
   }
   set reference $::clock_arrival::chosen([lindex $chosen 0])
+  if {[lindex [split [get_full_name $reference] /] 0] in $flat_banks} {
+    flat_fail "the port budgets of $name count from [get_full_name $reference], inside a partition"
+  }
   puts [format "$flat_check: port budgets of %s count from %s, %.1f ps" \
     $name [get_full_name $reference] [get_property $reference arrival_max_rise]]
 }
 
-# Every driven net must carry parasitics
-with_output_to_variable report { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $report -> missing]} {
-  flat_fail "report_parasitic_annotation gave no count"
+# Every loaded net must carry parasitics. A driver whose net has no load (an
+# input port that nothing reads, a buffer left without fanout) has nothing to
+# time, so it is listed and accepted.
+with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
+set lines [split [string trim $listing] "\n"]
+if {![regexp {^Found (\d+) unannotated drivers\.$} [lindex $lines 0] -> missing]} {
+  flat_fail "report_parasitic_annotation gave no count: [lindex $lines 0]"
 }
-# A driver without parasitics is counted as a miss once timing has been
-# reported, so that an open net in the layout still leaves the figures
-set flat_unannotated $missing
-if {$missing > 0} {
-  with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
-  puts "$flat_check: $missing drivers without parasitics"
-  puts [join [lrange [split [string trim $listing] "\n"] 0 12] "\n"]
+set flat_unloaded {}
+set flat_loaded {}
+set names [lrange $lines 1 $missing]
+if {[llength $names] != $missing} {
+  flat_fail "report_parasitic_annotation counted $missing unannotated drivers and listed [llength $names]"
+}
+foreach line $names {
+  set name [string trim $line]
+  set pin [sta::find_pin $name]
+  if {$name eq "" || [string match "Found *" $name] || $pin in {"" NULL}} {
+    flat_fail "no driver pin for '$line' in the list of unannotated drivers"
+  }
+  set net [$pin net]
+  if {$net eq "NULL" && [$pin term] ne "NULL"} {
+    set net [[$pin term] net]
+  }
+  if {$net eq "NULL" || [llength [sta::net_load_pins $net]] == 0} {
+    lappend flat_unloaded $name
+  } else {
+    lappend flat_loaded $name
+  }
+}
+
+# A loaded driver without parasitics is counted as a miss once timing has
+# been reported, so that an open net in the layout still leaves the figures
+set flat_unannotated [llength $flat_loaded]
+if {[llength $flat_unloaded]} {
+  puts "$flat_check: [llength $flat_unloaded] drivers without parasitics and without loads, accepted"
+  puts "  [join $flat_unloaded "\n  "]"
+}
+if {[llength $flat_loaded]} {
+  puts "$flat_check: [llength $flat_loaded] drivers of loaded nets without parasitics"
+  puts "  [join $flat_loaded "\n  "]"
 }
 
 # Every register must see both clock edges. With scan_en held at 1, sta
