@@ -69,8 +69,9 @@ source for a pin's position.
 
 The partition's 239 signal pins are all on its spine-facing edge, on a
 0.192 um grid, alternating between M4 and M6 (``clk`` is on M6). The order
-is fixed in the partition's floorplan script and written to
-``vtlb_bank.pin_order`` with each pin's layer and height. From north to
+is fixed in the partition's floorplan script and kept in the table
+``flow/bank/vtlb_bank.pins`` (pin, layer, edge and offset), which every
+abstract is checked against. From north to
 south, with one free slot pair between groups:
 
 =====  ================================================  ====================

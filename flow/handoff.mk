@@ -13,7 +13,7 @@ HANDOFF_ENV = TOP_DIR=$(HANDOFF_TOP) BANK_VIEWS=$(HANDOFF_BANK) BANK_FINAL_VIEWS
 
 HANDOFF_TOP_FILES := vtlb.gds vtlb.lef vtlb.v vtlb.func.sdc vtlb.shift.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),vtlb_$(corner).lib vtlb_$(corner).spef)
-HANDOFF_BANK_FILES := vtlb_bank.gds vtlb_bank.lef vtlb_bank.v vtlb_bank.pin_order vtlb_bank.func.sdc vtlb_bank.shift.sdc \
+HANDOFF_BANK_FILES := vtlb_bank.gds vtlb_bank.lef vtlb_bank.v vtlb_bank.pins vtlb_bank.func.sdc vtlb_bank.shift.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),vtlb_bank_$(corner).lib vtlb_bank_$(corner).spef)
 HANDOFF_TIMING_FILES := $(foreach mode,func shift,$(foreach corner,slow fast,flat_timing_$(mode)_$(corner).log))
 HANDOFF_FILES := $(HANDOFF_TOP_FILES) $(addprefix vtlb_bank/,$(HANDOFF_BANK_FILES)) \
@@ -56,9 +56,6 @@ $(HANDOFF)/vtlb_bank/vtlb_bank.gds: $(HANDOFF_BANK)/6_final.gds
 $(HANDOFF)/vtlb_bank/vtlb_bank.func.sdc $(HANDOFF)/vtlb_bank/vtlb_bank.shift.sdc: $(HANDOFF)/vtlb_bank/%: constraints/%
 	mkdir -p $(@D)
 	cp $< $@
-
-# The abstract's session writes the pin order beside the abstract
-$(BANK_OUT)/vtlb_bank.pin_order: $(BANK_OUT)/vtlb_bank.lef
 
 $(addprefix $(HANDOFF)/vtlb_bank/,$(filter-out vtlb_bank.gds %.sdc,$(HANDOFF_BANK_FILES))): $(HANDOFF)/vtlb_bank/%: $(HANDOFF_BANK)/%
 	mkdir -p $(@D)
