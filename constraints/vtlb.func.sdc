@@ -23,6 +23,14 @@ if {[llength [get_lib_cells -quiet */fakeram7_64x256]]} {
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 }
 
+# The partition's view gives each output one clock-to-output arc, from its
+# latest register at nominal. Its earliest comes 7.4 to 9.4% sooner on B8,
+# so the view takes 10% early. Flat timing reads the partition's own cells
+# and skips this.
+if {[llength [get_lib_cells -quiet */vtlb_bank]]} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */vtlb_bank]
+}
+
 # Functional mode holds scan shift off, which also opens every clock gate's
 # test input to its enable alone.
 set_case_analysis 0 [get_ports scan_en]
