@@ -133,3 +133,5 @@ Records of the runs that decided something:
 - `T21 read again, and T22: the top from synthesis on B8 <t21_t22.rst>`_
 - `T23: the top with margin at placement, and T24: the top on xp cells <t23_t24.rst>`_
 - `T23's hold buffers by class and cause <hold_buffers_t23.rst>`_
+- `T23's flat hold, named and explained <flat_hold_t23.rst>`_
+- `Pin access at the partition's edge <pin_access.rst>`_
