@@ -87,6 +87,15 @@ set nets [touched_nets $before]
 puts "ECO touches [llength $nets] nets, [unroute_nets $nets] of them routed"
 global_route -end_incremental
 
+# A repair that changed nothing leaves every wire as routed. Detailed
+# routing from there still routed B9 again from its guides, with 298
+# violations after the first of its passes.
+if {![llength $nets]} {
+  puts "The repair changed nothing: the routed database is kept as it is"
+  write_stage $out 5_3_eco
+  exit
+}
+
 eco_detailed_route $out/reports/5_3_eco_drc.rpt
 
 check_routed
