@@ -40,3 +40,8 @@ check-bank-early: $(BANK_OUT)/4_place.odb
 check-top-early: bank-early-views
 	$(MAKE) --no-print-directory top-synth BANK_VIEWS=$(BANK_OUT)/early
 	signoff run signoff/vtlb.toml --early $(TOP_OUT)/1_synth.v -D bank_views=$(BANK_OUT)/early --out $(CI_OUT)/vtlb.early -j $(CI_CORES)
+
+# The flow scripts' synthesis rule names its netlist and SDC as two targets
+# of one recipe, so a parallel make runs yosys twice into the same folder.
+# Synthesis is therefore run without parallel jobs.
+$(BANK_OUT)/1_synth.v $(TOP_OUT)/1_synth.v: ORFS += -j1
