@@ -6,12 +6,13 @@ CI_OUT ?= build/ci
 .PHONY: check check-function check-flow check-function-top check-function-bank check-bank-early check-top-early
 
 # The function checks and the flow share no files, so they run side by side.
-# The flow is a chain of stages that use a core or two each, and it is the
-# longer part on a large machine. The function checks therefore run at a
-# lower priority and take whatever cores the flow leaves idle. The job count
-# covers both function runs and every branch of the flow after placement.
+# The flow is a chain of stages that use a core or two each, and on a large
+# machine it is the longer part. The partition's function run is the shortest
+# and gets a quarter of the cores, so that the flow keeps most of a core. The
+# job count covers both function runs and every branch of the flow after
+# placement.
+CI_BANK_CORES := $(shell echo $$(( ($(CI_CORES) + 3) / 4 )))
 CI_JOBS := 10
-CI_NICE := nice -n 10
 
 check:
 	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target check-function check-flow
@@ -22,10 +23,10 @@ check:
 check-function: check-function-top check-function-bank
 
 check-function-top:
-	$(CI_NICE) signoff run signoff/vtlb.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/vtlb.function -j $(CI_CORES)
+	signoff run signoff/vtlb.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/vtlb.function -j $(CI_CORES)
 
 check-function-bank:
-	$(CI_NICE) signoff run signoff/vtlb_bank.toml --only lock,design,bench,coverage --out $(CI_OUT)/vtlb_bank.function -j $(CI_CORES)
+	signoff run signoff/vtlb_bank.toml --only lock,design,bench,coverage --out $(CI_OUT)/vtlb_bank.function -j $(CI_BANK_CORES)
 
 # The partition through placement with its guards and floorplan check,
 # then each level's constraints before routing. The top is synthesized on
