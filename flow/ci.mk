@@ -6,10 +6,10 @@ CI_OUT ?= build/ci
 .PHONY: check check-function check-flow check-function-top check-function-bank check-bank-early check-top-early
 
 # The function checks and the flow share no files, so they run side by side.
-# The flow is a chain of stages that use a core or two each, and on a large
-# machine it is the longer part. The partition's function run is the shortest
-# and gets a quarter of the cores, so that the flow keeps most of a core. The
-# job count covers both function runs and every branch of the flow after
+# The flow is a chain of stages that use a core or two each, so more cores
+# shorten mainly the function checks. The partition's function run, the
+# shortest part, takes a quarter of the cores to leave the flow most of one.
+# The job count covers both function runs and every branch of the flow after
 # placement.
 CI_BANK_CORES := $(shell echo $$(( ($(CI_CORES) + 3) / 4 )))
 CI_JOBS := 10

@@ -48,7 +48,7 @@ estimate until routing and extraction.
 | Skew across both levels | at most 100 ps | 92.1 ps at SS in both modes; 101.1 ps at FF, a miss by 1.1 ps (flat across both levels on the routed top, own script; T22 97.2 and 83.5 ps). Clock latency misses its budget, by less than before: registers 379.5 to 471.6 ps against 360 +/- 30 ps, partition clk pins 187.3 to 212.8 ps against 180 +/- 10 | T23 |
 | Static IR drop | 2.0% top, 1.0% partition | partition passes (B8); top 0.98% on VDD and 0.93% on VSS (sign-off), with 2 um M8 and M9 straps on a 6 um pitch fed under 16 um bump pads; T14 4.59% | B8, T20 |
 | Full sign-off at either level | SIGNOFF PASS | partition: SIGNOFF PASS, 27 checks (setup +5.1 ps, hold +6.2 ps, 10.5 mW). Top, T23: SIGNOFF FAIL, 21 checks passed; open with their figures in `signoff/pending`: slack (hold -4.1 ps at FF; setup met), routing (6), drc (7 markers), lvs (1 short), electrical (9), size; failed: macros (passes, its pending row removed after the run) and clocks (one pin over the slew limit, listed after the run). T22: SIGNOFF OPEN, 22 passed | B8, 94d064c; T23, 8b5ac0f; T22, 5473723 |
-| CI (`make check` in an empty clone) | passes | `.ci/run` passed at 5483d00 with an empty HOME (51 minutes with 2 cores, beside the top's ECO) | 5483d00 |
+| CI (`make check` in an empty clone) | passes | `.ci/run` passed at 8fae81d with an empty HOME in 22 minutes on 4 cores of the shared 15-core build machine (42 minutes on the same 4 cores at e0be33c, where the checks ran in series) | 8fae81d |
 
 ## Status
 
@@ -129,7 +129,7 @@ Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command, run by `.ci/run`: function checks of both levels through `signoff` (lock, design, bench, coverage, and mutants at the top), the partition through placement with the flow's guards and the floorplan check (and that check on a broken copy), and `signoff run --early` on both levels |
+| `make check` | The test command, run by `.ci/run`: function checks of both levels through `signoff` (lock, design, bench, coverage, and mutants at the top), the partition through placement with the flow's guards and the floorplan check (and that check on a broken copy), and `signoff run --early` on both levels. The function checks run beside the flow, and each `signoff run` takes its cores from `nproc` (or `CI_CORES`). 22 minutes on 4 cores at 8fae81d |
 | `make bank-place`, `make top-place` | Each level through placement; results under `build/vtlb_bank/` and `build/vtlb/` |
 | `make model` | The two Murphi models (outside CI, about eight minutes) |
 | `make own-checks`, `make own-checks-selftest` | The project's own checks, and each on a bad input |
