@@ -8,7 +8,13 @@ set corner $::env(VIEW_CORNER)
 file mkdir $out/early
 
 read_db $out/4_place.odb
-write_bank_abstract $out/early/vtlb_bank.lef
+
+# The slow corner's session alone writes the abstract, since make runs the
+# three corners side by side and its rule for the abstract names the slow
+# view
+if {$corner eq "slow"} {
+  write_bank_abstract $out/early/vtlb_bank.lef
+}
 
 # The view leaves out the clock port's driving cell, which write_timing_model
 # would otherwise add to every arc. The clock is ideal, so these arcs carry
