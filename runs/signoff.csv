@@ -18,15 +18,15 @@ vtlb,wire_length_um,961238
 vtlb_bank,bench_cycles,3707
 vtlb_bank,bench_hit_latency_cycles,10
 vtlb_bank,bench_peak_translations_per_cycle,8
-vtlb_bank,cell_area_um2,3263.14
-vtlb_bank,core_area_um2,12201
-vtlb_bank,die_area_um2,12554.2
+vtlb_bank,cell_area_um2,3268.08
+vtlb_bank,core_area_um2,11879.1
+vtlb_bank,die_area_um2,12226.4
 vtlb_bank,excepted_endpoints,0
 vtlb_bank,exceptions,2
-vtlb_bank,hold_slack_ns,0.006199
+vtlb_bank,hold_slack_ns,0.008658
 vtlb_bank,period_ns,1
-vtlb_bank,power_mw,10.5378
-vtlb_bank,setup_slack_ns,0.005107
+vtlb_bank,power_mw,10.4961
+vtlb_bank,setup_slack_ns,9.2e-05
 vtlb_bank,synth_cells,20627
 vtlb_bank,timed_endpoints,16240
-vtlb_bank,wire_length_um,222377
+vtlb_bank,wire_length_um,218658
