@@ -33,21 +33,21 @@ estimate until routing and extraction.
 | Mutants at the top, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20, one equivalent in each draw; the survivor of fb628f1 (`u_apb_reset_sync.meta` never reset) is caught by `reset_apb` | `signoff --only mutants`, bf7ff05 |
 | Coverage, lines / branches | 90% / 90% | top 99.3% / 98.9%, partition 99.6% / 99.4%, judged in CI | `signoff --only coverage`, top at 9b8e048, partition at 704e9b0 |
 | Partition setup at SS, placed | WNS no worse than -50 ps | +2.6 ps | B5, e3bad6b |
-| Partition setup and hold at SS and FF, routed and extracted | 0 ps | +5.1 ps setup, +6.2 ps hold (sign-off) at the 770 ps input budget; B7 +7.7 ps and +3.5 ps | B8, 94d064c; B7, 6564a3d |
+| Partition setup and hold at SS and FF, routed and extracted | 0 ps | +0.1 ps setup, +8.7 ps hold (sign-off) in the 121.728 um outline of RTL freeze; B8 +5.1 ps and +6.2 ps in 124.992 um | B9, 69e0a24; B8, 94d064c |
 | Top setup at SS, placed | WNS no worse than -50 ps | -7.5 ps, TNS -8.1 ps on B7's abstract | T10 |
 | Top setup at SS, after the clock tree | 0 ps | T23: met after repair (7,021 hold buffers, hold +9.1 ps), -30.2 ps at global route. T22: -68.1 ps after repair, -104.2 ps at global route. T14: -116.0 ps after hold repair (placement parasitics); -240.0 ps at global route | T23, 8b5ac0f; T22, 2d47456; T14, 5c91b55 |
 | Top setup and hold, routed and extracted | 0 ps | T23: setup met at SS, TT and FF in both modes; hold -4.1 ps at FF in both modes on 2 endpoints, SS and TT met (sign-off, after the ECO with setup sizing and hold repair over both modes). T22: setup -133.9 ps at SS (337 endpoints), hold -14.3 ps | T23, 8b5ac0f; T22, 5473723 |
 | Top setup at SS, placed, frozen RTL | WNS no worse than -50 ps | T23: met, the worst register +53.3 ps with repair to a 50 ps margin (the five lockup latches borrow, and read 0.0 ps), 60,570 cells; T24 (xp cells): +48.9 ps, 59,714 cells. T20: 0.0 ps, 60,474 cells | T23, e5b90c6; T24, 2b4994f; T20, 152fe30 |
 | Partition cells | about 24,000 | 20,808 at `QUEUE_DEPTH` 24, the largest allowed | B2, 1e5b95c |
-| Top cells without the partitions | about 17,000 | 52,104 logic cells, buffers and ties aside, against the size check's 51,000 (T22 and T23); 49,197 with synthesis on the xp cells (T24, not yet signed off). T1: 54,331 with the eight banks, about 48,700 logic cells | T23, T24 (2b4994f), T1 |
-| SLVT share | at most 32% per level | partition 16.7%, top 12.6% (own check on the final databases) | B8, T23 |
-| Partition utilization | 54% | 52.6% in the 124.992 um outline (own check on the final database); 54% gives 121.728 um | B8 |
+| Top cells without the partitions | about 50,000 (at most 100,000) | 54,038 cells from synthesis on the xp cells, 4,831 of them buffers and 2 ties (49,197 logic cells); 59,762 after placement and 64,281 after the tree and hold repair (T23: 69,791). The planned size was 17,000 until RTL freeze | T25, ed88e1b |
+| SLVT share | at most 32% per level | partition 16.4% (B9), top 12.6% (T23; own check on the final databases) | B9, T23 |
+| Partition utilization | 54% | 54.03% in the 121.728 um outline, 3.2 um2 of cells over (own check on the final database); B8 52.6% in 124.992 um | B9 |
 | Channels between partitions | at most 12 um | 8.04 um | T7 |
 | Scan chains, partition | 8, within 10%, lockup latches between clock branches | 8 of 463 or 464 flops, 36 lockup latches | B7 |
 | Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,287 to 6,657 flops (5.9% apart), through all 64 partition chains; shift passes through every chain on the final netlist (own check, 6,287 to 6,657 cycles; T22 the same) | T23, T22 |
 | Skew across both levels | at most 100 ps | 92.1 ps at SS in both modes; 101.1 ps at FF, a miss by 1.1 ps (flat across both levels on the routed top, own script; T22 97.2 and 83.5 ps). Clock latency misses its budget, by less than before: registers 379.5 to 471.6 ps against 360 +/- 30 ps, partition clk pins 187.3 to 212.8 ps against 180 +/- 10 | T23 |
 | Static IR drop | 2.0% top, 1.0% partition | partition passes (B8); top 0.98% on VDD and 0.93% on VSS (sign-off), with 2 um M8 and M9 straps on a 6 um pitch fed under 16 um bump pads; T14 4.59% | B8, T20 |
-| Full sign-off at either level | SIGNOFF PASS | partition: SIGNOFF PASS, 27 checks (setup +5.1 ps, hold +6.2 ps, 10.5 mW). Top, T23: SIGNOFF FAIL, 21 checks passed; open with their figures in `signoff/pending`: slack (hold -4.1 ps at FF; setup met), routing (6), drc (7 markers), lvs (1 short), electrical (9), size; failed: macros (passes, its pending row removed after the run) and clocks (one pin over the slew limit, listed after the run). T22: SIGNOFF OPEN, 22 passed | B8, 94d064c; T23, 8b5ac0f; T22, 5473723 |
+| Full sign-off at either level | SIGNOFF PASS | partition: SIGNOFF PASS, 28 checks, in the frozen outline (setup +0.1 ps, hold +8.7 ps, 10.5 mW, 12,226.4 um2); B8 passed 27. Top, T23: SIGNOFF FAIL, 21 checks passed; open with their figures in `signoff/pending`: slack (hold -4.1 ps at FF; setup met), routing (6), drc (7 markers), lvs (1 short), electrical (9), size; failed: macros (passes, its pending row removed after the run) and clocks (one pin over the slew limit, listed after the run). T22: SIGNOFF OPEN, 22 passed | B9, 69e0a24; T23, 8b5ac0f; T22, 5473723 |
 | CI (`make check` in an empty clone) | passes | `.ci/run` passed at 8fae81d with an empty HOME in 22 minutes on 4 cores of the shared 15-core build machine (42 minutes on the same 4 cores at e0be33c, where the checks ran in series) | 8fae81d |
 
 ## Status
