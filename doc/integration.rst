@@ -80,10 +80,10 @@ Group  Ports                                             Heights in B8 (um)
 1      ``req_``, ``req_credit``                          97.356 to 75.472
 2      ``rsp_``, ``rsp_credit``                          74.700 to 55.120
 3      ``clk``, ``rst_n``                                54.352 and 53.968
-4      ``walk_``                                         53.196 to 33.228
-5      ``fill_``                                         32.076 to 17.872
+4      ``walk_``                                         53.196 to 32.848
+5      ``fill_``                                         32.076 to 15.568
 6      ``inv_``                                          14.796 to 10.576
-7      ``scan_en``, ``scan_in``, ``scan_out``            9.804 to 6.352
+7      ``scan_en``, ``scan_in``, ``scan_out``            9.804 to 3.660
 =====  ================================================  ====================
 
 The cluster needs the partition's views only for flat timing and for a
@@ -413,7 +413,7 @@ File                        Contents
 the same for TT and FF
 ``vtlb.func.sdc``,          Constraints of each mode, with the top's port
 ``vtlb.shift.sdc``          budgets
-``vtlb_bank/``              The partition's GDS, abstract, pin order,
+``vtlb_bank/``              The partition's GDS, abstract, pin table,
                             netlist, Liberty and SPEF at each corner, and
                             its SDC of each mode with its port budgets
 ``timing/``                 Flat timing of both levels in each mode at SS

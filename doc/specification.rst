@@ -354,20 +354,26 @@ Partition pins
 ~~~~~~~~~~~~~~
 
 The partition has 239 signal pins, all on its spine-facing edge on M4 and
-M6. From north to south they are grouped as ``inv_``, ``rsp_``, ``clk`` and
-``rst_n`` at the middle, ``req_``, then ``walk_`` and ``fill_``, with the
-scan pins at the two ends. Invalidations come from the north band and walks
-go to the south band for every row, while the crossbar ports face the
-centre, which is south of rows 0 and 1 and north of rows 2 and 3.
+M6. From north to south they are grouped as ``req_``, ``rsp_``, ``clk`` and
+``rst_n``, ``walk_``, ``fill_``, ``inv_`` and the scan pins, with one free
+slot pair between groups. ``clk`` comes near the middle of the edge, where
+the top's trunk taps each row. The order is set in the partition's
+floorplan script (``flow/bank/floorplan.tcl``) and kept in the committed
+table ``flow/bank/vtlb_bank.pins``, which gives each pin's layer, edge and
+offset. ``flow/bank/pin_table.tcl`` checks every abstract, early and final,
+against that table line for line and fails on any difference. The check is
+part of ``make bank-views`` and ``make bank-early-views``, and ``make
+bank-pin-order`` runs it on the final abstract alone. Only ``make
+bank-pin-table`` writes the table, from the routed partition's abstract.
 
 Clocking
 --------
 
 ``clk`` enters on the east edge in the channel between rows 1 and 2 and is
 rooted at the spine centre. The trunk runs north and south along the spine
-with one tap per row pair, and each partition's ``clk`` pin is at the middle
-of its spine edge. The farthest sinks are the port registers in the north
-band, about 240 um north of the root. The eight partitions have the same
+with one tap per row pair, and each partition's ``clk`` pin is near the
+middle of its spine edge. The farthest sinks are the port registers in the
+north band, about 240 um north of the root. The eight partitions have the same
 insertion delay, and the top's registers are balanced to the partition pins
 plus that delay. Macro clock pins hang on the register tree, not on a tree
 of their own.
