@@ -470,7 +470,6 @@ Ports                               Spine side  Partition side
 ==================================  ==========  ==============
 Inputs                              600 ps      370 ps
 Outputs                             600 ps      370 ps
-``scan_in``, ``scan_out`` (shift)   2000 ps     7970 ps
 ==================================  ==========  ==============
 
 The inputs are ``req_``, ``rsp_credit``, ``walk_grant``,
@@ -516,7 +515,14 @@ Ports                   Spine side  Partition side
 ======================  ==========  ==============
 Inputs                  770 ps      200 ps
 Outputs                 600 ps      370 ps
+``scan_in`` (shift)     770 ps      9200 ps
+``scan_out`` (shift)    600 ps      9370 ps
 ======================  ==========  ==============
+
+In shift mode the partition's SDC keeps these functional budgets on every
+port, the scan ports included, because the slower clock only relaxes setup
+and hold along the chains does not depend on the period. The partition side
+of a scan port is therefore the rest of the 10 ns period.
 
 The ``fill_`` nets are one broadcast from the walk sharer to four
 partitions, and in T14 they reached the pins with up to 1.16 ns of slew,
