@@ -289,10 +289,13 @@ carries its fields, valid, cause and the bits that the counters and the
 invalidation epoch need. M3, M5 and M7 give 27.8, 20.8 and 15.6 tracks per
 um. We keep the busiest cut to about two thirds of those tracks, so that
 the rest serves the spine's own registers and buffers, the clock trunk and
-the power straps. That needs about 40 um, and the next multiple of 0.192 um
-is 40.32 um (210 x 0.192), which keeps the east origins on the grid. There
-1,690 wires use 65% of 2,590 tracks. The top may also route M7 over the
-partitions to relieve the spine's centre.
+the power straps. That needs about 40 um. The east partitions must start
+on the 0.054 um placement site as well as on the 0.192 um grid, and the two
+meet every 1.728 um, so the east origin is the first multiple of 1.728 um
+at least 40 um east of the west partitions. With the 121.728 um partition
+that is 162.432 um, which gives a spine of 40.704 um (212 x 0.192). There
+1,690 wires use 65% of about 2,610 tracks. The top may also route M7 over
+the partitions to relieve the spine's centre.
 
 Bands and die
 ~~~~~~~~~~~~~
@@ -334,13 +337,13 @@ and a routing blockage on M1 to M7, and the M8 and M9 mesh passes over it.
 Instance    Side  Orientation  Origin (um)
 ==========  ====  ===========  ===================
 u_bank0     West  MY           (0, 357.504)
-u_bank1     East  R0           (160.32, 357.504)
+u_bank1     East  R0           (162.432, 357.504)
 u_bank2     West  MY           (0, 249.024)
-u_bank3     East  R0           (160.32, 249.024)
+u_bank3     East  R0           (162.432, 249.024)
 u_bank4     West  MY           (0, 140.544)
-u_bank5     East  R0           (160.32, 140.544)
+u_bank5     East  R0           (162.432, 140.544)
 u_bank6     West  MY           (0, 32.064)
-u_bank7     East  R0           (160.32, 32.064)
+u_bank7     East  R0           (162.432, 32.064)
 ==========  ====  ===========  ===================
 
 The crossbars sit at the spine centre between rows 1 and 2, where
