@@ -11,9 +11,9 @@ specification found six more cases, listed in their own table.
 The testbench runs named here (``workload``, ``random``, ``invalidate``,
 ``walks``, ``apb``, ``reset_core``, ``reset_apb``, ``reset_mix``,
 ``latency`` and ``faults``) all pass; the README gives the commit of that
-run. Checks that need the clock tree, routing
-or the top's chains through the partitions have not run yet, and their rows
-say so.
+run. The checks that needed the clock tree, routing or the top's chains
+through the partitions have since run on the routed top of run T23, and
+their rows give the outcome with the record that holds it.
 
 Findings of the plan review
 ---------------------------
@@ -93,8 +93,10 @@ Findings of the plan review
      - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not
        registered. ``scan_en`` is a buffered tree from the top pin.
      - The scan shift simulation (``make scan-shift``) through the eight
-       chains of a placed partition. The top's chains through the
-       partitions are not stitched yet.
+       chains of a placed partition, and ``make scan-shift-top`` through
+       the top's six chains, which pass through all 64 partition chains.
+       On T23's final netlist every chain shifts with no error
+       (``runs/t23_t24.rst``).
    * - DR-7
      - In shift mode both clocks come from one source, and ``clk`` has
        about 300 ps more insertion than the local ``pclk`` tree. The scan
@@ -105,7 +107,10 @@ Findings of the plan review
        D pins of the crossing, with the reason written beside it (D is not
        selected while ``scan_en`` is 1).
      - Shift-mode timing at SS and FF, with hold reported on every ``pclk``
-       to ``clk`` endpoint. Not run yet: it needs the top's clock tree.
+       to ``clk`` endpoint. T20's shift-mode misses between ``pclk`` and
+       ``clk`` (-53.7 ps) were gone in T22 (``runs/t21_t22.rst``). T23
+       misses shift-mode hold at FF by 4.1 ps on two endpoints, neither of
+       them a ``pclk`` to ``clk`` crossing (``runs/flat_hold_t23.rst``).
    * - DR-8
      - With the root on the north edge the bottom partition pins are about
        400 um down the trunk, the port registers sit near 435 ps of
@@ -120,8 +125,12 @@ Findings of the plan review
        skew budget.
      - Before the tree, timing with the budgeted latencies on the port
        registers. After it, flat timing at SS and FF on ``l2_``, ``vu_`` and
-       ``hart_``, with each port register's arrival against its mean. The
-       root is placed as planned; the timing is not run yet.
+       ``hart_``, with each port register's arrival against its mean. On
+       T23 (``make flat-timing`` and ``make flat-skew``) setup is met in
+       every mode and corner and the ``vu_``, ``hart_`` and ``l2_`` port
+       registers lie within their band (``signoff/pending``). Hold misses
+       by 4.1 ps at FF (``runs/flat_hold_t23.rst``), and the latency
+       budgets are missed.
    * - DR-9
      - With 100.44 um partitions and 8 um channels the origins are 32.000,
        140.440, 248.880 and 357.320 um. Only one row lands on the M4 tracks
@@ -133,7 +142,11 @@ Findings of the plan review
        band and a 40.32 um spine).
      - The top's floorplan check holds every partition pin of all eight
        instances to the top's M4 and M6 tracks, and passed on run T1.
-       Detailed-route DRC at those pins is not run yet.
+       ``make bank-pin-access`` reaches every pin of the abstract in R0 and
+       MY, the two orientations the top places. T23's routed top leaves 6
+       routing violations at two partition edges, beside ``u_bank2``'s pin
+       ``req_vpn[62]`` (also an LVS short) and at ``u_bank0``, open in
+       ``signoff/pending``.
    * - DR-10
      - The top's own flops were on six chains and the 64 partition chains
        came out separately. At about 350 flops a bank chain and 1,100 a top
@@ -143,8 +156,9 @@ Findings of the plan review
        of the top's flops, balanced within 10%. Each partition's eight
        chains are balanced within 10%.
      - The scan reports of both levels, and the shift simulation's cycle
-       count for each of the six chains. Open: the top's six chains hold
-       only the top's own flops so far.
+       count for each of the six chains. On T23 the six chains run through
+       all 64 partition chains and hold 6,287 to 6,657 flops, 5.9% apart
+       (``runs/t23_t24.rst``).
 
 Smaller corrections
 -------------------
@@ -182,8 +196,10 @@ Smaller corrections
      - The walk cache held only pointers, and could hold one entry twice.
      - Low
      - It also holds superpage leaves and never holds one entry twice.
-     - No committed test looks inside the walk cache. An insert replaces
-       any entry that a lookup could confuse with it.
+     - The ``walks`` run fills all sixteen entries with distinct pointers
+       and checks that a second page under each of fifteen cached tables
+       reads only its leaf (d7e5267). An insert replaces any entry that a
+       lookup could confuse with it.
    * - S-5
      - Requests could be taken before every bank was out of reset, and a
        gated clock could miss a synchronous reset.
@@ -207,7 +223,9 @@ Smaller corrections
      - None needed. The kit's Liberty gives about 2.8 mW for a macro
        clocked every cycle, so no power is added.
      - A project script (``make sram-power``) checks each macro's figure in
-       the power report. Not run yet: it needs a full sign-off run.
+       the power report. It passes on B8's sign-off, and T23's own checks
+       read 2.82 mW for each macro (``runs/t20_b8_t21.rst``,
+       ``runs/t23_t24.rst``).
 
 Points left to the specification
 --------------------------------
