@@ -139,7 +139,7 @@ Findings of the plan review
      - Medium
      - Partition pins are on M4 and M6 only, and every origin and the row
        pitch are multiples of 0.192 um (8.04 um channels, a 32.064 um south
-       band and a 40.32 um spine).
+       band and a 40.704 um spine).
      - The top's floorplan check holds every partition pin of all eight
        instances to the top's M4 and M6 tracks, and passed on run T1.
        ``make bank-pin-access`` reaches every pin of the abstract in R0 and

@@ -59,19 +59,19 @@ walk cache, eight walk slots and two fault records per hart. With synthesis
 on the xp cells the spine maps to 54,038 cells, of which 4,831 are buffers
 (run T25).
 
-=========================  =====  ==============================================
-Unit                       Flops  What they hold
-=========================  =====  ==============================================
-``vtlb_rsp_xbar``          2,892  Credited buffer per bank, lanes to the north
-``vtlb_walk_sharer``       2,614  Walk slots, walk cache, L2 port
-``vtlb_lane_in``           1,362  Request port registers and skid buffer
-``vtlb_fault_regs``          824  Presented and pending fault records
-``vtlb_req_xbar``            576  Lanes to the banks and their credits
-``vtlb_apb_regs``            530  APB slave and the core registers
-``vtlb_inv_ctrl``            361  Invalidation state and request epoch
-Reset synchronizers, other    21
-Total                      9,180
-=========================  =====  ==============================================
+============================  =====  ==============================================
+Unit                          Flops  What they hold
+============================  =====  ==============================================
+``vtlb_rsp_xbar``             2,892  Credited buffer per bank, lanes to the north
+``vtlb_walk_sharer``          2,614  Walk slots, walk cache, L2 port
+``vtlb_lane_in``              1,362  Request port registers and skid buffer
+``vtlb_fault_regs``             824  Presented and pending fault records
+``vtlb_req_xbar``               576  Lanes to the banks and their credits
+``vtlb_apb_regs``               530  APB slave and the core registers
+``vtlb_inv_ctrl``               361  Invalidation state and request epoch
+Synchronizers and others         21
+Total                         9,180
+============================  =====  ==============================================
 
 Bank partition
 ~~~~~~~~~~~~~~
