@@ -792,5 +792,7 @@ lines and branches over all runs). The project's own scripts add a scan
 shift simulation through every chain, a four-state simulation in Icarus in
 which no control output is unknown after reset, flat timing across both
 levels at both corners with extracted parasitics, and a check of the
-placed design against the floorplan and scan targets. None of these has
-run yet.
+placed design against the floorplan and scan targets. Each runs from
+``make own-checks``, and each has a self-test that must fail on a bad
+input (``make own-checks-selftest``); their results are in the README and
+``runs/``.
