@@ -18,6 +18,7 @@ B5      vtlb_bank   e3bad6b    placement   +2.6      0           --      --     
 B6      vtlb_bank   0457d18    GDS         +1.6      0           +4.9    0         0       24,904  3,468       58.2%
 B7      vtlb_bank   791e698    GDS         +7.7      0           +3.5    0         0       21,964  3,261       52.2%
 B8      vtlb_bank   94d064c    GDS         +5.1      0           +6.2    0         0       22,024  3,263       52.6%
+B9      vtlb_bank   69e0a24    GDS         +0.1      0           +8.7    0         0       21,989  3,268       54.0%
 T1      vtlb        b60931c    placement   -428.8    -4,710      --      --        --      81,177  11,760      --
 T2      vtlb        1394a29    placement   -133.7    -382.9      --      --        --      80,075  11,769      --
 T3      vtlb        69eb0bd    placement   -208.5    -699.3      --      --        --      79,622  11,777      --
@@ -116,6 +117,11 @@ synthesized on the xp cells, through the tree stage on 3 threads beside
 T23: timing after the tree's repair with placement parasitics (hold at FF),
 cells and area after that repair.
 
+B9 is the partition in the outline of RTL freeze (121.728 um), from B8's
+netlist; make kept the synthesis. Its figures are the sign-off's. Its ECO
+found nothing to repair and the routed database was kept (69e0a24 makes
+that the flow's rule). The utilization is the own check's, 54.03%.
+
 Records of the runs that decided something:
 
 - `B1 and B2: first synthesis and the queue depth <b1_b2_queue_depth.rst>`_
@@ -135,3 +141,4 @@ Records of the runs that decided something:
 - `T23's hold buffers by class and cause <hold_buffers_t23.rst>`_
 - `T23's flat hold, named and explained <flat_hold_t23.rst>`_
 - `Pin access at the partition's edge <pin_access.rst>`_
+- `B9 and T25: both levels in the outlines of RTL freeze <t25_b9.rst>`_
