@@ -80,3 +80,89 @@ took 1.5 to 2.1 times its placement estimate once routed (5.5 to 12.3 ps,
 9.4 to 19.8 ps), and the nets' capacitance rose by a third, so those nets
 were routed about a third longer than their Steiner trees. This is not
 fixed here.
+
+B9
+--
+
+B9 ran from B8's netlist through the partition's stages at e0be33c, its
+last stage at ca6ac32 (which removes the unloaded TIELO), and its views at
+69e0a24. Its ECO found 21 hold endpoints, all on scan enable pins with
+scan enable free, which the sign-off's modes hold constant, and inserted
+nothing. Detailed routing then started again from the guides and stood at
+298 violations after its first pass; it was stopped, and the routed
+database was kept as the ECO's result, which 69e0a24 makes the flow's rule.
+
+==========================  ==================  ==================
+Figure                      B8 (124.992 um)     B9 (121.728 um)
+==========================  ==================  ==================
+Sign-off                    PASS, 27 checks     PASS, 28 checks
+Setup at SS / hold at FF    +5.1 / +6.2 ps      +0.1 / +8.7 ps
+Die area                    12,554.2 um2        12,226.4 um2
+Cells, final                22,024              21,989
+Utilization (own check)     52.6%               54.03%
+SLVT share                  16.7%               16.4%
+Mean insertion SS / FF      188.7 / 114.1 ps    185.2 / 111.7 ps
+Scan chains                 463 and 464         463 and 464, shift passes
+==========================  ==================  ==================
+
+The utilization is 3.2 um2 of cells over 54%, and the die area limit
+leaves no wider outline, so it stays in the pending list. The pin access
+check on B9's abstract meets R0 and MY, the top's orientations, and not the
+other six (``signoff/pending``).
+
+T25
+---
+
+T25 ran at ed88e1b with B9's views (the early abstract from B9's placement
+written again with the pins cut out), its synthesis kept from the first
+try at the same RTL (make -o, since only the early views and a derate on
+the partition's views had changed, which synthesis does not read). A first
+placement with the chains stitched in one serpentine was replaced before
+the tree.
+
+=======================  ==========================  ==========================
+Stage                    T23 (8b5ac0f)               T25 (ed88e1b)
+=======================  ==========================  ==========================
+Placement                +53.3 ps on the worst       setup met at the 50 ps
+                         register; 60,570 cells;     margin; 59,762 cells;
+                         8,578 um2                   7,627 um2; 80 lockup
+                                                     latches between branches
+Tree, before repair      register spread 35.5 ps,    spread 37.9 ps, mean
+                         mean 409.2 ps; partition    404.0 ps (FF 45.6 ps);
+                         pins 206.2 ps; hold         partition pins 226.2 ps
+                         -97.3 ps (FF -83.1)         (FF 152.2) for 219.6
+                                                     (FF 162.1); 49 unloaded
+                                                     buffers removed; hold
+                                                     -57.7 ps (FF -46.5)
+Tree, after repair       4,034 hold endpoints, 7,021 1,070 endpoints, 1,926
+                         buffers; hold +9.1 ps (FF   buffers; setup -0.7 ps,
+                         +7.7); 69,791 cells         hold +16.3 ps (FF +7.6);
+                                                     64,281 cells
+Global route             0 overflow; -30.2 ps,       0 overflow; -67.7 ps,
+                         TNS -1,558; FF hold -21.4   TNS -2,400; FF hold -18.1
+Detailed route (7        21,276 / 2,946 / 1,484 /    22,784 / 3,235 / 1,711 /
+passes, 14 threads)      39 / 5 / 5 / 5 (61 min)     26 / 8 / 8 / 0 (73 min)
+Extracted, before ECO    -34.6 ps (TNS -209); FF     -53.2 ps (TNS -677); FF
+                         hold -22.2 ps; 30 slew      hold -23.8 ps; 117 slew
+                         and capacitance misses      and capacitance misses
+ECO round 1              20 cells sized; 2,941 hold  68 slew buffers; 67 cells
+                         buffers                     sized (37 up, 30 Vt);
+                                                     823 hold endpoints, 1,186
+                                                     buffers; routing 2,810 /
+                                                     149 / 78 / 0
+Round 1, extracted       not measured (its own       setup met at SS and FF;
+                         estimate read -21 ps)       hold +14.8 ps (FF +1.5),
+                                                     shift +30.0 (FF +8.7); 7
+                                                     slew misses
+=======================  ==========================  ==========================
+
+The partition edges route clean: the route stage ends at 0 violations for
+the first time (T23 kept 5 at two partition edges through every pass). The
+hold buffers fall from 9,962 to 3,112 before the second ECO round, and the
+endpoints that needed them from 4,034 to 1,070 at the tree stage.
+
+Setup at global route is worse than T23's (-67.7 against -30.2 ps) while
+the extracted database before the ECO reads -53.2 ps, and the ECO's sizing
+closes it. Round 1's own estimate after its routing read -32.1 ps of hold
+at FF, where the extracted database reads +1.5 ps, which is why the second
+round now judges the first from extracted parasitics.
