@@ -53,50 +53,40 @@ estimate until routing and extraction.
 ## Status
 
 Tablan-VTLB is **not signed off** as a whole. The partition `vtlb_bank` is
-signed off: run B8, at the port budgets that the top's flat timing gave
-(inputs 770 ps on the spine's side), passes the full `signoff run`
-(SIGNOFF PASS, 27 checks). Its RTL has changed once since its freeze, for a
-failing check: an explicit enum cast in `vtlb_bank_mmt.sv`, without which
-Icarus could not compile the RTL for the four-state reset check. The top's
-RTL is frozen at c5ed094 and has changed once since, for a report: the rtl
-check of T14's sign-off could not pair registers that synthesis had merged
-or re-encoded (a0f0e96). Coverage is judged in CI at both levels.
+signed off in the outline of RTL freeze: run B9, 121.728 x 100.44 um,
+passes the full `signoff run` (SIGNOFF PASS, 28 checks; setup +0.1 ps,
+hold +8.7 ps), with its pins cut out of the abstract's obstruction so that
+the top's wires can reach them. Its utilization is 54.03% by the own check,
+3.2 um2 of cells over the 54% target, which the outline's area limit leaves
+no room to widen. Its RTL has changed once since its freeze, for a failing
+check: an explicit enum cast in `vtlb_bank_mmt.sv`, without which Icarus
+could not compile the RTL for the four-state reset check. The top's RTL is
+frozen at c5ed094 and has changed once since, for a report (a0f0e96).
+Coverage is judged in CI at both levels.
 
-The top's fourth full `signoff run` is run T23's: the top placed on T22's
-netlist with setup repaired to a 50 ps margin, the SLVT tree, hold repaired
-before routing, the floorplan that spreads the north pins and keeps the APB
-pins off the M6 supply pair, and an ECO that sizes cells for setup ahead of
-its hold repair. Setup is met at SS, TT and FF in both modes for the first
-time (T22: -133.9 ps on 337 endpoints), and hold misses by 4.1 ps at FF on
-2 endpoints. The route stage and the ECO's routing each ended at 5
-violations, all at two partition edges (T22: 9,701 after its ECO), and
-sign-off finds 6 routing violations and 1 LVS short there (T22: 4,635 and
-109), 7 DRC markers of one rule on the keep-out's edge (T22: 627), and 9
-slew misses at SS (T22: 26). The run's verdict is SIGNOFF FAIL (21 checks
-passed): every open item is in `signoff/pending`, and two checks failed
-outright. The partition's abstract now passes the macro check, whose
-pending row the run asked to remove (removed after the run). One clock pin
-breaks the clock-slew limit at TT, a register at the die's west edge fed
-from the spine without a repeater (listed after the run). With those two
-rows as they now stand the verdict would be SIGNOFF OPEN; that has not
-been run.
+The top's last signed-off run is T23 (SIGNOFF FAIL, 21 checks passed, its
+misses listed with their figures in `signoff/pending`). T25 is the top on
+B9's views and the 284.202 x 505.944 um die, from synthesis on the xp cells,
+with a fix at the cause of each class of T23's misses (see
+[runs/t25_b9.rst](runs/t25_b9.rst)): chains stitched clock branch by clock
+branch with lockup latches, partition pins and port registers balanced at
+both corners on the partition's mean insertion, the APB unit kept together,
+the keep-out's stray V7 vias removed, and two ECO rounds on extracted
+parasitics. It routes with no violation, and its first ECO round's
+database, extracted, meets setup at SS and FF and hold by 1.5 ps at FF in
+both modes, with 3,112 hold buffers where T23 had 9,962. Its full sign-off
+had not been run when this was written; T23's figures stand in the table
+and in `signoff/pending` until it is.
 
 Open:
-- the size check: T23 carries T22's netlist (52,104 cells against 51,000).
-  Synthesis on the xp cells (2b4994f) gives 49,197; T24 takes it through
-  the tree stage, where one clock gate's enable misses setup by 33.6 ps
-  (the ECO's sizing is the repair for it); not yet routed;
-- hold: -4.1 ps at FF in the top's sign-off, and -26.2 ps flat at FF;
-- the partition edges: the short at `u_bank2`'s pin `req_vpn[62]` and the
-  spacing at `u_bank0`, which the route stage leaves, and the V7 vias on
-  the keep-out's edge;
-- the clock pin of `u_apb_regs.pwdata_q[20]` (96.6 ps of slew at TT);
-- skew across both levels at FF: 101.1 ps against 100, since the
-  partitions' pins hang about 37 ps early for the fast corner (92.1 ps at
-  SS);
-- the clock latency budgets (partition pins 187.3 to 212.8 ps against
-  180 +/- 10, registers 379.5 to 471.6 ps against 360 +/- 30), nearer than
-  T22's but not met.
+- the top's sign-off on T25, and flat timing and skew on it;
+- the clock latency budgets of the specification, which T23 missed
+  (registers 379.5 to 471.6 ps against 360 +/- 30 ps);
+- the top registers' spread grows from about 33 ps at the tree stage to
+  65 ps once routed (T23), since the routed clock wires in the north of the
+  spine run about a third longer than their estimate;
+- the partition's utilization, 54.03%, and its pin access, met only in the
+  two orientations that the top places.
 
 `signoff` is the project's sign-off command; the project's own scripts in
 `scripts/` cover only what it does not measure (scan shift, four-state reset
