@@ -387,9 +387,13 @@ apart (run T8). The flow therefore builds the tree with the partition pins
 taken off, and then balances it in three steps. Each gate's clock pin moves
 up the tree, or gets pad buffers, until its registers meet the ungated mean.
 Every branch is then padded from the root down by the smallest lateness
-below it. Each partition pin finally gets a buffer of its own, hung where
-its arrival plus the partition's mean insertion (186.4 ps at SS, from the
-view) meets the top's registers. A gate's clock then runs about 130 ps
+below it. The port registers are then brought to the mean of every
+register, and each partition pin gets a buffer of its own, hung where its
+arrival plus the partition's mean insertion meets the top's registers. Both
+steps weigh the slow and the fast corner together, so that a branch ends as
+late at one as it is early at the other. The mean insertion is measured
+over the partition's clock pins in the session that writes each view
+(B9: 185.2 ps at SS, 111.7 ps at FF). A gate's clock then runs about 130 ps
 ahead of its registers, which the enable paths must absorb.
 
 Every gate's enable therefore comes from registers through a few gates.
@@ -409,32 +413,39 @@ come from one 100 MHz tester source.
 Latency and skew budget
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The budget is set at the slow corner and is a first estimate. Arrivals count
-from the ``clk`` pin.
+The budget holds at the slow corner, on late arrivals with the 5% derate,
+counted from the ``clk`` pin. It was first set as an estimate (registers at
+360 +/- 30 ps, partition pins at 180 +/- 10 ps), which no routed top met:
+T23's registers came at 379.5 to 471.6 ps and its partition pins at 187.3
+to 212.8 ps. It was set again from the routed tree of run T25 on B9, as
+follows.
+
+The top's registers hang from an H-tree rooted at the spine centre. The
+wire from the ``clk`` pin to the root takes about 55 ps, eight levels of
+``BUFx16f`` with their wires 22 to 32 ps each, and the split and pad
+buffers that bring each gated branch and the port registers to the ungated
+mean take the rest. The top's registers come at 440 ps in the mean (T25:
+397.3 to 477.0 ps, mean 439.1 ps). A partition adds its own insertion from
+its pin, 185.2 ps in the mean at SS (B9, written beside its view) and 187 to
+225 ps from the pin to its earliest and latest register in flat timing.
+Each partition pin is therefore hung at the top registers' mean less the
+partition's mean insertion, at SS and FF together, which puts the pins at
+225.3 to 244.3 ps in T25 and both levels' registers at the same mean within
+2.5 ps at SS (14.5 ps at FF, where the partition's own tree scales by 0.60
+and the top's by 0.68).
 
 =========================================  ==========  ==========
-Segment                                    Target      Spread
+Segment (SS, late)                         Target      Spread
 =========================================  ==========  ==========
-``clk`` pin to the root, about 140 um      60 ps       common
-Root to each partition ``clk`` pin         120 ps      +/- 10 ps
-Partition pin to its registers and macros  180 ps      +/- 20 ps
-Bank registers (sum)                       360 ps      +/- 30 ps
-Root to the top's registers                300 ps      +/- 30 ps
-Top registers (sum)                        360 ps      +/- 30 ps
+Partition ``clk`` pin                      235 ps      +/- 12 ps
+Partition pin to its registers and macros  205 ps      +/- 20 ps
+Registers of either level                  440 ps      +/- 45 ps
 Port registers of one interface            its mean    +/- 30 ps
 =========================================  ==========  ==========
 
-Rows 0 and 3 have their pins about 165 um from the root and rows 1 and 2
-about 55 um, so the taps of rows 1 and 2 get the extra delay. The worst pair
-of registers anywhere in the block then differs by 60 ps, and the
-remaining 40 ps of the 100 ps skew budget covers the difference between the
-slow and fast corners, where cell and wire delays do not scale alike.
-
-The balanced tree of run T9 (placement parasitics) lands later than this
-plan: the top's registers at 500 to 605 ps and the partition pins at 342 to
-364 ps at SS, so the flops of both levels span 500 to 605 ps, 5 ps over the
-budget. At FF they span 295 to 360 ps. The padding that balances the gated
-branches (1,155 buffers) is what adds the insertion.
+With every register of both levels within 440 +/- 45 ps the skew across
+the levels stays inside the 100 ps limit. T25 measured 79.7 ps at SS and
+76.1 ps at FF in flat timing on the first ECO round's database.
 
 Port budgets count from the mean clock arrival at the port registers, so the
 insertion does not charge any port budget. It still matters for on-chip

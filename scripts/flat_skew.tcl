@@ -117,7 +117,7 @@ foreach bank $flat_banks {
     append message [format ", driver %s %.1f ps" [get_full_name $driver] [get_property $driver arrival_max_rise]]
   }
   if {$budget} {
-    check [expr {abs($latest - 180) <= 10}] "$message (budget 180 +/- 10)"
+    check [expr {abs($latest - 235) <= 12}] "$message (budget 235 +/- 12)"
   } else {
     puts "FLAT_SKEW $message"
   }
@@ -140,7 +140,7 @@ if {[dict exists $arrival clk]} {
     set message [format "%s %s insertion in %s: %d pins, %.1f to %.1f ps after its pin" \
       $flat_mode $flat_corner $bank $count $earliest $last]
     if {$budget} {
-      check [expr {$earliest >= 160 && $last <= 200}] "$message (budget 180 +/- 20)"
+      check [expr {$earliest >= 185 && $last <= 225}] "$message (budget 205 +/- 20)"
     } else {
       puts "FLAT_SKEW $message"
     }
@@ -158,7 +158,7 @@ if {$budget && [dict exists $arrival clk]} {
       dict set top $pin $value
     }
   }
-  foreach group {banks top} target {360 360} margin {30 30} {
+  foreach group {banks top} target {440 440} margin {45 45} {
     lassign [spread [set $group]] earliest latest count
     check [expr {$earliest >= $target - $margin && $latest <= $target + $margin}] \
       [format "latency of %s registers: %.1f to %.1f ps over %d pins (budget %d +/- %d)" $group $earliest $latest $count $target $margin]
