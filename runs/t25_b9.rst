@@ -166,3 +166,35 @@ the extracted database before the ECO reads -53.2 ps, and the ECO's sizing
 closes it. Round 1's own estimate after its routing read -32.1 ps of hold
 at FF, where the extracted database reads +1.5 ps, which is why the second
 round now judges the first from extracted parasitics.
+
+Flat skew of T25, before sign-off
+---------------------------------
+
+Flat skew was read on the first ECO round's database with the flow's own
+extraction (the top netlist written without its physical cells, B9's
+sign-off netlist and SPEF for the copies), in the functional mode, since
+the sign-off's parasitics of T25 did not yet exist::
+
+  FLAT_SKEW PASS func slow clk: 39136 clock pins, arrival 397.3 to 477.0 ps, skew 79.7 ps (limit 100)
+  FLAT_SKEW func slow clk top registers: 9192 pins, 397.3 to 477.0 ps, mean 439.1, spread 79.7 ps
+  FLAT_SKEW func slow clk banks registers: 29944 pins, 412.3 to 469.1 ps, mean 436.6, spread 56.9 ps
+  FLAT_SKEW PASS func slow pclk: 132 clock pins, arrival 226.7 to 234.1 ps, skew 7.4 ps (limit 100)
+  FLAT_SKEW PASS func fast clk: 39136 clock pins, arrival 265.1 to 341.2 ps, skew 76.1 ps (limit 100)
+  FLAT_SKEW func fast clk top registers: 9192 pins, 267.1 to 341.2 ps, mean 298.9, spread 74.1 ps
+  FLAT_SKEW func fast clk banks registers: 29944 pins, 265.1 to 306.8 ps, mean 284.4, spread 41.7 ps
+
+==========================  ====================  ====================
+Figure                      T23 (sign-off SPEF)   T25 (flow's SPEF)
+==========================  ====================  ====================
+Skew, SS / FF               92.1 / 101.1 ps       79.7 / 76.1 ps
+Levels' means, SS           440.7 / 409.7 ps      439.1 / 436.6 ps
+Levels' means, FF           300.6 / 263.5 ps      298.9 / 284.4 ps
+pclk spread, SS             52.5 ps               7.4 ps
+Partition pins, SS          187.3 to 212.8 ps     225.3 to 244.3 ps
+==========================  ====================  ====================
+
+The levels now meet at SS within 2.5 ps and at FF within 14.5 ps, and the
+skew is inside its limit at both corners. The latency budget's first
+estimate was missed by both runs, and was set again from these figures
+(bea748c, specification, "Latency and skew budget"). The top registers
+still spread 79.7 ps routed against 37.9 ps at the tree stage, as in T23.
