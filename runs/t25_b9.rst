@@ -156,6 +156,12 @@ Round 1, extracted       not measured (its own       setup met at SS and FF;
                                                      slew misses
 =======================  ==========================  ==========================
 
+The second round found the first's database, extracted, at setup met and
+hold +1.5 ps at FF, with 7 slew misses. It inserted 3 buffers on 7 nets,
+touched 5 nets, and its routing went from 28 violations after the first
+pass to 0. The final database has 65,538 cells (8,422.4 um2), and the GDS
+was written with the partition's B9 layout in its eight copies.
+
 The partition edges route clean: the route stage ends at 0 violations for
 the first time (T23 kept 5 at two partition edges through every pass). The
 hold buffers fall from 9,962 to 3,112 before the second ECO round, and the
