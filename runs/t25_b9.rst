@@ -204,3 +204,30 @@ skew is inside its limit at both corners. The latency budget's first
 estimate was missed by both runs, and was set again from these figures
 (bea748c, specification, "Latency and skew budget"). The top registers
 still spread 79.7 ps routed against 37.9 ps at the tree stage, as in T23.
+
+T25's sign-off timing
+---------------------
+
+Sign-off's slack, clocks and electrical checks were run alone on T25's
+final database (``signoff run --only slack,clocks,electrical``); its
+routing, DRC, LVS and the other checks were not run this time::
+
+  OPEN  electrical   11 of 13 items passed, 801 s
+          fail slew/func/SS: 6 pins over; worst _51867_/Y 0.3522 ns (at most 0.32), _52790_/Y 0.3488 ns (at most 0.32)
+  FAIL  slack        36 of 37 items passed, 802 s
+          fail pending/*: nothing fails under the pending row vtlb:slack: remove the row
+
+=================  =============================  =============================
+Mode, corner       Setup                          Hold
+=================  =============================  =============================
+func SS / TT / FF  met                            +14.8 / +14.4 / +2.9 ps
+shift SS / TT / FF met                            +14.8 / +14.4 / +2.9 ps
+=================  =============================  =============================
+
+Setup and hold are met at every corner in both modes, so the pending row
+``vtlb:slack`` was removed as the check asks. The flow's own figure for the
+same database, from the second ECO round's extraction of the first
+round's result, was +1.5 ps at FF; sign-off reads +2.9 ps after the second
+round's three buffers. Six pins remain over the slew limit at SS, where the
+flow's extraction had shown seven and the second round mended them; these
+six are on wires that the second round's routing changed.

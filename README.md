@@ -36,7 +36,7 @@ estimate until routing and extraction.
 | Partition setup and hold at SS and FF, routed and extracted | 0 ps | +0.1 ps setup, +8.7 ps hold (sign-off) in the 121.728 um outline of RTL freeze; B8 +5.1 ps and +6.2 ps in 124.992 um | B9, 69e0a24; B8, 94d064c |
 | Top setup at SS, placed | WNS no worse than -50 ps | -7.5 ps, TNS -8.1 ps on B7's abstract | T10 |
 | Top setup at SS, after the clock tree | 0 ps | T23: met after repair (7,021 hold buffers, hold +9.1 ps), -30.2 ps at global route. T22: -68.1 ps after repair, -104.2 ps at global route. T14: -116.0 ps after hold repair (placement parasitics); -240.0 ps at global route | T23, 8b5ac0f; T22, 2d47456; T14, 5c91b55 |
-| Top setup and hold, routed and extracted | 0 ps | T23: setup met at SS, TT and FF in both modes; hold -4.1 ps at FF in both modes on 2 endpoints, SS and TT met (sign-off, after the ECO with setup sizing and hold repair over both modes). T22: setup -133.9 ps at SS (337 endpoints), hold -14.3 ps | T23, 8b5ac0f; T22, 5473723 |
+| Top setup and hold, routed and extracted | 0 ps | T25: setup and hold met at SS, TT and FF in both modes, worst hold +2.9 ps at FF (sign-off's slack check alone, every item passing). T23: hold -4.1 ps at FF on 2 endpoints. T22: setup -133.9 ps at SS | T25, ed88e1b; T23, 8b5ac0f; T22, 5473723 |
 | Top setup at SS, placed, frozen RTL | WNS no worse than -50 ps | T23: met, the worst register +53.3 ps with repair to a 50 ps margin (the five lockup latches borrow, and read 0.0 ps), 60,570 cells; T24 (xp cells): +48.9 ps, 59,714 cells. T20: 0.0 ps, 60,474 cells | T23, e5b90c6; T24, 2b4994f; T20, 152fe30 |
 | Partition cells | about 24,000 | 20,808 at `QUEUE_DEPTH` 24, the largest allowed | B2, 1e5b95c |
 | Top cells without the partitions | about 50,000 (at most 100,000) | 54,038 cells from synthesis on the xp cells, 4,831 of them buffers and 2 ties (49,197 logic cells); 59,762 after placement and 64,281 after the tree and hold repair (T23: 69,791). The planned size was 17,000 until RTL freeze | T25, ed88e1b |
@@ -74,12 +74,17 @@ both corners on the partition's mean insertion, the APB unit kept together,
 the keep-out's stray V7 vias removed, and two ECO rounds on extracted
 parasitics. It routes with no violation, and its first ECO round's
 database, extracted, meets setup at SS and FF and hold by 1.5 ps at FF in
-both modes, with 3,112 hold buffers where T23 had 9,962. Its full sign-off
-had not been run when this was written; T23's figures stand in the table
-and in `signoff/pending` until it is.
+both modes, with 3,112 hold buffers where T23 had 9,962. Of its sign-off,
+the timing checks alone have run on the final database: setup and hold are
+met at SS, TT and FF in both modes (hold +2.9 ps at FF), and 6 pins are
+over the slew limit at SS (T23: 9). Its full sign-off has not been run, so
+T23's figures stand in `signoff/pending` for the checks that T25 has not
+had.
 
 Open:
-- the top's sign-off on T25, and flat timing and skew on it;
+- the top's full sign-off on T25 (routing, DRC, LVS, size and the rest), and
+  flat timing, skew and the other own checks on its sign-off's parasitics;
+- 6 slew misses at SS on T25's final database;
 - the clock latency budgets of the specification, which T23 missed
   (registers 379.5 to 471.6 ps against 360 +/- 30 ps);
 - the top registers' spread grows from about 33 ps at the tree stage to
