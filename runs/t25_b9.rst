@@ -228,6 +228,6 @@ Setup and hold are met at every corner in both modes, so the pending row
 ``vtlb:slack`` was removed as the check asks. The flow's own figure for the
 same database, from the second ECO round's extraction of the first
 round's result, was +1.5 ps at FF; sign-off reads +2.9 ps after the second
-round's three buffers. Six pins remain over the slew limit at SS, where the
-flow's extraction had shown seven and the second round mended them; these
-six are on wires that the second round's routing changed.
+round's three buffers. Six pins remain over the slew limit at SS. The flow's extraction had
+shown seven on the first round's database, which the second round mended;
+why sign-off reads six others was not looked into.
