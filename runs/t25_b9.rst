@@ -216,6 +216,8 @@ routing, DRC, LVS and the other checks were not run this time::
           fail slew/func/SS: 6 pins over; worst _51867_/Y 0.3522 ns (at most 0.32), _52790_/Y 0.3488 ns (at most 0.32)
   FAIL  slack        36 of 37 items passed, 802 s
           fail pending/*: nothing fails under the pending row vtlb:slack: remove the row
+  OPEN  clocks       14 of 16 items passed, 1693 s
+          fail slew/func/TT: 62.755 ps (at most 60), u_rsp_xbar.g_bank[1].buffer[147]$_DFF_P_/CLK; 3 of 9324 pins over
 
 =================  =============================  =============================
 Mode, corner       Setup                          Hold
@@ -230,4 +232,6 @@ same database, from the second ECO round's extraction of the first
 round's result, was +1.5 ps at FF; sign-off reads +2.9 ps after the second
 round's three buffers. Six pins remain over the slew limit at SS. The flow's extraction had
 shown seven on the first round's database, which the second round mended;
-why sign-off reads six others was not looked into.
+why sign-off reads six others was not looked into. Three clock pins are
+over the clock slew limit at TT, the worst at 62.8 ps against 60 ps in the
+response crossbar; T23's 96.6 ps at the APB port register is gone.

@@ -76,15 +76,17 @@ parasitics. It routes with no violation, and its first ECO round's
 database, extracted, meets setup at SS and FF and hold by 1.5 ps at FF in
 both modes, with 3,112 hold buffers where T23 had 9,962. Of its sign-off,
 the timing checks alone have run on the final database: setup and hold are
-met at SS, TT and FF in both modes (hold +2.9 ps at FF), and 6 pins are
-over the slew limit at SS (T23: 9). Its full sign-off has not been run, so
+met at SS, TT and FF in both modes (hold +2.9 ps at FF), 6 pins are over
+the slew limit at SS (T23: 9), and 3 clock pins over the clock slew limit
+at TT, by 2.8 ps at worst (T23: one APB register at 96.6 ps). Its full sign-off has not been run, so
 T23's figures stand in `signoff/pending` for the checks that T25 has not
 had.
 
 Open:
 - the top's full sign-off on T25 (routing, DRC, LVS, size and the rest), and
   flat timing, skew and the other own checks on its sign-off's parasitics;
-- 6 slew misses at SS on T25's final database;
+- 6 slew misses at SS and 3 clock slew misses at TT (62.8 ps against 60) on
+  T25's final database;
 - the clock latency budgets of the specification, which T23 missed
   (registers 379.5 to 471.6 ps against 360 +/- 30 ps);
 - the top registers' spread grows from about 33 ps at the tree stage to
