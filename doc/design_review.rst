@@ -10,10 +10,27 @@ specification found six more cases, listed in their own table.
 
 The testbench runs named here (``workload``, ``random``, ``invalidate``,
 ``walks``, ``apb``, ``reset_core``, ``reset_apb``, ``reset_mix``,
-``latency`` and ``faults``) all pass; the README gives the commit of that
-run. The checks that needed the clock tree, routing or the top's chains
-through the partitions have since run on the routed top of run T23, and
-their rows give the outcome with the record that holds it.
+``latency`` and ``faults``) all pass, and the README gives the commit of
+that run. The checks that needed the clock tree, routing or the top's
+chains through the partitions have since run on partition run B9 and top
+runs T25 and T26, and each row gives the outcome with the record that holds
+it. B9 passes the partition's full sign-off (SIGNOFF PASS, 28 checks,
+``runs/t25_b9.rst``). T26 is T25's routed database taken through one more
+ECO round, and it passes the top's full sign-off (SIGNOFF PASS, 29 checks,
+``runs/t26_eco_fix.rst``). The project's own checks ran on T25's sign-off
+parasitics, and flat timing and skew ran again on T26's. Three outcomes are
+still open in ``signoff/pending``:
+
+- the partition's utilization, 54.03% in B9, which is 3.2 um2 of cells
+  over the 54% target
+- the insertion inside ``u_bank0``, 225.0 ps in T25 against the budget's
+  upper edge of 225 ps
+- the partition's pin access in the six orientations that the top does not
+  place
+
+Because of the first two, and because a clean ``make signoff`` from an
+empty build has not been completed, the design as a whole is not signed off
+(README, section Status).
 
 Findings of the plan review
 ---------------------------
@@ -95,8 +112,11 @@ Findings of the plan review
      - The scan shift simulation (``make scan-shift``) through the eight
        chains of a placed partition, and ``make scan-shift-top`` through
        the top's six chains, which pass through all 64 partition chains.
-       On T23's final netlist every chain shifts with no error
-       (``runs/t23_t24.rst``).
+       On T25's final netlists the top's six chains and the partition's
+       eight shift with no error (``runs/t25_b9.rst``). On T26 the
+       simulation timed out on a loaded machine and its second try had not
+       ended when the record was written. T26 changes no connection of
+       T25's netlist (``runs/t26_eco_fix.rst``).
    * - DR-7
      - In shift mode both clocks come from one source, and ``clk`` has
        about 300 ps more insertion than the local ``pclk`` tree. The scan
@@ -108,9 +128,10 @@ Findings of the plan review
        selected while ``scan_en`` is 1).
      - Shift-mode timing at SS and FF, with hold reported on every ``pclk``
        to ``clk`` endpoint. T20's shift-mode misses between ``pclk`` and
-       ``clk`` (-53.7 ps) were gone in T22 (``runs/t21_t22.rst``). T23
-       misses shift-mode hold at FF by 4.1 ps on two endpoints, neither of
-       them a ``pclk`` to ``clk`` crossing (``runs/flat_hold_t23.rst``).
+       ``clk`` (-53.7 ps) were gone in T22 (``runs/t21_t22.rst``). T25's
+       sign-off meets shift-mode hold at SS, TT and FF (+14.8, +14.4 and
+       +2.9 ps), and T26's reads the same worst hold
+       (``runs/t25_b9.rst``, ``runs/t26_eco_fix.rst``).
    * - DR-8
      - With the root on the north edge the bottom partition pins are about
        400 um down the trunk, the port registers sit near 435 ps of
@@ -126,11 +147,18 @@ Findings of the plan review
      - Before the tree, timing with the budgeted latencies on the port
        registers. After it, flat timing at SS and FF on ``l2_``, ``vu_`` and
        ``hart_``, with each port register's arrival against its mean. On
-       T23 (``make flat-timing`` and ``make flat-skew``) setup is met in
-       every mode and corner and the ``vu_``, ``hart_`` and ``l2_`` port
-       registers lie within their band (``signoff/pending``). Hold misses
-       by 4.1 ps at FF (``runs/flat_hold_t23.rst``), and the latency
-       budgets are missed.
+       T25's sign-off parasitics flat timing passes in both modes at SS
+       and FF, with the worst hold +2.9 ps at FF where T23 missed by
+       4.1 ps, and the skew across the levels is 79.7 ps at SS and 76.1 ps
+       at FF (``runs/t25_b9.rst``). The latency budget, set again from
+       T25's routed tree, is met by the partition pins (225.3 to 244.3 ps
+       against 235 +/- 12 ps) and by the registers of both levels (397.3
+       to 477.0 ps against 440 +/- 45 ps). The insertion
+       inside ``u_bank0`` reaches 225.0 ps against 205 +/- 20 ps, over the
+       upper edge by less than the printed digit, and is still open
+       (``signoff/pending``). On T26's sign-off parasitics flat timing
+       passes in the same way and the skew at SS is unchanged
+       (``runs/t26_eco_fix.rst``).
    * - DR-9
      - With 100.44 um partitions and 8 um channels the origins are 32.000,
        140.440, 248.880 and 357.320 um. Only one row lands on the M4 tracks
@@ -142,11 +170,15 @@ Findings of the plan review
        band and a 40.704 um spine).
      - The top's floorplan check holds every partition pin of all eight
        instances to the top's M4 and M6 tracks, and passed on run T1.
-       ``make bank-pin-access`` reaches every pin of the abstract in R0 and
-       MY, the two orientations the top places. T23's routed top leaves 6
-       routing violations at two partition edges, beside ``u_bank2``'s pin
-       ``req_vpn[62]`` (also an LVS short) and at ``u_bank0``, open in
-       ``signoff/pending``.
+       ``make bank-pin-access`` on B9's abstract reaches every pin in R0
+       and MY, the two orientations the top places. MX and R180 end with
+       120 and 128 violations, since a north-south flip of the 100.44 um
+       outline puts the M6 pins 0.008 um off the top's tracks, and the
+       four quarter turns give no access at ``clk``. Those six
+       orientations are still open (``signoff/pending``). T25's route
+       stage ends with no violation, where T23 kept 5 at two partition
+       edges, and routing, DRC and LVS pass in the sign-offs of T25 and
+       T26 (``runs/t25_b9.rst``, ``runs/t26_eco_fix.rst``).
    * - DR-10
      - The top's own flops were on six chains and the 64 partition chains
        came out separately. At about 350 flops a bank chain and 1,100 a top
@@ -156,9 +188,10 @@ Findings of the plan review
        of the top's flops, balanced within 10%. Each partition's eight
        chains are balanced within 10%.
      - The scan reports of both levels, and the shift simulation's cycle
-       count for each of the six chains. On T23 the six chains run through
-       all 64 partition chains and hold 6,287 to 6,657 flops, 5.9% apart
-       (``runs/t23_t24.rst``).
+       count for each of the six chains. On T25's final database the six
+       chains hold 6,321 to 6,620 flops, within the 10%, and each shifts
+       for its full length. Each partition's eight chains hold 463 or 464
+       flops in B9 (``runs/t25_b9.rst``).
 
 Smaller corrections
 -------------------
@@ -223,9 +256,8 @@ Smaller corrections
      - None needed. The kit's Liberty gives about 2.8 mW for a macro
        clocked every cycle, so no power is added.
      - A project script (``make sram-power``) checks each macro's figure in
-       the power report. It passes on B8's sign-off, and T23's own checks
-       read 2.82 mW for each macro (``runs/t20_b8_t21.rst``,
-       ``runs/t23_t24.rst``).
+       the power report. T25's own checks read 2.82 mW for each macro
+       (``runs/t25_b9.rst``).
 
 Points left to the specification
 --------------------------------

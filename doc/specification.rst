@@ -236,7 +236,7 @@ core and the 1.08 um margins, the partition was 115.968 x 100.44 um (run B3),
 and the routed partition stood at 58.2% (run B6). For the freeze the width
 comes from B6's routed area instead: 3,468 um2 of cells and the macros at
 54% need a 122.64 um wide core, so the partition is 124.992 x 100.44 um.
-Run B7 in that outline needed less repair and ends at 52.2%, and B8 at 52.6%.
+Run B7 in that outline needed less repair and ended at 52.2%, and B8 at 52.6%.
 
 The outline was set for the last time at RTL freeze, from B8's routed
 partition. Its 3,300.8 um2 of cells and 3,112.2 um2 of macros need
@@ -246,6 +246,11 @@ of the 0.192 um pin grid. The top's floorplan takes its positions from the
 abstract, so by the rules below the die is 284.202 x 505.944 um. Both
 outlines are limits from then on (``die_area_um2``: 12,226.4 um2 for the
 partition and 143,790.3 um2 for the top).
+
+Run B9 in this outline ends at 54.03% by the own check, 3.2 um2 of cells
+over the target (``runs/t25_b9.rst``). The outline already meets the
+partition's area limit exactly, so no wider outline is open, and the
+utilization stays listed in ``signoff/pending``.
 
 Rows, channels and the track grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -448,7 +453,9 @@ the levels stays inside the 100 ps limit. T25 measured 79.7 ps at SS and
 76.1 ps at FF in flat timing on its sign-off's parasitics (T26, whose last
 ECO round moved two leaf buffers of one slot clock, the same). On those
 parasitics the insertion inside u_bank0 reaches 225.0 ps, at the upper edge
-of its segment, and every other segment is met.
+of its segment, and every other segment is met. The u_bank0 segment is
+still open in ``signoff/pending`` (``runs/t25_b9.rst``,
+``runs/t26_eco_fix.rst``).
 
 Port budgets count from the mean clock arrival at the port registers, so the
 insertion does not charge any port budget. It still matters for on-chip
@@ -548,7 +555,11 @@ The hold budget stays at 0 ps on both sides. At FF the worst hold crossing is
 ``rsp_`` out of ``u_bank0`` into the spine's first register beside the pins
 (-26 ps), which the top's own hold repair must fix. The partition takes the
 new input budget at its next run, since a change of its constraints
-rebuilds it. By T14's flat figures, B7 already meets it with 69 ps to spare.
+rebuilds it. By T14's flat figures, B7 already met it with 69 ps to spare.
+B8 was the first partition built at this budget, and B9, from B8's
+netlist, passes its sign-off with it (``runs/t20_b8_t21.rst``,
+``runs/t25_b9.rst``). Flat timing of T25 on its sign-off parasitics passes
+in both modes at SS and FF, with the worst hold +2.9 ps at FF.
 
 Resets
 ------
@@ -666,11 +677,15 @@ analysis feeds those straps at points every 2 um under the pad. M9 is thin
 (0.4 ohm a square), and the mesh is the top's main drop. We therefore make
 the M8 and M9 straps 2 um wide, the widest the deck allows, on a 6 um pitch.
 Run T14's mesh of 1.6 um straps on a 21.6 um pitch, fed at one point a
-bump, dropped 4.6%. Each macro must count at
-least 2.5 mW. The kit's Liberty already gives about 2.8 mW for a macro
-clocked every cycle, so no power is added, and a project script checks each
-macro's figure in the power report. The logic's power comes from the
-testbench's workload run and is not known yet.
+bump, dropped 4.6%. With the present mesh T20's sign-off read 0.98% on VDD
+and 0.93% on VSS (``runs/t20_b8_t21.rst``).
+
+Each macro must count at least 2.5 mW. The kit's Liberty already gives
+about 2.8 mW for a macro clocked every cycle, so no power is added, and a
+project script checks each macro's figure in the power report (2.82 mW in
+T25's own checks, ``runs/t25_b9.rst``). The logic's power comes from the
+testbench's workload run, and B9's sign-off reads 10.5 mW for the
+partition (README, table of targets).
 
 Scan
 ----
@@ -681,8 +696,8 @@ ASAP7's ``SDFHx1`` has only an inverted output, so the chains invert.
 =============================  ===========================================
 Level                          Chains
 =============================  ===========================================
-Partition                      8 chains of 463 or 464 flops
-Top                            6 chains of 6,268 to 6,679 flops (run T7)
+Partition                      8 chains of 463 or 464 flops (run B9)
+Top                            6 chains of 6,321 to 6,620 flops (run T25)
 =============================  ===========================================
 
 Each of the top's six chains runs through seven to thirteen of the 64
@@ -705,8 +720,10 @@ insertion. The ``pclk`` flops close the first chain, so no chain passes from
 clock branch by clock branch (the net on their clock pin before the tree),
 each branch in 10 um stripes, and the sequence is cut into the eight chains.
 Where a chain leaves a branch, a ``DLLx1`` clocked by the branch it leaves
-holds the bit for half a cycle (36 latches in run B7). The
-macro wrapper holds chip enable low while ``scan_en`` is high.
+holds the bit for half a cycle (36 latches in run B7). The top's ``clk``
+flops are taken clock branch by clock branch in the same way, with a lockup
+latch where a chain changes branch (80 latches in run T25). The macro
+wrapper holds chip enable low while ``scan_en`` is high.
 
 In shift mode the functional ``pclk`` to ``clk`` paths are timed as
 same-clock paths, and ``clk`` has far more insertion than the local ``pclk``
