@@ -44,9 +44,9 @@ estimate until routing and extraction.
 | Partition utilization | 54% | 54.03% in the 121.728 um outline, 3.2 um2 of cells over (own check on the final database); B8 52.6% in 124.992 um | B9 |
 | Channels between partitions | at most 12 um | 8.04 um | T7 |
 | Scan chains, partition | 8, within 10%, lockup latches between clock branches | 8 of 463 or 464 flops, 36 lockup latches | B7 |
-| Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,287 to 6,657 flops (5.9% apart), through all 64 partition chains; shift passes through every chain on the final netlist (own check, 6,287 to 6,657 cycles; T22 the same) | T23, T22 |
+| Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,321 to 6,620 flops (4.7% apart), through all 64 partition chains; shift passes through every chain on the final netlists (own check, T25). T23: 6,287 to 6,657 | T25 |
 | Skew across both levels | at most 100 ps | T25 on its sign-off's parasitics: 79.7 ps at SS and 76.1 ps at FF. Against the latency budget set from T25's routed tree: registers 397.3 to 477.0 ps (440 +/- 45, met), partition pins 225.3 to 244.3 ps (235 +/- 12, met), insertion inside a partition 186.6 to 225.0 ps (205 +/- 20; u_bank0 over at its upper edge in the printed digit). T23: 92.1 and 101.1 ps | T25, 50be84c; T23 |
-| Static IR drop | 2.0% top, 1.0% partition | partition passes (B8); top 0.98% on VDD and 0.93% on VSS (sign-off), with 2 um M8 and M9 straps on a 6 um pitch fed under 16 um bump pads; T14 4.59% | B8, T20 |
+| Static IR drop | 2.0% top, 1.0% partition | top 0.95% (sign-off, T26), with 2 um M8 and M9 straps on a 6 um pitch fed under 16 um bump pads; partition 0.28% (sign-off, B9); T14 4.59% | T26, B9 |
 | Full sign-off at either level | SIGNOFF PASS | partition: SIGNOFF PASS, 28 checks, in the frozen outline (setup +0.1 ps, hold +8.7 ps, 10.5 mW, 12,226.4 um2); B8 passed 27. Top, T26: SIGNOFF PASS, 29 checks (T25's routed database through the last ECO round: worst slew 0.318 ns at SS, clock slew 54.4 ps at TT). Top, T25: SIGNOFF FAIL, 22 checks passed; size, routing, DRC and LVS failed only for their pending rows, now removed, and crossings for the order of two entries in the configuration (fixed, e6f8016, and passing on the same database); open: electrical (6 slew pins at SS) and clocks (3 clock pins at TT, 62.8 ps against 60). T23: SIGNOFF FAIL, 21 passed | B9, 69e0a24; T26, 9a68961; T25, 50be84c; T23, 8b5ac0f |
 | CI (`make check` in an empty clone) | passes | `.ci/run` passed at 8fae81d with an empty HOME in 22 minutes on 4 cores of the shared 15-core build machine (42 minutes on the same 4 cores at e0be33c, where the checks ran in series) | 8fae81d |
 
