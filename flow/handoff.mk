@@ -15,7 +15,8 @@ HANDOFF_TOP_FILES := vtlb.gds vtlb.lef vtlb.v vtlb.func.sdc vtlb.shift.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),vtlb_$(corner).lib vtlb_$(corner).spef)
 HANDOFF_BANK_FILES := vtlb_bank.gds vtlb_bank.lef vtlb_bank.v vtlb_bank.pins vtlb_bank.func.sdc vtlb_bank.shift.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),vtlb_bank_$(corner).lib vtlb_bank_$(corner).spef)
-HANDOFF_TIMING_FILES := $(foreach mode,func shift,$(foreach corner,slow fast,flat_timing_$(mode)_$(corner).log))
+HANDOFF_TIMING_FILES := $(foreach mode,func shift,$(foreach corner,slow fast,flat_timing_$(mode)_$(corner).log \
+  flat_ports_$(mode)_$(corner).tsv))
 HANDOFF_FILES := $(HANDOFF_TOP_FILES) $(addprefix vtlb_bank/,$(HANDOFF_BANK_FILES)) \
   $(addprefix timing/,$(HANDOFF_TIMING_FILES))
 
@@ -67,16 +68,21 @@ $(addprefix $(HANDOFF)/vtlb_bank/,$(filter-out vtlb_bank.gds %.sdc,$(HANDOFF_BAN
 HANDOFF_FLAT_INPUTS := $(foreach level,vtlb vtlb_bank,$(HANDOFF_SIGNOFF)/$(level)/layout/final.v \
   $(HANDOFF_SIGNOFF)/$(level)/parasitics/SS.spef $(HANDOFF_SIGNOFF)/$(level)/parasitics/FF.spef)
 
-$(addprefix $(HANDOFF)/timing/,$(HANDOFF_TIMING_FILES)): $(HANDOFF)/timing/flat_timing_%.log: $(HANDOFF_FLAT_INPUTS) \
+$(addprefix $(HANDOFF)/timing/,$(filter flat_timing_%,$(HANDOFF_TIMING_FILES))): $(HANDOFF)/timing/flat_timing_%.log: $(HANDOFF_FLAT_INPUTS) \
   $(call content,handoff_flat_timing,scripts/flat_timing.tcl scripts/flat_setup.tcl $(TOP_FUNC_SDC) constraints/vtlb.shift.sdc)
 	mkdir -p $(@D)
 	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
 	FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	  FLAT_TOP_NETLIST=$(HANDOFF_SIGNOFF)/vtlb/layout/final.v FLAT_BANK_NETLIST=$(HANDOFF_SIGNOFF)/vtlb_bank/layout/final.v \
 	  FLAT_TOP_SPEF=$(HANDOFF_SIGNOFF)/vtlb/parasitics FLAT_BANK_SPEF=$(HANDOFF_SIGNOFF)/vtlb_bank/parasitics \
-	  $(HANDOFF_STA) scripts/flat_timing.tcl > $@.partial 2>&1; \
+	  FLAT_PORTS=$(@D)/flat_ports_$*.tsv $(HANDOFF_STA) scripts/flat_timing.tcl > $@.partial 2>&1; \
 	grep -q "^FLAT_TIMING $$mode $$corner: WNS" $@.partial || { tail -20 $@.partial; exit 1; }
 	mv $@.partial $@
+
+# Port groups of every partition copy, written beside each flat report
+$(addprefix $(HANDOFF)/timing/,$(filter flat_ports_%,$(HANDOFF_TIMING_FILES))): $(HANDOFF)/timing/flat_ports_%.tsv: \
+  $(HANDOFF)/timing/flat_timing_%.log
+	test -s $@
 
 # Manifest, after every view is checked for content
 $(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))

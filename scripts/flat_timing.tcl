@@ -148,6 +148,12 @@ if {$setup < 0 || $hold < 0} {
   incr failures
 }
 
+# Worst paths
+puts "FLAT_TIMING worst setup path, mode $flat_mode, corner $flat_corner"
+report_checks -path_delay max -format full_clock_expanded -digits 1
+puts "FLAT_TIMING worst hold path, mode $flat_mode, corner $flat_corner"
+report_checks -path_delay min -format full_clock_expanded -digits 1
+
 # Partition contexts: paths into and out of each copy
 puts "FLAT_TIMING partition ports: setup and hold slack in ps"
 puts [format "%-8s %10s %10s %10s %10s" instance "in setup" "in hold" "out setup" "out hold"]

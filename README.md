@@ -134,6 +134,6 @@ Debian's `rumur`.
 | `make own-checks`, `make own-checks-selftest` | The project's own checks, and each on a bad input |
 | `make bank-pin-order` | The partition's final abstract against the committed pin table `flow/bank/vtlb_bank.pins`, line for line. `make bank-views` runs the same check, and `make bank-pin-order-broken` is its self-test on a table with two pins swapped |
 | `make bank-pin-access` | Pin access of the partition's final abstract in each of the eight orientations, one session each, with a table of results under `build/flow_bank/pin_access/`. Access is met in R0 and MY, the two orientations the top places, and not in the other six (see `signoff/pending`). `make bank-pin-access-broken` is its self-test on a covered pin |
-| `make handoff` | The views for the cluster in `build/handoff/`, from a finished `make signoff`: both levels' GDS, abstract, netlist, Liberty and SPEF at SS, TT and FF and SDC of each mode, the partition's pin table, and flat timing of both levels in each mode at SS and FF, with a `MANIFEST` of sizes and SHA-256 sums that fails on a missing or empty view |
+| `make handoff` | The views for the cluster in `build/handoff/`, from a finished `make signoff`: both levels' GDS, abstract, netlist, Liberty and SPEF at SS, TT and FF and SDC of each mode, the partition's pin table, and flat timing of both levels in each mode at SS and FF (worst setup and hold paths, and a table of every partition copy's port groups split at the partition edge), with a `MANIFEST` of sizes and SHA-256 sums that fails on a missing or empty view |
 
 `build/` is meant to be a link to a folder outside the checkout.
