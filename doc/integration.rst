@@ -451,7 +451,12 @@ the same for TT and FF
                             netlist, Liberty and SPEF at each corner, and
                             its SDC of each mode with its port budgets
 ``timing/``                 Flat timing of both levels in each mode at SS
-                            and FF
+                            and FF, with the worst setup and hold paths
+                            (``flat_timing_MODE_CORNER.log``), and every
+                            partition copy's port groups with the slack
+                            split at the partition edge
+                            (``flat_ports_MODE_CORNER.tsv``, setup at SS
+                            and hold at FF)
 ==========================  ===============================================
 
 The SDCs count port budgets from the mean register arrival with a procedure
@@ -461,4 +466,5 @@ netlists, link ``vtlb`` and read each level's SPEF, the partition's once
 for each of ``u_bank0`` to ``u_bank7``. The flat reports in ``timing/``
 are the project's own and carry its verdict, including any miss.
 
-No hand-off has been written from T25 and B9 yet.
+A trial hand-off from T26 and B9 built all 31 files. The release
+hand-off comes from the clean ``make signoff`` run named in the README.

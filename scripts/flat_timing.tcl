@@ -199,6 +199,12 @@ if {$ports_file ne ""} {
     dict for {key pins} $groups {
       lassign $key port direction
       set reason [untimed $pins $direction]
+
+      # In shift, scan_en has no input delay and is held at 1 at every scan
+      # flop's SE (flat_setup.tcl), so its partition pins carry no path
+      if {$reason eq "" && $flat_mode eq "shift" && $port eq "scan_en" && $direction eq "input"} {
+        set reason held
+      }
       if {$reason ne ""} {
         puts [format "%-8s %-16s %-6s %9s" $bank $port $direction $reason]
         continue
