@@ -423,6 +423,17 @@ slew limit at SS in either mode (the worst ``_51867_/Y`` at 0.352 ns), and
 clocks finds the clock slew at TT described above. A last ECO round takes
 up both. The open items are listed in ``signoff/pending``.
 
+Slew at the partition inputs
+----------------------------
+
+The partition's Liberty view carries no slew limit on its input pins, so a
+top-level tool does not judge the edge that reaches the first cell behind
+each pin. That cell has the kit's 0.32 ns limit at SS, and the partition's
+own sign-off assumed a ``BUFx4`` driving each input. Keep the slew at each
+partition input under 0.32 ns at SS, with some margin for the short wire
+inside. T26 delivered up to 0.493 ns to 20 pins (flat sta on its sign-off
+parasitics), which the last ECO round of the flow now repairs.
+
 Hand-off views
 --------------
 

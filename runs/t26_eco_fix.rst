@@ -105,3 +105,38 @@ The top's scan shift simulation on T26 timed out after 7,200 s on a machine
 loaded by two sign-offs and the clean build, and its second try had not
 ended when the record was written. T26 changes no connection of T25's
 netlist, whose six chains shift with no error.
+
+Slew across the partition edge
+------------------------------
+
+A partition's Liberty view carries no slew limit on its inputs, so neither
+level's sign-off judges the edge that the top delivers to the first cell
+behind a partition pin. Inside the partition that cell is judged with the
+SDC's driving cell (``BUFx4``) on the port, at the top only the pin's load
+is seen. A probe of T26 in flat sta at SS (both netlists and the sign-off
+SPEF, ``report_check_types -max_slew -violators``) found 20 such pins over
+the 0.32 ns limit, every one at a hold buffer just inside the pin::
+
+  u_bank5/hold3674/A                    320.000  493.034 -173.034 (VIOLATED)
+  u_bank5/hold3691/A                    320.000  456.543 -136.543 (VIOLATED)
+  u_bank7/hold3679/A                    320.000  448.961 -128.961 (VIOLATED)
+  ...
+  u_bank2/hold3664/A                    320.000  321.876   -1.876 (VIOLATED)
+
+They are the ends of request nets from the crossbar (``req_lane``,
+``req_asid``, ``req_elem``, ``req_hart``) and a few fill and credit nets,
+each a ``BUFx2`` to ``BUFx3`` or an ``INVx2`` before a long wire to one
+pin. The flow's extraction of T26 before its last round reads the same
+slew at the pin (492.9 ps at ``u_bank5/req_lane[2]``).
+
+Two changes follow (not yet run on a routed top):
+
+- Flat timing (``scripts/flat_timing.tcl``) now fails on any pin over its
+  slew limit and lists them, and its self-test is a flop driving 30 fF
+  into a partition pin (``tests/cases/flat_slow_edge``, 476.4 ps at the
+  flop behind the pin, every slack met). On T26 the own check therefore
+  fails at SS.
+- The last ECO round (``flow/top/eco_fix.tcl``) gives each partition input
+  the design's limit, so that its driver is sized like any other. On T26's
+  database before that round, a dry run of the selection finds 47 pins over
+  313.6 ps, 26 of them partition inputs (up to 492.9 ps).

@@ -234,6 +234,29 @@ if {$ports_file ne ""} {
   close $file
 }
 
+# Slew across the partition edge
+# A partition's view carries no slew limit on its inputs, so neither level's
+# sign-off judges the edge that the top delivers to the cell behind a pin.
+# Flat, every pin is held to its own limit.
+with_output_to_variable report { report_check_types -max_slew -violators -digits 1 }
+set slew_misses 0
+foreach line [split $report "\n"] {
+  if {![string match "*VIOLATED*" $line]} continue
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+    puts "FLAT_TIMING FAIL: unread slew line: $line"
+    exit 1
+  }
+  if {$slew_misses == 0} {
+    puts "FLAT_TIMING slew misses: pin, limit, slew in ps"
+  }
+  puts [format "  %-40s %7.1f %7.1f" $pin $limit $slew]
+  incr slew_misses
+}
+if {$slew_misses > 0} {
+  puts "FLAT_TIMING FAIL: $slew_misses pins over their slew limit"
+  incr failures
+}
+
 if {$flat_unannotated > 0} {
   puts "FLAT_TIMING FAIL: $flat_unannotated drivers of loaded nets without parasitics"
   incr failures

@@ -135,3 +135,24 @@ flat-timing-loaded-selftest:
 	  grep -qx "FLAT_TIMING FAIL: 1 negative or missing slacks, mode func, corner slow" $(FLAT_OPEN_LOG) || \
 	  { cat $(FLAT_OPEN_LOG); echo "SELFTEST FAIL flat-timing-loaded: not failed on d alone"; exit 1; }; \
 	echo "SELFTEST PASS flat-timing-loaded: d fails, spare[1:0] accepted"
+
+# Flat timing of a top whose flop drives 30 fF into a partition pin, so that
+# the flop behind the pin sees a 476 ps edge against its 320 ps limit, while
+# every slack is met
+FLAT_SLOW = tests/cases/flat_slow_edge
+FLAT_SLOW_LOG = $(OWN)/selftest/flat-timing-slew.log
+
+.PHONY: flat-timing-slew-selftest
+own-checks-selftest: flat-timing-slew-selftest
+
+flat-timing-slew-selftest:
+	@mkdir -p $(OWN)/selftest; \
+	if FLAT_TOP_NETLIST=$(FLAT_SLOW)/top.v FLAT_BANK_NETLIST=$(FLAT_SLOW)/bank.v FLAT_TOP_SPEF=$(FLAT_SLOW)/top \
+	  FLAT_BANK_SPEF=$(FLAT_SLOW)/bank FLAT_BANKS=u_bank0 FLAT_SDC=$(FLAT_SLOW)/func.sdc FLAT_MODE=func FLAT_CORNER=slow \
+	  $(OWN_STA) scripts/flat_timing.tcl > $(FLAT_SLOW_LOG) 2>&1; then \
+	  cat $(FLAT_SLOW_LOG); echo "SELFTEST FAIL flat-timing-slew: the check passed on a bad input"; exit 1; fi; \
+	grep -q "^  u_bank0/r/D  *320.0  *476.4$$" $(FLAT_SLOW_LOG) && \
+	  grep -qx "FLAT_TIMING FAIL: 2 pins over their slew limit" $(FLAT_SLOW_LOG) && \
+	  grep -qx "FLAT_TIMING FAIL: 1 negative or missing slacks, mode func, corner slow" $(FLAT_SLOW_LOG) || \
+	  { cat $(FLAT_SLOW_LOG); echo "SELFTEST FAIL flat-timing-slew: not failed on the slow edge alone"; exit 1; }; \
+	echo "SELFTEST PASS flat-timing-slew: u_bank0/r/D at 476.4 ps fails"

@@ -76,13 +76,20 @@ proc slew_violators {} {
   }
   return $pins
 }
-# Pins on the partitions and the top's ports carry no slew limit of their
-# own, and the one set above would give them one: they are left out
+# The top's ports carry no slew limit of their own, and the one set above
+# would give them one: they are left out, as are the partitions' outputs,
+# whose drivers sit inside. A partition's input feeds a cell just behind the
+# pin, whose limit the partition's view does not carry, so the pin takes the
+# design's limit. Flat timing of T26 read 20 hold buffers behind such pins
+# over 0.32 ns at SS (up to 0.493 ns), which neither level's sign-off saw.
 proc own_limit {name} {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} { return 0 }
   set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
-  return [expr {![$master isBlock]}]
+  if {[$master isBlock]} {
+    return [expr {[get_property $pin direction] eq "input"}]
+  }
+  return 1
 }
 set misses {}
 dict for {name slew} [slew_violators] {
