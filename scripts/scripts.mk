@@ -60,7 +60,7 @@ scan-shift:
 	python3 scripts/scan_shift.py vtlb_bank $(OWN_BANK_DB) --out $(OWN)/scan_bank
 
 scan-shift-top:
-	python3 scripts/scan_shift.py vtlb $(OWN_TOP_DB) $(OWN_BANK_DB) --out $(OWN)/scan_top --timeout 7200
+	python3 scripts/scan_shift.py vtlb $(OWN_TOP_DB) $(OWN_BANK_DB) --out $(OWN)/scan_top --timeout 14400
 
 scan-shift-selftest:
 	@$(call own_expect_fail,scan-shift,python3 scripts/scan_shift.py scan_clock_tied_low $(CASES)/scan_clock_tied_low.v --out $(OWN)/selftest/scan)
