@@ -434,6 +434,11 @@ partition input under 0.32 ns at SS, with some margin for the short wire
 inside. T26 delivered up to 0.493 ns to 20 pins (flat sta on its sign-off
 parasitics), which the last ECO round of the flow now repairs.
 
+The top's own hand-off view (``vtlb_slow.lib`` and the others) has the same
+gap at its input ports. Its sign-off assumed a ``BUFx4`` driving each input
+(the SDC's driving cell), so the cluster should deliver an edge no slower
+than that cell gives into the port's load.
+
 Hand-off views
 --------------
 
