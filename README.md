@@ -36,7 +36,7 @@ estimate until routing and extraction.
 | Partition setup and hold at SS and FF, routed and extracted | 0 ps | +0.1 ps setup, +8.7 ps hold (sign-off) in the 121.728 um outline of RTL freeze; B8 +5.1 ps and +6.2 ps in 124.992 um | B9, 69e0a24; B8, 94d064c |
 | Top setup at SS, placed | WNS no worse than -50 ps | -7.5 ps, TNS -8.1 ps on B7's abstract | T10 |
 | Top setup at SS, after the clock tree | 0 ps | T23: met after repair (7,021 hold buffers, hold +9.1 ps), -30.2 ps at global route. T22: -68.1 ps after repair, -104.2 ps at global route. T14: -116.0 ps after hold repair (placement parasitics); -240.0 ps at global route | T23, 8b5ac0f; T22, 2d47456; T14, 5c91b55 |
-| Top setup and hold, routed and extracted | 0 ps | T26: setup and hold met at SS, TT and FF in both modes, worst hold +2.9 ps at FF (full sign-off, every slack item passing). T25, the same; flat across both levels on the sign-off's parasitics, met in both modes at SS and FF, worst hold +2.9 ps at FF (own check). T23: hold -4.1 ps at FF on 2 endpoints. T22: setup -133.9 ps at SS | T25, ed88e1b; T23, 8b5ac0f; T22, 5473723 |
+| Top setup and hold, routed and extracted | 0 ps | T26: setup and hold met at SS, TT and FF in both modes, worst hold +2.9 ps at FF (full sign-off, every slack item passing). T25, the same; flat across both levels on the sign-off's parasitics, every slack met in both modes at SS and FF, worst hold +2.9 ps at FF (own check; the slew part, added later, finds 20 pins on T26). T23: hold -4.1 ps at FF on 2 endpoints. T22: setup -133.9 ps at SS | T25, ed88e1b; T23, 8b5ac0f; T22, 5473723 |
 | Top setup at SS, placed, frozen RTL | WNS no worse than -50 ps | T23: met, the worst register +53.3 ps with repair to a 50 ps margin (the five lockup latches borrow, and read 0.0 ps), 60,570 cells; T24 (xp cells): +48.9 ps, 59,714 cells. T20: 0.0 ps, 60,474 cells | T23, e5b90c6; T24, 2b4994f; T20, 152fe30 |
 | Partition cells | about 24,000 | 20,808 at `QUEUE_DEPTH` 24, the largest allowed | B2, 1e5b95c |
 | Top cells without the partitions | about 50,000 (at most 100,000) | 54,038 cells from synthesis on the xp cells, 4,831 of them buffers and 2 ties (49,197 logic cells); 59,762 after placement and 64,281 after the tree and hold repair (T23: 69,791). The planned size was 17,000 until RTL freeze | T25, ed88e1b |
@@ -78,8 +78,13 @@ registers balanced at both corners on the partition's mean insertion, the
 APB unit kept together, the keep-out's stray V7 vias removed, and ECO
 rounds on extracted parasitics. Setup and hold are met at SS, TT and FF in
 both modes (hold +2.9 ps at FF), flat timing across both levels on the
-sign-off's parasitics passes in both modes at both corners, and the skew
-across the levels is 79.7 ps at SS and 76.1 ps at FF.
+sign-off's parasitics meets every slack in both modes at both corners, and
+the skew across the levels is 79.7 ps at SS and 76.1 ps at FF. Flat timing
+now also holds every pin to its slew limit, and on T26 it finds 20 cells
+just inside partition pins over 0.32 ns at SS (up to 0.493 ns), which
+neither level's sign-off sees, since the partition's view carries no input
+slew limit. The top's last ECO round now repairs those pins
+([runs/t26_eco_fix.rst](runs/t26_eco_fix.rst)).
 
 T26 and B9 were built stage by stage across several commits, with make
 keeping the stages whose inputs had not changed. A clean `make signoff`
@@ -87,7 +92,9 @@ from an empty build has not been completed, so release 1.0 is not marked.
 
 Open:
 - a clean `make signoff` from an empty build, `make handoff` on it, and
-  release 1.0;
+  release 1.0 (the clean run T27 is under way);
+- the slew at 20 partition inputs in T26 (flat timing at SS), repaired by
+  the last ECO round from T27 on;
 - the insertion delay inside u_bank0, 225.0 ps against the budget's upper
   edge of 225 ps (in the printed digit);
 - the top registers' spread grows from about 38 ps at the tree stage to
