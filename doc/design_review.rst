@@ -113,10 +113,8 @@ Findings of the plan review
        chains of a placed partition, and ``make scan-shift-top`` through
        the top's six chains, which pass through all 64 partition chains.
        On T25's final netlists the top's six chains and the partition's
-       eight shift with no error (``runs/t25_b9.rst``). On T26 the
-       simulation timed out on a loaded machine and its second try had not
-       ended when the record was written. T26 changes no connection of
-       T25's netlist (``runs/t26_eco_fix.rst``).
+       eight shift with no error (``runs/t25_b9.rst``), and so do T26's six
+       (``runs/t26_eco_fix.rst``).
    * - DR-7
      - In shift mode both clocks come from one source, and ``clk`` has
        about 300 ps more insertion than the local ``pclk`` tree. The scan
@@ -157,8 +155,10 @@ Findings of the plan review
        inside ``u_bank0`` reaches 225.0 ps against 205 +/- 20 ps, over the
        upper edge by less than the printed digit, and is still open
        (``signoff/pending``). On T26's sign-off parasitics flat timing
-       passes in the same way and the skew at SS is unchanged
-       (``runs/t26_eco_fix.rst``).
+       meets every slack in the same way and the skew at SS is unchanged,
+       but the slew part of the check, added later, finds 20 cells just
+       inside partition inputs over 0.32 ns at SS, which the last ECO
+       round now repairs (``runs/t26_eco_fix.rst``).
    * - DR-9
      - With 100.44 um partitions and 8 um channels the origins are 32.000,
        140.440, 248.880 and 357.320 um. Only one row lands on the M4 tracks

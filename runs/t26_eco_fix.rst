@@ -101,10 +101,15 @@ Flat timing across both levels on T26's sign-off parasitics passes in both
 modes at SS and FF, and the flat skew is as in T25 (79.7 ps at SS), with
 the insertion inside u_bank0 still at the budget's upper edge.
 
-The top's scan shift simulation on T26 timed out after 7,200 s on a machine
-loaded by two sign-offs and the clean build, and its second try had not
-ended when the record was written. T26 changes no connection of T25's
-netlist, whose six chains shift with no error.
+The top's scan shift simulation on T26 timed out after 7,200 s twice, on a
+machine loaded by sign-offs and the clean build's routing. With the
+time-out raised to 14,400 s, the third try passed in 2 h 16 min beside the
+clean build's routing::
+
+  SCAN_SHIFT chain 0: length 6449, 235 bits checked after 6449 cycles, 0 errors
+  ...
+  SCAN_SHIFT chain 5: length 6575, 109 bits checked after 6575 cycles, 0 errors
+  SCAN_SHIFT PASS: 6 chains of vtlb shift
 
 Slew across the partition edge
 ------------------------------
