@@ -1,6 +1,6 @@
 # vtlb final database: fill, supplies, DEF for the GDS
 source [file dirname [info script]]/setup.tcl
-read_db $top_dir/5_5_eco.odb
+read_db $top_dir/5_6_reroute.odb
 
 # Fill
 # Plain fill in each flavour, since the filler beside a cell must match its

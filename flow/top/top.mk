@@ -110,7 +110,7 @@ TOP_CORNER_VIEWS := $(foreach corner,slow fast,$(BANK_FINAL_VIEWS)/vtlb_bank_$(c
 .PHONY: top-cts top-route top-eco top-final top-signoff
 top-cts: $(TOP_OUT)/5_1_cts.odb
 top-route: $(TOP_OUT)/5_2_route.odb
-top-eco: $(TOP_OUT)/5_5_eco.odb
+top-eco: $(TOP_OUT)/5_6_reroute.odb
 top-final: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds
 
 $(TOP_OUT)/5_1_cts_tree.odb: $(TOP_OUT)/4_place.odb $(call content,top_cts_tree,flow/top/cts_tree.tcl flow/top/clock_balance.tcl flow/common/clock.tcl $(TOP_BE_TCL) $(TOP_FUNC_SDC)) $(TOP_CORNER_VIEWS)
@@ -159,7 +159,13 @@ $(TOP_OUT)/5_5_eco.odb: $(TOP_OUT)/5_4_eco.odb $(call content,top_eco_fix,$(TOP_
 	$(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS) flow/top/clock_slew.tcl 2>&1 | tee $(TOP_OUT)/logs/5_5_eco_clock_slew.log && \
 	$(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS) flow/top/eco_fix.tcl 2>&1 | tee $(TOP_OUT)/logs/5_5_eco.log
 
-$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_5_eco.odb $(call content,top_final,flow/top/finish.tcl $(TOP_TCL))
+# Each round's router stops after six iterations, and the next round clears
+# what one leaves; after the last round a stage of its own routes the nets
+# that its report names again, until none is left (flow/top/reroute.tcl).
+$(TOP_OUT)/5_6_reroute.odb: $(TOP_OUT)/5_5_eco.odb $(call content,top_reroute,flow/top/reroute.tcl flow/common/eco.tcl $(TOP_TCL))
+	$(TOP_OPENROAD) flow/top/reroute.tcl 2>&1 | tee $(TOP_OUT)/logs/5_6_reroute.log
+
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_6_reroute.odb $(call content,top_final,flow/top/finish.tcl $(TOP_TCL))
 	$(TOP_OPENROAD) flow/top/finish.tcl 2>&1 | tee $(TOP_OUT)/logs/6_final.log
 
 # GDS, with the partition's own GDS for its eight copies
