@@ -11,6 +11,7 @@
 #
 # With an empty report the database passes through unchanged.
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../common/corners.tcl
 source [file dirname [info script]]/../common/eco.tcl
 set eco_from 5_5_eco
 set stage 5_6_reroute
@@ -48,6 +49,7 @@ proc read_violations {path} {
 }
 
 read_db $top_dir/$eco_from.odb
+read_top_corners
 top_settings
 set block [ord::get_db_block]
 

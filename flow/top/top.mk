@@ -162,7 +162,8 @@ $(TOP_OUT)/5_5_eco.odb: $(TOP_OUT)/5_4_eco.odb $(call content,top_eco_fix,$(TOP_
 # Each round's router stops after six iterations, and the next round clears
 # what one leaves; after the last round a stage of its own routes the nets
 # that its report names again, until none is left (flow/top/reroute.tcl).
-$(TOP_OUT)/5_6_reroute.odb: $(TOP_OUT)/5_5_eco.odb $(call content,top_reroute,flow/top/reroute.tcl flow/common/eco.tcl $(TOP_TCL))
+$(TOP_OUT)/5_6_reroute.odb: $(TOP_OUT)/5_5_eco.odb $(call content,top_reroute,flow/top/reroute.tcl flow/common/eco.tcl flow/common/corners.tcl $(TOP_TCL)) \
+  $(TOP_CORNER_VIEWS)
 	$(TOP_OPENROAD) flow/top/reroute.tcl 2>&1 | tee $(TOP_OUT)/logs/5_6_reroute.log
 
 $(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_6_reroute.odb $(call content,top_final,flow/top/finish.tcl $(TOP_TCL))
