@@ -15,11 +15,16 @@ include flow/ci.mk
 
 all: bank-final bank-views top-final
 
-# Both levels to GDS, the sign-off command on each, then the project's own
-# checks. Every part runs even when one before it fails.
+# Both levels to GDS, then the sign-off command on each beside the own checks
+# that read no sign-off output (the top's scan shift takes about two hours,
+# as long as the top's sign-off), then the own checks that read the
+# sign-off's parasitics and power. Every part runs even when one before it
+# fails. The partition's sign-off takes fewer jobs here, so that the three
+# together stay within NUM_CORES * 2 - 1 cores.
+SIGNOFF_JOBS := 3
 signoff: all
 	status=0; \
-	$(MAKE) bank-signoff || status=1; \
-	$(MAKE) top-signoff || status=1; \
-	$(MAKE) -k own-checks-selftest own-checks || status=1; \
+	$(MAKE) -j$(SIGNOFF_JOBS) -k top-signoff scan-shift-top bank-signoff own-checks-selftest own-checks-early \
+	  BANK_SIGNOFF_JOBS=$$(( $(NUM_CORES) - 2 )) || status=1; \
+	$(MAKE) -k own-checks-late || status=1; \
 	exit $$status

@@ -20,13 +20,17 @@ own_expect_fail = mkdir -p $(OWN)/selftest; \
   grep -m1 "FAIL" $(OWN)/selftest/$(1).log || { cat $(OWN)/selftest/$(1).log; echo "SELFTEST FAIL $(1): no FAIL line"; exit 1; }; \
   echo "SELFTEST PASS $(1)"
 
-.PHONY: own-checks own-checks-selftest reset-xcheck reset-xcheck-netlist vt-mix scan-shift scan-shift-top \
+.PHONY: own-checks own-checks-early own-checks-late own-checks-selftest reset-xcheck reset-xcheck-netlist vt-mix scan-shift scan-shift-top \
         flat-timing flat-skew flat-tiny sram-power clock-slew utilization \
         reset-xcheck-selftest vt-mix-selftest scan-shift-selftest flat-timing-selftest flat-skew-selftest \
         sram-power-selftest clock-slew-selftest utilization-selftest
 
-own-checks: reset-xcheck reset-xcheck-netlist vt-mix scan-shift scan-shift-top flat-timing flat-skew sram-power \
-            clock-slew utilization
+own-checks: own-checks-early own-checks-late
+
+# Those that read only the databases, and those that read the sign-off's
+# parasitics or power report
+own-checks-early: reset-xcheck reset-xcheck-netlist vt-mix scan-shift scan-shift-top utilization
+own-checks-late: flat-timing flat-skew sram-power clock-slew
 
 own-checks-selftest: reset-xcheck-selftest vt-mix-selftest scan-shift-selftest flat-timing-selftest \
                      flat-skew-selftest sram-power-selftest clock-slew-selftest utilization-selftest

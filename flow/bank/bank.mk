@@ -129,8 +129,9 @@ $(BANK_INSERTIONS): $(BANK_OUT)/vtlb_bank_%.insertion: $(BANK_OUT)/vtlb_bank_%.l
 	test -s $@
 
 # Sign-off of the partition, both modes and corners
+BANK_SIGNOFF_JOBS ?= $(NUM_CORES)
 bank-signoff: $(BANK_OUT)/6_final.odb $(BANK_OUT)/6_final.gds
-	signoff run signoff/vtlb_bank.toml -j $(NUM_CORES) --record --out build/signoff/vtlb_bank
+	signoff run signoff/vtlb_bank.toml -j $(BANK_SIGNOFF_JOBS) --record --out build/signoff/vtlb_bank
 
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 KIT_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
