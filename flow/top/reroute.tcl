@@ -6,8 +6,8 @@
 # (fill_ppn[24]), whose driver the round had sized, enters u_bank3 and
 # u_bank1 between the pins of fill_ppn[23] and fill_ppn[25]. Here every net
 # that the last round's report names loses its wires, global routing takes
-# it up again, and the detailed router runs until no violation is left. The
-# stage fails if one is left.
+# it up again on M2 to M6, and the detailed router runs until no violation
+# is left. The stage fails if one is left.
 #
 # With an empty report the database passes through unchanged.
 source [file dirname [info script]]/setup.tcl
@@ -78,8 +78,14 @@ foreach name [dict keys $names] {
   if {$net eq "NULL"} { error "net $name of $before is not in the database" }
   lappend nets $net
 }
-set_routing_layers -signal M2-M8 -clock M4-M8
-set_global_routing_layer_adjustment M8 1.0
+# The nets are routed again below M7. In T27, net25063's guide came down
+# from M7 over u_bank3 and u_bank1, inside the partition's outline, where
+# M6 is open only in the cut-out of a neighbouring pin (fill_ppn[23] and
+# fill_ppn[25], both on M6): the via could land nowhere else, and the
+# router stayed at those two shorts from its fourth iteration on. Below M7 the
+# nets reach the partition's pins from the spine, as the pins are drawn to
+# be reached.
+set_routing_layers -signal M2-M6 -clock M4-M6
 global_route -start_incremental
 puts "Routing again: [join [dict keys $names] {, }] ([unroute_nets $nets] with wires)"
 global_route -end_incremental

@@ -135,7 +135,7 @@ Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make check` | The test command, run by `.ci/run`: function checks of both levels through `signoff` (lock, design, bench, coverage, and mutants at the top), the partition through placement with the flow's guards and the floorplan check (and that check on a broken copy), and `signoff run --early` on both levels. The function checks run beside the flow, and each `signoff run` takes its cores from `nproc` (or `CI_CORES`). 22 minutes on 4 cores at 8fae81d |
-| `make -j2 NUM_CORES=8 TOP_THREADS=14 signoff` | Both levels from synthesis to GDS, `signoff run` on each, then the own checks. `NUM_CORES` sets the partition's threads and the sign-off's jobs, `TOP_THREADS` the top's. The router's result depends on its thread count, so a run repeats exactly only at the same counts; B9 was built at 8 and T25's routing at 14. The top took 3 h 43 min from the clock tree to GDS in T25, most of it in routing and the ECO rounds, and `make` picks up where a stopped run left off |
+| `make -j2 NUM_CORES=8 TOP_THREADS=14 signoff` | Both levels from synthesis to GDS, then `signoff run` on each beside the own checks that read only the databases (the top's scan shift among them), then the own checks that read the sign-off's parasitics and power. `NUM_CORES` sets the partition's threads and the sign-off's jobs, `TOP_THREADS` the top's. The router's result depends on its thread count, so a run repeats exactly only at the same counts; B9 was built at 8 and T25's routing at 14. The top took 3 h 43 min from the clock tree to GDS in T25, most of it in routing and the ECO rounds, and `make` picks up where a stopped run left off |
 | `make bank-place`, `make top-place` | Each level through placement; results under `build/vtlb_bank/` and `build/vtlb/` |
 | `make model` | The two Murphi models (outside CI, about eight minutes) |
 | `make own-checks`, `make own-checks-selftest` | The project's own checks, and each on a bad input |
