@@ -2,12 +2,22 @@
 #
 # Each ECO round stops detailed routing after six iterations, and the next
 # round's router clears what one round leaves. The last round has no round
-# after it: in T27 its router ended at two M6 shorts where net25063
-# (fill_ppn[24]), whose driver the round had sized, enters u_bank3 and
-# u_bank1 between the pins of fill_ppn[23] and fill_ppn[25]. Here every net
-# that the last round's report names loses its wires, global routing takes
-# it up again on M2 to M6, and the detailed router runs until no violation
-# is left. The stage fails if one is left.
+# after it: in T27 its router ended at two M6 shorts. net25063
+# (fill_ppn[24]), whose driver the round had sized, ran from u_bank3 to
+# u_bank1 on M7 just inside their west edge, over the partitions, and came
+# down at each end onto M6 inside the outline. There M6 is open only in the
+# cut-outs around the partition's M6 pins, so each via landed on a
+# neighbouring pin, fill_ppn[23] at u_bank3 and fill_ppn[25] at u_bank1.
+# Routed again with the same layers, and again on M2 to M6 only, the router
+# stayed at those two shorts from its fourth iteration on.
+#
+# Here every net that the last round's report names loses its wires. Where
+# a violation lies inside a partition's outline, the layer above it is
+# closed over the violation, 0.6 um around and within the outline, so that
+# no via comes down into the cut-out there. Global routing takes the nets up
+# again, the detailed router runs until no violation is left, and the
+# closures are removed. The stage fails on a report line it cannot read, on
+# a violation without a net, and on any violation left.
 #
 # With an empty report the database passes through unchanged.
 source [file dirname [info script]]/setup.tcl
@@ -31,14 +41,18 @@ proc read_violations {path} {
   foreach line [split $text \n] {
     if {[regexp {^violation type: (.*)$} $line -> type]} {
       if {$current ne ""} { lappend violations $current }
-      set current [list $type {}]
+      set current [list $type {} {}]
     } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
       if {$current eq ""} { error "$path: sources before any violation: $line" }
       set nets [regexp -all -inline {net:(\S+)} $sources]
       set names {}
       foreach {match name} $nets { lappend names $name }
       lset current 1 [concat [lindex $current 1] $names]
-    } elseif {[regexp {^\s*bbox = } $line] || [string trim $line] eq ""} {
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line \
+                 -> x0 y0 x1 y1 layer]} {
+      if {$current eq ""} { error "$path: a box before any violation: $line" }
+      lset current 2 [list $layer $x0 $y0 $x1 $y1]
+    } elseif {[string trim $line] eq ""} {
       continue
     } else {
       error "$path: unread line: $line"
@@ -56,7 +70,10 @@ set block [ord::get_db_block]
 set violations [read_violations $before]
 set names {}
 foreach violation $violations {
-  lassign $violation type nets
+  lassign $violation type nets box
+  if {![llength $box]} {
+    error "a $type violation in $before has no box"
+  }
   if {![llength $nets]} {
     error "a $type violation in $before names no net"
   }
@@ -78,20 +95,43 @@ foreach name [dict keys $names] {
   if {$net eq "NULL"} { error "net $name of $before is not in the database" }
   lappend nets $net
 }
-# The nets are routed again below M7. In T27, net25063's guide came down
-# from M7 over u_bank3 and u_bank1, inside the partition's outline, where
-# M6 is open only in the cut-out of a neighbouring pin (fill_ppn[23] and
-# fill_ppn[25], both on M6): the via could land nowhere else, and the
-# router stayed at those two shorts from its fourth iteration on. Below M7 the
-# nets reach the partition's pins from the spine, as the pins are drawn to
-# be reached.
-set_routing_layers -signal M2-M6 -clock M4-M6
+# The layer above each violation inside a partition's outline is closed
+# over it for the routing
+set tech [[ord::get_db] getTech]
+set units [$block getDbUnitsPerMicron]
+set closures {}
+foreach violation $violations {
+  lassign [lindex $violation 2] name x0 y0 x1 y1
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL"} { error "no layer $name" }
+  set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+  if {$above eq "NULL"} continue
+  set margin 0.6
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set outline [$inst getBBox]
+    set bx0 [expr {max([$outline xMin], round(($x0 - $margin) * $units))}]
+    set by0 [expr {max([$outline yMin], round(($y0 - $margin) * $units))}]
+    set bx1 [expr {min([$outline xMax], round(($x1 + $margin) * $units))}]
+    set by1 [expr {min([$outline yMax], round(($y1 + $margin) * $units))}]
+    if {$bx0 >= $bx1 || $by0 >= $by1} continue
+    lappend closures [odb::dbObstruction_create $block $above $bx0 $by0 $bx1 $by1]
+    puts [format "Closed %s over %.3f %.3f %.3f %.3f inside %s" [$above getName] \
+      [expr {double($bx0) / $units}] [expr {double($by0) / $units}] [expr {double($bx1) / $units}] \
+      [expr {double($by1) / $units}] [$inst getName]]
+  }
+}
+set_routing_layers -signal M2-M8 -clock M4-M8
+set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental
 puts "Routing again: [join [dict keys $names] {, }] ([unroute_nets $nets] with wires)"
 global_route -end_incremental
 set_routing_layers -signal M2-M7 -clock M4-M7
 file delete -force $after
 eco_detailed_route $after
+foreach closure $closures {
+  odb::dbObstruction_destroy $closure
+}
 write_db $top_dir/$stage.unchecked.odb
 set left [llength [read_violations $after]]
 if {$left} {
