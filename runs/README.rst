@@ -45,7 +45,7 @@ T23     vtlb        8b5ac0f    GDS         +0.3      0           -4.1    0      
 T24     vtlb        2b4994f    tree        -33.6     -33.8       +5.5    --        --      68,641  8,653       --
 T25     vtlb        ed88e1b    GDS         0.0       0           +2.9    0         0       65,538  8,422       --
 T26     vtlb        a355f59    GDS         0.0       0           +2.9    0         0       65,538  8,423       --
-T27     vtlb        2827980    ECO 2 (on)  -9.6      -11.3       -12.2   0         0       65,426  8,415       --
+T27     vtlb        7d4a09c    repair (on) 0.0       0           +4.5    0         2       65,448  8,418       --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  ======  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
@@ -136,15 +136,14 @@ which passes (SIGNOFF PASS, 29 checks) once the two pending rows that the
 round made stale are removed.
 
 T27 is the clean build from an empty build folder (``make -j2 NUM_CORES=8
-TOP_THREADS=14 signoff``). It started at 8d02431, and later commits up to
-2827980 were taken into its checkout before the stages that they touch (the
-last ECO round, the own checks, the hand-off and documents), so that make
-at 2827980 rebuilds none of its stages.
-Its partition reproduces B9 exactly (the same netlist, DEF, abstract and
-Liberty). Its top was placed on 14 threads where T25's was placed on 6, and
-it differs from T25 from there on: setup at global route read -111.1 ps
-(T25 -67.7 ps). Its row gives the first ECO round's result on extracted
-parasitics (setup at SS, hold at FF) with the second round still running.
+TOP_THREADS=14 signoff``), in legs; see its record. Its partition
+reproduces B9 exactly. Its top was placed on 14 threads where T25's was
+placed on 6, and it differs from T25 from there on (setup at global route
+-111.1 ps, T25 -67.7 ps). Its row gives the second ECO round's result on
+extracted parasitics (setup at SS, hold at FF), as the last round read it,
+and the last round's router count (two M6 shorts at partition pins), which
+the routing repair stage added for them (``5_6_reroute``) is mending; its
+commit is the one at which that stage runs.
 
 B9 is the partition in the outline of RTL freeze (121.728 um), from B8's
 netlist; make kept the synthesis. Its figures are the sign-off's. Its ECO
@@ -172,3 +171,4 @@ Records of the runs that decided something:
 - `Pin access at the partition's edge <pin_access.rst>`_
 - `B9 and T25: both levels in the outlines of RTL freeze <t25_b9.rst>`_
 - `T26: a last ECO round for the electrical misses <t26_eco_fix.rst>`_
+- `T27: the clean build from an empty build folder <t27_clean.rst>`_

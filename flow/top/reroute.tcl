@@ -9,12 +9,14 @@
 # cut-outs around the partition's M6 pins, so each via landed on a
 # neighbouring pin, fill_ppn[23] at u_bank3 and fill_ppn[25] at u_bank1.
 # Routed again with the same layers, and again on M2 to M6 only, the router
-# stayed at those two shorts from its fourth iteration on.
+# stayed at those two shorts from its fourth iteration on. In the second
+# ECO round's database, which routed clean, the same net joined the two
+# partitions on M3 and M2 in the spine.
 #
 # Here every net that the last round's report names loses its wires. Where
-# a violation lies inside a partition's outline, the layer above it is
-# closed over the violation, 0.6 um around and within the outline, so that
-# no via comes down into the cut-out there. Global routing takes the nets up
+# a violation lies at a partition's edge, the layer above it is closed along
+# that edge, 0.8 um deep inside the outline, so that no via comes down into
+# a pin's cut-out there. Global routing takes the nets up
 # again, the detailed router runs until no violation is left, and the
 # closures are removed. The stage fails on a report line it cannot read, on
 # a violation without a net, and on any violation left.
@@ -95,30 +97,44 @@ foreach name [dict keys $names] {
   if {$net eq "NULL"} { error "net $name of $before is not in the database" }
   lappend nets $net
 }
-# The layer above each violation inside a partition's outline is closed
-# over it for the routing
+# The layer above each violation at a partition's edge is closed along
+# that whole edge, 0.8 um deep inside the outline, for the routing: the pin
+# cut-outs reach about 0.5 um in. A closure around each violation alone
+# (7d4a09c) moved net25063's M7 run and its vias 16 um along the edge, to
+# 5 violations.
 set tech [[ord::get_db] getTech]
 set units [$block getDbUnitsPerMicron]
+set depth [expr {round(0.8 * $units)}]
+set margin [expr {round(0.6 * $units)}]
 set closures {}
+set closed {}
 foreach violation $violations {
   lassign [lindex $violation 2] name x0 y0 x1 y1
   set layer [$tech findLayer $name]
   if {$layer eq "NULL"} { error "no layer $name" }
   set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
   if {$above eq "NULL"} continue
-  set margin 0.6
+  set cx [expr {round(($x0 + $x1) / 2.0 * $units)}]
+  set cy [expr {round(($y0 + $y1) / 2.0 * $units)}]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set outline [$inst getBBox]
-    set bx0 [expr {max([$outline xMin], round(($x0 - $margin) * $units))}]
-    set by0 [expr {max([$outline yMin], round(($y0 - $margin) * $units))}]
-    set bx1 [expr {min([$outline xMax], round(($x1 + $margin) * $units))}]
-    set by1 [expr {min([$outline yMax], round(($y1 + $margin) * $units))}]
-    if {$bx0 >= $bx1 || $by0 >= $by1} continue
-    lappend closures [odb::dbObstruction_create $block $above $bx0 $by0 $bx1 $by1]
-    puts [format "Closed %s over %.3f %.3f %.3f %.3f inside %s" [$above getName] \
-      [expr {double($bx0) / $units}] [expr {double($by0) / $units}] [expr {double($bx1) / $units}] \
-      [expr {double($by1) / $units}] [$inst getName]]
+    lassign [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]] ox0 oy0 ox1 oy1
+    if {$cx < $ox0 - $margin || $cx > $ox1 + $margin || $cy < $oy0 - $margin || $cy > $oy1 + $margin} continue
+    set edges [list west [expr {abs($cx - $ox0)}] east [expr {abs($ox1 - $cx)}] \
+      south [expr {abs($cy - $oy0)}] north [expr {abs($oy1 - $cy)}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $edges] 0]
+    if {[dict exists $closed [$inst getName]/$edge/[$above getName]]} continue
+    dict set closed [$inst getName]/$edge/[$above getName] 1
+    switch $edge {
+      west  { set box [list $ox0 $oy0 [expr {$ox0 + $depth}] $oy1] }
+      east  { set box [list [expr {$ox1 - $depth}] $oy0 $ox1 $oy1] }
+      south { set box [list $ox0 $oy0 $ox1 [expr {$oy0 + $depth}]] }
+      north { set box [list $ox0 [expr {$oy1 - $depth}] $ox1 $oy1] }
+    }
+    lappend closures [odb::dbObstruction_create $block $above {*}$box]
+    puts [format "Closed %s along the %s edge of %s: %.3f %.3f %.3f %.3f" [$above getName] $edge \
+      [$inst getName] {*}[lmap v $box { expr {double($v) / $units} }]]
   }
 }
 set_routing_layers -signal M2-M8 -clock M4-M8

@@ -87,14 +87,21 @@ slew limit. The top's last ECO round now repairs those pins
 ([runs/t26_eco_fix.rst](runs/t26_eco_fix.rst)).
 
 T26 and B9 were built stage by stage across several commits, with make
-keeping the stages whose inputs had not changed. A clean `make signoff`
-from an empty build has not been completed, so release 1.0 is not marked.
+keeping the stages whose inputs had not changed. The clean `make signoff`
+from an empty build, run T27, has not yet completed, so release 1.0 is not
+marked. Its partition reproduces B9 exactly. Its top's last ECO round left
+two M6 shorts at partition pins, which no stage caught: the router stops
+after six iterations in each round and the next round cleared what one
+left, but the last round has none after it. A routing repair stage now
+follows it ([runs/t27_clean.rst](runs/t27_clean.rst)).
 
 Open:
-- a clean `make signoff` from an empty build, `make handoff` on it, and
-  release 1.0 (the clean run T27 is under way);
-- the slew at 20 partition inputs in T26 (flat timing at SS), repaired by
-  the last ECO round from T27 on;
+- the clean `make signoff` (T27: the routing repair, finish, both
+  sign-offs and the own checks are still to run), `make handoff` on it,
+  and release 1.0;
+- the slew at partition inputs, over the limit at 20 pins in T26 (flat
+  timing at SS), which the last ECO round repairs from T27 on, not yet
+  measured on a finished top;
 - the insertion delay inside u_bank0, 225.0 ps against the budget's upper
   edge of 225 ps (in the printed digit);
 - the top registers' spread grows from about 38 ps at the tree stage to
