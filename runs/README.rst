@@ -45,7 +45,7 @@ T23     vtlb        8b5ac0f    GDS         +0.3      0           -4.1    0      
 T24     vtlb        2b4994f    tree        -33.6     -33.8       +5.5    --        --      68,641  8,653       --
 T25     vtlb        ed88e1b    GDS         0.0       0           +2.9    0         0       65,538  8,422       --
 T26     vtlb        a355f59    GDS         0.0       0           +2.9    0         0       65,538  8,423       --
-T27     vtlb        7d4a09c    repair (on) 0.0       0           +4.5    0         2       65,448  8,418       --
+T27     vtlb        af2eb21    repair      0.0       0           +4.5    0         2       65,448  8,418       --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  ======  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
@@ -142,8 +142,9 @@ placed on 6, and it differs from T25 from there on (setup at global route
 -111.1 ps, T25 -67.7 ps). Its row gives the second ECO round's result on
 extracted parasitics (setup at SS, hold at FF), as the last round read it,
 and the last round's router count (two M6 shorts at partition pins), which
-the routing repair stage added for them (``5_6_reroute``) is mending; its
-commit is the one at which that stage runs.
+the routing repair stage added for them (``5_6_reroute``) has not yet
+mended: three versions failed, and its commit is the one whose fourth
+version is to run.
 
 B9 is the partition in the outline of RTL freeze (121.728 um), from B8's
 netlist; make kept the synthesis. Its figures are the sign-off's. Its ECO
