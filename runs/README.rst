@@ -142,9 +142,10 @@ placed on 6, and it differs from T25 from there on (setup at global route
 -111.1 ps, T25 -67.7 ps). Its row gives the second ECO round's result on
 extracted parasitics (setup at SS, hold at FF), as the last round read it,
 and the last round's router count (two M6 shorts at partition pins), which
-the routing repair stage added for them (``5_6_reroute``) has not yet
-mended: three versions failed, and its commit is the one whose fourth
-version is to run.
+the routing repair stage added for them (``5_6_reroute``) did not mend:
+three versions failed, and its commit is the one whose fourth version was
+running when the working period ended. The machine was replaced before the
+next, and T27's build folder with it, so T27 ends at the last ECO round.
 
 B9 is the partition in the outline of RTL freeze (121.728 um), from B8's
 netlist; make kept the synthesis. Its figures are the sign-off's. Its ECO

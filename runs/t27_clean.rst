@@ -171,8 +171,7 @@ The fourth version closes M7 along the whole edge at which a violation
 lies, 0.8 um deep inside the outline (the pin cut-outs reach about 0.5 um
 in): in T27 along the west edges of u_bank3 (162.432 to 163.232 um by
 249.024 to 349.464 um) and u_bank1 (357.504 to 457.944 um), as a dry run
-of the stage's selection on the last round's database prints. It has not
-yet run through the router.
+of the stage's selection on the last round's database prints.
 
 The cause lies in the abstract as much as in the router: the partition
 uses M2 to M6 and leaves M7 to the top, so the top may route M7 over a
@@ -180,14 +179,23 @@ partition's edge and come down into any M6 pin's cut-out. An M7 obstruction
 over the cut-outs in the abstract would close that for every stage, but it
 changes the abstract, which the top reads at its floorplan, and so the
 whole top run; the repair stage closes it only for the nets that it routes
-again.
+again. (T28 closes it at the top, below.)
 
-Still to run
-------------
+End of T27
+----------
 
-The routing repair's fourth version, finish and GDS, both sign-offs, the
-own checks and ``make handoff``. ``make signoff`` now runs the two
-sign-offs and the own checks that read only the databases side by side
-(the top's scan shift took 2 h 16 min on T26, about as long as the top's
-sign-off), then the own checks that read the sign-off's parasitics and
-power.
+The fourth version of the routing repair started at 14:33 (f874503) and
+was in its detailed routing when the working period ended, which stopped
+it; its first iteration had ended at 193 violations. Before the next
+period the machine was replaced, and T27's build folder went with it, so
+its report was never read and none of its stages remain. T27 therefore
+ends here, at the last ECO round, without sign-off.
+
+The next clean run, T28 (``t28_clean.rst``), starts again from an empty
+build folder, with M7 closed over every M6 pin hole of the partitions from
+the top's clock tree stage on, so that no top wire can come down into a
+hole from above. The closure goes in at the top, not in the abstract: the
+top's M7 supply straps run over the partitions, and one of them lies over
+the pin holes of every west partition (x = 121.152 to 121.696 um, the holes
+121.272 to 121.728 um), where an obstruction of the partition's own would
+meet a supply wire.

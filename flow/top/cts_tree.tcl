@@ -56,6 +56,101 @@ foreach inst [$block getInsts] {
 }
 puts "Partition obstructions: [llength $obstructions] rectangles over each copy"
 
+# M7 over the partitions' M6 pin holes
+# Inside a partition's outline M6 is open only in the hole round each M6
+# pin, so a top wire that comes down from M7 over the partition lands in a
+# hole, and on that pin if it belongs to another net. In run T27 the last
+# ECO round's router brought fill_ppn[24] down M7 just inside the west edges
+# of u_bank3 and u_bank1 onto the pins of fill_ppn[23] and fill_ppn[25], and
+# left both shorts after six iterations and 64 more in a repair stage. M7 is
+# now closed over every M6 hole, as M5 already is over every M4 pin, so that
+# each pin is reached along its own layer from outside the outline. The
+# holes are the abstract's (flow/bank/abstract_outline.tcl). Where a top
+# supply strap runs on M7 over a hole, the closure stops at the strap, which
+# itself keeps signal wires off M7 there.
+source [file dirname [info script]]/../bank/abstract_outline.tcl
+proc subtract_box {box cut} {
+  lassign $box x1 y1 x2 y2
+  lassign $cut cx1 cy1 cx2 cy2
+  if {$cx1 >= $x2 || $cx2 <= $x1 || $cy1 >= $y2 || $cy2 <= $y1} {
+    return [list $box]
+  }
+  set pieces {}
+  if {$cx1 > $x1} { lappend pieces [list $x1 $y1 $cx1 $y2] }
+  if {$cx2 < $x2} { lappend pieces [list $cx2 $y1 $x2 $y2] }
+  set mx1 [expr {max($x1, $cx1)}]
+  set mx2 [expr {min($x2, $cx2)}]
+  if {$cy1 > $y1} { lappend pieces [list $mx1 $y1 $mx2 $cy1] }
+  if {$cy2 < $y2} { lappend pieces [list $mx1 $cy2 $mx2 $y2] }
+  return $pieces
+}
+set tech [ord::get_db_tech]
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
+set straps {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $m7} {
+        lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+}
+if {![llength $straps]} {
+  error "no M7 supply strap in the placed database"
+}
+set guard_holes 0
+set guard_boxes 0
+set guard_cut 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set outline [$inst getBBox]
+  set orient [$inst getOrient]
+  set width [expr {min([$master getWidth], [$master getHeight])}]
+  set holes 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $m6} continue
+        set clearance [pin_clearance $m6 $width [expr {max([$box getDX], [$box getDY])}]]
+        set x1 [expr {max(0, [$box xMin] - $clearance)}]
+        set x2 [expr {min([$master getWidth], [$box xMax] + $clearance)}]
+        set y1 [expr {max(0, [$box yMin] - $clearance)}]
+        set y2 [expr {min([$master getHeight], [$box yMax] + $clearance)}]
+        switch $orient {
+          R0 { set xs [list [expr {[$outline xMin] + $x1}] [expr {[$outline xMin] + $x2}]] }
+          MY { set xs [list [expr {[$outline xMax] - $x2}] [expr {[$outline xMax] - $x1}]] }
+          default { error "[$inst getName] is placed $orient" }
+        }
+        set pieces [list [list [lindex $xs 0] [expr {[$outline yMin] + $y1}] [lindex $xs 1] [expr {[$outline yMin] + $y2}]]]
+        foreach strap $straps {
+          set next {}
+          foreach piece $pieces {
+            lappend next {*}[subtract_box $piece $strap]
+          }
+          if {$next ne $pieces} {
+            incr guard_cut
+          }
+          set pieces $next
+        }
+        foreach piece $pieces {
+          odb::dbObstruction_create $block $m7 {*}$piece
+          incr guard_boxes
+        }
+        incr holes
+      }
+    }
+  }
+  if {!$holes} {
+    error "[$inst getName] has no M6 signal pin"
+  }
+  incr guard_holes $holes
+}
+puts "M7 closed over $guard_holes M6 pin holes: $guard_boxes rectangles, $guard_cut cut back at a supply strap"
+
 # Tree
 # The partitions' clock pins come off the net, so that the tree builder
 # gives them no macro tree of their own; they are hung on the finished tree

@@ -13,13 +13,18 @@
 # ECO round's database, which routed clean, the same net joined the two
 # partitions on M3 and M2 in the spine.
 #
-# Here every net that the last round's report names loses its wires. Where
-# a violation lies at a partition's edge, the layer above it is closed along
-# that edge, 0.8 um deep inside the outline, so that no via comes down into
-# a pin's cut-out there. Global routing takes the nets up
-# again, the detailed router runs until no violation is left, and the
-# closures are removed. The stage fails on a report line it cannot read, on
-# a violation without a net, and on any violation left.
+# The cause is closed before routing since then: the clock tree stage
+# (flow/top/cts_tree.tcl) closes M7 over every M6 pin hole of the
+# partitions. Closing M7 here instead did not serve: around each violation
+# (7d4a09c) it moved the net's vias 16 um along the edge, to 5 violations;
+# along the whole edge (af2eb21) the router's first iteration ended at 193
+# violations, where the other versions had 14 to 17, and the run was cut
+# off by the end of the working period before its report was read.
+#
+# Here every net that the last round's report names loses its wires, global
+# routing takes them up again, and the detailed router runs until no
+# violation is left. The stage fails on a report line it cannot read, on a
+# violation without a net or a box, and on any violation left.
 #
 # With an empty report the database passes through unchanged.
 source [file dirname [info script]]/setup.tcl
@@ -97,46 +102,6 @@ foreach name [dict keys $names] {
   if {$net eq "NULL"} { error "net $name of $before is not in the database" }
   lappend nets $net
 }
-# The layer above each violation at a partition's edge is closed along
-# that whole edge, 0.8 um deep inside the outline, for the routing: the pin
-# cut-outs reach about 0.5 um in. A closure around each violation alone
-# (7d4a09c) moved net25063's M7 run and its vias 16 um along the edge, to
-# 5 violations.
-set tech [[ord::get_db] getTech]
-set units [$block getDbUnitsPerMicron]
-set depth [expr {round(0.8 * $units)}]
-set margin [expr {round(0.6 * $units)}]
-set closures {}
-set closed {}
-foreach violation $violations {
-  lassign [lindex $violation 2] name x0 y0 x1 y1
-  set layer [$tech findLayer $name]
-  if {$layer eq "NULL"} { error "no layer $name" }
-  set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
-  if {$above eq "NULL"} continue
-  set cx [expr {round(($x0 + $x1) / 2.0 * $units)}]
-  set cy [expr {round(($y0 + $y1) / 2.0 * $units)}]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set outline [$inst getBBox]
-    lassign [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]] ox0 oy0 ox1 oy1
-    if {$cx < $ox0 - $margin || $cx > $ox1 + $margin || $cy < $oy0 - $margin || $cy > $oy1 + $margin} continue
-    set edges [list west [expr {abs($cx - $ox0)}] east [expr {abs($ox1 - $cx)}] \
-      south [expr {abs($cy - $oy0)}] north [expr {abs($oy1 - $cy)}]]
-    set edge [lindex [lsort -stride 2 -index 1 -integer $edges] 0]
-    if {[dict exists $closed [$inst getName]/$edge/[$above getName]]} continue
-    dict set closed [$inst getName]/$edge/[$above getName] 1
-    switch $edge {
-      west  { set box [list $ox0 $oy0 [expr {$ox0 + $depth}] $oy1] }
-      east  { set box [list [expr {$ox1 - $depth}] $oy0 $ox1 $oy1] }
-      south { set box [list $ox0 $oy0 $ox1 [expr {$oy0 + $depth}]] }
-      north { set box [list $ox0 [expr {$oy1 - $depth}] $ox1 $oy1] }
-    }
-    lappend closures [odb::dbObstruction_create $block $above {*}$box]
-    puts [format "Closed %s along the %s edge of %s: %.3f %.3f %.3f %.3f" [$above getName] $edge \
-      [$inst getName] {*}[lmap v $box { expr {double($v) / $units} }]]
-  }
-}
 set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental
@@ -145,9 +110,6 @@ global_route -end_incremental
 set_routing_layers -signal M2-M7 -clock M4-M7
 file delete -force $after
 eco_detailed_route $after
-foreach closure $closures {
-  odb::dbObstruction_destroy $closure
-}
 write_db $top_dir/$stage.unchecked.odb
 set left [llength [read_violations $after]]
 if {$left} {
