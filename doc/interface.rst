@@ -22,7 +22,8 @@ Port           Dir  Width  Description
 =============  ===  =====  ==================================================
 clk            in   1      Core clock, 1.0 GHz
 rst_n          in   1      Core reset, active low, asynchronous assert
-pclk           in   1      APB clock, 200 MHz, asynchronous to ``clk``
+pclk           in   1      APB clock, 200 MHz, asynchronous to ``clk``. It
+                           may stop while no APB transfer is in progress
 presetn        in   1      APB reset, active low, asynchronous assert
 scan_en        in   1      Scan shift enable; 0 in functional mode
 scan_in        in   6      Scan chain inputs
@@ -132,8 +133,10 @@ at any time.
 The vector unit never has two requests outstanding with the same hart,
 ``vu_req_id`` and ``vu_req_elem``. It assigns ``vu_req_id`` to each hart's
 instructions in program order, modulo 16, and has requests outstanding from
-at most eight instructions of one hart. Instruction *a* is older than
-instruction *b* of the same hart when ``(b - a) mod 16`` lies in 1 to 7.
+at most eight instructions of one hart. An instruction with a fault record
+presented or pending counts among the eight until the record is
+acknowledged or dropped. Instruction *a* is older than instruction *b* of
+the same hart when ``(b - a) mod 16`` lies in 1 to 7.
 
 Every hart that uses one ASID has the same root page table, since an ASID
 names one address space for the whole cluster.
@@ -196,10 +199,12 @@ R = 0, X = 0, W = 0, *i* = 0                Page fault
 
 A page fault has cause 1 for a load and 2 for a store. An access fault has
 cause 3. A faulting walk fills nothing, and every request waiting for it
-gets a fault response.
+gets a fault response. A request that joins its entry before the last of
+them has been answered gets the same fault.
 
 The entry made from a leaf is global when G is set in the leaf or in any
-pointer above it. Its permission check is the same for a fill and for a later
+pointer above it. A global entry hits for a request of any ASID. Its
+permission check is the same for a fill and for a later
 hit:
 
 =========  ==============================  ==================
@@ -299,7 +304,9 @@ robin over the harts that have one waiting.
 
 After ``hart_inv_done`` no response carries a removed translation, and no
 walk reads a page table page of the old mapping. A request taken while the
-invalidation runs can get the old or the new translation.
+invalidation runs can get the old or the new translation. ``hart_inv_done``
+has no fixed latency, since condition 3 waits for the walks of every
+earlier request.
 
 L2 credits and reads
 --------------------
@@ -320,31 +327,41 @@ APB registers
 
 The registers live in the ``clk`` domain. Every transfer crosses to it and
 back by a handshake, so ``apb_pready`` rises a few ``pclk`` cycles into the
-access phase. A read of an unmapped address returns 0 with ``apb_pslverr``
+access phase. With the ``clk`` side idle and no ROOT write waiting,
+``apb_pready`` is 1 in the seventh or eighth ``pclk`` cycle after the setup
+cycle. A read of an unmapped address returns 0 with ``apb_pslverr``
 set, and a write to an unmapped or read-only address changes nothing and
 sets ``apb_pslverr``.
 
 =======  ==========  ===  ==================================================
 Offset   Name        Acc  Description
 =======  ==========  ===  ==================================================
-0x000    ROOT0       RW   Bits 26:0: root page number of hart 0; reset 0
+0x000    ROOT0       RW   Bits 26:0: root page number of hart 0; bits
+                          31:27 read 0 and ignore writes; reset 0
 0x004    ROOT1..7    RW   One register per hart, to 0x01C
 0x040    HITS        RW   Responses without a fault, from an entry
 0x044    MISSES      RW   Responses without a fault, from a walk
-0x048    WALKS       RW   Walks that ended with a PTE or a fault
+0x048    WALKS       RW   Walks that ended with a PTE or a fault, stale
+                          ones and ones served from the walk cache
+                          included; a stopped walk counts once, when it
+                          is done again
 0x04C    FAULTS      RW   Responses with ``vu_rsp_fault`` set
 0x060    ID          RO   0x5654_4C42
 =======  ==========  ===  ==================================================
 
 The counters are 32 bits, wrap, are reset to 0 by ``rst_n`` and take the
-value written. ROOT registers are reset to 0 by ``rst_n``.
+value written. A response is counted at the edge that ends the cycle after
+it is on ``vu_rsp_valid``. A written counter takes exactly the value
+written, and the responses it would count in that cycle are not counted.
+ROOT registers are reset to 0 by ``rst_n``.
 
 A write to a ROOT register takes effect only once the block has no request
 outstanding. From the cycle the write reaches the ``clk`` domain,
 ``vu_req_ready`` is held low until every taken request has been answered;
 then the register is written and ``apb_pready`` rises. Walks granted after
 the write therefore use the new root, and no request taken before it uses
-the new root.
+the new root. ``vu_req_ready`` is 0 no later than five ``pclk`` cycles after
+the setup cycle begins.
 
 Resets
 ------
@@ -385,9 +402,14 @@ Port                                      Rule
                                           first credit comes no earlier than 16
                                           cycles after ``rst_n`` rises
 APB transfer                              Waits while the ``clk`` side is in
-                                          reset
-``apb_pready``, ``apb_pslverr``           0 while ``presetn`` is low
-APB transfer right after ``presetn``      Set up in the first ``pclk`` cycle
+                                          reset. A transfer whose
+                                          ``apb_pready`` is already 1 when
+                                          ``rst_n`` falls completes, and the
+                                          reset then clears what it wrote
+``apb_pready``, ``apb_pslverr``           0 from the first ``pclk`` edge after
+                                          ``presetn`` falls until it rises
+APB transfer right after ``presetn``      Set up in the ``pclk`` cycle that
+                                          ends at the first ``pclk`` edge
                                           after ``presetn`` rises, with the
                                           ``clk`` side idle, it completes
                                           exactly five ``pclk`` cycles later
@@ -430,7 +452,9 @@ Bank partition ports
 
 ``vtlb_bank`` has every functional port registered inside it, and the spine
 registers each port that faces a bank. All ports lie on the spine-facing
-edge. Pulses last one cycle.
+edge. Pulses last one cycle. Outputs are 0 from the fourth ``clk`` edge
+after ``rst_n`` falls until it rises, and the spine holds ``rst_n`` low for
+at least 128 cycles.
 
 ============================  ===  =====  ===================================
 Port                          Dir  Width  Description
@@ -489,7 +513,10 @@ inv_done                      out  1      Pulse: scan finished
 Credits run in both directions. After reset the bank issues one
 ``req_credit`` pulse per queue entry (``QUEUE_DEPTH``), one per cycle, and
 the spine issues ``RSP_CREDITS`` (4) ``rsp_credit`` pulses to each bank; a
-sender starts with no credits and spends one per transfer.
+sender starts with no credits and spends one per transfer. A queue entry is
+freed, and its ``req_credit`` sent, when its response enters the bank's
+four-entry response buffer, so ``req_credit`` can lead ``rsp_valid`` by up
+to four responses.
 
 Each bank sets ``walk_wait[h]`` while it holds a miss of hart *h* that is
 neither walking nor being sent. The walk sharer grants one bank at a time
