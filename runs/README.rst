@@ -46,6 +46,7 @@ T24     vtlb        2b4994f    tree        -33.6     -33.8       +5.5    --     
 T25     vtlb        ed88e1b    GDS         0.0       0           +2.9    0         0       65,538  8,422       --
 T26     vtlb        a355f59    GDS         0.0       0           +2.9    0         0       65,538  8,423       --
 T27     vtlb        af2eb21    repair      0.0       0           +4.5    0         2       65,448  8,418       --
+T28     vtlb        f874503    stopped     --        --          --      --        --      --      --          --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  ======  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
@@ -147,6 +148,11 @@ three versions failed, and its commit is the one whose fourth version was
 running when the working period ended. The machine was replaced before the
 next, and T27's build folder with it, so T27 ends at the last ECO round.
 
+T28 began the clean build again with M7 closed over the partitions' M6 pin
+holes from the top's clock tree stage on. It was stopped by hand after the
+top's placement so that four faults of the RTL could be repaired first; see
+its record.
+
 B9 is the partition in the outline of RTL freeze (121.728 um), from B8's
 netlist; make kept the synthesis. Its figures are the sign-off's. Its ECO
 found nothing to repair and the routed database was kept (69e0a24 makes
@@ -174,3 +180,4 @@ Records of the runs that decided something:
 - `B9 and T25: both levels in the outlines of RTL freeze <t25_b9.rst>`_
 - `T26: a last ECO round for the electrical misses <t26_eco_fix.rst>`_
 - `T27: the clean build from an empty build folder <t27_clean.rst>`_
+- `T28: the clean build begun again, with M7 closed over the pin holes <t28_clean.rst>`_

@@ -1,13 +1,17 @@
-T28: the clean build again, with M7 closed over the partition pin holes
-=====================================================================
+T28: the clean build begun again, with M7 closed over the pin holes
+===================================================================
 
-T28 is ``make -j2 NUM_CORES=8 TOP_THREADS=14 signoff`` in a fresh clone
-whose ``build/`` started empty, as T27 was; T27's build folder was lost
-with the machine between two working periods (its record ends there).
-Its partition is B9's flow again, and its top differs from T27's in one
-point: from the clock tree stage on, M7 is closed over every M6 pin hole of
-the partitions (``flow/top/cts_tree.tcl``), which takes away the cause of
-T27's two shorts.
+T28 was to be ``make -j2 NUM_CORES=8 TOP_THREADS=14 signoff`` in a fresh
+clone whose ``build/`` started empty, as T27 was; T27's build folder was
+lost with the machine between two working periods (its record ends there).
+Its partition was B9's flow again, and its top was to differ from T27's in
+one point: from the clock tree stage on, M7 is closed over every M6 pin
+hole of the partitions (``flow/top/cts_tree.tcl``), which takes away the
+cause of T27's two shorts. It was stopped by hand after the top's
+placement, since four faults of the RTL (an APB transfer across ``rst_n``,
+throughput after a miss, a global page filled twice, and a signed
+round-robin index) are repaired first, and both levels are then laid out
+again from synthesis.
 
 Legs
 ----
@@ -15,9 +19,12 @@ Legs
 =================  ==========  =================================================================
 Start (UTC)        Commit      End
 =================  ==========  =================================================================
-12-27 21:56        f874503     the partition to its placement (``make bank-place``), at a commit
-                               whose changes after it touch only the top's clock tree stage
-                               and later
+12-27 21:56        f874503     the partition to its placement (``make bank-place``), 4 minutes
+12-27 22:00        f874503     the partition's clock tree and routing beside the top's
+                               synthesis, floorplan and placement (``make -j2 bank-final
+                               bank-views top-place``); the top was placed at 22:20 and the
+                               floorplan check passed; stopped by hand at 22:24 in the
+                               partition's routing
 =================  ==========  =================================================================
 
 M7 over the pin holes
@@ -49,3 +56,11 @@ rectangles. On the east partitions each hole is closed whole, 162.432 to
 partitions the strap at 121.152 to 121.696 um covers the holes (121.272 to
 121.728 um) but for a 0.032 um strip at the edge, and 480 rectangles are
 cut back to that strip.
+
+The partition's pin access check (``flow/bank/pin_access.tcl``) was also run
+with the same M7 closure over the 120 M6 holes of one copy, on T28's placed
+abstract, in the two orientations that the top places: every one of the
+240 pins is reached with no violation in R0 and in MY (the router's first
+pass left 9 violations in MY and its second none), so the closure leaves
+each M6 pin its access along M6. That run was a copy of the check with the
+closure added, outside the repository; the check itself is unchanged.
