@@ -301,7 +301,9 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and released through a
-two-flop synchronizer in their own domain. Every flop has a synchronous
+two-flop synchronizer in their own domain. ``rst_n`` also has a synchronizer
+on ``pclk``, which holds an APB transfer from the moment ``rst_n`` falls
+until the ``clk`` side has left reset. Every flop has a synchronous
 reset, so a reset takes effect only with its clock running, and the clock
 must run for the whole of the reset. Either reset may be applied alone, at
 any time, and they may be released in either order.

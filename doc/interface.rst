@@ -216,8 +216,12 @@ Store      W = 1, U = 1, A = 1 and D = 1   Cause 2
 
 X is stored but not checked. The block never writes A or D, so software sets
 them. A leaf that fails a request's permission check is still filled into
-the bank. A fill takes an invalid way of its set if there is one, and
-otherwise the way that the set's pseudo-LRU tree points to.
+the bank. A fill takes the way of its set that already holds its page if
+there is one, then an invalid way, and otherwise the way that the set's
+pseudo-LRU tree points to. A way holds the page when its tag matches and its
+ASID matches or either entry is global, whatever the page sizes, and any
+other way that holds the page is made invalid, so a set never holds a page
+twice.
 
 The walk cache keeps up to 16 upper-level PTEs (level-2 and level-1
 pointers, and 1 GiB and 2 MiB leaves), tagged by ASID and the VPN bits above

@@ -156,8 +156,9 @@ reading given here, and the specification should state it.
    the page, against "one walk only" in the interface. That other reading was
    not run as a variant of the model.
 9. A fill replaces the way that already holds its translation if there is
-   one, then an invalid way, then the pseudo-LRU victim, so no set holds a
-   page twice.
+   one, then an invalid way, then the pseudo-LRU victim, and clears any
+   other way that holds it, so no set holds a page twice. Only a global fill
+   can find more than one such way.
 10. A fill decides at arrival whether it is stale. A mark that arrives
     during its read-modify-write does not stop the write, and the scan is
     kept correct because fill accesses have priority over scan reads, so

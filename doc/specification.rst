@@ -99,8 +99,11 @@ The 512 valid bits are flops, so an invalidation scan only reads the macros.
 A superpage is stored as a 4 KiB entry for the page that was asked for, with
 its size kept. The macro has no write mask, so a fill reads the word and
 writes it back with the new entry, leaving the other three entries exactly
-as read, parity included. A parity error is taken as a miss and clears the
-entry.
+as read, parity included. The fill's read goes through the lookup's way
+compare with the fill's own tag and ASID, and the fill writes the way that
+already holds its page if there is one. In the next cycle any other way that
+holds the page is made invalid. A parity error is taken as a miss and clears
+the entry.
 
 The bank contains the request queue (``vtlb_bank_queue``), the lookup
 pipeline with the macros, the 4-way compare, the hit mux and the parity and
@@ -566,7 +569,13 @@ Resets
 
 Every flop has a synchronous reset taken from a reset synchronizer
 (``vtlb_reset_sync``), because ASAP7 scan flops have no asynchronous reset.
-The synchronizer asserts at once and releases on the second clock edge. The
+The synchronizer asserts at once and releases on the second clock edge. A
+second synchronizer takes ``rst_n`` onto ``pclk``. While it is asserted the
+APB side completes no transfer and keeps its request up, so the ``clk`` side
+carries the transfer out again after the reset. It asserts as soon as
+``rst_n`` falls, at least one ``clk`` cycle before the reset clears the
+``clk`` side's acknowledge and read data, and only ``apb_pready`` takes the
+decision from it, since it can fall at any point of a ``pclk`` cycle. The
 spine registers the synchronized ``rst_n`` once more for each unit and for
 each partition, and the partition registers it again. Each of these leaf
 registers is placed beside the flops that it resets, so the reset has a full
@@ -625,7 +634,9 @@ response must arrive while the walk port still ignores its inputs. The L2's
 own reset drops such reads as well, and the length covers an L2 that cannot
 drop a read already in its pipeline. The L2's first credit comes no earlier
 than 16 cycles after ``rst_n`` rises, well after the credit counter has left
-reset.
+reset. The APB side needs far less: its acknowledge synchronizer shows the
+cleared acknowledge within three ``pclk`` cycles (15 ``clk`` cycles) of
+``rst_n`` falling, before its ``pclk`` copy of ``rst_n`` can release.
 
 =====================================================  ===============
 ``presetn`` covers                                     ``pclk`` cycles
