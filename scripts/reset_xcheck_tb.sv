@@ -1,4 +1,5 @@
-// Four-state check that every control output of vtlb is known after reset
+// Four-state check that every control output of vtlb is known after reset,
+// and that every hart's invalidation is done
 `timescale 1ns/1ps
 module reset_xcheck_tb;
   import vtlb_pkg::*;
@@ -6,6 +7,11 @@ module reset_xcheck_tb;
   localparam int RESET_CYCLES = 128;
   localparam int APB_RESET_CYCLES = 8;
   localparam int RUN_CYCLES = 200;
+
+  // An invalidation alone in the block takes the 64-cycle scan and about 14
+  // cycles of port, broadcast and settle registers, 78 here from the pulse's
+  // edge to the done pulse's, so 100 leaves room for a register or two more
+  localparam int INV_CYCLES = 100;
 
   // Clocks
   logic clk = 1'b0;
@@ -115,7 +121,11 @@ module reset_xcheck_tb;
   );
 
   int errors = 0;
+  int inv_errors = 0;
   bit checking = 1'b0;
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
 
   task automatic report_unknown(input string name, input logic [63:0] value, input int width);
     logic [63:0] mask;
@@ -145,6 +155,49 @@ module reset_xcheck_tb;
       report_unknown("apb_pslverr", 64'(apb_pslverr), 1);
     end
   end
+
+  // Invalidation done pulses
+  bit     inv_sent [HARTS];
+  longint inv_start [HARTS];
+  longint inv_done_at [HARTS];
+
+  always @(negedge clk) begin
+    if (checking) begin
+      for (int hart = 0; hart < HARTS; hart++) begin
+        if (hart_inv_done[hart] !== 1'b1) continue;
+        if (!inv_sent[hart] || inv_done_at[hart] >= 0) begin
+          $display("RESET_XCHECK hart_inv_done[%0d] with no invalidation outstanding at %0t ps", hart, $time);
+          inv_errors++;
+        end
+        inv_done_at[hart] = cycle;
+      end
+    end
+  end
+
+  // One invalidation from each hart in turn, each alone in the block
+  task automatic invalidate_each_hart();
+    for (int hart = 0; hart < HARTS; hart++) begin
+      inv_done_at[hart] = -1;
+    end
+    for (int hart = 0; hart < HARTS; hart++) begin
+      @(negedge clk);
+      hart_inv_valid[hart] = 1'b1;
+      hart_inv_asid[hart*ASID_W +: ASID_W] = ASID_W'(hart * 37 + 5);
+      hart_inv_all[hart] = hart == HARTS - 1;
+      inv_sent[hart] = 1'b1;
+      inv_start[hart] = cycle;
+      @(negedge clk);
+      hart_inv_valid = '0;
+      hart_inv_all = '0;
+      while (inv_done_at[hart] < 0 && cycle - inv_start[hart] <= INV_CYCLES) @(negedge clk);
+      if (inv_done_at[hart] < 0) begin
+        $display("RESET_XCHECK hart %0d: no hart_inv_done within %0d cycles of its invalidation", hart, INV_CYCLES);
+        inv_errors++;
+      end else begin
+        $display("RESET_XCHECK hart %0d: hart_inv_done %0d cycles after its invalidation", hart, inv_done_at[hart] - inv_start[hart]);
+      end
+    end
+  endtask
 
   // Stimulus: every input idle and known, both resets at their minimum length
   initial begin
@@ -194,12 +247,14 @@ module reset_xcheck_tb;
 
     checking = 1'b1;
     repeat (RUN_CYCLES) @(posedge clk);
+    invalidate_each_hart();
 
-    if (errors == 0) begin
-      $display("RESET_XCHECK PASS: vu_req_ready vu_rsp_valid hart_fault_valid hart_inv_done l2_req_valid apb_pready apb_pslverr known for %0d cycles after reset", RUN_CYCLES);
+    if (errors == 0 && inv_errors == 0) begin
+      $display("RESET_XCHECK PASS: vu_req_ready vu_rsp_valid hart_fault_valid hart_inv_done l2_req_valid apb_pready apb_pslverr known for %0d cycles after reset, and every hart's invalidation done within %0d cycles", RUN_CYCLES, INV_CYCLES);
       $finish;
     end
-    $display("RESET_XCHECK FAIL: %0d unknown samples of control outputs after reset", errors);
+    if (errors != 0) $display("RESET_XCHECK FAIL: %0d unknown samples of control outputs after reset", errors);
+    if (inv_errors != 0) $display("RESET_XCHECK FAIL: %0d invalidations without their hart_inv_done, or done pulses without one", inv_errors);
     $fatal(1);
   end
 
