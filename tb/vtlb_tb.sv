@@ -2597,6 +2597,83 @@ module vtlb_tb;
     end
   endtask
 
+  // apb_pready when rst_n last fell, and whether it rose while rst_n was low
+  logic pready_at_reset = 0;
+  bit   pready_in_reset = 0;
+  realtime reset_fell_time;
+  realtime pready_rise_time;
+
+  always @(negedge rst_n) begin
+    pready_at_reset = apb_pready;
+    pready_in_reset = 0;
+    reset_fell_time = $realtime;
+  end
+
+  always @(posedge apb_pready) begin
+    pready_rise_time = $realtime;
+    if (rst_n === 0) pready_in_reset = 1;
+  end
+
+  // rst_n falls one clk cycle later in each round, from the setup of a transfer until it has come after
+  // apb_pready four times in a row, so the fall steps across the clk side's acknowledge. A transfer that rst_n
+  // meets before apb_pready must keep apb_pready low through the reset and then be carried out. One answered
+  // before the fall has had its write cleared by the reset.
+  task automatic reset_across_transfer(bit write, bit [11:0] addr);
+    string name;
+    string cut;
+    bit [31:0] value;
+    bit [31:0] rdata;
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit error;
+    bit completed;
+    bit answered;
+    realtime setup_time;
+    int answered_count;
+    int in_row;
+    int offset;
+    if (write) name = $sformatf("APB write of 0x%03h", addr);
+    else name = $sformatf("APB read of 0x%03h", addr);
+    expected = addr == 12'h060 ? ID_VALUE : 32'd0;
+    answered_count = 0;
+    in_row = 0;
+    for (offset = 0; in_row < 4 && offset < 200; offset++) begin
+      value = write ? {5'd0, 27'($urandom)} : $urandom;
+      @(negedge pclk);
+      setup_time = $realtime;
+      fork
+        apb_transfer(write, addr, value, rdata, error, completed, 1);
+        begin
+          wait_cycles(offset);
+          core_reset();
+        end
+      join
+      answered = pready_rise_time > setup_time && pready_rise_time < reset_fell_time;
+      answered_count += answered;
+      in_row = answered ? in_row + 1 : 0;
+      cut = $sformatf("%s met by rst_n %0.1f ns after its setup, %s apb_pready", name, reset_fell_time - setup_time,
+                      answered ? "after" : "before");
+      if (!answered && pready_in_reset) fail($sformatf("%s: apb_pready rose while rst_n was low", cut));
+      if (!completed) begin
+        fail($sformatf("%s did not complete", cut));
+        continue;
+      end
+      if (error != !apb_mapped(addr, write)) fail($sformatf("%s: apb_pslverr %0d, expected %0d", cut, error, !apb_mapped(addr, write)));
+      if (write) begin
+        apb_read(addr, data);
+        if (!answered && data !== value) fail($sformatf("%s: 0x%08h after the reset, expected the value written 0x%08h", cut, data, value));
+        if (answered && data !== 0) fail($sformatf("%s: 0x%08h after the reset, expected its reset value 0", cut, data));
+        apb_write(addr, 32'd0);
+        apb_expect(12'h004, 32'd0);
+        apb_expect(12'h048, 32'd0);
+      end else if (rdata !== expected) begin
+        fail($sformatf("%s: returned 0x%08h, expected 0x%08h", cut, rdata, expected));
+      end
+    end
+    if (in_row < 4) fail($sformatf("testbench: %s still unanswered with rst_n %0d ns after its setup", name, offset));
+    $display("%s: rst_n stepped over it %0d times, %0d of them after apb_pready", name, offset, answered_count);
+  endtask
+
   // APB write with a reset swept over its cycles
   task automatic test_reset_apb();
     bit [3:0] asid_index[8];
@@ -2658,29 +2735,6 @@ module vtlb_tb;
       apb_expect(12'h000, {5'd0, root_reg[0]});
     end
 
-    // rst_n swept over a ROOT write; the write waits for the reset
-    for (int offset = 0; offset < 40; offset += 3) begin
-      new_value = {5'd0, 27'($urandom)};
-      fork
-        begin
-          bit [31:0] rdata;
-          bit error;
-          bit completed;
-          apb_transfer(1, 12'h00C, new_value, rdata, error, completed);
-          if (!completed || error) fail("ROOT3 write cut by rst_n did not complete");
-        end
-        begin
-          wait_cycles(offset);
-          core_reset();
-        end
-      join
-      apb_read(12'h00C, data);
-      if (data != 0 && data != new_value) fail($sformatf("ROOT3 0x%08h after a write met rst_n, expected 0 or 0x%08h", data, new_value));
-      apb_write(12'h00C, 32'd0);
-      apb_expect(12'h004, 32'd0);
-      apb_expect(12'h048, 32'd0);
-    end
-
     // Both resets together, then traffic
     for (int offset = 0; offset < 3; offset++) begin
       fork
@@ -2701,6 +2755,11 @@ module vtlb_tb;
       apb_read(12'h044, data);
       if (data != 0 && data != 32'h55) fail($sformatf("MISSES 0x%08h after both resets, expected 0 or 0x55", data));
     end
+
+    // rst_n stepped over a ROOT write, a read of ID and a read of an unmapped address
+    reset_across_transfer(1, 12'h00C);
+    reset_across_transfer(0, 12'h060);
+    reset_across_transfer(0, 12'h05C);
     program_roots(asid_index);
     random_traffic(400);
   endtask
