@@ -2880,6 +2880,118 @@ module vtlb_tb;
     expect_counters("hits beside fills", rounds, rounds, rounds, 0);
   endtask
 
+  // Distinct-bank hits with a random lane-to-bank rotation in every bundle, in one stream with no idle gap.
+  // Eight pages of every bank are cached, each in a set of its own. The figure is taken before any event, from
+  // STREAM_SETTLE cycles after an invalidation of an ASID that no hart uses, and from STREAM_SETTLE cycles after
+  // one miss on one lane. By then the scan or the walk is long over, and a bank that fell behind must not keep
+  // the others from their lanes. We ask for 7.8 translations per cycle, a stall in about one cycle of forty,
+  // where lanes held up behind the buffer heads give about 5.1.
+  localparam real STREAM_MIN_PER_CYCLE = 7.8;
+  localparam int  STREAM_START = 200;
+  localparam int  STREAM_STEADY = 600;
+  localparam int  STREAM_SETTLE = 600;
+  localparam int  STREAM_WINDOW = 2000;
+
+  task automatic rotating_stream();
+    bit [3:0] asid_index[8];
+    bit [26:0] pages[8][$];
+    bit [26:0] page;
+    bit [26:0] cold;
+    bundle_t bundle;
+    lane_req_t request;
+    int rotation;
+    int bank;
+    int window_start[3];
+    int window_cycles[3];
+    longint counted[3];
+    int stalled[3];
+    real figure[3];
+    string window_name[3];
+    bit cold_sent;
+    longint reads0;
+    for (int h = 0; h < 8; h++) asid_index[h] = 4'd1;
+    wait_idle();
+    program_roots(asid_index);
+    l2.latency_min = 4;
+    l2.latency_max = 24;
+    l2.credit_delay_max = 2;
+    max_elems = 64;
+
+    // Eight pages per bank in sets of their own, and one page left cold, in region 0x0DA
+    for (int b = 0; b < 8; b++) begin
+      for (int k = 0; k < 8; k++) begin
+        page = {9'h0DA, 9'd0, 6'(8 * b + k), 3'b000};
+        page[2:0] = 3'(b) ^ bank_of(page);
+        void'(tables.map(asid_value[1], asid_root[asid_value[1]], page, 0, random_ppn(), 8'hD7));
+        pages[b].push_back(page);
+      end
+      send_from(b, pages[b]);
+    end
+    cold = {9'h0DA, 9'd1, 6'd0, 3'b000};
+    cold[2:0] = 3'd5 ^ bank_of(cold);
+    void'(tables.map(asid_value[1], asid_root[asid_value[1]], cold, 0, random_ppn(), 8'hD7));
+    wait_idle();
+
+    // Steady, then an invalidation of ASID index 15, then one miss
+    window_name = '{"with no event", "after an invalidation of an unused ASID", "after one miss"};
+    window_cycles = '{STREAM_STEADY, STREAM_WINDOW, STREAM_WINDOW};
+    window_start[0] = STREAM_START;
+    window_start[1] = window_start[0] + window_cycles[0] + STREAM_SETTLE;
+    window_start[2] = window_start[1] + window_cycles[1] + STREAM_SETTLE;
+    counted = '{0, 0, 0};
+    stalled = '{0, 0, 0};
+    cold_sent = 0;
+    reads0 = 0;
+    for (int t = 0; t < window_start[2] + window_cycles[2]; t++) begin
+      while (bundles.size() < 2) begin
+        rotation = $urandom_range(7, 0);
+        bundle.mask = '0;
+        for (int lane = 0; lane < 8; lane++) begin
+          bank = (lane + rotation) % 8;
+          page = pages[bank][$urandom_range(7, 0)];
+          if (t >= window_start[2] - STREAM_SETTLE && !cold_sent && bank == int'(bank_of(cold))) begin
+            page = cold;
+            cold_sent = 1;
+            reads0 = l2.reads;
+          end
+          if (!make_request(lane, page, 0, request)) continue;
+          bundle.mask[lane] = 1;
+          bundle.lane[lane] = request;
+        end
+        bundles.push_back(bundle);
+      end
+      if (t == window_start[1] - STREAM_SETTLE) begin
+        inv_request[7] = 1;
+        inv_request_asid[7] = asid_value[15];
+        inv_request_all[7] = 0;
+      end
+      @(tick);
+      for (int w = 0; w < 3; w++) begin
+        if (t < window_start[w] || t >= window_start[w] + window_cycles[w]) continue;
+        counted[w] += responses_this_cycle;
+        if (vu_req_ready !== 1) stalled[w]++;
+      end
+    end
+    wait_idle();
+    wait_inv_done();
+    max_elems = 24;
+    if (!cold_sent || l2.reads == reads0) fail("testbench: the cold page of the rotating stream made no walk");
+
+    for (int w = 0; w < 3; w++) begin
+      figure[w] = real'(counted[w]) / real'(window_cycles[w]);
+      $display("distinct banks, rotating, %s: %0.3f translations per cycle, vu_req_ready low in %0d of %0d cycles",
+               window_name[w], figure[w], stalled[w], window_cycles[w]);
+    end
+    $display("FIGURE rotating_translations_per_cycle_after_invalidation %0.3f", figure[1]);
+    $display("FIGURE rotating_translations_per_cycle_after_miss %0.3f", figure[2]);
+    for (int w = 0; w < 3; w++) begin
+      if (figure[w] < STREAM_MIN_PER_CYCLE) begin
+        fail($sformatf("distinct banks with a random rotation per bundle, %s: %0.3f translations per cycle, expected at least %0.1f",
+                       window_name[w], figure[w], STREAM_MIN_PER_CYCLE));
+      end
+    end
+  endtask
+
   // Hit latency beside a miss, and responses paired by tag
   task automatic test_latency();
     bit [3:0] asid_index[8];
@@ -3010,6 +3122,9 @@ module vtlb_tb;
     auto_ack[2] = 1;
     wait_faults_clear();
     random_traffic(400);
+
+    // Distinct banks after an invalidation and after a miss
+    rotating_stream();
   endtask
 
   // Fault records
