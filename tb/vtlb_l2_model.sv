@@ -22,6 +22,11 @@ package vtlb_l2;
     // Fixed latencies of reads in some table pages, ahead of the plan
     int page_latency[bit [26:0]];
 
+    // A PTE that software rewrites in the cycle in which its next read is answered
+    bit        rewrite_armed = 0;
+    bit [38:0] rewrite_addr;
+    bit [63:0] rewrite_pte;
+
     bit        busy[8];
     bit [38:0] addr[8];
     longint    due[8];
@@ -92,6 +97,10 @@ package vtlb_l2;
       rsp_id = 3'(pick);
       error = tables.error_page.exists(addr[pick][38:12]);
       if (!error) data = tables.read(addr[pick]);
+      if (rewrite_armed && addr[pick] == rewrite_addr) begin
+        tables.mem[rewrite_addr] = rewrite_pte;
+        rewrite_armed = 0;
+      end
       busy[pick] = 0;
       held--;
       credit_times.push_back(now + $urandom_range(credit_delay_max, 0));

@@ -2294,6 +2294,110 @@ module vtlb_tb;
     if (l2.reads - reads0 != 15) fail($sformatf("15 pages under 15 cached tables made %0d L2 reads, expected 15", l2.reads - reads0));
   endtask
 
+  // Every open request on vpn may get the translation through either leaf PTE
+  function automatic void allow_both_leaves(bit [26:0] vpn, bit [38:0] leaf, bit [63:0] old_pte, bit [63:0] new_pte);
+    bit [63:0] now_pte;
+    now_pte = tables.mem[leaf];
+    foreach (open_keys[key]) begin
+      if (book[key].vpn != vpn || book[key].choices == 2) continue;
+      tables.mem[leaf] = old_pte;
+      book[key].outcome[0] = predict_one(book[key].asid, vpn, book[key].store, 0);
+      tables.mem[leaf] = new_pte;
+      book[key].outcome[1] = predict_one(book[key].asid, vpn, book[key].store, 0);
+      book[key].choices = 2;
+    end
+    tables.mem[leaf] = now_pte;
+  endfunction
+
+  task automatic drain_both_leaves(bit [26:0] vpn, bit [38:0] leaf, bit [63:0] old_pte, bit [63:0] new_pte);
+    int waited;
+    waited = 0;
+    while (bundles.size() > 0 || open_keys.size() > 0) begin
+      @(tick);
+      allow_both_leaves(vpn, leaf, old_pte, new_pte);
+      if (++waited > 2000) begin
+        fail($sformatf("requests on vpn 0x%0h of the global table not answered", vpn));
+        return;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // Harts 0 and 1, of two ASIDs, miss on a 2 MiB page of the global level-1 table, hart 1 offset cycles after
+  // hart 0, so that each ASID may start a walk of its own. The L2 rewrites the leaf to a new PPN as it answers
+  // the first read of it, so a second walk fills the new translation beside the old one. Until an invalidation
+  // of every ASID, a lookup under either ASID or a third must then get the old or the new PPN. The offset runs
+  // from 0 until the second request has found one walk only in three offsets in a row.
+  task automatic global_leaf_change(bit [26:0] vpn, bit [26:0] old_ppn, bit [26:0] new_ppn);
+    bundle_t bundle;
+    lane_req_t request;
+    bit [38:0] leaf;
+    bit [63:0] old_pte;
+    bit [63:0] new_pte;
+    int cursor;
+    int leaf_reads;
+    int single;
+    int double_walks;
+    int offset;
+    leaf = pte_addr(shared_table, vpn, 1);
+    old_pte = make_pte({old_ppn[26:9], 9'd0}, 8'hD7);
+    new_pte = make_pte({new_ppn[26:9], 9'd0}, 8'hD7);
+    single = 0;
+    double_walks = 0;
+    for (offset = 0; single < 3 && offset < 64; offset++) begin
+      tables.mem[leaf] = old_pte;
+      l2.rewrite_addr = leaf;
+      l2.rewrite_pte = new_pte;
+      l2.rewrite_armed = 1;
+      cursor = l2.log.size();
+
+      // Hart 0, then hart 1 offset bundles later; the bundles between carry no lane
+      bundle.mask = '0;
+      for (int k = 0; k <= offset; k++) begin
+        if (k == 0) begin
+          new_instruction(0);
+          void'(make_request(0, vpn, 0, request));
+          bundle.mask[0] = 1;
+          bundle.lane[0] = request;
+        end
+        if (k == offset) begin
+          new_instruction(1);
+          void'(make_request(1, vpn, 0, request));
+          bundle.mask[1] = 1;
+          bundle.lane[1] = request;
+        end
+        bundles.push_back(bundle);
+        bundle.mask = '0;
+      end
+      drain_both_leaves(vpn, leaf, old_pte, new_pte);
+      if (l2.rewrite_armed) fail($sformatf("testbench: no walk of vpn 0x%0h read its leaf", vpn));
+      l2.rewrite_armed = 0;
+      leaf_reads = 0;
+      for (int k = cursor; k < l2.log.size(); k++) leaf_reads += l2.log[k].addr == leaf;
+      if (leaf_reads >= 2) double_walks++;
+      single = leaf_reads >= 2 ? 0 : single + 1;
+
+      // Lookups under both walking ASIDs and a third, twice
+      for (int round = 0; round < 2; round++) begin
+        new_instruction(0);
+        new_instruction(1);
+        new_instruction(2);
+        bundle.mask = 8'b0000_0111;
+        for (int hart = 0; hart < 3; hart++) begin
+          void'(make_request(hart, vpn, 0, request));
+          bundle.lane[hart] = request;
+        end
+        bundles.push_back(bundle);
+      end
+      drain_both_leaves(vpn, leaf, old_pte, new_pte);
+
+      start_inv(3, 0, 1);
+      wait_inv_done();
+    end
+    $display("global 2 MiB page 0x%0h (bank %0d, set %0d) changed under two walks: %0d offsets, two walks at %0d of them",
+             vpn, bank_of(vpn), vpn[9:3], offset, double_walks);
+  endtask
+
   task automatic test_walks();
     bit [3:0] asid_index[8];
     longint issue[$];
@@ -2382,6 +2486,14 @@ module vtlb_tb;
     lane_percent = 30;
     fault_percent = 10;
     random_traffic(800);
+
+    // A global leaf changed between the leaf reads of two walks, in bank 7 and in bank 0
+    wait_idle();
+    l2.latency_min = 3;
+    l2.latency_max = 3;
+    l2.credit_delay_max = 0;
+    global_leaf_change(27'h7FC13EA, 27'h2D53FEA, 27'h5FADDEA);
+    global_leaf_change(27'h7FC1400 ^ 27'(bank_of(27'h7FC1400)), 27'h2D53FEA, 27'h5FADDEA);
   endtask
 
   // APB registers across the crossing
