@@ -150,15 +150,19 @@ module vtlb_inv_ctrl
   logic              old_epoch;
   logic              next_found;
   logic [HART_W-1:0] next_hart;
+  logic [HART_W-1:0] candidate;
 
-  // Round robin over waiting harts
+  // Round robin over waiting harts. The candidate goes through an unsigned
+  // variable, since a size cast of an int stays signed and would give harts
+  // 4 to 7 negative bit-selects.
   always_comb begin
     next_found = 1'b0;
     next_hart = '0;
     for (int offset = 1; offset <= HARTS; offset++) begin
-      if (!next_found && waiting[HART_W'(int'(last) + offset)]) begin
+      candidate = HART_W'(int'(last) + offset);
+      if (!next_found && waiting[candidate]) begin
         next_found = 1'b1;
-        next_hart = HART_W'(int'(last) + offset);
+        next_hart = candidate;
       end
     end
   end
