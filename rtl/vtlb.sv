@@ -72,6 +72,7 @@ module vtlb
   // Reset synchronizers
   logic core_reset_n;
   logic apb_reset_n;
+  logic core_reset_pclk_n;
 
   vtlb_reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -83,6 +84,13 @@ module vtlb
     .clk       (pclk),
     .rst_n_in  (presetn),
     .rst_n_out (apb_reset_n)
+  );
+
+  // rst_n on pclk, which holds APB completions while the clk side is in reset
+  vtlb_reset_sync u_core_pclk_reset_sync (
+    .clk       (pclk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (core_reset_pclk_n)
   );
 
   // Reset tree. Every unit and bank has its own leaf register, placed beside
@@ -375,6 +383,7 @@ module vtlb
   vtlb_apb_regs u_apb_regs (
     .pclk        (pclk),
     .presetn     (apb_reset_n),
+    .rst_n_pclk  (core_reset_pclk_n),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
     .apb_pwrite  (apb_pwrite),

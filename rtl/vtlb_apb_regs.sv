@@ -9,6 +9,7 @@ module vtlb_apb_regs
 (
   input  logic                   pclk,
   input  logic                   presetn,
+  input  logic                   rst_n_pclk,
   input  logic                   apb_psel,
   input  logic                   apb_penable,
   input  logic                   apb_pwrite,
@@ -45,8 +46,7 @@ module vtlb_apb_regs
     APB_DRAIN,
     APB_IDLE,
     APB_REQUEST,
-    APB_BUSY,
-    APB_DONE
+    APB_BUSY
   } apb_state_t;
 
   typedef enum logic [1:0] {
@@ -134,13 +134,26 @@ module vtlb_apb_regs
           request <= 1'b1;
           apb_state <= APB_BUSY;
         end
+        // rst_n can clear the acknowledge and read data after the
+        // synchronizer has caught them, so completion also waits for rst_n
+        // on pclk, which asserts as soon as rst_n falls. The request stays
+        // up through the reset, and the clk side carries the transfer out
+        // again once it leaves reset. rst_n_pclk falls at any time, so only
+        // apb_pready decides completion on it, and the state follows
+        // apb_pready a cycle later. request is worked out again every cycle,
+        // so a request that fell without apb_pready comes back up.
         APB_BUSY: begin
-          if (acknowledge_sync) begin
-            request <= 1'b0;
-            apb_pready <= 1'b1;
+          request <= !(acknowledge_sync && rst_n_pclk);
+          apb_pready <= acknowledge_sync && rst_n_pclk;
+          if (acknowledge_sync && !apb_pready) begin
             apb_pslverr <= core_error;
             apb_prdata <= core_rdata;
-            apb_state <= APB_DONE;
+          end
+          if (apb_pready) begin
+            request <= 1'b0;
+            apb_pready <= 1'b0;
+            apb_pslverr <= 1'b0;
+            apb_state <= APB_DRAIN;
           end
         end
         default: begin

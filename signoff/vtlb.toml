@@ -99,13 +99,13 @@ reason = "the transfer is held on pclk from request rising until acknowledge fal
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.core_rdata", "u_apb_regs.core_error"]
-reason = "read data and error are held on clk from acknowledge rising until request falls; pclk loads them into apb_prdata and apb_pslverr only when the synchronized acknowledge is high"
+reason = "read data and error are held on clk from acknowledge rising until request falls, unless rst_n clears them together with acknowledge; pclk loads them into apb_prdata and apb_pslverr only when the synchronized acknowledge is high and the pclk reset synchronizer of rst_n (u_core_pclk_reset_sync) is released. That synchronizer asserts as soon as rst_n falls, at least one clk cycle before the clear, and releases only after the synchronized acknowledge has shown the clear, since rst_n lasts at least 128 clk cycles"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n asserts asynchronously and is released through the clk reset synchronizer u_core_reset_sync"
+reason = "rst_n asserts asynchronously and is released through the clk reset synchronizer u_core_reset_sync, and through the pclk reset synchronizer u_core_pclk_reset_sync, which holds the APB side's completion while the clk side is in reset"
 
 [[crossing]]
 scheme = "reset"
