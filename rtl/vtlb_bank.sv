@@ -187,6 +187,7 @@ module vtlb_bank
 
   logic [6:0]             read_set;
   logic [3:0]             read_valid;
+  logic [3:0]             read_hit;
   logic [1:0]             plru_way;
   logic                   b1_response;
   logic                   b2_response;
@@ -316,6 +317,7 @@ module vtlb_bank
     .scan_all         (scan_all),
     .read_set         (read_set),
     .read_valid       (read_valid),
+    .read_hit         (read_hit),
     .b1_response      (b1_response),
     .b2_response      (b2_response),
     .result_lookup    (result_lookup),
@@ -420,6 +422,7 @@ module vtlb_bank
     .write_ppn       (write_ppn),
     .write_perm      (write_perm),
     .read_valid      (read_valid),
+    .read_hit        (read_hit),
     .plru_way        (plru_way),
     .slot_valid      (slot_valid),
     .slot_scan       (slot_scan),

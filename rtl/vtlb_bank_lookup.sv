@@ -2,8 +2,8 @@
 // four ways from the macro selected by set bit 6, and in the next cycle the
 // tags, ASIDs and valid bits are compared and registered at B2. From B2 the
 // hit way is selected, its parity and permissions are checked, and the valid
-// bits are updated for parity errors and invalidation scans. The 512 valid
-// bits are flops, read in the same cycle as the macro data.
+// bits are updated for parity errors, invalidation scans and fills. The 512
+// valid bits are flops, read in the same cycle as the macro data.
 module vtlb_bank_lookup
   import vtlb_pkg::*;
 #(
@@ -34,6 +34,7 @@ module vtlb_bank_lookup
   // state of the word read by the operation at B1
   output logic [6:0]             read_set,
   output logic [3:0]             read_valid,
+  output logic [3:0]             read_hit,
   output logic                   b1_response,
   output logic                   b2_response,
 
@@ -74,6 +75,7 @@ module vtlb_bank_lookup
   logic [ASID_W-1:0]   b1_asid;
   logic                b1_store;
   logic [MMT_W-1:0]    b1_mmt;
+  logic                b1_global;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -89,13 +91,22 @@ module vtlb_bank_lookup
     end
   end
 
+  // A fill read looks up its own page, so that the compare marks every way
+  // that already holds it. A global fill matches an entry of any ASID.
+  logic [VPN_W-1:0]  launch_vpn;
+  logic [ASID_W-1:0] launch_asid;
+
+  assign launch_vpn = issue_fill_read ? {write_entry[TAG_LSB +: 17], issue_vpn[9:0]} : issue_vpn;
+  assign launch_asid = issue_fill_read ? write_entry[ASID_LSB +: ASID_W] : issue_asid;
+
   always_ff @(posedge clk) begin
     b1_set <= issue_set;
     b1_index <= issue_index;
-    b1_vpn <= issue_vpn;
-    b1_asid <= issue_asid;
+    b1_vpn <= launch_vpn;
+    b1_asid <= launch_asid;
     b1_store <= issue_store;
     b1_mmt <= issue_mmt;
+    b1_global <= issue_fill_read & write_entry[GLOBAL_BIT];
   end
 
   // Macros
@@ -141,12 +152,14 @@ module vtlb_bank_lookup
   logic [WAYS-1:0] way_parity_ok;
   logic [2*WAYS-1:0] scan_match;
 
+  assign read_hit = way_hit;
+
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       logic [63:0] entry;
       logic        asid_ok;
       entry = read_word[way*64 +: 64];
-      asid_ok = entry[ASID_LSB +: ASID_W] == b1_asid || entry[GLOBAL_BIT];
+      asid_ok = entry[ASID_LSB +: ASID_W] == b1_asid || entry[GLOBAL_BIT] || b1_global;
       way_hit[way] = read_valid[way] && entry[TAG_LSB +: 17] == b1_vpn[26:10] && asid_ok;
       way_parity_ok[way] = ~^entry;
     end
@@ -164,6 +177,7 @@ module vtlb_bank_lookup
   logic                b2_answer;
   logic                b2_scan;
   logic                b2_scan_last;
+  logic                b2_fill;
   logic [6:0]          b2_set;
   logic [INDEX_W-1:0]  b2_index;
   logic [VPN_W-1:0]    b2_vpn;
@@ -182,11 +196,13 @@ module vtlb_bank_lookup
       b2_answer <= 1'b0;
       b2_scan <= 1'b0;
       b2_scan_last <= 1'b0;
+      b2_fill <= 1'b0;
     end else begin
       b2_lookup <= b1_lookup;
       b2_answer <= b1_answer;
       b2_scan <= b1_scan;
       b2_scan_last <= b1_scan_last;
+      b2_fill <= issue_fill_write;
     end
   end
 
@@ -209,12 +225,29 @@ module vtlb_bank_lookup
   assign b1_response = b1_lookup | b1_answer;
   assign b2_response = b2_lookup | b2_answer;
 
-  // Hit mux
+  // Hit mux. It is a one-hot AND-OR, since a fill takes over any way that
+  // holds its page and no set holds a page twice.
   logic [WAYS-1:0] good_hit;
-  logic [WAYS-1:0] parity_clear;
 
   assign good_hit = b2_hit & b2_parity_ok;
-  assign parity_clear = b2_lookup ? b2_hit & ~b2_parity_ok : '0;
+
+  // Clears in the set at B2. A lookup clears its ways with a parity error. In
+  // the cycle after a fill write, B2 holds the compare of that fill's read,
+  // and every matching way but the lowest, which the fill took, is cleared.
+  // Only a global fill can match more than one way, when the page is held
+  // for several ASIDs. No lookup reads the valid bits in between, because the
+  // fill write took that slot.
+  logic [WAYS-1:0] set_clear;
+
+  always_comb begin
+    set_clear = '0;
+    if (b2_lookup) begin
+      set_clear = b2_hit & ~b2_parity_ok;
+    end
+    if (b2_fill) begin
+      set_clear = b2_hit & (b2_hit - 1'b1);
+    end
+  end
 
   always_comb begin
     result_ppn = '0;
@@ -249,8 +282,8 @@ module vtlb_bank_lookup
       logic [WAYS-1:0] fill;
       clear = '0;
       fill = '0;
-      if (b2_lookup && b2_set == 7'(set)) begin
-        clear = clear | parity_clear;
+      if ((b2_lookup || b2_fill) && b2_set == 7'(set)) begin
+        clear = clear | set_clear;
       end
       if (b2_scan && b2_set[5:0] == 6'(set % 64)) begin
         clear = clear | b2_scan_match[(set / 64)*WAYS +: WAYS];

@@ -1,8 +1,9 @@
 // Fill and invalidation sequencer of a bank. A fill reads the word of its set
-// and writes it back in the next cycle with the victim way replaced, taking two
-// lookup slots. An invalidation scan reads both macros at each of the 64
-// addresses in consecutive slots, and the lookup pipeline clears the matching
-// valid bits two edges after each read.
+// and writes it back in the next cycle with one way replaced, taking two lookup
+// slots. That way is the one already holding the page, else an invalid way,
+// else the pseudo-LRU victim. An invalidation scan reads both macros at each of
+// the 64 addresses in consecutive slots, and the lookup pipeline clears the
+// matching valid bits two edges after each read.
 module vtlb_bank_seq
   import vtlb_pkg::*;
 (
@@ -28,8 +29,9 @@ module vtlb_bank_seq
   input  logic [PPN_W-1:0]       write_ppn,
   input  logic [PERM_W-1:0]      write_perm,
 
-  // victim of the set read at B1
+  // ways of the set read at B1
   input  logic [3:0]             read_valid,
+  input  logic [3:0]             read_hit,
   input  logic [1:0]             plru_way,
 
   // lookup slot
@@ -91,11 +93,16 @@ module vtlb_bank_seq
   assign slot_set = slot_scan ? {1'b0, scan_address} : write_set;
   assign write_done = abort_fill || finish_fill;
 
-  // Victim, an invalid way first
+  // Way to write: the one holding the page, else an invalid one, else the victim
   always_comb begin
     write_way = plru_way;
     for (int way = 3; way >= 0; way--) begin
       if (!read_valid[way]) begin
+        write_way = 2'(way);
+      end
+    end
+    for (int way = 3; way >= 0; way--) begin
+      if (read_hit[way]) begin
         write_way = 2'(way);
       end
     end
