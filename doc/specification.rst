@@ -801,13 +801,21 @@ Workload                        Sustained hits to distinct banks, printing
                                 ``FIGURE peak_translations_per_cycle`` and
                                 ``FIGURE hit_latency_cycles``, also with a
                                 miss outstanding. Gives the activity for
-                                power.
+                                power. A stream with a random lane-to-bank
+                                rotation in every bundle must keep at least
+                                7.8 per cycle after an invalidation and
+                                after one miss
+                                (``FIGURE rotating_translations_per_cycle_*``)
 Random traffic                  Mixed hits, misses, faults and invalidations
                                 under several seeds against the model
 Ordering                        Back-to-back instructions on one element,
                                 responses paired by hart, ID and element
 Walks                           Every row of the PTE table, superpages,
-                                permissions, L2 errors, the walk cache
+                                permissions, L2 errors, the walk cache, and
+                                two walks of one global page under two ASIDs
+                                with the leaf rewritten between their reads,
+                                after which every answer is the old or the
+                                new PPN
 Walk fairness                   One hart on all slots and then another hart
                                 missing, the stop rule in every cycle
 Faults                          Presented and pending records, acknowledges
@@ -820,7 +828,10 @@ Core reset                      ``rst_n`` alone at 128 cycles in mid
                                 traffic with eight L2 reads outstanding, an
                                 access in the first cycle after it
 APB reset                       ``presetn`` alone at 8 cycles, in each cycle
-                                of a crossing, an access right after it
+                                of a crossing, an access right after it;
+                                ``rst_n`` stepped one ``clk`` cycle at a time
+                                across a ROOT write, a read of ID and an
+                                unmapped read
 Both resets                     Both resets together and apart, from a
                                 random start state
 ==============================  ============================================
@@ -832,7 +843,8 @@ Sign-off runs the testbench on RTL and on both netlists, mutants (26 of 30
 caught over all modules, 14 of 20 in control logic) and coverage (90% of
 lines and branches over all runs). The project's own scripts add a scan
 shift simulation through every chain, a four-state simulation in Icarus in
-which no control output is unknown after reset, flat timing across both
+which no control output is unknown after reset and every hart's
+invalidation gets its ``hart_inv_done`` within 100 cycles, flat timing across both
 levels at both corners with extracted parasitics, and a check of the
 placed design against the floorplan and scan targets. Each runs from
 ``make own-checks``, and each has a self-test that must fail on a bad
