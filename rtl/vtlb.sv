@@ -266,6 +266,7 @@ module vtlb
     .clk          (clk),
     .rst_n        (rsp_xbar_reset_n),
     .scan_en      (scan_en),
+    .req_valid    (req_valid),
     .rsp_valid    (rsp_valid),
     .rsp_ppn      (rsp_ppn),
     .rsp_fault    (rsp_fault),

@@ -20,7 +20,7 @@ package vtlb_pkg;
   localparam int SLOT_W = 3;
   localparam int MMT_ENTRIES = 4;
   localparam int MMT_W = 2;
-  localparam int RSP_CREDITS = 4;
+  localparam int RSP_CREDITS = 5;
   localparam int L2_ADDR_W = 39;
 
   // Fault causes

@@ -1,15 +1,18 @@
 // Response crossbar from the banks to the response port.
-// Each bank's response is registered in R3 and offered to its lane in the
-// next cycle. A lane takes one bank per cycle, round robin, into its lane
-// register R4; a response that loses waits in its bank's four-entry buffer.
-// The bank spends a credit per response and gets it back when the response
-// leaves for R4. R5 is the response port register.
+// Each bank's response is registered in R3 and waits there or in the bank's
+// buffer until its lane takes it into the lane register R4. Every bank offers
+// its two oldest responses, so one that waits for its lane does not hold up
+// the next, and the lanes serve the bank furthest behind first. R5 is the
+// response port register.
 module vtlb_rsp_xbar
   import vtlb_pkg::*;
 (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
+
+  // Requests sent to the banks, from R2
+  input  logic [BANKS-1:0]         req_valid,
 
   // Bank response ports
   input  logic [BANKS-1:0]         rsp_valid,
@@ -47,9 +50,11 @@ module vtlb_rsp_xbar
   output logic [3:0]               fault_count
 );
 
-  localparam int ENTRIES = RSP_CREDITS;
-  localparam int POINTER_W = $clog2(ENTRIES);
-  localparam int COUNT_W = $clog2(ENTRIES + 1);
+  // R3 and the buffer together hold one response per credit
+  localparam int ENTRIES = RSP_CREDITS - 1;
+  localparam int COUNT_W = $clog2(RSP_CREDITS + 1);
+  localparam int RANK_W = $clog2(ENTRIES);
+  localparam int OUTSTANDING_W = 5;
 
   typedef struct packed {
     logic [PPN_W-1:0]   ppn;
@@ -67,27 +72,24 @@ module vtlb_rsp_xbar
     response_t          response;
   } entry_t;
 
-  // Round robin: the first requester after the last winner, else the lowest
-  function automatic logic [BANKS-1:0] round_robin(input logic [BANKS-1:0] request,
-                                                   input logic [BANK_W-1:0] last);
-    logic [BANKS-1:0] after_last;
-    logic [BANKS-1:0] pool;
-    for (int index = 0; index < BANKS; index++) begin
-      after_last[index] = request[index] && (index > int'(last));
+  // Lowest set bit, by a prefix OR so that it maps to a shallow tree
+  function automatic logic [BANKS-1:0] first_one(input logic [BANKS-1:0] bits);
+    logic [BANKS-1:0] below;
+    below[0] = 1'b0;
+    for (int index = 1; index < BANKS; index++) begin
+      below[index] = below[index-1] | bits[index-1];
     end
-    pool = (after_last != '0) ? after_last : request;
-    return pool & (~pool + 1'b1);
+    return bits & ~below;
   endfunction
 
-  function automatic logic [BANK_W-1:0] encode(input logic [BANKS-1:0] one_hot);
-    logic [BANK_W-1:0] index;
-    index = '0;
-    for (int bit_index = 0; bit_index < BANKS; bit_index++) begin
-      if (one_hot[bit_index]) begin
-        index = index | BANK_W'(bit_index);
-      end
+  // Banks above the one-hot winner
+  function automatic logic [BANKS-1:0] above(input logic [BANKS-1:0] one_hot);
+    logic [BANKS-1:0] mask;
+    mask[0] = 1'b0;
+    for (int index = 1; index < BANKS; index++) begin
+      mask[index] = mask[index-1] | one_hot[index-1];
     end
-    return index;
+    return mask;
   endfunction
 
   function automatic logic [3:0] population(input logic [LANES-1:0] bits);
@@ -99,147 +101,317 @@ module vtlb_rsp_xbar
     return total;
   endfunction
 
-  // Bank side: R3, buffer and credits
-  logic [BANKS-1:0]               head_valid;
-  logic [BANKS-1:0][LANE_W-1:0]   head_lane;
-  response_t [BANKS-1:0]          head_response;
-  logic [BANKS-1:0]               taken;
-  logic [LANES-1:0][BANKS-1:0]    grant;
-
-  always_comb begin
-    taken = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      taken = taken | grant[lane];
-    end
-  end
+  // Bank side: R3, buffer, credits and outstanding requests
+  logic [BANKS-1:0][LANES-1:0]         older_lanes;
+  logic [BANKS-1:0][LANES-1:0]         younger_lanes;
+  response_t [BANKS-1:0]               older_response;
+  response_t [BANKS-1:0]               younger_response;
+  logic [BANKS-1:0][LANES-1:0]         older_taken;
+  logic [BANKS-1:0][LANES-1:0]         younger_taken;
+  logic [BANKS-1:0][OUTSTANDING_W-1:0] outstanding;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    logic                 r3_valid;
-    entry_t               r3;
-    entry_t [ENTRIES-1:0] buffer;
-    entry_t               head;
-    logic [POINTER_W-1:0] read_pointer;
-    logic [POINTER_W-1:0] write_pointer;
-    logic [COUNT_W-1:0]   count;
-    logic                 buffer_empty;
-    logic                 push;
-    logic                 pop;
-    logic [COUNT_W-1:0]   owed;
-    logic                 credit_q;
+    logic                             present;
+    entry_t                           incoming;
+    logic [LANES-1:0]                 incoming_lane;
+    logic                             r3_clk;
+    logic [ENTRIES-1:0]               valid;
+    response_t [ENTRIES-1:0]          stored;
+    logic [ENTRIES-1:0][LANES-1:0]    stored_lane;
+    response_t                        first;
+    response_t                        next;
+    logic [LANES-1:0]                 first_lanes;
+    logic [LANES-1:0]                 next_lanes;
+    logic [ENTRIES-1:0][ENTRIES-1:0]  ahead_of;
+    logic [ENTRIES-1:0]               oldest;
+    logic [ENTRIES-1:0]               second;
+    logic                             any;
+    logic                             several;
+    logic                             full;
+    logic [ENTRIES-1:0]               free;
+    logic [ENTRIES-1:0]               place;
+    logic [1:0]                       leave;
+    logic [ENTRIES-1:0]               taken;
+    logic                             r3_taken;
+    logic [COUNT_W-1:0]               owed;
+    logic [COUNT_W-1:0]               owed_less;
+    logic [COUNT_W-1:0]               owed_more;
+    logic                             credit_q;
+    logic                             sent_q;
+    logic                             arrived_q;
+    logic [OUTSTANDING_W-1:0]         count;
+
+    // R3 holds its response only while the buffer is full. The bank then has
+    // no credit left, so no new response can arrive behind it.
+    assign full = &valid;
+
+    vtlb_clock_gate u_r3_gate (
+      .clk         (clk),
+      .enable      (!(present && full) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (r3_clk)
+    );
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        r3_valid <= 1'b0;
+        present <= 1'b0;
       end else begin
-        r3_valid <= rsp_valid[bank];
+        present <= rsp_valid[bank] || (present && full && !r3_taken);
       end
     end
 
-    always_ff @(posedge clk) begin
-      r3.lane <= rsp_lane[bank*LANE_W +: LANE_W];
-      r3.response.ppn <= rsp_ppn[bank*PPN_W +: PPN_W];
-      r3.response.fault <= rsp_fault[bank];
-      r3.response.cause <= rsp_cause[bank*CAUSE_W +: CAUSE_W];
-      r3.response.miss <= rsp_miss[bank];
-      r3.response.hart <= rsp_hart[bank*HART_W +: HART_W];
-      r3.response.id <= rsp_id[bank*ID_W +: ID_W];
-      r3.response.elem <= rsp_elem[bank*ELEM_W +: ELEM_W];
-      r3.response.epoch <= rsp_epoch[bank];
+    always_ff @(posedge r3_clk) begin
+      incoming.lane <= rsp_lane[bank*LANE_W +: LANE_W];
+      incoming.response.ppn <= rsp_ppn[bank*PPN_W +: PPN_W];
+      incoming.response.fault <= rsp_fault[bank];
+      incoming.response.cause <= rsp_cause[bank*CAUSE_W +: CAUSE_W];
+      incoming.response.miss <= rsp_miss[bank];
+      incoming.response.hart <= rsp_hart[bank*HART_W +: HART_W];
+      incoming.response.id <= rsp_id[bank*ID_W +: ID_W];
+      incoming.response.elem <= rsp_elem[bank*ELEM_W +: ELEM_W];
+      incoming.response.epoch <= rsp_epoch[bank];
     end
 
-    // R3 goes straight to its lane when the buffer is empty, so an
-    // uncontended response spends no cycle in the buffer.
-    assign buffer_empty = count == '0;
-    assign head_valid[bank] = r3_valid || !buffer_empty;
-    assign head = buffer_empty ? r3 : buffer[read_pointer];
-    assign head_lane[bank] = head.lane;
-    assign head_response[bank] = head.response;
-    assign push = r3_valid && !(buffer_empty && taken[bank]);
-    assign pop = !buffer_empty && taken[bank];
+    assign incoming_lane = LANES'(1) << incoming.lane;
 
-    // The slot gates open on R3's valid alone, which keeps the grant out of
-    // their enables. A response that goes straight to its lane is also written
-    // into the slot at the write pointer, but the buffer is then empty, so
-    // that slot is rewritten by the next push before it can be read.
-    for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_slot
-      logic slot_clk;
+    // Buffer. R3 moves into the lowest free entry unless its lane takes it.
+    // The entry gates open on R3's valid alone, which keeps the grant out of
+    // their enables, so a response that goes straight to its lane is written
+    // into a free entry as well and left invalid there.
+    assign free = ~valid;
+    assign place = free & (~free + 1'b1);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= '0;
+      end else begin
+        valid <= (valid & ~taken) | (place & {ENTRIES{present && !r3_taken}});
+      end
+    end
+
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+      logic   entry_clk;
+      entry_t held;
 
       vtlb_clock_gate u_gate (
         .clk         (clk),
-        .enable      ((r3_valid && (write_pointer == POINTER_W'(slot))) || !rst_n),
+        .enable      ((present && place[entry]) || !rst_n),
         .test_enable (scan_en),
-        .gated_clk   (slot_clk)
+        .gated_clk   (entry_clk)
       );
 
-      entry_t stored;
-
-      always_ff @(posedge slot_clk) begin
-        stored <= r3;
+      always_ff @(posedge entry_clk) begin
+        held <= incoming;
       end
 
-      assign buffer[slot] = stored;
+      assign stored[entry] = held.response;
+      assign stored_lane[entry] = LANES'(1) << held.lane;
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        read_pointer <= '0;
-        write_pointer <= '0;
-        count <= '0;
-      end else begin
-        read_pointer <= read_pointer + POINTER_W'(pop);
-        write_pointer <= write_pointer + POINTER_W'(push);
-        count <= count + COUNT_W'(push) - COUNT_W'(pop);
+    // Age order, one register for each pair of entries, set while the lower
+    // entry holds the older response. An entry written now is younger than
+    // every other. ahead_of[entry] marks the entries older than entry.
+    for (genvar low = 0; low < ENTRIES; low++) begin : g_low
+      for (genvar high = low + 1; high < ENTRIES; high++) begin : g_high
+        logic low_first;
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            low_first <= 1'b0;
+          end else if (present && place[high]) begin
+            low_first <= 1'b1;
+          end else if (present && place[low]) begin
+            low_first <= 1'b0;
+          end
+        end
+
+        assign ahead_of[high][low] = low_first;
+        assign ahead_of[low][high] = !low_first;
+      end
+
+      assign ahead_of[low][low] = 1'b0;
+    end
+
+    // The oldest and second oldest entries
+    always_comb begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        logic [ENTRIES-1:0] earlier;
+        logic [RANK_W-1:0]  rank;
+        earlier = ahead_of[entry] & valid;
+        rank = '0;
+        for (int other = 0; other < ENTRIES; other++) begin
+          rank = rank + RANK_W'(earlier[other]);
+        end
+        oldest[entry] = valid[entry] && (rank == RANK_W'(0));
+        second[entry] = valid[entry] && (rank == RANK_W'(1));
       end
     end
 
-    // Credits: all of them after reset, then one per response taken. A
-    // return that meets a pending one waits a cycle in the owed count.
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        owed <= COUNT_W'(ENTRIES);
-        credit_q <= 1'b0;
-      end else begin
-        credit_q <= (owed != '0) || taken[bank];
-        if (owed != '0) begin
-          owed <= owed - 1'b1 + COUNT_W'(taken[bank]);
+    assign any = valid != '0;
+    assign several = (valid & (valid - 1'b1)) != '0;
+
+    // Offers: the two oldest of the buffer and R3, with the lanes they want
+    // decoded from each entry ahead of the select
+    always_comb begin
+      first = any ? '0 : incoming.response;
+      first_lanes = (any || !present) ? '0 : incoming_lane;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (oldest[entry]) begin
+          first = first | stored[entry];
+          first_lanes = first_lanes | stored_lane[entry];
         end
       end
     end
 
+    always_comb begin
+      next = several ? '0 : incoming.response;
+      next_lanes = (several || !any || !present) ? '0 : incoming_lane;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (second[entry]) begin
+          next = next | stored[entry];
+          next_lanes = next_lanes | stored_lane[entry];
+        end
+      end
+    end
+
+    assign older_response[bank] = first;
+    assign younger_response[bank] = next;
+    assign older_lanes[bank] = first_lanes;
+    assign younger_lanes[bank] = next_lanes;
+
+    assign leave = {younger_taken[bank] != '0, older_taken[bank] != '0};
+    assign taken = ({ENTRIES{leave[0]}} & oldest) | ({ENTRIES{leave[1]}} & second);
+    assign r3_taken = (leave[0] && !any) || (leave[1] && any && !several);
+
+    // Credits: all of them after reset, then one per response taken. A
+    // second return in one cycle waits in the owed count. The grant only
+    // selects among counts formed ahead of it.
+    assign owed_less = (owed != '0) ? owed - 1'b1 : '0;
+    assign owed_more = owed + 1'b1;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        owed <= COUNT_W'(RSP_CREDITS);
+        credit_q <= 1'b0;
+      end else begin
+        credit_q <= (owed != '0) || (leave != '0);
+        case (leave)
+          2'b00: owed <= owed_less;
+          2'b11: owed <= owed_more;
+          default: owed <= owed;
+        endcase
+      end
+    end
+
     assign rsp_credit[bank] = credit_q;
+
+    // Requests sent to the bank and not yet answered into R3. The count stays
+    // below 32: at most 24 in the bank's queue, four in its response buffer
+    // and one in its output register.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        sent_q <= 1'b0;
+        arrived_q <= 1'b0;
+        count <= '0;
+      end else begin
+        sent_q <= req_valid[bank];
+        arrived_q <= rsp_valid[bank];
+        count <= count + OUTSTANDING_W'(sent_q) - OUTSTANDING_W'(arrived_q);
+      end
+    end
+
+    assign outstanding[bank] = count;
+  end
+
+  // A bank with the most requests outstanding is behind the others, for
+  // instance after a fill took two of its lookup slots. Its responses go
+  // first, so the banks ahead of it lose cycles until all are in step again.
+  // The largest count is registered on its own to keep both steps short.
+  logic [OUTSTANDING_W-1:0]              most;
+  logic [BANKS/2-1:0][OUTSTANDING_W-1:0] pair_most;
+  logic [BANKS/4-1:0][OUTSTANDING_W-1:0] quad_most;
+  logic [BANKS-1:0]                      lagging;
+
+  always_comb begin
+    for (int pair = 0; pair < BANKS / 2; pair++) begin
+      pair_most[pair] = (outstanding[2*pair] > outstanding[2*pair+1]) ? outstanding[2*pair] : outstanding[2*pair+1];
+    end
+    for (int quad = 0; quad < BANKS / 4; quad++) begin
+      quad_most[quad] = (pair_most[2*quad] > pair_most[2*quad+1]) ? pair_most[2*quad] : pair_most[2*quad+1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      most <= '0;
+      lagging <= '0;
+    end else begin
+      most <= (quad_most[0] > quad_most[1]) ? quad_most[0] : quad_most[1];
+      for (int bank = 0; bank < BANKS; bank++) begin
+        lagging[bank] <= outstanding[bank] == most;
+      end
+    end
   end
 
   // Lane side: arbitration, R4 and R5
   logic [LANES-1:0] r4_miss;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [BANKS-1:0]   wants;
-    logic [BANK_W-1:0]  last;
-    logic               take;
-    response_t          chosen;
-    logic               r4_valid;
-    response_t          r4;
-    logic               port_valid;
-    logic [PPN_W-1:0]   port_ppn;
-    logic               port_fault;
-    logic [HART_W-1:0]  port_hart;
-    logic [ID_W-1:0]    port_id;
-    logic [ELEM_W-1:0]  port_elem;
+    logic [BANKS-1:0]       older_match;
+    logic [BANKS-1:0]       younger_match;
+    logic [BANKS-1:0]       wants;
+    logic [BANKS-1:0]       urgent;
+    logic [BANKS-1:0]       plain;
+    logic [BANKS-1:0]       chosen_bank;
+    logic [BANKS-1:0]       older_chosen;
+    logic [BANKS-1:0]       younger_chosen;
+    logic                   jumped;
+    logic [BANKS-1:0]       after_last;
+    logic                   take;
+    response_t              chosen;
+    logic                   r4_valid;
+    response_t              r4;
+    logic                   port_valid;
+    logic [PPN_W-1:0]       port_ppn;
+    logic                   port_fault;
+    logic [HART_W-1:0]      port_hart;
+    logic [ID_W-1:0]        port_id;
+    logic [ELEM_W-1:0]      port_elem;
 
-    always_comb begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        wants[bank] = head_valid[bank] && (head_lane[bank] == LANE_W'(lane));
-      end
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_match
+      assign older_match[bank] = older_lanes[bank][lane];
+      assign younger_match[bank] = younger_lanes[bank][lane];
     end
 
-    assign grant[lane] = round_robin(wants, last);
+    assign wants = older_match | younger_match;
     assign take = wants != '0;
+
+    // Round robin over the banks, lagging banks first: the first requester
+    // above the last winner, else the lowest. A lagging bank may jump the
+    // order, but not in two cycles running, and only a grant in order moves
+    // the pointer, so every bank still gets the lane within two rounds.
+    assign urgent = wants & lagging & {BANKS{!jumped}};
+    assign plain = ((wants & after_last) != '0) ? first_one(wants & after_last) : first_one(wants);
+    assign chosen_bank = ((urgent & after_last) != '0) ? first_one(urgent & after_last)
+                       : (urgent != '0) ? first_one(urgent) : plain;
+
+    // A bank whose two offers both want this lane sends the older
+    assign older_chosen = chosen_bank & older_match;
+    assign younger_chosen = chosen_bank & younger_match & ~older_match;
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_taken
+      assign older_taken[bank][lane] = older_chosen[bank];
+      assign younger_taken[bank][lane] = younger_chosen[bank];
+    end
 
     always_comb begin
       chosen = '0;
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (grant[lane][bank]) begin
-          chosen = chosen | head_response[bank];
+        if (older_chosen[bank]) begin
+          chosen = chosen | older_response[bank];
+        end
+        if (younger_chosen[bank]) begin
+          chosen = chosen | younger_response[bank];
         end
       end
     end
@@ -248,11 +420,13 @@ module vtlb_rsp_xbar
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         r4_valid <= 1'b0;
-        last <= '0;
+        after_last <= above(BANKS'(1));
+        jumped <= 1'b0;
       end else begin
         r4_valid <= take;
-        if (take) begin
-          last <= encode(grant[lane]);
+        jumped <= chosen_bank != plain;
+        if (take && chosen_bank == plain) begin
+          after_last <= above(chosen_bank);
         end
       end
     end
