@@ -246,7 +246,8 @@ Smaller corrections
        response buffer smaller than its credit loop would stall.
      - Medium
      - A fill writes back its neighbours exactly as read, parity included.
-       The response buffer has at least four entries.
+       The response buffer has at least four entries, and the spine gives
+       each bank five response credits for its four-cycle loop.
      - The bank pipeline model. The workload run at full rate. A parity
        error cannot be made from the ports, so no testbench run injects
        one.

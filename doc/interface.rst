@@ -516,7 +516,7 @@ inv_done                      out  1      Pulse: scan finished
 
 Credits run in both directions. After reset the bank issues one
 ``req_credit`` pulse per queue entry (``QUEUE_DEPTH``), one per cycle, and
-the spine issues ``RSP_CREDITS`` (4) ``rsp_credit`` pulses to each bank; a
+the spine issues ``RSP_CREDITS`` (5) ``rsp_credit`` pulses to each bank; a
 sender starts with no credits and spends one per transfer. A queue entry is
 freed, and its ``req_credit`` sent, when its response enters the bank's
 four-entry response buffer, so ``req_credit`` can lead ``rsp_valid`` by up

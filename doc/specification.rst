@@ -44,7 +44,7 @@ Instruction tag, element       4 and 8 bits
 Bank                           4 ways, 128 sets, two 64 x 256 macros
 Request queue per bank         ``QUEUE_DEPTH``, 16 (8 to 24 allowed)
 Miss-merge table per bank      4 entries, one walk each
-Response credits per bank      ``RSP_CREDITS``, 4
+Response credits per bank      ``RSP_CREDITS``, 5
 Walk slots                     8, one per L2 read ID
 Walk cache                     16 entries in flops
 Cell estimate                  24,000 per partition, 50,000 at the top
@@ -62,15 +62,15 @@ on the xp cells the spine maps to 54,038 cells, of which 4,831 are buffers
 ============================  =====  ==============================================
 Unit                          Flops  What they hold
 ============================  =====  ==============================================
-``vtlb_rsp_xbar``             2,892  Credited buffer per bank, lanes to the north
+``vtlb_rsp_xbar``             3,025  Credited buffer per bank, lanes to the north
 ``vtlb_walk_sharer``          2,614  Walk slots, walk cache, L2 port
 ``vtlb_lane_in``              1,362  Request port registers and skid buffer
 ``vtlb_fault_regs``             824  Presented and pending fault records
 ``vtlb_req_xbar``               576  Lanes to the banks and their credits
 ``vtlb_apb_regs``               530  APB slave and the core registers
 ``vtlb_inv_ctrl``               361  Invalidation state and request epoch
-Synchronizers and others         21
-Total                         9,180
+Synchronizers and others         23
+Total                         9,315
 ============================  =====  ==============================================
 
 Bank partition
@@ -176,7 +176,11 @@ stage B1 to B2 is an estimate until flat timing confirms it.
 
 Peak throughput is eight translations per cycle, when the lanes hit distinct
 banks. Each bank does one lookup per cycle and each lane returns its own
-responses. Lanes on one page are not merged, so a gather within one page
+responses. A fill or a scan puts its bank a few cycles behind the others,
+and their responses then meet on the lanes. Each bank therefore offers its
+two oldest waiting responses, and the lanes serve first the bank with the
+most requests outstanding, so the banks ahead lose cycles until all are in
+step again. Lanes on one page are not merged, so a gather within one page
 runs at one translation per cycle. A fill takes two macro cycles and an
 invalidation scan takes 64, both macros in parallel, and both take lookup
 slots.
@@ -193,8 +197,10 @@ depth of eight still sustains peak hits. Each further entry costs about 60
 flops and its select logic.
 
 The response loop runs from B3 to R3, through the spine's credit register
-and back into the bank's ``rsp_credit`` register, which takes about four
-cycles, so four response credits keep one response per cycle flowing.
+and back into the bank's ``rsp_credit`` register, which takes four cycles.
+Four credits would keep one response per cycle flowing only if every
+response left R3 in the cycle it arrived, so each bank has five, held by R3
+and a four-entry buffer in the spine.
 
 Floorplan
 ---------
@@ -408,10 +414,11 @@ Every gate's enable therefore comes from registers through a few gates.
 Where the exact load condition is deeper, the gate opens on a cheaper
 condition and the exact one moves to the D side: the skid buffers open on
 any lane in R0 and the walk cache's entries on any insert, and each holds
-its value unless it loads. The response crossbar's slot gates open on R3's
-valid and the write pointer. A response that goes straight to its lane is
-then written into a slot as well, which is harmless because the buffer is
-empty and that slot is written again before it is read. The fault unit
+its value unless it loads. The response crossbar's entry gates open on R3's
+valid and the lowest free entry. A response that goes straight to its lane
+is then written into that entry as well, which is harmless because the
+entry stays invalid and is written again before it is read. R3's own gate
+closes only while R3 holds a response and the buffer is full. The fault unit
 registers the winning lane's id and element in R4, so the comparison that
 opens the pending gate starts at registers instead of the R5 lane select.
 
