@@ -2398,6 +2398,78 @@ module vtlb_tb;
              vpn, bank_of(vpn), vpn[9:3], offset, double_walks);
   endtask
 
+  // ASID 0x0AA and each of its nine one-bit neighbours fill one page into an empty set of every bank, either
+  // ASID first. The second fill compares the set with its own ASID, so it must take a way of its own and leave
+  // the first ASID's entry valid. Both ASIDs must then hit in every bank, with no L2 read.
+  task automatic near_asid_fills(int base_hart, int other_hart);
+    localparam bit [8:0] BASE_ASID = 9'h0AA;
+    bit [8:0] asid[2];
+    int hart_of[2];
+    bit [26:0] pages[$];
+    bit [26:0] page;
+    bit [26:0] ppn;
+    int cursor;
+    int set;
+    int first;
+    string step;
+
+    // Own roots for the ten ASIDs
+    for (int bit_index = -1; bit_index < 9; bit_index++) begin
+      bit [8:0] value;
+      value = bit_index < 0 ? BASE_ASID : BASE_ASID ^ 9'(1 << bit_index);
+      if (asid_root.exists(value)) fail($sformatf("testbench: ASID %0d already has a root", value));
+      asid_root[value] = tables.new_table(value, 2);
+    end
+
+    wait_idle();
+    start_inv(base_hart, 0, 1);
+    wait_inv_done();
+    wait_cycles(2);
+    apb_write(12'(base_hart * 4), {5'd0, asid_root[BASE_ASID]});
+    hart_asid[base_hart] = BASE_ASID;
+    mark_counters();
+
+    set = 0;
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      asid[0] = BASE_ASID & ~9'(1 << bit_index);
+      asid[1] = BASE_ASID | 9'(1 << bit_index);
+      for (int k = 0; k < 2; k++) hart_of[k] = asid[k] == BASE_ASID ? base_hart : other_hart;
+      apb_write(12'(other_hart * 4), {5'd0, asid_root[BASE_ASID ^ 9'(1 << bit_index)]});
+      hart_asid[other_hart] = BASE_ASID ^ 9'(1 << bit_index);
+
+      // The ASID with the bit set first, then the reverse
+      for (int order = 0; order < 2; order++) begin
+        pages.delete();
+        for (int bank = 0; bank < 8; bank++) begin
+          page = {9'h0D2, 8'd0, 7'(set), 3'b000};
+          page[2:0] = 3'(bank) ^ bank_of(page);
+          ppn = random_ppn();
+          void'(tables.map(asid[0], asid_root[asid[0]], page, 0, ppn, 8'hD7));
+          void'(tables.map(asid[1], asid_root[asid[1]], page, 0, ppn ^ 27'h0FF_FFFF, 8'hD7));
+          pages.push_back(page);
+        end
+        set++;
+
+        first = order == 0 ? 1 : 0;
+        send_from(hart_of[first], pages);
+        wait_idle();
+        send_from(hart_of[1 - first], pages);
+        wait_idle();
+
+        cursor = l2.log.size();
+        for (int k = 0; k < 2; k++) begin
+          send_from(hart_of[k], pages);
+          wait_idle();
+        end
+        step = $sformatf("pages of ASIDs %0d and %0d filled under %0d first", asid[0], asid[1], asid[first]);
+        for (int k = 0; k < 2; k++) expect_walks(step, cursor, hart_of[k], pages, 0);
+      end
+    end
+    expect_counters("fills of ASIDs one bit apart, then lookups of both", 18 * 16, 18 * 16, 18 * 16, 0);
+    $display("ASIDs one bit apart from 0x%0h: %0d pages filled beside the other ASID's entry, then looked up under both",
+             BASE_ASID, 18 * 8);
+  endtask
+
   task automatic test_walks();
     bit [3:0] asid_index[8];
     longint issue[$];
@@ -2494,6 +2566,9 @@ module vtlb_tb;
     l2.credit_delay_max = 0;
     global_leaf_change(27'h7FC13EA, 27'h2D53FEA, 27'h5FADDEA);
     global_leaf_change(27'h7FC1400 ^ 27'(bank_of(27'h7FC1400)), 27'h2D53FEA, 27'h5FADDEA);
+
+    // A fill beside the same page of another ASID
+    near_asid_fills(6, 7);
   endtask
 
   // APB registers across the crossing
