@@ -1,9 +1,10 @@
 // Response crossbar from the banks to the response port.
 // Each bank's response is registered in R3 and waits there or in the bank's
 // buffer until its lane takes it into the lane register R4. Every bank offers
-// its two oldest responses, so one that waits for its lane does not hold up
-// the next, and the lanes serve the bank furthest behind first. R5 is the
-// response port register.
+// its two oldest responses, and the lanes serve first the bank with the most
+// requests outstanding. Where the two offers sit and which lanes they want
+// are registered a cycle ahead, so the lanes arbitrate on flops alone and the
+// wide select sees only the grant. R5 is the response port register.
 module vtlb_rsp_xbar
   import vtlb_pkg::*;
 (
@@ -52,6 +53,8 @@ module vtlb_rsp_xbar
 
   // R3 and the buffer together hold one response per credit
   localparam int ENTRIES = RSP_CREDITS - 1;
+  localparam int PLACES = ENTRIES + 1;
+  localparam int QUEUED = 4;
   localparam int COUNT_W = $clog2(RSP_CREDITS + 1);
   localparam int RANK_W = $clog2(ENTRIES);
   localparam int OUTSTANDING_W = 5;
@@ -72,14 +75,17 @@ module vtlb_rsp_xbar
     response_t          response;
   } entry_t;
 
-  // Lowest set bit, by a prefix OR so that it maps to a shallow tree
+  // Lowest set bit
   function automatic logic [BANKS-1:0] first_one(input logic [BANKS-1:0] bits);
-    logic [BANKS-1:0] below;
-    below[0] = 1'b0;
-    for (int index = 1; index < BANKS; index++) begin
-      below[index] = below[index-1] | bits[index-1];
-    end
-    return bits & ~below;
+    return bits & (~bits + 1'b1);
+  endfunction
+
+  // Round robin: the first requester above the last winner, else the lowest
+  function automatic logic [BANKS-1:0] round_robin(input logic [BANKS-1:0] request,
+                                                   input logic [BANKS-1:0] after_last);
+    logic [BANKS-1:0] upper;
+    upper = request & after_last;
+    return (upper != '0) ? first_one(upper) : first_one(request);
   endfunction
 
   // Banks above the one-hot winner
@@ -92,6 +98,15 @@ module vtlb_rsp_xbar
     return mask;
   endfunction
 
+  function automatic logic [COUNT_W-1:0] entry_count(input logic [ENTRIES-1:0] bits);
+    logic [COUNT_W-1:0] total;
+    total = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      total = total + COUNT_W'(bits[index]);
+    end
+    return total;
+  endfunction
+
   function automatic logic [3:0] population(input logic [LANES-1:0] bits);
     logic [3:0] total;
     total = '0;
@@ -101,9 +116,9 @@ module vtlb_rsp_xbar
     return total;
   endfunction
 
-  // Bank side: R3, buffer, credits and outstanding requests
+  // Bank side: R3, buffer, offers, credits and outstanding requests
   logic [BANKS-1:0][LANES-1:0]         older_lanes;
-  logic [BANKS-1:0][LANES-1:0]         younger_lanes;
+  logic [BANKS-1:0][LANES-1:0]         offered_lanes;
   response_t [BANKS-1:0]               older_response;
   response_t [BANKS-1:0]               younger_response;
   logic [BANKS-1:0][LANES-1:0]         older_taken;
@@ -114,22 +129,26 @@ module vtlb_rsp_xbar
     logic                             present;
     entry_t                           incoming;
     logic [LANES-1:0]                 incoming_lane;
+    logic [LANES-1:0]                 arriving_lane;
     logic                             r3_clk;
     logic [ENTRIES-1:0]               valid;
     response_t [ENTRIES-1:0]          stored;
     logic [ENTRIES-1:0][LANES-1:0]    stored_lane;
-    response_t                        first;
-    response_t                        next;
-    logic [LANES-1:0]                 first_lanes;
-    logic [LANES-1:0]                 next_lanes;
     logic [ENTRIES-1:0][ENTRIES-1:0]  ahead_of;
-    logic [ENTRIES-1:0]               oldest;
-    logic [ENTRIES-1:0]               second;
-    logic                             any;
-    logic                             several;
+    logic [ENTRIES-1:0][RANK_W-1:0]   rank;
+    logic [COUNT_W-1:0]               count;
+    logic [COUNT_W-1:0]               count_r3;
     logic                             full;
     logic [ENTRIES-1:0]               free;
     logic [ENTRIES-1:0]               place;
+    logic [QUEUED-1:0][PLACES-1:0]    queued_at;
+    logic [QUEUED-1:0][LANES-1:0]     queued_lanes;
+    logic [PLACES-1:0]                older_at;
+    logic [PLACES-1:0]                younger_at;
+    logic [LANES-1:0]                 older_lanes_q;
+    logic [LANES-1:0]                 offered_lanes_q;
+    response_t                        older;
+    response_t                        younger;
     logic [1:0]                       leave;
     logic [ENTRIES-1:0]               taken;
     logic                             r3_taken;
@@ -139,7 +158,7 @@ module vtlb_rsp_xbar
     logic                             credit_q;
     logic                             sent_q;
     logic                             arrived_q;
-    logic [OUTSTANDING_W-1:0]         count;
+    logic [OUTSTANDING_W-1:0]         requests;
 
     // R3 holds its response only while the buffer is full. The bank then has
     // no credit left, so no new response can arrive behind it.
@@ -173,6 +192,7 @@ module vtlb_rsp_xbar
     end
 
     assign incoming_lane = LANES'(1) << incoming.lane;
+    assign arriving_lane = LANES'(1) << rsp_lane[bank*LANE_W +: LANE_W];
 
     // Buffer. R3 moves into the lowest free entry unless its lane takes it.
     // The entry gates open on R3's valid alone, which keeps the grant out of
@@ -232,60 +252,108 @@ module vtlb_rsp_xbar
       assign ahead_of[low][low] = 1'b0;
     end
 
-    // The oldest and second oldest entries
-    always_comb begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        logic [ENTRIES-1:0] earlier;
-        logic [RANK_W-1:0]  rank;
-        earlier = ahead_of[entry] & valid;
-        rank = '0;
-        for (int other = 0; other < ENTRIES; other++) begin
-          rank = rank + RANK_W'(earlier[other]);
-        end
-        oldest[entry] = valid[entry] && (rank == RANK_W'(0));
-        second[entry] = valid[entry] && (rank == RANK_W'(1));
-      end
+    // The four oldest responses in age order, by the place each will hold
+    // in the next cycle and the lane each wants: the entries by rank, then
+    // R3, which moves into the lowest free entry unless the buffer is full,
+    // then the response arriving into R3.
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_rank
+      assign rank[entry] = RANK_W'(entry_count(ahead_of[entry] & valid));
     end
 
-    assign any = valid != '0;
-    assign several = (valid & (valid - 1'b1)) != '0;
+    assign count = entry_count(valid);
+    assign count_r3 = count + COUNT_W'(present);
 
-    // Offers: the two oldest of the buffer and R3, with the lanes they want
-    // decoded from each entry ahead of the select
-    always_comb begin
-      first = any ? '0 : incoming.response;
-      first_lanes = (any || !present) ? '0 : incoming_lane;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (oldest[entry]) begin
-          first = first | stored[entry];
-          first_lanes = first_lanes | stored_lane[entry];
+    for (genvar position = 0; position < QUEUED; position++) begin : g_queued
+      logic [ENTRIES-1:0] ranked;
+      logic               from_r3;
+      logic               arriving;
+      logic [LANES-1:0]   lanes;
+
+      for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_ranked
+        assign ranked[entry] = valid[entry] && (rank[entry] == RANK_W'(position));
+      end
+
+      assign from_r3 = present && (count == COUNT_W'(position));
+      assign arriving = rsp_valid[bank] && (count_r3 == COUNT_W'(position));
+
+      always_comb begin
+        lanes = from_r3 ? incoming_lane : '0;
+        if (arriving) begin
+          lanes = lanes | arriving_lane;
+        end
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          if (ranked[entry]) begin
+            lanes = lanes | stored_lane[entry];
+          end
         end
       end
+
+      assign queued_at[position] = {arriving, ranked | (place & {ENTRIES{from_r3}})};
+      assign queued_lanes[position] = lanes;
     end
 
-    always_comb begin
-      next = several ? '0 : incoming.response;
-      next_lanes = (several || !any || !present) ? '0 : incoming_lane;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (second[entry]) begin
-          next = next | stored[entry];
-          next_lanes = next_lanes | stored_lane[entry];
-        end
-      end
-    end
-
-    assign older_response[bank] = first;
-    assign younger_response[bank] = next;
-    assign older_lanes[bank] = first_lanes;
-    assign younger_lanes[bank] = next_lanes;
-
+    // Offers. The grant only picks which two of the four oldest remain.
     assign leave = {younger_taken[bank] != '0, older_taken[bank] != '0};
-    assign taken = ({ENTRIES{leave[0]}} & oldest) | ({ENTRIES{leave[1]}} & second);
-    assign r3_taken = (leave[0] && !any) || (leave[1] && any && !several);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        older_at <= '0;
+        younger_at <= '0;
+        older_lanes_q <= '0;
+        offered_lanes_q <= '0;
+      end else begin
+        case (leave)
+          2'b00: begin
+            older_at <= queued_at[0];
+            younger_at <= queued_at[1];
+            older_lanes_q <= queued_lanes[0];
+            offered_lanes_q <= queued_lanes[0] | queued_lanes[1];
+          end
+          2'b01: begin
+            older_at <= queued_at[1];
+            younger_at <= queued_at[2];
+            older_lanes_q <= queued_lanes[1];
+            offered_lanes_q <= queued_lanes[1] | queued_lanes[2];
+          end
+          2'b10: begin
+            older_at <= queued_at[0];
+            younger_at <= queued_at[2];
+            older_lanes_q <= queued_lanes[0];
+            offered_lanes_q <= queued_lanes[0] | queued_lanes[2];
+          end
+          default: begin
+            older_at <= queued_at[2];
+            younger_at <= queued_at[3];
+            older_lanes_q <= queued_lanes[2];
+            offered_lanes_q <= queued_lanes[2] | queued_lanes[3];
+          end
+        endcase
+      end
+    end
+
+    always_comb begin
+      older = older_at[ENTRIES] ? incoming.response : '0;
+      younger = younger_at[ENTRIES] ? incoming.response : '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (older_at[entry]) begin
+          older = older | stored[entry];
+        end
+        if (younger_at[entry]) begin
+          younger = younger | stored[entry];
+        end
+      end
+    end
+
+    assign older_response[bank] = older;
+    assign younger_response[bank] = younger;
+    assign older_lanes[bank] = older_lanes_q;
+    assign offered_lanes[bank] = offered_lanes_q;
+
+    assign taken = ({ENTRIES{leave[0]}} & older_at[ENTRIES-1:0]) | ({ENTRIES{leave[1]}} & younger_at[ENTRIES-1:0]);
+    assign r3_taken = (leave[0] && older_at[ENTRIES]) || (leave[1] && younger_at[ENTRIES]);
 
     // Credits: all of them after reset, then one per response taken. A
-    // second return in one cycle waits in the owed count. The grant only
-    // selects among counts formed ahead of it.
+    // second return in one cycle waits in the owed count.
     assign owed_less = (owed != '0) ? owed - 1'b1 : '0;
     assign owed_more = owed + 1'b1;
 
@@ -312,15 +380,15 @@ module vtlb_rsp_xbar
       if (!rst_n) begin
         sent_q <= 1'b0;
         arrived_q <= 1'b0;
-        count <= '0;
+        requests <= '0;
       end else begin
         sent_q <= req_valid[bank];
         arrived_q <= rsp_valid[bank];
-        count <= count + OUTSTANDING_W'(sent_q) - OUTSTANDING_W'(arrived_q);
+        requests <= requests + OUTSTANDING_W'(sent_q) - OUTSTANDING_W'(arrived_q);
       end
     end
 
-    assign outstanding[bank] = count;
+    assign outstanding[bank] = requests;
   end
 
   // A bank with the most requests outstanding is behind the others, for
@@ -357,47 +425,46 @@ module vtlb_rsp_xbar
   logic [LANES-1:0] r4_miss;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [BANKS-1:0]       older_match;
-    logic [BANKS-1:0]       younger_match;
-    logic [BANKS-1:0]       wants;
-    logic [BANKS-1:0]       urgent;
-    logic [BANKS-1:0]       plain;
-    logic [BANKS-1:0]       chosen_bank;
-    logic [BANKS-1:0]       older_chosen;
-    logic [BANKS-1:0]       younger_chosen;
-    logic                   jumped;
-    logic [BANKS-1:0]       after_last;
-    logic                   take;
-    response_t              chosen;
-    logic                   r4_valid;
-    response_t              r4;
-    logic                   port_valid;
-    logic [PPN_W-1:0]       port_ppn;
-    logic                   port_fault;
-    logic [HART_W-1:0]      port_hart;
-    logic [ID_W-1:0]        port_id;
-    logic [ELEM_W-1:0]      port_elem;
+    logic [BANKS-1:0]  older_match;
+    logic [BANKS-1:0]  wants;
+    logic [BANKS-1:0]  urgent;
+    logic [BANKS-1:0]  plain;
+    logic [BANKS-1:0]  favoured;
+    logic [BANKS-1:0]  chosen_bank;
+    logic [BANKS-1:0]  older_chosen;
+    logic [BANKS-1:0]  younger_chosen;
+    logic [BANKS-1:0]  after_last;
+    logic              jumped;
+    logic              take;
+    response_t         chosen;
+    logic              r4_valid;
+    response_t         r4;
+    logic              port_valid;
+    logic [PPN_W-1:0]  port_ppn;
+    logic              port_fault;
+    logic [HART_W-1:0] port_hart;
+    logic [ID_W-1:0]   port_id;
+    logic [ELEM_W-1:0] port_elem;
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_match
       assign older_match[bank] = older_lanes[bank][lane];
-      assign younger_match[bank] = younger_lanes[bank][lane];
+      assign wants[bank] = offered_lanes[bank][lane];
     end
 
-    assign wants = older_match | younger_match;
     assign take = wants != '0;
 
-    // Round robin over the banks, lagging banks first: the first requester
-    // above the last winner, else the lowest. A lagging bank may jump the
-    // order, but not in two cycles running, and only a grant in order moves
-    // the pointer, so every bank still gets the lane within two rounds.
+    // Round robin over the banks, lagging banks first. A lagging bank may
+    // jump the order, but not in two cycles running, and only a grant in
+    // order moves the pointer, so every bank still gets the lane within two
+    // rounds.
     assign urgent = wants & lagging & {BANKS{!jumped}};
-    assign plain = ((wants & after_last) != '0) ? first_one(wants & after_last) : first_one(wants);
-    assign chosen_bank = ((urgent & after_last) != '0) ? first_one(urgent & after_last)
-                       : (urgent != '0) ? first_one(urgent) : plain;
+    assign plain = round_robin(wants, after_last);
+    assign favoured = round_robin(urgent, after_last);
+    assign chosen_bank = (urgent != '0) ? favoured : plain;
 
     // A bank whose two offers both want this lane sends the older
     assign older_chosen = chosen_bank & older_match;
-    assign younger_chosen = chosen_bank & younger_match & ~older_match;
+    assign younger_chosen = chosen_bank & ~older_match;
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_taken
       assign older_taken[bank][lane] = older_chosen[bank];
