@@ -62,7 +62,7 @@ on the xp cells the spine maps to 54,038 cells, of which 4,831 are buffers
 ============================  =====  ==============================================
 Unit                          Flops  What they hold
 ============================  =====  ==============================================
-``vtlb_rsp_xbar``             3,025  Credited buffer per bank, lanes to the north
+``vtlb_rsp_xbar``             3,233  Credited buffer per bank, lanes to the north
 ``vtlb_walk_sharer``          2,614  Walk slots, walk cache, L2 port
 ``vtlb_lane_in``              1,362  Request port registers and skid buffer
 ``vtlb_fault_regs``             824  Presented and pending fault records
@@ -70,7 +70,7 @@ Unit                          Flops  What they hold
 ``vtlb_apb_regs``               530  APB slave and the core registers
 ``vtlb_inv_ctrl``               361  Invalidation state and request epoch
 Synchronizers and others         23
-Total                         9,315
+Total                         9,523
 ============================  =====  ==============================================
 
 Bank partition
@@ -180,7 +180,9 @@ responses. A fill or a scan puts its bank a few cycles behind the others,
 and their responses then meet on the lanes. Each bank therefore offers its
 two oldest waiting responses, and the lanes serve first the bank with the
 most requests outstanding, so the banks ahead lose cycles until all are in
-step again. Lanes on one page are not merged, so a gather within one page
+step again. Which two responses each bank offers, and the lanes they want,
+are registered a cycle ahead, so the lanes arbitrate on flops and the grant
+only chooses among each bank's four oldest responses. Lanes on one page are not merged, so a gather within one page
 runs at one translation per cycle. A fill takes two macro cycles and an
 invalidation scan takes 64, both macros in parallel, and both take lookup
 slots.
