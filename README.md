@@ -27,13 +27,13 @@ estimate until routing and extraction.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Peak throughput, distinct-bank hits | 8 per cycle | 8.0 per cycle | testbench `workload`, 37b1ea0 |
-| Hit latency, farthest bank | at most 11 cycles | 10 cycles in every bank | testbench `workload`, 37b1ea0 |
-| Testbench, twelve runs | all pass | all pass | `signoff --only lock,design,bench`, 37b1ea0 |
-| Mutants at the top, all modules / control | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20, one equivalent in each draw; the survivor of fb628f1 (`u_apb_reset_sync.meta` never reset) is caught by `reset_apb` | `signoff --only mutants`, bf7ff05 |
-| Coverage, lines / branches | 90% / 90% | top 99.3% / 98.9%, partition 99.6% / 99.4%, judged in CI | `signoff --only coverage`, top at 9b8e048, partition at 704e9b0 |
+| Peak throughput, distinct-bank hits | 8 per cycle | 8.0 per cycle from idle (`workload`); 8.000 after one miss and after an invalidation in a stream with a random lane-to-bank rotation in every bundle (`latency`), where the RTL before the crossbar's repair gave 5.07 after the miss | `signoff --only lock,design,bench,coverage,mutants`, d5e2519 |
+| Hit latency, farthest bank | at most 11 cycles | 10 cycles in every bank | testbench `workload`, d5e2519 |
+| Testbench, twelve runs | all pass | all pass at both levels | `signoff --only lock,design,bench`, d5e2519 |
+| Mutants at the top, all modules / control | 26 of 30 / 14 of 20 | 29 caught, 1 equivalent and 1 survivor of 31 drawn / 20 caught and 1 equivalent. The survivor, the test enable of `u_rsp_xbar.g_bank[5].u_r3_gate` stuck at 1, cannot change a response: that gate closes only while its bank has spent every credit, and the partition then holds its response outputs, so R3 reloads the response it holds. The survivor of the draw before (a fill compared under the wrong ASID) is caught by `walks` | `signoff --only mutants`, d5e2519 |
+| Coverage, lines / branches | 90% / 90% | top 99.1% / 98.8%, partition 99.6% / 99.4%, judged in CI | `signoff --only coverage`, d5e2519 |
 | Partition setup at SS, placed | WNS no worse than -50 ps | +2.6 ps | B5, e3bad6b |
-| Partition setup and hold at SS and FF, routed and extracted | 0 ps | +0.1 ps setup, +8.7 ps hold (sign-off) in the 121.728 um outline of RTL freeze; B8 +5.1 ps and +6.2 ps in 124.992 um | B9, 69e0a24; B8, 94d064c |
+| Partition setup and hold at SS and FF, routed and extracted | 0 ps | B10: +0.7 ps setup, +4.4 ps hold (sign-off run by hand on B10's databases) with the repaired fill; B9 +0.1 ps and +8.7 ps, in the 121.728 um outline of RTL freeze | B10, 5801dad; B9, 69e0a24 |
 | Top setup at SS, placed | WNS no worse than -50 ps | -7.5 ps, TNS -8.1 ps on B7's abstract | T10 |
 | Top setup at SS, after the clock tree | 0 ps | T23: met after repair (7,021 hold buffers, hold +9.1 ps), -30.2 ps at global route. T22: -68.1 ps after repair, -104.2 ps at global route. T14: -116.0 ps after hold repair (placement parasitics); -240.0 ps at global route | T23, 8b5ac0f; T22, 2d47456; T14, 5c91b55 |
 | Top setup and hold, routed and extracted | 0 ps | T26: setup and hold met at SS, TT and FF in both modes, worst hold +2.9 ps at FF (full sign-off, every slack item passing). T25, the same; flat across both levels on the sign-off's parasitics, every slack met in both modes at SS and FF, worst hold +2.9 ps at FF (own check; the slew part, added later, finds 20 pins on T26). T23: hold -4.1 ps at FF on 2 endpoints. T22: setup -133.9 ps at SS | T25, ed88e1b; T23, 8b5ac0f; T22, 5473723 |
@@ -47,68 +47,48 @@ estimate until routing and extraction.
 | Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,321 to 6,620 flops (4.7% apart), through all 64 partition chains; shift passes through every chain on the final netlists (own check, T25). T23: 6,287 to 6,657 | T25 |
 | Skew across both levels | at most 100 ps | T25 on its sign-off's parasitics: 79.7 ps at SS and 76.1 ps at FF. Against the latency budget set from T25's routed tree: registers 397.3 to 477.0 ps (440 +/- 45, met), partition pins 225.3 to 244.3 ps (235 +/- 12, met), insertion inside a partition 186.6 to 225.0 ps (205 +/- 20; u_bank0 over at its upper edge in the printed digit). T23: 92.1 and 101.1 ps | T25, 50be84c; T23 |
 | Static IR drop | 2.0% top, 1.0% partition | top 0.95% (sign-off, T26), with 2 um M8 and M9 straps on a 6 um pitch fed under 16 um bump pads; partition 0.28% (sign-off, B9); T14 4.59% | T26, B9 |
-| Full sign-off at either level | SIGNOFF PASS | partition: SIGNOFF PASS, 28 checks, in the frozen outline (setup +0.1 ps, hold +8.7 ps, 10.5 mW, 12,226.4 um2); B8 passed 27. Top, T26: SIGNOFF PASS, 29 checks (T25's routed database through the last ECO round: worst slew 0.318 ns at SS, clock slew 54.4 ps at TT). Top, T25: SIGNOFF FAIL, 22 checks passed; size, routing, DRC and LVS failed only for their pending rows, now removed, and crossings for the order of two entries in the configuration (fixed, e6f8016, and passing on the same database); open: electrical (6 slew pins at SS) and clocks (3 clock pins at TT, 62.8 ps against 60). T23: SIGNOFF FAIL, 21 passed | B9, 69e0a24; T26, 9a68961; T25, 50be84c; T23, 8b5ac0f |
+| Full sign-off at either level | SIGNOFF PASS | partition, B10 (the repaired RTL): 28 checks pass and `record` fails for figures that the recorded run rewrites (run by hand outside `make signoff`). Before the repairs: B9 SIGNOFF PASS, 28 checks (setup +0.1 ps, hold +8.7 ps); top T26 SIGNOFF PASS, 29 checks. The top of the repaired RTL (T29) is not yet laid out | B10, 5801dad; B9, 69e0a24; T26, 9a68961 |
 | CI (`make check` in an empty clone) | passes | `.ci/run` passed at 8fae81d with an empty HOME in 22 minutes on 4 cores of the shared 15-core build machine (42 minutes on the same 4 cores at e0be33c, where the checks ran in series) | 8fae81d |
 
 ## Status
 
-Tablan-VTLB is **not signed off** as a whole, although both levels pass
-the sign-off command: two of the own checks miss (the partition's
-utilization and one insertion budget), and a clean `make signoff` from an
-empty build has not been completed. The partition `vtlb_bank` is
-signed off in the outline of RTL freeze: run B9, 121.728 x 100.44 um,
-passes the full `signoff run` (SIGNOFF PASS, 28 checks; setup +0.1 ps,
-hold +8.7 ps), with its pins cut out of the abstract's obstruction so that
-the top's wires can reach them. Its utilization is 54.03% by the own check,
-3.2 um2 of cells over the 54% target, which the outline's area limit leaves
-no room to widen. Its RTL has changed once since its freeze, for a failing
-check: an explicit enum cast in `vtlb_bank_mmt.sv`, without which Icarus
-could not compile the RTL for the four-state reset check. The top's RTL is
-frozen at c5ed094 and has changed once since, for a report (a0f0e96).
-Coverage is judged in CI at both levels.
+Tablan-VTLB is **not signed off**. Four faults of the RTL were found with
+legal input after both levels had passed the sign-off command (B9 and T26),
+and each is repaired at its cause with a test that failed before the repair:
 
-The top is signed off in run T26 (SIGNOFF PASS, 29 checks), on B9's views and the
-284.202 x 505.944 um die of RTL freeze. T26 is T25's routed database (see
-[runs/t25_b9.rst](runs/t25_b9.rst)) taken through a last ECO round, which
-sized 13 weak drivers on long wires and moved two leaf clock buffers to
-their sinks (see [runs/t26_eco_fix.rst](runs/t26_eco_fix.rst)). T25 brought
-a fix at the cause of each class of T23's misses: chains stitched clock
-branch by clock branch with lockup latches, partition pins and port
-registers balanced at both corners on the partition's mean insertion, the
-APB unit kept together, the keep-out's stray V7 vias removed, and ECO
-rounds on extracted parasitics. Setup and hold are met at SS, TT and FF in
-both modes (hold +2.9 ps at FF), flat timing across both levels on the
-sign-off's parasitics meets every slack in both modes at both corners, and
-the skew across the levels is 79.7 ps at SS and 76.1 ps at FF. Flat timing
-now also holds every pin to its slew limit, and on T26 it finds 20 cells
-just inside partition pins over 0.32 ns at SS (up to 0.493 ns), which
-neither level's sign-off sees, since the partition's view carries no input
-slew limit. The top's last ECO round now repairs those pins
-([runs/t26_eco_fix.rst](runs/t26_eco_fix.rst)).
+| Fault | Repair | Test |
+|---|---|---|
+| An APB transfer that `rst_n` cut after the `clk` side's acknowledge completed inside the reset with cleared data | d613936: a `pclk` synchronizer of `rst_n` that asserts at once holds completion, and the transfer is carried out after the reset | bench run `reset_apb` |
+| Throughput on distinct banks fell to 5.07 per cycle after one miss and stayed there (head-of-line blocking in the response crossbar) | 5801dad and 574f389: every bank offers its two oldest responses, registered a cycle ahead, the lanes serve the bank furthest behind first, and each bank has five response credits | bench run `latency` (8.000 per cycle after a miss and after an invalidation) |
+| A global page walked under two ASIDs was filled twice into one set, and lookups returned the OR of two PPNs | 67f6cce: a fill takes the way that already holds its page and clears any other | bench run `walks`, at both levels |
+| The invalidation round robin's signed index left harts 4 to 7 without `hart_inv_done` in a four-state simulation | 8450a7f: an unsigned index | four-state reset simulation (`make reset-xcheck`) |
 
-T26 and B9 were built stage by stage across several commits, with make
-keeping the stages whose inputs had not changed. The clean `make signoff`
-from an empty build, run T27, has not yet completed, so release 1.0 is not
-marked. Its partition reproduces B9 exactly. Its top's last ECO round left
-two M6 shorts at partition pins, which no stage caught: the router stops
-after six iterations in each round and the next round cleared what one
-left, but the last round has none after it. A routing repair stage now
-follows it ([runs/t27_clean.rst](runs/t27_clean.rst)).
+B9 and T26 are therefore of the RTL before the repairs, and both levels
+are being laid out again in one clean `make signoff` from an empty build
+(B10 and T29, [runs/b10_t29.rst](runs/b10_t29.rst)). The partition, B10, is
+complete: `signoff run` on its databases, run by hand outside `make
+signoff`, passes 28 checks (setup +0.7 ps, hold +4.4 ps at FF) and fails
+only `record`, whose figures the recorded run rewrites. The top, T29, is in
+progress from synthesis at d5e2519: its first placement with the two-offer
+crossbar missed setup by 119.2 ps in the crossbar, which registering the
+offers a cycle ahead mended (every crossbar path met at a trial placement).
+Release 1.0 waits for both sign-offs of that run, the own checks and `make
+handoff`.
+
+From the clock tree stage on, the top closes M7 over every M6 pin hole of
+the partitions, the cause of the two shorts that ended T27
+([runs/t28_clean.rst](runs/t28_clean.rst)).
 
 Open:
-- the clean `make signoff` (T27: the routing repair, finish, both
-  sign-offs and the own checks are still to run), `make handoff` on it,
-  and release 1.0;
-- the slew at partition inputs, over the limit at 20 pins in T26 (flat
-  timing at SS), which the last ECO round repairs from T27 on, not yet
-  measured on a finished top;
-- the insertion delay inside u_bank0, 225.0 ps against the budget's upper
-  edge of 225 ps (in the printed digit);
-- the top registers' spread grows from about 38 ps at the tree stage to
-  80 ps once routed, since the routed clock wires in the north of the
-  spine run about a third longer than their estimate;
-- the partition's utilization, 54.03%, and its pin access, met only in the
-  two orientations that the top places.
+- the top's layout of the repaired RTL (T29), both sign-offs and the own
+  checks of the clean run, `make handoff` on it, and release 1.0;
+- the slew at partition inputs, which the last ECO round repairs from T27
+  on, not yet measured on a finished top;
+- the insertion delay inside a partition against its budget (u_bank0 at
+  225.0 ps on T25, the budget's upper edge), to be measured again on T29;
+- the partition's utilization, 54.03% on B9 and higher on B10 (54.4% of the
+  core by the flow's summary), and its pin access, met only in the two
+  orientations that the top places.
 
 `signoff` is the project's sign-off command; the project's own scripts in
 `scripts/` cover only what it does not measure (scan shift, four-state reset
