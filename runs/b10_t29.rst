@@ -82,3 +82,47 @@ still holds B9's figures and has none of the two new throughput figures::
   fail cell_area_um2: 3350.7, recorded as 3268.1 (within 65.4)
   fail synth_cells: 19986, recorded as 20627 (within 413)
   SIGNOFF FAIL vtlb_bank (not signed off): 28 passed; failed: record
+
+Top, T29: the crossbar at placement
+-----------------------------------
+
+The first top placement of the leg that started at 23:55 (5801dad) missed
+setup badly, all of it in the response crossbar::
+
+  setup WNS -119.2 ps, TNS -28972.1 ps
+  u_rsp_xbar.g_lane[6].r4[23]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  932.2 1051.4 -119.2 (VIOLATED)
+
+The worst path ran from R3 of bank 1 (``g_bank[1].incoming``) through about
+20 gates of arbitration and the 16:1 select of the two offers per bank, then
+about 130 ps of repeaters to the lane registers R4, which stand to the north
+of the spine. The run was stopped in the top's clock tree stage, with the
+partition complete, and the crossbar was reworked so that each bank
+registers a cycle ahead which two responses it offers and the lanes they
+want; the lanes then arbitrate on flops, and the grant only chooses among
+each bank's four oldest responses. Trial placements, each a top placement on
+the partition's early views at 4 threads (outside the clean build):
+
+==========================================  =============  ====================  ===============  =================
+Crossbar                                    Throughput     Setup WNS / TNS (ps)  Cells / area     Worst crossbar
+                                            after a miss                         (um2)            path (ps)
+==========================================  =============  ====================  ===============  =================
+Before the repair (4 credits, head only)    5.07           -41.8 / -173.9        59,262 / 7,628   +57.7
+Two offers, priority by comparison          8.000          -119.2 / -28,972      69,765 / 8,607   -119.2
+Head only, registered priority, 5 credits   5.68 (fails)   -42.9 / -144.9        60,634 / 7,778   +40.4
+Two offers registered a cycle ahead         8.000          -1.2 / -1.2           71,357 / 8,724   +29.4
+==========================================  =============  ====================  ===============  =================
+
+The second row is the clean build's own placement at 14 threads; the
+others ran at 4. The throughput is the bench's ``latency`` run, and the
+first row's figure is the failing run before the repair. Head-only offers
+do not reach the target even with the priority registered, so both offers
+stay. The registered form costs 208 more flops than the first repair. One
+coding of the same logic (a different form of the lowest-bit function)
+placed at -251.0 ps, with about 450 ps of wire from the grant back to the
+offer registers, so the loop through those registers is sensitive to where
+the placer puts them.
+
+The clean run went on at 02:03 (d5e2519) from the top's synthesis, with the
+partition kept by make. Its placement is the last row exactly: 71,357
+cells, 8,723.9 um2, 9,523 flops, 74.4% of the core, setup WNS -1.2 ps (in
+``u_lane_in``).
