@@ -40,8 +40,8 @@ estimate until routing and extraction.
 | Top setup at SS, placed, frozen RTL | WNS no worse than -50 ps | T23: met, the worst register +53.3 ps with repair to a 50 ps margin (the five lockup latches borrow, and read 0.0 ps), 60,570 cells; T24 (xp cells): +48.9 ps, 59,714 cells. T20: 0.0 ps, 60,474 cells | T23, e5b90c6; T24, 2b4994f; T20, 152fe30 |
 | Partition cells | about 24,000 | 20,808 at `QUEUE_DEPTH` 24, the largest allowed | B2, 1e5b95c |
 | Top cells without the partitions | about 50,000 (at most 100,000) | 54,038 cells from synthesis on the xp cells, 4,831 of them buffers and 2 ties (49,197 logic cells); 59,762 after placement and 64,281 after the tree and hold repair (T23: 69,791). The planned size was 17,000 until RTL freeze | T25, ed88e1b |
-| SLVT share | at most 32% per level | partition 16.4% (B9), top 15.8% (T25; own check on the final databases) | B9, T25 |
-| Partition utilization | 54% | 54.03% in the 121.728 um outline, 3.2 um2 of cells over (own check on the final database); B8 52.6% in 124.992 um | B9 |
+| SLVT share | at most 32% per level | partition 16.0% (B10), top 15.8% (T25; own check on the final databases) | B10, T25 |
+| Partition utilization | 54% | B10: 54.72%, about 86 um2 of cells over (own check on the final database, run by hand); B9 54.03% before the fill repair; B8 52.6% in 124.992 um | B10, B9 |
 | Channels between partitions | at most 12 um | 8.04 um | T7 |
 | Scan chains, partition | 8, within 10%, lockup latches between clock branches | 8 of 463 or 464 flops, 36 lockup latches | B7 |
 | Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,321 to 6,620 flops (4.7% apart), through all 64 partition chains; shift passes through every chain on the final netlists (own check, T25). T23: 6,287 to 6,657 | T25 |
@@ -86,9 +86,9 @@ Open:
   on, not yet measured on a finished top;
 - the insertion delay inside a partition against its budget (u_bank0 at
   225.0 ps on T25, the budget's upper edge), to be measured again on T29;
-- the partition's utilization, 54.03% on B9 and higher on B10 (54.4% of the
-  core by the flow's summary), and its pin access, met only in the two
-  orientations that the top places.
+- the partition's utilization, 54.72% on B10 by the own check (run by hand
+  on its final database; B9 54.03%), and its pin access, met only in the
+  two orientations that the top places.
 
 `signoff` is the project's sign-off command; the project's own scripts in
 `scripts/` cover only what it does not measure (scan shift, four-state reset
