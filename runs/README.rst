@@ -47,6 +47,8 @@ T25     vtlb        ed88e1b    GDS         0.0       0           +2.9    0      
 T26     vtlb        a355f59    GDS         0.0       0           +2.9    0         0       65,538  8,423       --
 T27     vtlb        af2eb21    repair      0.0       0           +4.5    0         2       65,448  8,418       --
 T28     vtlb        f874503    stopped     --        --          --      --        --      --      --          --
+B10     vtlb_bank   5801dad    GDS         +0.7      0           +4.4    0         0       22,840  3,351       54.7%
+T29     vtlb        d5e2519    placement   -1.2      -1.2        --      --        --      71,357  8,724       --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  ======  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
@@ -153,6 +155,15 @@ holes from the top's clock tree stage on. It was stopped by hand after the
 top's placement so that four faults of the RTL could be repaired first; see
 its record.
 
+B10 and T29 lay both levels out again after four repairs of the RTL (an
+APB transfer across ``rst_n``, throughput after a miss, a global page filled
+twice, and a signed round-robin index), in one clean ``make signoff``; see
+their record. B10's figures are those of ``signoff run`` on its databases,
+run by hand outside ``make signoff`` (every check but the record of figures
+passes), and its utilization is the own check's. T29's row is its
+placement; the top's first placement with the two-offer response crossbar
+missed setup by 119.2 ps, and the crossbar was reworked before T29 went on.
+
 B9 is the partition in the outline of RTL freeze (121.728 um), from B8's
 netlist; make kept the synthesis. Its figures are the sign-off's. Its ECO
 found nothing to repair and the routed database was kept (69e0a24 makes
@@ -181,3 +192,4 @@ Records of the runs that decided something:
 - `T26: a last ECO round for the electrical misses <t26_eco_fix.rst>`_
 - `T27: the clean build from an empty build folder <t27_clean.rst>`_
 - `T28: the clean build begun again, with M7 closed over the pin holes <t28_clean.rst>`_
+- `B10 and T29: both levels laid out again after four RTL repairs <b10_t29.rst>`_
