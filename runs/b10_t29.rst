@@ -126,3 +126,46 @@ The clean run went on at 02:03 (d5e2519) from the top's synthesis, with the
 partition kept by make. Its placement is the last row exactly: 71,357
 cells, 8,723.9 um2, 9,523 flops, 74.4% of the core, setup WNS -1.2 ps (in
 ``u_lane_in``).
+
+Top, T29: clock tree and global route
+-------------------------------------
+
+=======================  =============================  ==============================
+Stage                    T27 (RTL before the repairs)   T29
+=======================  =============================  ==============================
+Placement                59,762 cells, 7,627.4 um2      71,357 cells, 8,723.9 um2,
+                                                        setup -1.2 ps
+Clock tree               registers 376.7 to 414.1 ps    registers 382.8 to 429.5 ps at
+                         at SS; after repair setup      SS (spread 46.7 ps), partition
+                         -0.7 ps, hold +16.3 ps (SS)    pins 226.0 to 239.7 ps; after
+                         and +7.6 ps (FF); 64,281       repair setup -52.7 ps, hold
+                         cells                          +13.1 ps (SS) and +8.0 ps
+                                                        (FF); 75,223 cells
+Global route             setup -111.1 ps, TNS           setup -326.7 ps, TNS -11,403.3
+                         -6,240.1 ps, no overflow       ps; overflow 880 (M6 641)
+Detailed route, first    3,309 violations at its end    14,166 at half of it
+pass
+=======================  =============================  ==============================
+
+The global router's overflow lies in 1,114 nets, nearly all of them
+``u_rsp_xbar``'s: the lane registers R4, their scan links and the offer
+selects. Most of it is horizontal, in gcells of no capacity just inside the
+partitions' pin edges (x = 113 to 121 um at the west partitions and 162 to
+169 um at the east ones), where the spine between the two columns of
+partitions is 40.7 um wide. The response crossbar now carries two offers of
+every bank to every lane, twice the buses that crossed the spine before.
+
+The M7 closure over the pin holes is not the cause: global routing of
+T29's clock tree database again with the 960 closures removed, at the same
+settings (4 threads, outside the clean build), left an overflow of 837
+(M6 632), against 880 with them.
+
+The detailed router's first pass stood at 14,166 violations at half way
+(03:06), where T27's whole first pass ended at 3,309, and the run was
+stopped there by the end of the working period. The crossbar's wiring has
+to come down before the top can route. One way, not yet tried, is to let
+each bank send at most one response a cycle, chosen from its two offers on
+the bank's side of the spine (a request, grant and accept between banks and
+lanes), which halves the buses that reach the lanes. It is to be judged by
+its throughput in the ``latency`` run and by the top's global route
+overflow before another full run.
