@@ -48,7 +48,7 @@ T26     vtlb        a355f59    GDS         0.0       0           +2.9    0      
 T27     vtlb        af2eb21    repair      0.0       0           +4.5    0         2       65,448  8,418       --
 T28     vtlb        f874503    stopped     --        --          --      --        --      --      --          --
 B10     vtlb_bank   5801dad    GDS         +0.7      0           +4.4    0         0       22,840  3,351       54.7%
-T29     vtlb        d5e2519    placement   -1.2      -1.2        --      --        --      71,357  8,724       --
+T29     vtlb        d5e2519    gl. route   -326.7    -11,403     -59.3   880       --      75,223  9,389       --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  ======  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
@@ -160,9 +160,12 @@ APB transfer across ``rst_n``, throughput after a miss, a global page filled
 twice, and a signed round-robin index), in one clean ``make signoff``; see
 their record. B10's figures are those of ``signoff run`` on its databases,
 run by hand outside ``make signoff`` (every check but the record of figures
-passes), and its utilization is the own check's. T29's row is its
-placement; the top's first placement with the two-offer response crossbar
-missed setup by 119.2 ps, and the crossbar was reworked before T29 went on.
+passes), and its utilization is the own check's. T29's row is its global
+route (hold at FF); the top's first placement with the two-offer response
+crossbar missed setup by 119.2 ps, and the crossbar was reworked before T29
+went on. T29 placed at -1.2 ps, but its global route overflowed in the
+crossbar's nets, and its detailed route's first pass stood at 14,166
+violations half way when the working period ended.
 
 B9 is the partition in the outline of RTL freeze (121.728 um), from B8's
 netlist; make kept the synthesis. Its figures are the sign-off's. Its ECO

@@ -68,20 +68,26 @@ are being laid out again in one clean `make signoff` from an empty build
 (B10 and T29, [runs/b10_t29.rst](runs/b10_t29.rst)). The partition, B10, is
 complete: `signoff run` on its databases, run by hand outside `make
 signoff`, passes 28 checks (setup +0.7 ps, hold +4.4 ps at FF) and fails
-only `record`, whose figures the recorded run rewrites. The top, T29, is in
-progress from synthesis at d5e2519: its first placement with the two-offer
-crossbar missed setup by 119.2 ps in the crossbar, which registering the
-offers a cycle ahead mended (every crossbar path met at a trial placement).
-Release 1.0 waits for both sign-offs of that run, the own checks and `make
-handoff`.
+only `record`, whose figures the recorded run rewrites. The top, T29, is
+not finished: its first placement with the two-offer crossbar missed setup
+by 119.2 ps in the crossbar, which registering the offers a cycle ahead
+mended (T29 placed at -1.2 ps, d5e2519). Its global route then overflowed
+at 880 places, nearly all in the crossbar's nets at the partitions' pin
+edges (T27 had none), with setup at -326.7 ps, and its detailed route's
+first pass stood at 14,166 violations half way when the working period
+ended. The crossbar carries two offers of every bank to every lane, twice
+the buses that crossed the 40.7 um spine before, so that wiring is the
+first thing to bring down. Release 1.0 waits for the top's layout,
+both sign-offs of one clean run, the own checks and `make handoff`.
 
 From the clock tree stage on, the top closes M7 over every M6 pin hole of
 the partitions, the cause of the two shorts that ended T27
 ([runs/t28_clean.rst](runs/t28_clean.rst)).
 
 Open:
-- the top's layout of the repaired RTL (T29), both sign-offs and the own
-  checks of the clean run, `make handoff` on it, and release 1.0;
+- the response crossbar's wiring, which overflowed T29's global route,
+  then the top's layout of the repaired RTL, both sign-offs and the
+  own checks of one clean run, `make handoff` on it, and release 1.0;
 - the slew at partition inputs, which the last ECO round repairs from T27
   on, not yet measured on a finished top;
 - the insertion delay inside a partition against its budget (u_bank0 at
