@@ -164,8 +164,8 @@ passes), and its utilization is the own check's. T29's row is its global
 route (hold at FF); the top's first placement with the two-offer response
 crossbar missed setup by 119.2 ps, and the crossbar was reworked before T29
 went on. T29 placed at -1.2 ps, but its global route overflowed in the
-crossbar's nets, and its detailed route's first pass stood at 14,166
-violations half way when the working period ended.
+crossbar's nets, and its detailed route's first pass ended at 35,789
+violations (T27: 3,309) before the working period ended.
 
 B9 is the partition in the outline of RTL freeze (121.728 um), from B8's
 netlist; make kept the synthesis. Its figures are the sign-off's. Its ECO

@@ -143,8 +143,8 @@ Clock tree               registers 376.7 to 414.1 ps    registers 382.8 to 429.5
                                                         (FF); 75,223 cells
 Global route             setup -111.1 ps, TNS           setup -326.7 ps, TNS -11,403.3
                          -6,240.1 ps, no overflow       ps; overflow 880 (M6 641)
-Detailed route, first    3,309 violations at its end    14,166 at half of it
-pass
+Detailed route, first    3,309 violations at its end    35,789 at its end; 20,020 half
+pass                                                    way through the second
 =======================  =============================  ==============================
 
 The global router's overflow lies in 1,114 nets, nearly all of them
@@ -160,9 +160,9 @@ T29's clock tree database again with the 960 closures removed, at the same
 settings (4 threads, outside the clean build), left an overflow of 837
 (M6 632), against 880 with them.
 
-The detailed router's first pass stood at 14,166 violations at half way
-(03:06), where T27's whole first pass ended at 3,309, and the run was
-stopped there by the end of the working period. The crossbar's wiring has
+The detailed router's first pass ended at 35,789 violations, where T27's
+ended at 3,309, and its second iteration stood at 20,020 half way (03:32),
+when the run was stopped by the end of the working period. The crossbar's wiring has
 to come down before the top can route. One way, not yet tried, is to let
 each bank send at most one response a cycle, chosen from its two offers on
 the bank's side of the spine (a request, grant and accept between banks and

@@ -74,8 +74,8 @@ by 119.2 ps in the crossbar, which registering the offers a cycle ahead
 mended (T29 placed at -1.2 ps, d5e2519). Its global route then overflowed
 at 880 places, nearly all in the crossbar's nets at the partitions' pin
 edges (T27 had none), with setup at -326.7 ps, and its detailed route's
-first pass stood at 14,166 violations half way when the working period
-ended. The crossbar carries two offers of every bank to every lane, twice
+first pass ended at 35,789 violations (T27 3,309), and its second stood
+at 20,020 half way when the working period ended. The crossbar carries two offers of every bank to every lane, twice
 the buses that crossed the 40.7 um spine before, so that wiring is the
 first thing to bring down. Release 1.0 waits for the top's layout,
 both sign-offs of one clean run, the own checks and `make handoff`.
