@@ -1,10 +1,12 @@
 // Response crossbar from the banks to the response port.
 // Each bank's response is registered in R3 and waits there or in the bank's
 // buffer until its lane takes it into the lane register R4. Every bank offers
-// its two oldest responses, and the lanes serve first the bank with the most
-// requests outstanding. Where the two offers sit and which lanes they want
-// are registered a cycle ahead, so the lanes arbitrate on flops alone and the
-// wide select sees only the grant. R5 is the response port register.
+// its two oldest responses, registered a cycle ahead with the lanes they
+// want, and sends at most one of them per cycle on its own response bus.
+// Each lane grants one bank, older offers before younger ones and the bank
+// furthest behind first, each bank accepts one grant, its older offer's
+// first, and a lane loads R4 only when its grant was accepted. R5 is the
+// response port register.
 module vtlb_rsp_xbar
   import vtlb_pkg::*;
 (
@@ -54,7 +56,7 @@ module vtlb_rsp_xbar
   // R3 and the buffer together hold one response per credit
   localparam int ENTRIES = RSP_CREDITS - 1;
   localparam int PLACES = ENTRIES + 1;
-  localparam int QUEUED = 4;
+  localparam int QUEUED = 3;
   localparam int COUNT_W = $clog2(RSP_CREDITS + 1);
   localparam int RANK_W = $clog2(ENTRIES);
   localparam int OUTSTANDING_W = 5;
@@ -121,8 +123,8 @@ module vtlb_rsp_xbar
   logic [BANKS-1:0][LANES-1:0]         offered_lanes;
   response_t [BANKS-1:0]               older_response;
   response_t [BANKS-1:0]               younger_response;
-  logic [BANKS-1:0][LANES-1:0]         older_taken;
-  logic [BANKS-1:0][LANES-1:0]         younger_taken;
+  logic [BANKS-1:0]                    send_older;
+  logic [BANKS-1:0]                    send_younger;
   logic [BANKS-1:0][OUTSTANDING_W-1:0] outstanding;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -154,7 +156,6 @@ module vtlb_rsp_xbar
     logic                             r3_taken;
     logic [COUNT_W-1:0]               owed;
     logic [COUNT_W-1:0]               owed_less;
-    logic [COUNT_W-1:0]               owed_more;
     logic                             credit_q;
     logic                             sent_q;
     logic                             arrived_q;
@@ -252,7 +253,7 @@ module vtlb_rsp_xbar
       assign ahead_of[low][low] = 1'b0;
     end
 
-    // The four oldest responses in age order, by the place each will hold
+    // The three oldest responses in age order, by the place each will hold
     // in the next cycle and the lane each wants: the entries by rank, then
     // R3, which moves into the lowest free entry unless the buffer is full,
     // then the response arriving into R3.
@@ -292,8 +293,9 @@ module vtlb_rsp_xbar
       assign queued_lanes[position] = lanes;
     end
 
-    // Offers. The grant only picks which two of the four oldest remain.
-    assign leave = {younger_taken[bank] != '0, older_taken[bank] != '0};
+    // Offers. At most one leaves per cycle, so the next two come from the
+    // three oldest.
+    assign leave = {send_younger[bank], send_older[bank]};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -302,32 +304,12 @@ module vtlb_rsp_xbar
         older_lanes_q <= '0;
         offered_lanes_q <= '0;
       end else begin
-        case (leave)
-          2'b00: begin
-            older_at <= queued_at[0];
-            younger_at <= queued_at[1];
-            older_lanes_q <= queued_lanes[0];
-            offered_lanes_q <= queued_lanes[0] | queued_lanes[1];
-          end
-          2'b01: begin
-            older_at <= queued_at[1];
-            younger_at <= queued_at[2];
-            older_lanes_q <= queued_lanes[1];
-            offered_lanes_q <= queued_lanes[1] | queued_lanes[2];
-          end
-          2'b10: begin
-            older_at <= queued_at[0];
-            younger_at <= queued_at[2];
-            older_lanes_q <= queued_lanes[0];
-            offered_lanes_q <= queued_lanes[0] | queued_lanes[2];
-          end
-          default: begin
-            older_at <= queued_at[2];
-            younger_at <= queued_at[3];
-            older_lanes_q <= queued_lanes[2];
-            offered_lanes_q <= queued_lanes[2] | queued_lanes[3];
-          end
-        endcase
+        older_at <= leave[0] ? queued_at[1] : queued_at[0];
+        younger_at <= (leave != '0) ? queued_at[2] : queued_at[1];
+        older_lanes_q <= leave[0] ? queued_lanes[1] : queued_lanes[0];
+        offered_lanes_q <= leave[0] ? queued_lanes[1] | queued_lanes[2] :
+                           leave[1] ? queued_lanes[0] | queued_lanes[2] :
+                                      queued_lanes[0] | queued_lanes[1];
       end
     end
 
@@ -352,10 +334,8 @@ module vtlb_rsp_xbar
     assign taken = ({ENTRIES{leave[0]}} & older_at[ENTRIES-1:0]) | ({ENTRIES{leave[1]}} & younger_at[ENTRIES-1:0]);
     assign r3_taken = (leave[0] && older_at[ENTRIES]) || (leave[1] && younger_at[ENTRIES]);
 
-    // Credits: all of them after reset, then one per response taken. A
-    // second return in one cycle waits in the owed count.
+    // Credits: all of them after reset, then one per response sent
     assign owed_less = (owed != '0) ? owed - 1'b1 : '0;
-    assign owed_more = owed + 1'b1;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -363,11 +343,9 @@ module vtlb_rsp_xbar
         credit_q <= 1'b0;
       end else begin
         credit_q <= (owed != '0) || (leave != '0);
-        case (leave)
-          2'b00: owed <= owed_less;
-          2'b11: owed <= owed_more;
-          default: owed <= owed;
-        endcase
+        if (leave == '0) begin
+          owed <= owed_less;
+        end
       end
     end
 
@@ -421,21 +399,87 @@ module vtlb_rsp_xbar
     end
   end
 
-  // Lane side: arbitration, R4 and R5
+  // Grant
+  logic [LANES-1:0][BANKS-1:0] granted;
+  logic [LANES-1:0][BANKS-1:0] accepted;
+  logic [LANES-1:0]            load;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_grant
+    logic [BANKS-1:0] wants;
+    logic [BANKS-1:0] older_wants;
+    logic [BANKS-1:0] younger_wants;
+    logic [BANKS-1:0] urgent;
+    logic [BANKS-1:0] plain;
+    logic [BANKS-1:0] older_plain;
+    logic [BANKS-1:0] younger_plain;
+    logic [BANKS-1:0] favoured;
+    logic [BANKS-1:0] after_last;
+    logic             jumped;
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_wants
+      assign wants[bank] = offered_lanes[bank][lane];
+      assign older_wants[bank] = older_lanes[bank][lane];
+    end
+
+    assign younger_wants = wants & ~older_wants;
+
+    // A lane grants a younger offer only when no older offer wants it, and
+    // a bank always accepts a grant of its older offer. A grant is therefore
+    // declined only where no older offer lost the lane.
+    //
+    // Among the older offers, round robin with lagging banks first. Only
+    // older offers jump, since a younger one that jumped would hold back
+    // another bank's older offer and put that bank behind as well. A lane
+    // lets no bank jump in two cycles running, and only an accepted grant
+    // in order moves the pointer, so every older offer gets its lane within
+    // two rounds.
+    assign urgent = older_wants & lagging & {BANKS{!jumped}};
+    assign older_plain = round_robin(older_wants, after_last);
+    assign younger_plain = round_robin(younger_wants, after_last);
+    assign plain = (older_wants != '0) ? older_plain : younger_plain;
+    assign favoured = round_robin(urgent, after_last);
+    assign granted[lane] = (urgent != '0) ? favoured : plain;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        after_last <= above(BANKS'(1));
+        jumped <= 1'b0;
+      end else begin
+        jumped <= granted[lane] != plain;
+        if (load[lane] && granted[lane] == plain) begin
+          after_last <= above(plain);
+        end
+      end
+    end
+  end
+
+  // Accept, the older offer first, and the bank's response bus
+  response_t [BANKS-1:0] sent_response;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_accept
+    logic [LANES-1:0] older_grants;
+    logic [LANES-1:0] younger_grants;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_grants
+      assign older_grants[lane] = granted[lane][bank] && older_lanes[bank][lane];
+      assign younger_grants[lane] = granted[lane][bank] && !older_lanes[bank][lane];
+    end
+
+    assign send_older[bank] = older_grants != '0;
+    assign send_younger[bank] = younger_grants != '0 && !send_older[bank];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_accepted
+      assign accepted[lane][bank] = older_grants[lane] || (younger_grants[lane] && !send_older[bank]);
+    end
+
+    assign sent_response[bank] = ({$bits(response_t){send_older[bank]}} & older_response[bank]) |
+                                 ({$bits(response_t){!send_older[bank]}} & younger_response[bank]);
+  end
+
+  // Lane side: R4 and R5
   logic [LANES-1:0] r4_miss;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [BANKS-1:0]  older_match;
-    logic [BANKS-1:0]  wants;
-    logic [BANKS-1:0]  urgent;
-    logic [BANKS-1:0]  plain;
-    logic [BANKS-1:0]  favoured;
-    logic [BANKS-1:0]  chosen_bank;
-    logic [BANKS-1:0]  older_chosen;
-    logic [BANKS-1:0]  younger_chosen;
-    logic [BANKS-1:0]  after_last;
-    logic              jumped;
-    logic              take;
     response_t         chosen;
     logic              r4_valid;
     response_t         r4;
@@ -446,39 +490,13 @@ module vtlb_rsp_xbar
     logic [ID_W-1:0]   port_id;
     logic [ELEM_W-1:0] port_elem;
 
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_match
-      assign older_match[bank] = older_lanes[bank][lane];
-      assign wants[bank] = offered_lanes[bank][lane];
-    end
-
-    assign take = wants != '0;
-
-    // Round robin over the banks, lagging banks first. A lagging bank may
-    // jump the order, but not in two cycles running, and only a grant in
-    // order moves the pointer, so every bank still gets the lane within two
-    // rounds.
-    assign urgent = wants & lagging & {BANKS{!jumped}};
-    assign plain = round_robin(wants, after_last);
-    assign favoured = round_robin(urgent, after_last);
-    assign chosen_bank = (urgent != '0) ? favoured : plain;
-
-    // A bank whose two offers both want this lane sends the older
-    assign older_chosen = chosen_bank & older_match;
-    assign younger_chosen = chosen_bank & ~older_match;
-
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_taken
-      assign older_taken[bank][lane] = older_chosen[bank];
-      assign younger_taken[bank][lane] = younger_chosen[bank];
-    end
+    assign load[lane] = accepted[lane] != '0;
 
     always_comb begin
       chosen = '0;
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (older_chosen[bank]) begin
-          chosen = chosen | older_response[bank];
-        end
-        if (younger_chosen[bank]) begin
-          chosen = chosen | younger_response[bank];
+        if (accepted[lane][bank]) begin
+          chosen = chosen | sent_response[bank];
         end
       end
     end
@@ -487,19 +505,13 @@ module vtlb_rsp_xbar
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         r4_valid <= 1'b0;
-        after_last <= above(BANKS'(1));
-        jumped <= 1'b0;
       end else begin
-        r4_valid <= take;
-        jumped <= chosen_bank != plain;
-        if (take && chosen_bank == plain) begin
-          after_last <= above(chosen_bank);
-        end
+        r4_valid <= load[lane];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (take) begin
+      if (load[lane]) begin
         r4 <= chosen;
       end
     end
