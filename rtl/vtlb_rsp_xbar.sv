@@ -1,12 +1,12 @@
 // Response crossbar from the banks to the response port.
 // Each bank's response is registered in R3 and waits there or in the bank's
-// buffer until its lane takes it into the lane register R4. Every bank offers
-// its two oldest responses, registered a cycle ahead with the lanes they
-// want, and sends at most one of them per cycle on its own response bus.
-// Each lane grants one bank, older offers before younger ones and the bank
-// furthest behind first, each bank accepts one grant, its older offer's
-// first, and a lane loads R4 only when its grant was accepted. R5 is the
-// response port register.
+// buffer. Every bank offers its two oldest responses, registered a cycle
+// ahead with the lanes they want. Each lane grants one bank, older offers
+// before younger ones and the bank furthest behind first, and each bank
+// accepts one grant, its older offer's first, and moves that response into
+// its own R4 with the lane it is for. The lanes select from the banks' R4s
+// into the response port register R5 in the next cycle, so only one bus
+// per bank crosses to the lanes and the arbitration stays at the banks.
 module vtlb_rsp_xbar
   import vtlb_pkg::*;
 (
@@ -453,12 +453,15 @@ module vtlb_rsp_xbar
     end
   end
 
-  // Accept, the older offer first, and the bank's response bus
-  response_t [BANKS-1:0] sent_response;
+  // Accept, the older offer first, and R4
+  logic [BANKS-1:0]                   r4_valid;
+  logic [BANKS-1:0][LANES-1:0]        r4_lanes;
+  response_t [BANKS-1:0]              r4;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_accept
     logic [LANES-1:0] older_grants;
     logic [LANES-1:0] younger_grants;
+    logic [LANES-1:0] lanes;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_grants
       assign older_grants[lane] = granted[lane][bank] && older_lanes[bank][lane];
@@ -467,22 +470,33 @@ module vtlb_rsp_xbar
 
     assign send_older[bank] = older_grants != '0;
     assign send_younger[bank] = younger_grants != '0 && !send_older[bank];
+    assign lanes = send_older[bank] ? older_grants : younger_grants;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_accepted
       assign accepted[lane][bank] = older_grants[lane] || (younger_grants[lane] && !send_older[bank]);
     end
 
-    assign sent_response[bank] = ({$bits(response_t){send_older[bank]}} & older_response[bank]) |
-                                 ({$bits(response_t){!send_older[bank]}} & younger_response[bank]);
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        r4_valid[bank] <= 1'b0;
+        r4_lanes[bank] <= '0;
+      end else begin
+        r4_valid[bank] <= send_older[bank] || send_younger[bank];
+        r4_lanes[bank] <= lanes;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (send_older[bank] || send_younger[bank]) begin
+        r4[bank] <= send_older[bank] ? older_response[bank] : younger_response[bank];
+      end
+    end
   end
 
-  // Lane side: R4 and R5
-  logic [LANES-1:0] r4_miss;
-
+  // Lane side: the select from the banks' R4s, and R5
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [BANKS-1:0]  select;
     response_t         chosen;
-    logic              r4_valid;
-    response_t         r4;
     logic              port_valid;
     logic [PPN_W-1:0]  port_ppn;
     logic              port_fault;
@@ -492,36 +506,24 @@ module vtlb_rsp_xbar
 
     assign load[lane] = accepted[lane] != '0;
 
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_select
+      assign select[bank] = r4_lanes[bank][lane];
+    end
+
     always_comb begin
       chosen = '0;
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (accepted[lane][bank]) begin
-          chosen = chosen | sent_response[bank];
+        if (select[bank]) begin
+          chosen = chosen | r4[bank];
         end
       end
     end
 
-    // R4
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        r4_valid <= 1'b0;
-      end else begin
-        r4_valid <= load[lane];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (load[lane]) begin
-        r4 <= chosen;
-      end
-    end
-
-    assign lane_valid[lane] = r4_valid;
-    assign lane_fault[lane] = r4.fault;
-    assign r4_miss[lane] = r4.miss;
-    assign lane_hart[lane*HART_W +: HART_W] = r4.hart;
-    assign lane_id[lane*ID_W +: ID_W] = r4.id;
-    assign lane_elem[lane*ELEM_W +: ELEM_W] = r4.elem;
+    assign lane_valid[lane] = select != '0;
+    assign lane_fault[lane] = chosen.fault;
+    assign lane_hart[lane*HART_W +: HART_W] = chosen.hart;
+    assign lane_id[lane*ID_W +: ID_W] = chosen.id;
+    assign lane_elem[lane*ELEM_W +: ELEM_W] = chosen.elem;
 
     // R5: the fields load only with a response, so they are never unknown
     always_ff @(posedge clk) begin
@@ -535,15 +537,15 @@ module vtlb_rsp_xbar
         port_elem <= '0;
         port_epoch[lane] <= 1'b0;
       end else begin
-        port_valid <= r4_valid;
-        if (r4_valid) begin
-          port_ppn <= r4.ppn;
-          port_fault <= r4.fault;
-          port_cause[lane*CAUSE_W +: CAUSE_W] <= r4.cause;
-          port_hart <= r4.hart;
-          port_id <= r4.id;
-          port_elem <= r4.elem;
-          port_epoch[lane] <= r4.epoch;
+        port_valid <= lane_valid[lane];
+        if (lane_valid[lane]) begin
+          port_ppn <= chosen.ppn;
+          port_fault <= chosen.fault;
+          port_cause[lane*CAUSE_W +: CAUSE_W] <= chosen.cause;
+          port_hart <= chosen.hart;
+          port_id <= chosen.id;
+          port_elem <= chosen.elem;
+          port_epoch[lane] <= chosen.epoch;
         end
       end
     end
@@ -557,16 +559,25 @@ module vtlb_rsp_xbar
   end
 
   // Counts for the APB counters, registered beside R5 so that they describe
-  // the responses on vu_rsp in the same cycle
+  // the responses on vu_rsp in the same cycle. Every valid R4 goes to
+  // exactly one lane, so the banks' R4s are counted.
+  logic [BANKS-1:0] r4_fault;
+  logic [BANKS-1:0] r4_miss;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_count
+    assign r4_fault[bank] = r4[bank].fault;
+    assign r4_miss[bank] = r4[bank].miss;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_count <= '0;
       miss_count <= '0;
       fault_count <= '0;
     end else begin
-      hit_count <= population(lane_valid & ~lane_fault & ~r4_miss);
-      miss_count <= population(lane_valid & ~lane_fault & r4_miss);
-      fault_count <= population(lane_valid & lane_fault);
+      hit_count <= population(r4_valid & ~r4_fault & ~r4_miss);
+      miss_count <= population(r4_valid & ~r4_fault & r4_miss);
+      fault_count <= population(r4_valid & r4_fault);
     end
   end
 
