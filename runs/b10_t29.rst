@@ -163,9 +163,82 @@ settings (4 threads, outside the clean build), left an overflow of 837
 The detailed router's first pass ended at 35,789 violations, where T27's
 ended at 3,309, and its second iteration stood at 20,020 half way (03:32),
 when the run was stopped by the end of the working period. The crossbar's wiring has
-to come down before the top can route. One way, not yet tried, is to let
+to come down before the top can route. One way is to let
 each bank send at most one response a cycle, chosen from its two offers on
 the bank's side of the spine (a request, grant and accept between banks and
 lanes), which halves the buses that reach the lanes. It is to be judged by
 its throughput in the ``latency`` run and by the top's global route
 overflow before another full run.
+
+The response crossbar with one bus per bank
+-------------------------------------------
+
+In 62311f0 every bank still offers its two oldest responses, registered a
+cycle ahead, but sends at most one of them per cycle. Each lane grants one
+bank, each bank accepts one grant (its older offer's first), and a lane
+loads R4 only when its grant is accepted. The bank's 2:1 select is applied
+once, so each lane's select in front of R4 takes eight buses instead of
+sixteen. The grant rule decides the throughput after a miss (bench run
+``latency``, at least 7.8):
+
+==============================================================  ==================  =============
+Grant at each lane                                              After invalidation  After miss
+==============================================================  ==================  =============
+Any offer, lagging banks first                                  8.000               5.613 (fails)
+Older offers first, lagging banks first over both offers        8.000               5.930 (fails)
+Older offers first, lagging banks first among the older offers  8.000               8.000
+==============================================================  ==================  =============
+
+With the last rule, which is kept, every bench run passes (hit latency 10
+cycles), the four-state reset simulation passes, coverage is 99.09% of
+lines and 98.84% of branches, and the mutants give 28 of 30 caught and 19
+of 20 in control logic, with one mutant of each draw proved equivalent. The
+three survivors are the known test enable of ``g_bank[5].u_r3_gate`` stuck
+at 1, bank 3's younger offer left out of lane 0's round robin, and lane 0's
+pointer update inverted. The last two change only which response goes
+first, never a response, so no bench run measures them yet.
+
+The top was then placed on the partition's early views at 4 threads, and
+the placement was routed globally with the routing stage's settings
+(``gr_place.tcl``). The two-offer crossbar at 1c95b2c was placed and routed
+the same way, in the same worktree, for a comparison at the same stage:
+
+=========================  ==============================  ==============================
+Stage                      Two offers to the lanes         One bus per bank
+                           (1c95b2c)                       (62311f0)
+=========================  ==============================  ==============================
+Synthesis                  64,630 cells                    62,307 cells
+Placement                  71,357 cells, 8,723.9 um2,      70,149 cells, 8,695.6 um2,
+                           9,523 flops, setup -1.2 ps,     9,523 flops, setup -307.9 ps,
+                           TNS -1.2 ps                     TNS -90,077.3 ps
+Global route, wire         1,362,155 um                    1,262,079 um
+Global route, overflow     462 (M2 5, M3 39, M4 30,        823 (M2 10, M3 80, M4 23,
+                           M5 19, M6 353, M7 16)           M5 54, M6 624, M7 32)
+Nets in overflow           494, 274 of them the            1,201, 715 of them the
+                           crossbar's                      crossbar's
+Global route, setup        -272.3 ps, TNS -2,464.3 ps      -288.1 ps, TNS -100,276.4 ps
+                           (``u_inv_ctrl``)                (``u_rsp_xbar``)
+=========================  ==============================  ==============================
+
+The single bus saves 1,208 cells and 7% of the wire, but this placement
+routes worse, not better. The overflow is again horizontal, in gcells of no
+capacity just inside the partitions' pin edges (x = 110 to 121 um and 160
+to 170 um), now between y = 300 and 450 um, beside the two northern rows.
+Most of the crossbar's nets in it run from the buffer entries to R4. The
+placer put bank 1's R3, buffer and offer registers in the north band at
+x = 275 um, 110 um east of the spine, and lane 6's R4 at x = 217 um (with
+two offers it was lane 7's R4 that went there). The worst paths start
+there::
+
+  u_rsp_xbar.g_bank[1].offered_lanes_q[6]$_SDFF_PN0_/D  923.3 1231.2 -307.9 (VIOLATED)
+  u_rsp_xbar.g_lane[6].r4[44]$_DFFE_PP_/D              946.0 1209.2 -263.2 (VIOLATED)
+
+Both begin with 330 ps of wire from bank 1's ``older_lanes_q`` to lane 6's
+grant logic in the spine at y = 268 um, then about 360 ps of grant logic,
+and the accept, the selects and about 330 ps of wire back to the north
+band. After the global route the worst are ``lane_hart[3]`` (-288.1 ps),
+``lane_id[5]`` (-270.2 ps), ``g_bank[1].offered_lanes_q[6]`` (-268.2 ps)
+and R4 of lanes 1 and 6 (-263.1 and -262.1 ps). Each variant was placed
+once, so how much of the difference comes from the placer's choice of what
+to push into the north band is not known. Neither was taken to a clock tree
+or a detailed route.
