@@ -62,7 +62,7 @@ on the xp cells the spine maps to 54,038 cells, of which 4,831 are buffers
 ============================  =====  ==============================================
 Unit                          Flops  What they hold
 ============================  =====  ==============================================
-``vtlb_rsp_xbar``             3,233  Credited buffer per bank, lanes to the north
+``vtlb_rsp_xbar``             3,297  Buffer and R4 per bank, lanes to the north
 ``vtlb_walk_sharer``          2,614  Walk slots, walk cache, L2 port
 ``vtlb_lane_in``              1,362  Request port registers and skid buffer
 ``vtlb_fault_regs``             824  Presented and pending fault records
@@ -70,7 +70,7 @@ Unit                          Flops  What they hold
 ``vtlb_apb_regs``               530  APB slave and the core registers
 ``vtlb_inv_ctrl``               361  Invalidation state and request epoch
 Synchronizers and others         23
-Total                         9,523
+Total                         9,587
 ============================  =====  ==============================================
 
 Bank partition
@@ -162,8 +162,8 @@ N+4     B1        Macro read launched, queue entry written        Bank
 N+5     B2        Macro read, 4-way compare, valid bits           Bank
 N+6     B3        Hit mux, parity and permission check            Bank
 N+7     R3        Up to 170 um of spine                           Spine centre
-N+8     R4        Response crossbar                               Spine centre
-N+9     R5        About 230 um of spine                           North band
+N+8     R4        Lane grant and bank accept                      Spine centre
+N+9     R5        Lane select, about 230 um of spine              North band
 N+10    None      450 ps output delay                             Vector unit
 ======  ========  ==============================================  ============
 
@@ -178,12 +178,17 @@ Peak throughput is eight translations per cycle, when the lanes hit distinct
 banks. Each bank does one lookup per cycle and each lane returns its own
 responses. A fill or a scan puts its bank a few cycles behind the others,
 and their responses then meet on the lanes. Each bank therefore offers its
-two oldest waiting responses, and the lanes serve first the bank with the
-most requests outstanding, so the banks ahead lose cycles until all are in
-step again. Which two responses each bank offers, and the lanes they want,
-are registered a cycle ahead, so the lanes arbitrate on flops and the grant
-only chooses among each bank's four oldest responses. Lanes on one page are not merged, so a gather within one page
-runs at one translation per cycle. A fill takes two macro cycles and an
+two oldest waiting responses, and sends one of them per cycle. Each lane
+grants one bank, an older offer before a younger one, and among the older
+offers the bank with the most requests outstanding first, so the banks ahead
+lose cycles until all are in step again. A bank with two grants accepts its
+older offer's, and moves that response into its own R4 with the lane it is
+for. In the next cycle each lane selects its response from the banks' R4s
+into R5, so one bus per bank crosses the spine. Which two responses each
+bank offers, and the lanes they want, are registered a cycle ahead, so the
+lanes grant from flops and the next offers come from each bank's three
+oldest responses. Lanes on one page are not merged, so a gather within one
+page runs at one translation per cycle. A fill takes two macro cycles and an
 invalidation scan takes 64, both macros in parallel, and both take lookup
 slots.
 

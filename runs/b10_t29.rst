@@ -242,3 +242,46 @@ and R4 of lanes 1 and 6 (-263.1 and -262.1 ps). Each variant was placed
 once, so how much of the difference comes from the placer's choice of what
 to push into the north band is not known. Neither was taken to a clock tree
 or a detailed route.
+
+The response crossbar with R4 at the banks
+------------------------------------------
+
+The single bus failed on where its data select sat, not on the bus count:
+the accepted response went through the bank's 2:1 select, across the spine
+and through the lane's 8:1 select into a lane-side R4, all in the cycle of
+the grant and the accept. In 6b235ba each bank moves the response that it
+sends into its own R4 (a response, a valid bit and the one-hot lane it is
+for), and in the next cycle every lane selects from the eight banks' R4s
+into R5. The data then leaves a bank only from a register, the grant loop
+carries only the offer, grant and accept bits, and one bus per bank crosses
+the spine. The grant rule is the one kept above, and the hit latency stays
+10 cycles, since R4 to R5 is the same cycle as before. It adds 64 flops
+(the lanes of each R4).
+
+Every bench run passes: ``latency`` gives 8.000 after the invalidation and
+8.000 after the miss, and ``workload`` 10 cycles in every bank. The
+four-state reset simulation passes. The top was placed and routed globally
+at 4 threads as above, and the crossbar before the throughput repair
+(5801dad's parent, with four response credits) was placed and routed the
+same way for the reference:
+
+=======================  ==================  ==================  ==================
+Stage                    Before the repair   Two offers to the   R4 at the banks
+                         (5801dad^)          lanes (1c95b2c)     (6b235ba)
+=======================  ==================  ==================  ==================
+Placement, cells         59,262              71,357              65,294
+Placement, area          7,627.8 um2         8,723.9 um2         8,250.9 um2
+Placement, setup         -41.8 ps            -1.2 ps             0.0 ps
+Global route, wire       1,051,961 um        1,362,155 um        1,062,692 um
+Global route, overflow   0                   462 (M6 353)        0
+Global route, setup      -85.7 ps            -272.3 ps           -65.1 ps
+=======================  ==================  ==================  ==================
+
+The wire is back within 1% of the crossbar before the repair, and the
+overflow is gone. The worst paths after the global route are in the
+request crossbar and the walk cache, not in ``u_rsp_xbar``::
+
+  u_req_xbar.req_vpn[15]$_DFFE_PP_/D                          938.64 1003.75  -65.11 (VIOLATED)
+  u_walk_sharer.u_walk_cache.g_entry[9].tag[0]$_DFFE_PP_/D    945.99  983.33  -37.34 (VIOLATED)
+
+This crossbar is laid out in T30 (`t30_clean.rst <t30_clean.rst>`_).
