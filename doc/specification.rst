@@ -824,6 +824,16 @@ Random traffic                  Mixed hits, misses, faults and invalidations
                                 under several seeds against the model
 Ordering                        Back-to-back instructions on one element,
                                 responses paired by hart, ID and element
+Response crossbar               Pairs of hits to an idle bank while other
+                                banks answer one busy lane, either seven
+                                banks draining a burst of misses or one
+                                bank behind after a walk and answering in
+                                every cycle. The hit on the busy lane must
+                                be answered within 10 cycles plus two
+                                rounds of the banks that want that lane
+                                (26 with eight, 14 with two), and the hit
+                                sent a cycle later on an otherwise quiet
+                                lane within 11
 Walks                           Every row of the PTE table, superpages,
                                 permissions, L2 errors, the walk cache, and
                                 two walks of one global page under two ASIDs

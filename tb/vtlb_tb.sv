@@ -1571,6 +1571,148 @@ module vtlb_tb;
     $display("burst of %0d responses on lane %0d, hits to bank %0d: at most %0d in a row", translations, lane, hit_bank, longest);
   endtask
 
+  // Pairs of hits to an idle probe bank while other banks answer on the busy lane: one on the busy lane, and a
+  // cycle later one on a quiet lane. The first is the probe bank's older offer. A bank jumps a lane's round robin
+  // at most every other cycle, and the grants in order move the pointer on, so the busy lane grants the offer
+  // within two rounds of the banks that want that lane. The second is the younger offer and the only one for
+  // the quiet lane, so it leaves at once unless the first leaves in that cycle.
+  //
+  // The backlog banks first take misses from the busy lane, one page each. With sustain set the busy lane then
+  // sends a hit to its backlog bank in every cycle, so after the walk's replays that bank stays behind and
+  // answers the busy lane in every cycle. A filler lane keeps the bank fed while the busy lane sends a probe.
+  // Without sustain the probes run while the replays of all the backlog banks are drained.
+  localparam int PROBE_PAIRS = 8;
+
+  task automatic busy_lane_probes(int busy, int quiet, int probe_bank, bit [7:0] backlog_banks, int per_bank, bit sustain);
+    int hart;
+    int probe_hart;
+    int filler;
+    int stream_bank;
+    int open;
+    int latency;
+    int busy_limit;
+    int cycles;
+    int pairs;
+    int busy_worst;
+    int quiet_worst;
+    int pair[2];
+    int backlog[$];
+    bit pair_open;
+    bit started;
+    longint next_pair;
+    bundle_t bundle;
+    bundle_t probe_bundle;
+    lane_req_t request;
+    bit [26:0] page[8];
+    bit [26:0] hit[2];
+    string how;
+    hart = 0;
+    probe_hart = 1;
+    how = sustain ? " in every cycle" : "";
+    filler = (busy + 1) % 8 == quiet ? (busy + 2) % 8 : (busy + 1) % 8;
+    stream_bank = 0;
+    for (int b = 0; b < 8; b++) if (backlog_banks[b]) stream_bank = b;
+    busy_limit = HIT_LATENCY + 2 * ($countones(backlog_banks) + 1);
+    hit[0] = bank_pages[1][probe_bank][0];
+    hit[1] = bank_pages[1][probe_bank][1];
+    warm(probe_hart, hit[0]);
+    warm(probe_hart, hit[1]);
+    warm(hart, bank_pages[1][stream_bank][0]);
+    warm(hart, bank_pages[1][stream_bank][1]);
+    wait_idle();
+
+    // Misses on the busy lane, in one instruction
+    for (int b = 0; b < 8; b++) page[b] = fresh_page(1, b);
+    new_instruction(hart);
+    elem_limit[hart] = 256;
+    bundle.mask = 8'(1 << busy);
+    for (int k = 0; k < per_bank; k++) begin
+      for (int b = 0; b < 8; b++) begin
+        if (!backlog_banks[b]) continue;
+        void'(make_request(hart, page[b], 0, request));
+        bundle.lane[busy] = request;
+        bundles.push_back(bundle);
+        backlog.push_back(key_of(request.hart, request.id, request.elem));
+        answered_at[backlog[$]] = -1;
+      end
+    end
+
+    // Probe pairs, one at a time, at a random phase
+    pairs = 0;
+    busy_worst = 0;
+    quiet_worst = 0;
+    pair_open = 0;
+    started = 0;
+    next_pair = 0;
+    cycles = 0;
+    forever begin
+      open = 0;
+      foreach (backlog[k]) if (answered_at[backlog[k]] < 0) open++;
+      if (!started) started = sustain ? open == 0 : open < backlog.size();
+      if (pair_open && answered_at[pair[0]] >= 0 && answered_at[pair[1]] >= 0) begin
+        latency = int'(answered_at[pair[0]] - taken_at[pair[0]]);
+        if (latency > busy_limit) begin
+          fail($sformatf("hit to bank %0d on lane %0d, busy with banks 0x%02h, answered after %0d cycles, expected at most %0d",
+                         probe_bank, busy, backlog_banks, latency, busy_limit));
+        end
+        if (latency > busy_worst) busy_worst = latency;
+        latency = int'(answered_at[pair[1]] - taken_at[pair[1]]);
+        if (latency > HIT_LATENCY + 1) begin
+          fail($sformatf("hit to bank %0d on quiet lane %0d, a cycle after one on busy lane %0d, answered after %0d cycles, expected at most %0d",
+                         probe_bank, quiet, busy, latency, HIT_LATENCY + 1));
+        end
+        if (latency > quiet_worst) quiet_worst = latency;
+        pair_open = 0;
+        pairs++;
+        next_pair = cyc + $urandom_range(7, 0);
+      end
+      if (!pair_open && (sustain ? pairs >= PROBE_PAIRS : started && open == 0)) break;
+      cycles++;
+      if (cycles > 3000 || finished) begin
+        fail($sformatf("probes of bank %0d beside busy lane %0d not done after 3000 cycles", probe_bank, busy));
+        break;
+      end
+
+      while (bundles.size() < 2) begin
+        bundle.mask = '0;
+        if (sustain) begin
+          if (!make_request(hart, bank_pages[1][stream_bank][cycles % 2], 0, request)) break;
+          bundle.mask[busy] = 1;
+          bundle.lane[busy] = request;
+        end
+        if (started && !pair_open && cyc >= next_pair && next_instruction(probe_hart)) begin
+          elem_limit[probe_hart] = 2;
+          probe_bundle.mask = 8'(1 << busy);
+          void'(make_request(probe_hart, hit[0], 0, request));
+          probe_bundle.lane[busy] = request;
+          pair[0] = key_of(request.hart, request.id, request.elem);
+          if (bundle.mask[busy]) begin
+            probe_bundle.mask[filler] = 1;
+            probe_bundle.lane[filler] = bundle.lane[busy];
+          end
+          bundles.push_back(probe_bundle);
+          void'(make_request(probe_hart, hit[1], 0, request));
+          bundle.mask[quiet] = 1;
+          bundle.lane[quiet] = request;
+          pair[1] = key_of(request.hart, request.id, request.elem);
+          answered_at[pair[0]] = -1;
+          answered_at[pair[1]] = -1;
+          pair_open = 1;
+          if (sustain) begin
+            if (make_request(hart, bank_pages[1][stream_bank][cycles % 2], 0, request)) bundle.lane[busy] = request;
+            else bundle.mask[busy] = 0;
+          end
+        end
+        if (bundle.mask == '0) break;
+        bundles.push_back(bundle);
+      end
+      @(tick);
+    end
+    wait_idle();
+    $display("lane %0d answered by banks 0x%02h%0s, bank %0d probed with lane %0d: %0d pairs, at most %0d cycles on the busy lane (limit %0d) and %0d on the quiet lane",
+             busy, backlog_banks, how, probe_bank, quiet, pairs, busy_worst, busy_limit, quiet_worst);
+  endtask
+
   // Sustained distinct-bank hits, then the isolated hit latency, then mixed traffic
   task automatic test_workload();
     bit [3:0] asid_index[8];
@@ -3187,6 +3329,7 @@ module vtlb_tb;
     int walks;
     int burst_translations;
     int burst_walks;
+    int probe_plan[4][6];
     bundle_t bundle;
     lane_req_t request;
     bit [26:0] cold;
@@ -3195,6 +3338,8 @@ module vtlb_tb;
     int latency;
     int key;
     asid_index = '{1, 1, 1, 1, 2, 2, 3, 3};
+    // Busy lane, quiet lane, probe bank, backlog banks, misses per bank, sustained
+    probe_plan = '{'{7, 0, 3, 8'hF7, 14, 0}, '{0, 4, 7, 8'h01, 8, 1}, '{3, 5, 6, 8'hBF, 14, 0}, '{5, 2, 1, 8'h40, 8, 1}};
     bring_up(asid_index);
     l2.latency_min = 60;
     l2.latency_max = 60;
@@ -3296,6 +3441,12 @@ module vtlb_tb;
                      translations, walks));
     end
     counter_mark = value;
+
+    // Hits to an idle bank while a busy lane works off a backlog
+    foreach (probe_plan[p]) begin
+      busy_lane_probes(probe_plan[p][0], probe_plan[p][1], probe_plan[p][2], 8'(probe_plan[p][3]), probe_plan[p][4], probe_plan[p][5] != 0);
+    end
+    mark_counters();
 
     // Every lane on one bank, with and without hits among the misses
     for (int round = 0; round < 2; round++) begin
