@@ -49,6 +49,8 @@ T27     vtlb        af2eb21    repair      0.0       0           +4.5    0      
 T28     vtlb        f874503    stopped     --        --          --      --        --      --      --          --
 B10     vtlb_bank   5801dad    GDS         +0.7      0           +4.4    0         0       22,840  3,351       54.7%
 T29     vtlb        d5e2519    gl. route   -326.7    -11,403     -59.3   880       --      75,223  9,389       --
+B11     vtlb_bank   1c95b2c    GDS         --        --          --      0         0       22,839  3,351       54.4%
+T30     vtlb        6b235ba    route       -127.6    -3,347      -36.3   10        3       70,663  9,060       --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  ======  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
@@ -167,6 +169,14 @@ went on. T29 placed at -1.2 ps, but its global route overflowed in the
 crossbar's nets, and its detailed route's first pass ended at 35,789
 violations (T27: 3,309) before the working period ended.
 
+B11 is B10's partition rebuilt from an empty build on a new machine, from
+the same files; its final database has B10's cells and area, and its
+sign-off waits for the top's in ``make signoff`` (its utilization here is
+the flow's figure). T30 is the top with the response crossbar that sends
+one response per bank per cycle from a bank-side R4. Its row is the routed
+database, extracted by the flow before the first ECO round (hold at FF);
+the ECO rounds were running when the working period ended. See its record.
+
 B9 is the partition in the outline of RTL freeze (121.728 um), from B8's
 netlist; make kept the synthesis. Its figures are the sign-off's. Its ECO
 found nothing to repair and the routed database was kept (69e0a24 makes
@@ -196,3 +206,4 @@ Records of the runs that decided something:
 - `T27: the clean build from an empty build folder <t27_clean.rst>`_
 - `T28: the clean build begun again, with M7 closed over the pin holes <t28_clean.rst>`_
 - `B10 and T29: both levels laid out again after four RTL repairs <b10_t29.rst>`_
+- `B11 and T30: the clean build with the response crossbar's R4 at the banks <t30_clean.rst>`_

@@ -1,0 +1,53 @@
+B11 and T30: the clean build with the response crossbar's R4 at the banks
+========================================================================
+
+T30 is the top of the repaired RTL laid out again, with the response
+crossbar that sends one response per bank per cycle from a bank-side R4
+(6b235ba, see `B10 and T29 <b10_t29.rst>`_). The machine had been replaced
+since T29, and its build folder with it, so both levels started from an
+empty ``build/``. The partition's inputs are B10's (no partition file has
+changed since 5801dad), and its rebuild is B11.
+
+Legs
+----
+
+=================  ==========  =================================================================
+Start (UTC)        Commit      End
+=================  ==========  =================================================================
+12-28 03:45        1c95b2c     the partition from synthesis to its views (``make -j2
+                               NUM_CORES=8 bank-early-views bank-final bank-views``), 04:58
+12-28 05:42        6b235ba     the top from synthesis (``make -j2 NUM_CORES=8 TOP_THREADS=14
+                               signoff``), with the partition kept by make
+=================  ==========  =================================================================
+
+Partition, B11
+--------------
+
+B11 came out as B10 did: 22,839 cells and 3,350.7 um2 of cells in the
+final database, 3,707 flops and 16.0% SLVT. Its sign-off runs after the
+top's layout in ``make signoff``, and had not run when this record was
+written.
+
+Top, T30
+--------
+
+=======================  ===========================  ===========================  ===========================
+Stage                    T27 (RTL before the          T29 (two offers to the       T30 (R4 at the banks)
+                         repairs)                     lanes)
+=======================  ===========================  ===========================  ===========================
+Placement                59,762 cells, 7,627.4 um2    71,357 cells, 8,723.9 um2,   65,294 cells, 8,250.9 um2,
+                                                      setup -1.2 ps                9,587 flops, setup 0.0 ps
+Clock tree, after        setup -0.7 ps, hold +16.3    setup -52.7 ps, hold +13.1   setup -39.0 ps, hold +16.7
+repair                   ps (SS) and +7.6 ps (FF);    ps (SS) and +8.0 ps (FF);    ps (SS) and +6.6 ps (FF);
+                         64,281 cells                 75,223 cells                 70,663 cells
+Global route             setup -111.1 ps, TNS         setup -326.7 ps, TNS         setup -118.4 ps, TNS
+                         -6,240.1 ps, no overflow     -11,403.3 ps, overflow 880   -23,270.5 ps, hold -19.9 ps
+                                                      (M6 641)                     (FF), overflow 10
+=======================  ===========================  ===========================  ===========================
+
+The clock tree put the registers at 394.0 to 442.4 ps at SS (spread 48.3
+ps) and the partitions' clock pins at 243.5 to 252.5 ps, against 238.7 ps
+wanted. The global route's overflow is 10 (M4 5, M5 3, M6 2), where T29's
+was 880 in the crossbar's nets. Its congestion report lists one gcell, on
+``rsp_ppn[46]`` at the edge of bank 1 (x = 162 um, y = 456 um). Hold at FF
+is repaired in the ECO stage on the extracted routed database, as in T27.

@@ -27,17 +27,17 @@ estimate until routing and extraction.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Peak throughput, distinct-bank hits | 8 per cycle | 8.0 per cycle from idle (`workload`); 8.000 after one miss and after an invalidation in a stream with a random lane-to-bank rotation in every bundle (`latency`), where the RTL before the crossbar's repair gave 5.07 after the miss | `signoff --only lock,design,bench,coverage,mutants`, d5e2519 |
-| Hit latency, farthest bank | at most 11 cycles | 10 cycles in every bank | testbench `workload`, d5e2519 |
+| Peak throughput, distinct-bank hits | 8 per cycle | 8.0 per cycle from idle (`workload`); 8.000 after one miss and after an invalidation in a stream with a random lane-to-bank rotation in every bundle (`latency`), where the RTL before the crossbar's repair gave 5.07 after the miss | `signoff --only design,bench`, a2bb542 |
+| Hit latency, farthest bank | at most 11 cycles | 10 cycles in every bank | testbench `workload`, a2bb542 |
 | Testbench, twelve runs | all pass | all pass at both levels | `signoff --only lock,design,bench`, d5e2519 |
-| Mutants at the top, all modules / control | 26 of 30 / 14 of 20 | 29 caught, 1 equivalent and 1 survivor of 31 drawn / 20 caught and 1 equivalent. The survivor, the test enable of `u_rsp_xbar.g_bank[5].u_r3_gate` stuck at 1, cannot change a response: that gate closes only while its bank has spent every credit, and the partition then holds its response outputs, so R3 reloads the response it holds. The survivor of the draw before (a fill compared under the wrong ASID) is caught by `walks` | `signoff --only mutants`, d5e2519 |
-| Coverage, lines / branches | 90% / 90% | top 99.1% / 98.8%, partition 99.6% / 99.4%, judged in CI | `signoff --only coverage`, d5e2519 |
+| Mutants at the top, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 caught (1 proved equivalent) / 20 of 20 caught (2 proved equivalent). The survivor, the test enable of `u_rsp_xbar.g_bank[5].u_r3_gate` stuck at 1, cannot change a response: that gate closes only while its bank has spent every credit, and the partition then holds its response outputs, so R3 reloads the response it holds. Two survivors of the crossbar's grant (a younger offer left out of a lane's round robin, and a lane's pointer update inverted) are caught by the response crossbar part of `latency` | `signoff --only coverage,mutants`, a2bb542 |
+| Coverage, lines / branches | 90% / 90% | top 99.1% / 98.8% (a2bb542), partition 99.6% / 99.4% (d5e2519), judged in CI | `signoff --only coverage` |
 | Partition setup at SS, placed | WNS no worse than -50 ps | +2.6 ps | B5, e3bad6b |
 | Partition setup and hold at SS and FF, routed and extracted | 0 ps | B10: +0.7 ps setup, +4.4 ps hold (sign-off run by hand on B10's databases) with the repaired fill; B9 +0.1 ps and +8.7 ps, in the 121.728 um outline of RTL freeze | B10, 5801dad; B9, 69e0a24 |
 | Top setup at SS, placed | WNS no worse than -50 ps | -7.5 ps, TNS -8.1 ps on B7's abstract | T10 |
-| Top setup at SS, after the clock tree | 0 ps | T23: met after repair (7,021 hold buffers, hold +9.1 ps), -30.2 ps at global route. T22: -68.1 ps after repair, -104.2 ps at global route. T14: -116.0 ps after hold repair (placement parasitics); -240.0 ps at global route | T23, 8b5ac0f; T22, 2d47456; T14, 5c91b55 |
+| Top setup at SS, after the clock tree | 0 ps | T30 (the repaired RTL): -39.0 ps after repair (hold +16.7 ps at SS, +6.6 ps at FF), -118.4 ps at global route and -127.6 ps extracted after detailed route, before the ECO rounds. T23: met after repair (7,021 hold buffers, hold +9.1 ps), -30.2 ps at global route. T22: -68.1 ps after repair, -104.2 ps at global route. T14: -116.0 ps after hold repair (placement parasitics); -240.0 ps at global route | T30, 6b235ba; T23, 8b5ac0f; T22, 2d47456; T14, 5c91b55 |
 | Top setup and hold, routed and extracted | 0 ps | T26: setup and hold met at SS, TT and FF in both modes, worst hold +2.9 ps at FF (full sign-off, every slack item passing). T25, the same; flat across both levels on the sign-off's parasitics, every slack met in both modes at SS and FF, worst hold +2.9 ps at FF (own check; the slew part, added later, finds 20 pins on T26). T23: hold -4.1 ps at FF on 2 endpoints. T22: setup -133.9 ps at SS | T25, ed88e1b; T23, 8b5ac0f; T22, 5473723 |
-| Top setup at SS, placed, frozen RTL | WNS no worse than -50 ps | T23: met, the worst register +53.3 ps with repair to a 50 ps margin (the five lockup latches borrow, and read 0.0 ps), 60,570 cells; T24 (xp cells): +48.9 ps, 59,714 cells. T20: 0.0 ps, 60,474 cells | T23, e5b90c6; T24, 2b4994f; T20, 152fe30 |
+| Top setup at SS, placed, frozen RTL | WNS no worse than -50 ps | T30 (the repaired RTL): 0.0 ps, 65,294 cells. T23: met, the worst register +53.3 ps with repair to a 50 ps margin (the five lockup latches borrow, and read 0.0 ps), 60,570 cells; T24 (xp cells): +48.9 ps, 59,714 cells. T20: 0.0 ps, 60,474 cells | T30, 6b235ba; T23, e5b90c6; T24, 2b4994f; T20, 152fe30 |
 | Partition cells | about 24,000 | 20,808 at `QUEUE_DEPTH` 24, the largest allowed | B2, 1e5b95c |
 | Top cells without the partitions | about 50,000 (at most 100,000) | 54,038 cells from synthesis on the xp cells, 4,831 of them buffers and 2 ties (49,197 logic cells); 59,762 after placement and 64,281 after the tree and hold repair (T23: 69,791). The planned size was 17,000 until RTL freeze | T25, ed88e1b |
 | SLVT share | at most 32% per level | partition 16.0% (B10), top 15.8% (T25; own check on the final databases) | B10, T25 |
@@ -47,7 +47,7 @@ estimate until routing and extraction.
 | Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,321 to 6,620 flops (4.7% apart), through all 64 partition chains; shift passes through every chain on the final netlists (own check, T25). T23: 6,287 to 6,657 | T25 |
 | Skew across both levels | at most 100 ps | T25 on its sign-off's parasitics: 79.7 ps at SS and 76.1 ps at FF. Against the latency budget set from T25's routed tree: registers 397.3 to 477.0 ps (440 +/- 45, met), partition pins 225.3 to 244.3 ps (235 +/- 12, met), insertion inside a partition 186.6 to 225.0 ps (205 +/- 20; u_bank0 over at its upper edge in the printed digit). T23: 92.1 and 101.1 ps | T25, 50be84c; T23 |
 | Static IR drop | 2.0% top, 1.0% partition | top 0.95% (sign-off, T26), with 2 um M8 and M9 straps on a 6 um pitch fed under 16 um bump pads; partition 0.28% (sign-off, B9); T14 4.59% | T26, B9 |
-| Full sign-off at either level | SIGNOFF PASS | partition, B10 (the repaired RTL): 28 checks pass and `record` fails for figures that the recorded run rewrites (run by hand outside `make signoff`). Before the repairs: B9 SIGNOFF PASS, 28 checks (setup +0.1 ps, hold +8.7 ps); top T26 SIGNOFF PASS, 29 checks. The top of the repaired RTL (T29) is not yet laid out | B10, 5801dad; B9, 69e0a24; T26, 9a68961 |
+| Full sign-off at either level | SIGNOFF PASS | partition, B10 (the repaired RTL): 28 checks pass and `record` fails for figures that the recorded run rewrites (run by hand outside `make signoff`). Before the repairs: B9 SIGNOFF PASS, 28 checks (setup +0.1 ps, hold +8.7 ps); top T26 SIGNOFF PASS, 29 checks. The top of the repaired RTL (T30) is routed, and its ECO rounds are not finished | B10, 5801dad; B9, 69e0a24; T26, 9a68961 |
 | CI (`make check` in an empty clone) | passes | `.ci/run` passed at 8fae81d with an empty HOME in 22 minutes on 4 cores of the shared 15-core build machine (42 minutes on the same 4 cores at e0be33c, where the checks ran in series) | 8fae81d |
 
 ## Status
@@ -59,39 +59,39 @@ and each is repaired at its cause with a test that failed before the repair:
 | Fault | Repair | Test |
 |---|---|---|
 | An APB transfer that `rst_n` cut after the `clk` side's acknowledge completed inside the reset with cleared data | d613936: a `pclk` synchronizer of `rst_n` that asserts at once holds completion, and the transfer is carried out after the reset | bench run `reset_apb` |
-| Throughput on distinct banks fell to 5.07 per cycle after one miss and stayed there (head-of-line blocking in the response crossbar) | 5801dad and 574f389: every bank offers its two oldest responses, registered a cycle ahead, the lanes serve the bank furthest behind first, and each bank has five response credits | bench run `latency` (8.000 per cycle after a miss and after an invalidation) |
+| Throughput on distinct banks fell to 5.07 per cycle after one miss and stayed there (head-of-line blocking in the response crossbar) | 5801dad, 574f389, e0dac90 and 6b235ba: every bank offers its two oldest responses, registered a cycle ahead, and each bank has five response credits. Each lane grants one bank, older offers first and the bank furthest behind first among them, and the bank sends the offer it accepts from its own R4, so one bus per bank crosses the spine | bench run `latency` (8.000 per cycle after a miss and after an invalidation) |
 | A global page walked under two ASIDs was filled twice into one set, and lookups returned the OR of two PPNs | 67f6cce: a fill takes the way that already holds its page and clears any other | bench run `walks`, at both levels |
 | The invalidation round robin's signed index left harts 4 to 7 without `hart_inv_done` in a four-state simulation | 8450a7f: an unsigned index | four-state reset simulation (`make reset-xcheck`) |
 
-B9 and T26 are therefore of the RTL before the repairs, and both levels
-are being laid out again in one clean `make signoff` from an empty build
-(B10 and T29, [runs/b10_t29.rst](runs/b10_t29.rst)). The partition, B10, is
-complete: `signoff run` on its databases, run by hand outside `make
-signoff`, passes 28 checks (setup +0.7 ps, hold +4.4 ps at FF) and fails
-only `record`, whose figures the recorded run rewrites. The top, T29, is
-not finished: its first placement with the two-offer crossbar missed setup
-by 119.2 ps in the crossbar, which registering the offers a cycle ahead
-mended (T29 placed at -1.2 ps, d5e2519). Its global route then overflowed
-at 880 places, nearly all in the crossbar's nets at the partitions' pin
-edges (T27 had none), with setup at -326.7 ps, and its detailed route's
-first pass ended at 35,789 violations (T27 3,309), and its second stood
-at 20,020 half way when the working period ended. The crossbar carries two offers of every bank to every lane, twice
-the buses that crossed the 40.7 um spine before, so that wiring is the
-first thing to bring down. Release 1.0 waits for the top's layout,
-both sign-offs of one clean run, the own checks and `make handoff`.
+B9 and T26 are therefore of the RTL before the repairs. The partition of
+the repaired RTL, B10, passes 28 checks of `signoff run` on its databases
+(setup +0.7 ps, hold +4.4 ps at FF, run by hand outside `make signoff`)
+and fails only `record`, whose figures a recorded run rewrites; B11 is the
+same partition rebuilt from an empty build on a new machine, with the same
+cells and area. The first top of the repaired RTL, T29, did not route: its
+response crossbar carried two offers of every bank to every lane, twice
+the buses that cross the 40.7 um spine, and its global route overflowed at
+880 places ([runs/b10_t29.rst](runs/b10_t29.rst)). Each bank now sends one
+of its two offers per cycle from its own R4 (6b235ba), which brings the
+top's wire back to that of the RTL before the repair and holds 8.000 per
+cycle in `latency`. The top with it, T30, had a global-route overflow of 10
+(T29: 880) and 3 violations after the router's six passes, and its ECO
+rounds were running when the working period ended
+([runs/t30_clean.rst](runs/t30_clean.rst)). Release 1.0 waits for T30's
+layout, both sign-offs of one clean run, the own checks and `make
+handoff`.
 
 From the clock tree stage on, the top closes M7 over every M6 pin hole of
 the partitions, the cause of the two shorts that ended T27
 ([runs/t28_clean.rst](runs/t28_clean.rst)).
 
 Open:
-- the response crossbar's wiring, which overflowed T29's global route,
-  then the top's layout of the repaired RTL, both sign-offs and the
-  own checks of one clean run, `make handoff` on it, and release 1.0;
+- T30's ECO rounds and GDS, both sign-offs and the own checks of one
+  clean run, `make handoff` on it, and release 1.0;
 - the slew at partition inputs, which the last ECO round repairs from T27
   on, not yet measured on a finished top;
 - the insertion delay inside a partition against its budget (u_bank0 at
-  225.0 ps on T25, the budget's upper edge), to be measured again on T29;
+  225.0 ps on T25, the budget's upper edge), to be measured again on T30;
 - the partition's utilization, 54.72% on B10 by the own check (run by hand
   on its final database; B9 54.03%), and its pin access, met only in the
   two orientations that the top places.
