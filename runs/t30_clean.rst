@@ -51,3 +51,26 @@ wanted. The global route's overflow is 10 (M4 5, M5 3, M6 2), where T29's
 was 880 in the crossbar's nets. Its congestion report lists one gcell, on
 ``rsp_ppn[46]`` at the edge of bank 1 (x = 162 um, y = 456 um). Hold at FF
 is repaired in the ECO stage on the extracted routed database, as in T27.
+
+The detailed router's six passes left 25,796, 2,124, 29, 4, 4 and 3
+violations (T29's first pass: 35,789). The three that remain are two
+spacing faults on M1 between two of the top's nets at x = 227 um, y = 23
+um, and one M5 spacing fault against ``u_bank0``'s obstruction at its
+south edge (x = 76 um, y = 357.5 um). The ECO rounds route again around
+what they change, and the last stage, a plain reroute, is there for what
+is left. Extracted by the flow after routing:
+
+==========  ============================  ============================
+Mode        SS                            FF
+==========  ============================  ============================
+Functional  setup -127.6 ps (TNS -3,347   setup met, hold -36.3 ps
+            ps), hold +6.3 ps
+Shift       setup +4,616.7 ps, hold       setup +4,749.8 ps, hold
+            +24.0 ps                      -9.2 ps
+==========  ============================  ============================
+
+The worst setup paths at the global route run from the lane registers
+into the request crossbar (``u_lane_in.g_lane[2].held_valid`` to
+``u_req_xbar.req_vpn[167]``, -118.4 ps), into the fault unit's pending
+gates (-98.7 ps) and into the walk cache's entries (-65.6 ps). None is in
+the response crossbar.
