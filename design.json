@@ -58,7 +58,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 19,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
