@@ -49,7 +49,7 @@ T27     vtlb        af2eb21    repair      0.0       0           +4.5    0      
 T28     vtlb        f874503    stopped     --        --          --      --        --      --      --          --
 B10     vtlb_bank   5801dad    GDS         +0.7      0           +4.4    0         0       22,840  3,351       54.7%
 T29     vtlb        d5e2519    gl. route   -326.7    -11,403     -59.3   880       --      75,223  9,389       --
-B11     vtlb_bank   1c95b2c    GDS         --        --          --      0         0       22,839  3,351       54.4%
+B11     vtlb_bank   1c95b2c    GDS         +0.7      0           +4.4    0         0       22,839  3,351       54.4%
 T30     vtlb        6b235ba    route       -127.6    -3,347      -36.3   10        3       70,663  9,060       --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  ======  ======  ==========  =====
 
@@ -170,9 +170,9 @@ crossbar's nets, and its detailed route's first pass ended at 35,789
 violations (T27: 3,309) before the working period ended.
 
 B11 is B10's partition rebuilt from an empty build on a new machine, from
-the same files; its final database has B10's cells and area, and its
-sign-off waits for the top's in ``make signoff`` (its utilization here is
-the flow's figure). T30 is the top with the response crossbar that sends
+the same files. ``signoff run`` on its databases, by hand, gave B10's
+figures to the digit (every check but ``record`` passes); its utilization
+here is the flow's figure. T30 is the top with the response crossbar that sends
 one response per bank per cycle from a bank-side R4. Its row is the routed
 database, extracted by the flow before the first ECO round (hold at FF);
 the ECO rounds were running when the working period ended. See its record.

@@ -24,9 +24,18 @@ Partition, B11
 --------------
 
 B11 came out as B10 did: 22,839 cells and 3,350.7 um2 of cells in the
-final database, 3,707 flops and 16.0% SLVT. Its sign-off runs after the
-top's layout in ``make signoff``, and had not run when this record was
-written.
+final database, 3,707 flops and 16.0% SLVT. ``signoff run
+signoff/vtlb_bank.toml`` on its databases, by hand beside the top's ECO
+rounds (``-j 3``, its own ``--out``), gave B10's figures to the digit: 28
+checks pass, setup +0.7 ps and hold +4.4 ps, cell area 3,350.7 um2, power
+10.56 mW, and only ``record`` fails, since ``runs/signoff.csv`` still holds
+B9's figures::
+
+  SIGNOFF FAIL vtlb_bank (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The four-state reset simulation on the synthesized netlists of B11 and
+T30 (``scripts/reset_xcheck.py`` with both netlists, by hand, 110 s)
+passes, with every hart's invalidation done 78 cycles after it was sent.
 
 Top, T30
 --------
