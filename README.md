@@ -67,8 +67,8 @@ B9 and T26 are therefore of the RTL before the repairs. The partition of
 the repaired RTL, B10, passes 28 checks of `signoff run` on its databases
 (setup +0.7 ps, hold +4.4 ps at FF, run by hand outside `make signoff`)
 and fails only `record`, whose figures a recorded run rewrites; B11 is the
-same partition rebuilt from an empty build on a new machine, with the same
-cells and area. The first top of the repaired RTL, T29, did not route: its
+same partition rebuilt from an empty build on a new machine, whose
+sign-off by hand gives the same figures. The first top of the repaired RTL, T29, did not route: its
 response crossbar carried two offers of every bank to every lane, twice
 the buses that cross the 40.7 um spine, and its global route overflowed at
 880 places ([runs/b10_t29.rst](runs/b10_t29.rst)). Each bank now sends one
