@@ -50,7 +50,7 @@ T28     vtlb        f874503    stopped     --        --          --      --     
 B10     vtlb_bank   5801dad    GDS         +0.7      0           +4.4    0         0       22,840  3,351       54.7%
 T29     vtlb        d5e2519    gl. route   -326.7    -11,403     -59.3   880       --      75,223  9,389       --
 B11     vtlb_bank   1c95b2c    GDS         +0.7      0           +4.4    0         0       22,839  3,351       54.4%
-T30     vtlb        6b235ba    route       -127.6    -3,347      -36.3   10        3       70,663  9,060       --
+T30     vtlb        6b235ba    ECO 1       -11.3     -96.8       -20.8   10        3       72,274  9,185       --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  ======  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
@@ -173,9 +173,9 @@ B11 is B10's partition rebuilt from an empty build on a new machine, from
 the same files. ``signoff run`` on its databases, by hand, gave B10's
 figures to the digit (every check but ``record`` passes); its utilization
 here is the flow's figure. T30 is the top with the response crossbar that sends
-one response per bank per cycle from a bank-side R4. Its row is the routed
-database, extracted by the flow before the first ECO round (hold at FF);
-the ECO rounds were running when the working period ended. See its record.
+one response per bank per cycle from a bank-side R4. Its row is the first ECO
+round's database, extracted by the flow (hold at FF); the second round was
+running when the working period ended. See its record.
 
 B9 is the partition in the outline of RTL freeze (121.728 um), from B8's
 netlist; make kept the synthesis. Its figures are the sign-off's. Its ECO

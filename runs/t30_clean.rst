@@ -83,3 +83,25 @@ into the request crossbar (``u_lane_in.g_lane[2].held_valid`` to
 ``u_req_xbar.req_vpn[167]``, -118.4 ps), into the fault unit's pending
 gates (-98.7 ps) and into the walk cache's entries (-65.6 ps). None is in
 the response crossbar.
+
+ECO rounds
+----------
+
+The first round (``5_3_eco``, on the routed database's own extraction)
+mended 86 slew misses (81 buffers), took setup from -127.6 to -36.1 ps by
+sizing and Vt (304 cells), and inserted 1,530 hold buffers. Its detailed
+route began again at 6,261 violations and ended at the same 3 as the
+routing stage, which no round has touched: the two M1 spacing faults at x
+= 227 um and the M5 fault at ``u_bank0``'s south edge. Extracted after it:
+
+==========  ============================  ============================
+Mode        SS                            FF
+==========  ============================  ============================
+Functional  setup -11.3 ps (TNS -96.8     setup met, hold -20.8 ps
+            ps), hold +13.9 ps
+Shift       setup +4,616.7 ps, hold       setup +4,749.8 ps, hold
+            +31.7 ps                      +9.6 ps
+==========  ============================  ============================
+
+The database then had 72,274 cells and 9,185.1 um2. The second round
+(``5_4_eco``) started at 08:40 from that extraction.
