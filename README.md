@@ -35,7 +35,7 @@ estimate until routing and extraction.
 | Partition setup at SS, placed | WNS no worse than -50 ps | +2.6 ps | B5, e3bad6b |
 | Partition setup and hold at SS and FF, routed and extracted | 0 ps | B10: +0.7 ps setup, +4.4 ps hold (sign-off run by hand on B10's databases) with the repaired fill; B9 +0.1 ps and +8.7 ps, in the 121.728 um outline of RTL freeze | B10, 5801dad; B9, 69e0a24 |
 | Top setup at SS, placed | WNS no worse than -50 ps | -7.5 ps, TNS -8.1 ps on B7's abstract | T10 |
-| Top setup at SS, after the clock tree | 0 ps | T30 (the repaired RTL): -39.0 ps after repair (hold +16.7 ps at SS, +6.6 ps at FF), -118.4 ps at global route and -127.6 ps extracted after detailed route, before the ECO rounds. T23: met after repair (7,021 hold buffers, hold +9.1 ps), -30.2 ps at global route. T22: -68.1 ps after repair, -104.2 ps at global route. T14: -116.0 ps after hold repair (placement parasitics); -240.0 ps at global route | T30, 6b235ba; T23, 8b5ac0f; T22, 2d47456; T14, 5c91b55 |
+| Top setup at SS, after the clock tree | 0 ps | T30 (the repaired RTL): -39.0 ps after repair (hold +16.7 ps at SS, +6.6 ps at FF), -118.4 ps at global route -127.6 ps extracted after detailed route, and -11.3 ps (hold -20.8 ps at FF) after the first of its ECO rounds, the last figure when the working period ended. T23: met after repair (7,021 hold buffers, hold +9.1 ps), -30.2 ps at global route. T22: -68.1 ps after repair, -104.2 ps at global route. T14: -116.0 ps after hold repair (placement parasitics); -240.0 ps at global route | T30, 6b235ba; T23, 8b5ac0f; T22, 2d47456; T14, 5c91b55 |
 | Top setup and hold, routed and extracted | 0 ps | T26: setup and hold met at SS, TT and FF in both modes, worst hold +2.9 ps at FF (full sign-off, every slack item passing). T25, the same; flat across both levels on the sign-off's parasitics, every slack met in both modes at SS and FF, worst hold +2.9 ps at FF (own check; the slew part, added later, finds 20 pins on T26). T23: hold -4.1 ps at FF on 2 endpoints. T22: setup -133.9 ps at SS | T25, ed88e1b; T23, 8b5ac0f; T22, 5473723 |
 | Top setup at SS, placed, frozen RTL | WNS no worse than -50 ps | T30 (the repaired RTL): 0.0 ps, 65,294 cells. T23: met, the worst register +53.3 ps with repair to a 50 ps margin (the five lockup latches borrow, and read 0.0 ps), 60,570 cells; T24 (xp cells): +48.9 ps, 59,714 cells. T20: 0.0 ps, 60,474 cells | T30, 6b235ba; T23, e5b90c6; T24, 2b4994f; T20, 152fe30 |
 | Partition cells | about 24,000 | 20,808 at `QUEUE_DEPTH` 24, the largest allowed | B2, 1e5b95c |
@@ -75,8 +75,10 @@ the buses that cross the 40.7 um spine, and its global route overflowed at
 of its two offers per cycle from its own R4 (6b235ba), which brings the
 top's wire back to that of the RTL before the repair and holds 8.000 per
 cycle in `latency`. The top with it, T30, had a global-route overflow of 10
-(T29: 880) and 3 violations after the router's six passes, and its ECO
-rounds were running when the working period ended
+(T29: 880) and 3 violations after the router's six passes. Its first
+ECO round left setup at -11.3 ps and hold at -20.8 ps (FF, the flow's
+extraction), and the second round was running when the working period
+ended
 ([runs/t30_clean.rst](runs/t30_clean.rst)). Release 1.0 waits for T30's
 layout, both sign-offs of one clean run, the own checks and `make
 handoff`.
