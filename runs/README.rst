@@ -174,8 +174,8 @@ the same files. ``signoff run`` on its databases, by hand, gave B10's
 figures to the digit (every check but ``record`` passes); its utilization
 here is the flow's figure. T30 is the top with the response crossbar that sends
 one response per bank per cycle from a bank-side R4. Its row is the first ECO
-round's database, extracted by the flow (hold at FF); the second round was
-running when the working period ended. See its record.
+round's database, extracted by the flow (hold at FF); the second round
+finished as the working period ended, and was not extracted. See its record.
 
 B9 is the partition in the outline of RTL freeze (121.728 um), from B8's
 netlist; make kept the synthesis. Its figures are the sign-off's. Its ECO

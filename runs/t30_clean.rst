@@ -104,4 +104,9 @@ Shift       setup +4,616.7 ps, hold       setup +4,749.8 ps, hold
 ==========  ============================  ============================
 
 The database then had 72,274 cells and 9,185.1 um2. The second round
-(``5_4_eco``) started at 08:40 from that extraction.
+(``5_4_eco``), from that extraction, found setup at -11.3 ps (TNS -28.5
+ps after sizing), inserted 18 hold buffers, and routed from 419
+violations after its first pass back to the same 3, finishing at 09:28
+with 72,296 cells and 9,188.1 um2. Its database was not extracted before
+the working period ended, and the slew round (``5_5_eco``), the reroute
+and the GDS did not run.

@@ -77,8 +77,8 @@ top's wire back to that of the RTL before the repair and holds 8.000 per
 cycle in `latency`. The top with it, T30, had a global-route overflow of 10
 (T29: 880) and 3 violations after the router's six passes. Its first
 ECO round left setup at -11.3 ps and hold at -20.8 ps (FF, the flow's
-extraction), and the second round was running when the working period
-ended
+extraction), and the second round finished, not yet extracted, as the
+working period ended
 ([runs/t30_clean.rst](runs/t30_clean.rst)). Release 1.0 waits for T30's
 layout, both sign-offs of one clean run, the own checks and `make
 handoff`.
