@@ -3213,15 +3213,20 @@ module vtlb_tb;
   // Eight pages of every bank are cached, each in a set of its own. The figure is taken before any event, from
   // STREAM_SETTLE cycles after an invalidation of an ASID that no hart uses, and from STREAM_SETTLE cycles after
   // one miss on one lane. By then the scan or the walk is long over, and a bank that fell behind must not keep
-  // the others from their lanes. We ask for 7.8 translations per cycle, a stall in about one cycle of forty,
-  // where lanes held up behind the buffer heads give about 5.1.
+  // the others from their lanes. With every lane filled we ask for 7.8 translations per cycle, a stall in about
+  // one cycle of forty, where lanes held up behind the buffer heads give about 5.1. The second stream leaves each
+  // lane empty with a probability of SPARSE_EMPTY_PERCENT, and in every window it must answer what it was offered,
+  // less STREAM_MARGIN per cycle.
   localparam real STREAM_MIN_PER_CYCLE = 7.8;
+  localparam real STREAM_MARGIN = 0.05;
   localparam int  STREAM_START = 200;
   localparam int  STREAM_STEADY = 600;
   localparam int  STREAM_SETTLE = 600;
   localparam int  STREAM_WINDOW = 2000;
+  localparam int  SPARSE_WINDOW = 4000;
+  localparam int  SPARSE_EMPTY_PERCENT = 1;
 
-  task automatic rotating_stream();
+  task automatic rotating_stream(int empty_percent, int steady_cycles, int window_length, bit [8:0] region);
     bit [3:0] asid_index[8];
     bit [26:0] pages[8][$];
     bit [26:0] page;
@@ -3230,14 +3235,19 @@ module vtlb_tb;
     lane_req_t request;
     int rotation;
     int bank;
+    int hart;
     int window_start[3];
     int window_cycles[3];
     longint counted[3];
+    longint offered[3];
     int stalled[3];
     real figure[3];
+    real offered_rate[3];
     string window_name[3];
+    string figure_name[3];
     bit cold_sent;
     longint reads0;
+    int untagged;
     for (int h = 0; h < 8; h++) asid_index[h] = 4'd1;
     wait_idle();
     program_roots(asid_index);
@@ -3246,36 +3256,43 @@ module vtlb_tb;
     l2.credit_delay_max = 2;
     max_elems = 64;
 
-    // Eight pages per bank in sets of their own, and one page left cold, in region 0x0DA
+    // Eight pages per bank in sets of their own, and one page left cold, in a region of the stream's own
     for (int b = 0; b < 8; b++) begin
       for (int k = 0; k < 8; k++) begin
-        page = {9'h0DA, 9'd0, 6'(8 * b + k), 3'b000};
+        page = {region, 9'd0, 6'(8 * b + k), 3'b000};
         page[2:0] = 3'(b) ^ bank_of(page);
         void'(tables.map(asid_value[1], asid_root[asid_value[1]], page, 0, random_ppn(), 8'hD7));
         pages[b].push_back(page);
       end
       send_from(b, pages[b]);
     end
-    cold = {9'h0DA, 9'd1, 6'd0, 3'b000};
+    cold = {region, 9'd1, 6'd0, 3'b000};
     cold[2:0] = 3'd5 ^ bank_of(cold);
     void'(tables.map(asid_value[1], asid_root[asid_value[1]], cold, 0, random_ppn(), 8'hD7));
     wait_idle();
 
     // Steady, then an invalidation of ASID index 15, then one miss
     window_name = '{"with no event", "after an invalidation of an unused ASID", "after one miss"};
-    window_cycles = '{STREAM_STEADY, STREAM_WINDOW, STREAM_WINDOW};
+    figure_name = '{"no_event", "after_invalidation", "after_miss"};
+    window_cycles = '{steady_cycles, window_length, window_length};
     window_start[0] = STREAM_START;
     window_start[1] = window_start[0] + window_cycles[0] + STREAM_SETTLE;
     window_start[2] = window_start[1] + window_cycles[1] + STREAM_SETTLE;
     counted = '{0, 0, 0};
+    offered = '{0, 0, 0};
     stalled = '{0, 0, 0};
     cold_sent = 0;
     reads0 = 0;
+    untagged = 0;
     for (int t = 0; t < window_start[2] + window_cycles[2]; t++) begin
       while (bundles.size() < 2) begin
         rotation = $urandom_range(7, 0);
         bundle.mask = '0;
         for (int lane = 0; lane < 8; lane++) begin
+          // Nested so that the filled stream draws no extra random number and keeps its sequence
+          if (empty_percent > 0) begin
+            if ($urandom_range(99, 0) < empty_percent) continue;
+          end
           bank = (lane + rotation) % 8;
           page = pages[bank][$urandom_range(7, 0)];
           if (t >= window_start[2] - STREAM_SETTLE && !cold_sent && bank == int'(bank_of(cold))) begin
@@ -3283,7 +3300,13 @@ module vtlb_tb;
             cold_sent = 1;
             reads0 = l2.reads;
           end
-          if (!make_request(lane, page, 0, request)) continue;
+
+          // Another hart takes the lane when this one has no tag free
+          for (hart = lane; hart < lane + 8; hart++) if (make_request(hart % 8, page, 0, request)) break;
+          if (hart == lane + 8) begin
+            untagged++;
+            continue;
+          end
           bundle.mask[lane] = 1;
           bundle.lane[lane] = request;
         end
@@ -3295,9 +3318,13 @@ module vtlb_tb;
         inv_request_all[7] = 0;
       end
       @(tick);
+
+      // Lanes presented count as offered whether or not the bundle is taken, so a stall does not lower the
+      // offered rate
       for (int w = 0; w < 3; w++) begin
         if (t < window_start[w] || t >= window_start[w] + window_cycles[w]) continue;
         counted[w] += responses_this_cycle;
+        if (vu_req_valid === 1) offered[w] += $countones(vu_req_lane_valid);
         if (vu_req_ready !== 1) stalled[w]++;
       end
     end
@@ -3305,18 +3332,38 @@ module vtlb_tb;
     wait_inv_done();
     max_elems = 24;
     if (!cold_sent || l2.reads == reads0) fail("testbench: the cold page of the rotating stream made no walk");
+    if (untagged > 0) fail($sformatf("testbench: %0d lanes of the rotating stream found no hart with a tag free", untagged));
 
     for (int w = 0; w < 3; w++) begin
       figure[w] = real'(counted[w]) / real'(window_cycles[w]);
-      $display("distinct banks, rotating, %s: %0.3f translations per cycle, vu_req_ready low in %0d of %0d cycles",
-               window_name[w], figure[w], stalled[w], window_cycles[w]);
+      offered_rate[w] = real'(offered[w]) / real'(window_cycles[w]);
+      if (empty_percent == 0) begin
+        $display("distinct banks, rotating, %s: %0.3f translations per cycle, vu_req_ready low in %0d of %0d cycles",
+                 window_name[w], figure[w], stalled[w], window_cycles[w]);
+      end else begin
+        $display("distinct banks, rotating, %0d%% of lanes empty, %s: %0.3f translations per cycle of %0.3f offered, vu_req_ready low in %0d of %0d cycles",
+                 empty_percent, window_name[w], figure[w], offered_rate[w], stalled[w], window_cycles[w]);
+      end
     end
-    $display("FIGURE rotating_translations_per_cycle_after_invalidation %0.3f", figure[1]);
-    $display("FIGURE rotating_translations_per_cycle_after_miss %0.3f", figure[2]);
+    if (empty_percent == 0) begin
+      $display("FIGURE rotating_translations_per_cycle_after_invalidation %0.3f", figure[1]);
+      $display("FIGURE rotating_translations_per_cycle_after_miss %0.3f", figure[2]);
+    end else begin
+      for (int w = 0; w < 3; w++) begin
+        $display("FIGURE rotating_sparse_translations_per_cycle_%s %0.3f", figure_name[w], figure[w]);
+        $display("FIGURE rotating_sparse_offered_per_cycle_%s %0.3f", figure_name[w], offered_rate[w]);
+        $display("FIGURE rotating_sparse_ready_low_cycles_%s %0d", figure_name[w], stalled[w]);
+      end
+    end
+
     for (int w = 0; w < 3; w++) begin
-      if (figure[w] < STREAM_MIN_PER_CYCLE) begin
+      if (empty_percent == 0 && figure[w] < STREAM_MIN_PER_CYCLE) begin
         fail($sformatf("distinct banks with a random rotation per bundle, %s: %0.3f translations per cycle, expected at least %0.1f",
                        window_name[w], figure[w], STREAM_MIN_PER_CYCLE));
+      end
+      if (empty_percent > 0 && figure[w] < offered_rate[w] - STREAM_MARGIN) begin
+        fail($sformatf("distinct banks with a random rotation per bundle and %0d%% of lanes empty, %s: %0.3f translations per cycle of %0.3f offered, expected at least %0.3f",
+                       empty_percent, window_name[w], figure[w], offered_rate[w], offered_rate[w] - STREAM_MARGIN));
       end
     end
   endtask
@@ -3461,8 +3508,9 @@ module vtlb_tb;
     wait_faults_clear();
     random_traffic(400);
 
-    // Distinct banks after an invalidation and after a miss
-    rotating_stream();
+    // Distinct banks after an invalidation and after a miss, every lane filled, then a few lanes empty
+    rotating_stream(0, STREAM_STEADY, STREAM_WINDOW, 9'h0DA);
+    rotating_stream(SPARSE_EMPTY_PERCENT, SPARSE_WINDOW, SPARSE_WINDOW, 9'h0DB);
   endtask
 
   // Fault records
