@@ -2,11 +2,12 @@
 // Each bank's response is registered in R3 and waits there or in the bank's
 // buffer. Every bank offers its two oldest responses, registered a cycle
 // ahead with the lanes they want. Each lane grants one bank, older offers
-// before younger ones and the bank furthest behind first, and each bank
-// accepts one grant, its older offer's first, and moves that response into
-// its own R4 with the lane it is for. The lanes select from the banks' R4s
-// into the response port register R5 in the next cycle, so only one bus
-// per bank crosses to the lanes and the arbitration stays at the banks.
+// before younger ones and, among the older offers, the one from the oldest
+// bundle first, by a bundle number that the crossbar records for each
+// request it sends. Each bank accepts one grant, its older offer's first,
+// and moves that response into its own R4 with the lane it is for. The
+// lanes select from the banks' R4s into the response port register R5 in
+// the next cycle, so only one bus per bank crosses to the lanes.
 module vtlb_rsp_xbar
   import vtlb_pkg::*;
 (
@@ -59,7 +60,9 @@ module vtlb_rsp_xbar
   localparam int QUEUED = 3;
   localparam int COUNT_W = $clog2(RSP_CREDITS + 1);
   localparam int RANK_W = $clog2(ENTRIES);
-  localparam int OUTSTANDING_W = 5;
+  localparam int STAMP_W = 6;
+  localparam int SENT = 32;
+  localparam int SENT_W = $clog2(SENT);
 
   typedef struct packed {
     logic [PPN_W-1:0]   ppn;
@@ -73,6 +76,7 @@ module vtlb_rsp_xbar
   } response_t;
 
   typedef struct packed {
+    logic [STAMP_W-1:0] stamp;
     logic [LANE_W-1:0]  lane;
     response_t          response;
   } entry_t;
@@ -118,14 +122,32 @@ module vtlb_rsp_xbar
     return total;
   endfunction
 
-  // Bank side: R3, buffer, offers, credits and outstanding requests
+  // Bundle numbers wrap, so the older of two lies less than half the range behind
+  function automatic logic [1:0] order(input logic [STAMP_W-1:0] first, input logic [STAMP_W-1:0] second);
+    logic [STAMP_W-1:0] distance;
+    distance = second - first;
+    return {distance[STAMP_W-1] && distance[STAMP_W-2:0] != '0, !distance[STAMP_W-1] && distance != '0};
+  endfunction
+
+  // Bundle number, counted in cycles that send a request
+  logic [STAMP_W-1:0] bundle_number;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bundle_number <= '0;
+    end else if (req_valid != '0) begin
+      bundle_number <= bundle_number + 1'b1;
+    end
+  end
+
+  // Bank side: R3, buffer, offers, credits and bundle numbers
   logic [BANKS-1:0][LANES-1:0]         older_lanes;
   logic [BANKS-1:0][LANES-1:0]         offered_lanes;
   response_t [BANKS-1:0]               older_response;
   response_t [BANKS-1:0]               younger_response;
   logic [BANKS-1:0]                    send_older;
   logic [BANKS-1:0]                    send_younger;
-  logic [BANKS-1:0][OUTSTANDING_W-1:0] outstanding;
+  logic [BANKS-1:0][1:0][STAMP_W-1:0]  next_stamp;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic                             present;
@@ -157,9 +179,12 @@ module vtlb_rsp_xbar
     logic [COUNT_W-1:0]               owed;
     logic [COUNT_W-1:0]               owed_less;
     logic                             credit_q;
-    logic                             sent_q;
-    logic                             arrived_q;
-    logic [OUTSTANDING_W-1:0]         requests;
+    logic [SENT-1:0][STAMP_W-1:0]     sent_stamp;
+    logic [SENT_W-1:0]                send_pointer;
+    logic [SENT_W-1:0]                answer_pointer;
+    logic [STAMP_W-1:0]               arriving_stamp;
+    logic [ENTRIES-1:0][STAMP_W-1:0]  stored_stamp;
+    logic [QUEUED-1:0][STAMP_W-1:0]   queued_stamp;
 
     // R3 holds its response only while the buffer is full. The bank then has
     // no credit left, so no new response can arrive behind it.
@@ -180,7 +205,35 @@ module vtlb_rsp_xbar
       end
     end
 
+    // Bundle numbers of the requests not yet answered, in the order sent.
+    // Hits are answered in order. A request that missed is answered after
+    // its walk and takes the number of a later request, and the hits in
+    // between take their predecessors' numbers until then, which only
+    // shifts the grant order.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        send_pointer <= '0;
+        answer_pointer <= '0;
+      end else begin
+        if (req_valid[bank]) begin
+          send_pointer <= send_pointer + 1'b1;
+        end
+        if (rsp_valid[bank]) begin
+          answer_pointer <= answer_pointer + 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (req_valid[bank]) begin
+        sent_stamp[send_pointer] <= bundle_number;
+      end
+    end
+
+    assign arriving_stamp = sent_stamp[answer_pointer];
+
     always_ff @(posedge r3_clk) begin
+      incoming.stamp <= arriving_stamp;
       incoming.lane <= rsp_lane[bank*LANE_W +: LANE_W];
       incoming.response.ppn <= rsp_ppn[bank*PPN_W +: PPN_W];
       incoming.response.fault <= rsp_fault[bank];
@@ -227,6 +280,7 @@ module vtlb_rsp_xbar
 
       assign stored[entry] = held.response;
       assign stored_lane[entry] = LANES'(1) << held.lane;
+      assign stored_stamp[entry] = held.stamp;
     end
 
     // Age order, one register for each pair of entries, set while the lower
@@ -269,6 +323,7 @@ module vtlb_rsp_xbar
       logic               from_r3;
       logic               arriving;
       logic [LANES-1:0]   lanes;
+      logic [STAMP_W-1:0] stamp;
 
       for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_ranked
         assign ranked[entry] = valid[entry] && (rank[entry] == RANK_W'(position));
@@ -279,18 +334,22 @@ module vtlb_rsp_xbar
 
       always_comb begin
         lanes = from_r3 ? incoming_lane : '0;
+        stamp = from_r3 ? incoming.stamp : '0;
         if (arriving) begin
           lanes = lanes | arriving_lane;
+          stamp = stamp | arriving_stamp;
         end
         for (int entry = 0; entry < ENTRIES; entry++) begin
           if (ranked[entry]) begin
             lanes = lanes | stored_lane[entry];
+            stamp = stamp | stored_stamp[entry];
           end
         end
       end
 
       assign queued_at[position] = {arriving, ranked | (place & {ENTRIES{from_r3}})};
       assign queued_lanes[position] = lanes;
+      assign queued_stamp[position] = stamp;
     end
 
     // Offers. At most one leaves per cycle, so the next two come from the
@@ -327,6 +386,7 @@ module vtlb_rsp_xbar
     end
 
     assign older_response[bank] = older;
+    assign next_stamp[bank] = {queued_stamp[1], queued_stamp[0]};
     assign younger_response[bank] = younger;
     assign older_lanes[bank] = older_lanes_q;
     assign offered_lanes[bank] = offered_lanes_q;
@@ -350,53 +410,46 @@ module vtlb_rsp_xbar
     end
 
     assign rsp_credit[bank] = credit_q;
+  end
 
-    // Requests sent to the bank and not yet answered into R3. The count stays
-    // below 32: at most 24 in the bank's queue, four in its response buffer
-    // and one in its output register.
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        sent_q <= 1'b0;
-        arrived_q <= 1'b0;
-        requests <= '0;
-      end else begin
-        sent_q <= req_valid[bank];
-        arrived_q <= rsp_valid[bank];
-        requests <= requests + OUTSTANDING_W'(sent_q) - OUTSTANDING_W'(arrived_q);
+  // Age order of the older offers. For each pair of banks, the four orders
+  // of their next two candidates are compared, and the banks' own grants
+  // choose among them, to keep the comparison off the grant path.
+  // ahead[first][second] is set while first's older offer is the older.
+  logic [BANKS-1:0][BANKS-1:0] ahead;
+
+  for (genvar first = 0; first < BANKS; first++) begin : g_first
+    for (genvar second = first + 1; second < BANKS; second++) begin : g_second
+      logic [1:0][1:0][1:0] orders;
+      logic [1:0]           chosen;
+
+      for (genvar first_next = 0; first_next < 2; first_next++) begin : g_first_next
+        for (genvar second_next = 0; second_next < 2; second_next++) begin : g_second_next
+          assign orders[first_next][second_next] = order(next_stamp[first][first_next], next_stamp[second][second_next]);
+        end
+      end
+
+      always_comb begin
+        case ({send_older[first], send_older[second]})
+          2'b00:   chosen = orders[0][0];
+          2'b01:   chosen = orders[0][1];
+          2'b10:   chosen = orders[1][0];
+          default: chosen = orders[1][1];
+        endcase
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          ahead[first][second] <= 1'b0;
+          ahead[second][first] <= 1'b0;
+        end else begin
+          ahead[first][second] <= chosen[0];
+          ahead[second][first] <= chosen[1];
+        end
       end
     end
 
-    assign outstanding[bank] = requests;
-  end
-
-  // A bank with the most requests outstanding is behind the others, for
-  // instance after a fill took two of its lookup slots. Its responses go
-  // first, so the banks ahead of it lose cycles until all are in step again.
-  // The largest count is registered on its own to keep both steps short.
-  logic [OUTSTANDING_W-1:0]              most;
-  logic [BANKS/2-1:0][OUTSTANDING_W-1:0] pair_most;
-  logic [BANKS/4-1:0][OUTSTANDING_W-1:0] quad_most;
-  logic [BANKS-1:0]                      lagging;
-
-  always_comb begin
-    for (int pair = 0; pair < BANKS / 2; pair++) begin
-      pair_most[pair] = (outstanding[2*pair] > outstanding[2*pair+1]) ? outstanding[2*pair] : outstanding[2*pair+1];
-    end
-    for (int quad = 0; quad < BANKS / 4; quad++) begin
-      quad_most[quad] = (pair_most[2*quad] > pair_most[2*quad+1]) ? pair_most[2*quad] : pair_most[2*quad+1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      most <= '0;
-      lagging <= '0;
-    end else begin
-      most <= (quad_most[0] > quad_most[1]) ? quad_most[0] : quad_most[1];
-      for (int bank = 0; bank < BANKS; bank++) begin
-        lagging[bank] <= outstanding[bank] == most;
-      end
-    end
+    assign ahead[first][first] = 1'b0;
   end
 
   // Grant
@@ -408,6 +461,7 @@ module vtlb_rsp_xbar
     logic [BANKS-1:0] wants;
     logic [BANKS-1:0] older_wants;
     logic [BANKS-1:0] younger_wants;
+    logic [BANKS-1:0] oldest;
     logic [BANKS-1:0] urgent;
     logic [BANKS-1:0] plain;
     logic [BANKS-1:0] older_plain;
@@ -417,8 +471,15 @@ module vtlb_rsp_xbar
     logic             jumped;
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_wants
+      logic [BANKS-1:0] older_than_bank;
+
+      for (genvar other = 0; other < BANKS; other++) begin : g_other
+        assign older_than_bank[other] = ahead[other][bank];
+      end
+
       assign wants[bank] = offered_lanes[bank][lane];
       assign older_wants[bank] = older_lanes[bank][lane];
+      assign oldest[bank] = older_lanes[bank][lane] && (older_wants & older_than_bank) == '0;
     end
 
     assign younger_wants = wants & ~older_wants;
@@ -427,13 +488,13 @@ module vtlb_rsp_xbar
     // a bank always accepts a grant of its older offer. A grant is therefore
     // declined only where no older offer lost the lane.
     //
-    // Among the older offers, round robin with lagging banks first. Only
-    // older offers jump, since a younger one that jumped would hold back
-    // another bank's older offer and put that bank behind as well. A lane
-    // lets no bank jump in two cycles running, and only an accepted grant
-    // in order moves the pointer, so every older offer gets its lane within
-    // two rounds.
-    assign urgent = older_wants & lagging & {BANKS{!jumped}};
+    // Among the older offers, round robin with the oldest first. Only older
+    // offers jump, since a younger one that jumped would hold back another
+    // bank's older offer and put that bank behind as well. A lane lets no
+    // bank jump in two cycles running, and only an accepted grant in order
+    // moves the pointer, so every older offer gets its lane within two
+    // rounds.
+    assign urgent = oldest & {BANKS{!jumped}};
     assign older_plain = round_robin(older_wants, after_last);
     assign younger_plain = round_robin(younger_wants, after_last);
     assign plain = (older_wants != '0) ? older_plain : younger_plain;
