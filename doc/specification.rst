@@ -59,19 +59,19 @@ walk cache, eight walk slots and two fault records per hart. With synthesis
 on the xp cells the spine maps to 54,038 cells, of which 4,831 are buffers
 (run T25).
 
-============================  =====  ==============================================
-Unit                          Flops  What they hold
-============================  =====  ==============================================
-``vtlb_rsp_xbar``             3,297  Buffer and R4 per bank, lanes to the north
-``vtlb_walk_sharer``          2,614  Walk slots, walk cache, L2 port
-``vtlb_lane_in``              1,362  Request port registers and skid buffer
-``vtlb_fault_regs``             824  Presented and pending fault records
-``vtlb_req_xbar``               576  Lanes to the banks and their credits
-``vtlb_apb_regs``               530  APB slave and the core registers
-``vtlb_inv_ctrl``               361  Invalidation state and request epoch
-Synchronizers and others         23
-Total                         9,587
-============================  =====  ==============================================
+============================  ======  ==============================================
+Unit                           Flops  What they hold
+============================  ======  ==============================================
+``vtlb_rsp_xbar``              5,146  Buffer, bundle numbers and R4 per bank
+``vtlb_walk_sharer``           2,614  Walk slots, walk cache, L2 port
+``vtlb_lane_in``               1,362  Request port registers and skid buffer
+``vtlb_fault_regs``              824  Presented and pending fault records
+``vtlb_req_xbar``                576  Lanes to the banks and their credits
+``vtlb_apb_regs``                530  APB slave and the core registers
+``vtlb_inv_ctrl``                361  Invalidation state and request epoch
+Synchronizers and others          23
+Total                         11,436
+============================  ======  ==============================================
 
 Bank partition
 ~~~~~~~~~~~~~~
@@ -178,16 +178,36 @@ Peak throughput is eight translations per cycle, when the lanes hit distinct
 banks. Each bank does one lookup per cycle and each lane returns its own
 responses. A fill or a scan puts its bank a few cycles behind the others,
 and their responses then meet on the lanes. Each bank therefore offers its
-two oldest waiting responses, and sends one of them per cycle. Each lane
-grants one bank, an older offer before a younger one, and among the older
-offers the bank with the most requests outstanding first, so the banks ahead
-lose cycles until all are in step again. A bank with two grants accepts its
-older offer's, and moves that response into its own R4 with the lane it is
-for. In the next cycle each lane selects its response from the banks' R4s
-into R5, so one bus per bank crosses the spine. Which two responses each
-bank offers, and the lanes they want, are registered a cycle ahead, so the
-lanes grant from flops and the next offers come from each bank's three
-oldest responses. Lanes on one page are not merged, so a gather within one
+two oldest waiting responses, and sends one of them per cycle.
+
+Each lane grants one bank, an older offer before a younger one, and among
+the older offers the one from the oldest bundle first. The crossbar numbers
+every bundle it sends (six bits, wrapping) and keeps each bank's numbers in
+a 32-entry list in the order sent (a bank has at most 29 requests
+unanswered), and a response takes the next number
+from its bank's list as it enters R3. Hits leave a bank in order, so they
+carry their own bundle's number. A response answered after a walk takes a
+later request's number, and the hits in between take their predecessors'
+until then, which changes only the grant order. With this order a bank
+that fell behind takes the lanes it meets from the banks in step, which
+then queue as deeply as it does, and all are in step again. A bank that
+received nothing in some bundle because a lane was empty is a bundle ahead,
+so it loses the lanes it meets and falls back into step. Once in step, the
+banks keep their queues until the stream pauses, which costs latency but
+not throughput. A lane lets no bank jump its round robin in two cycles
+running, and only grants in order move its pointer, so every older offer
+gets its lane within two rounds.
+
+The order of every pair of banks is registered a cycle ahead. Each pair's
+next offers can fall in four ways, depending on whether either bank sends
+its older offer in the current cycle, and the four orders are compared and
+chosen by the banks' own grants, so the lanes grant from flops. A bank with
+two grants accepts its older offer's, and moves that response into its own
+R4 with the lane it is for. In the next cycle each lane selects its
+response from the banks' R4s into R5, so one bus per bank crosses the
+spine. Which two responses each bank offers, and the lanes they want, are
+registered a cycle ahead as well, and the next offers come from each bank's
+three oldest responses. Lanes on one page are not merged, so a gather within one
 page runs at one translation per cycle. A fill takes two macro cycles and an
 invalidation scan takes 64, both macros in parallel, and both take lookup
 slots.
@@ -819,7 +839,12 @@ Workload                        Sustained hits to distinct banks, printing
                                 rotation in every bundle must keep at least
                                 7.8 per cycle after an invalidation and
                                 after one miss
-                                (``FIGURE rotating_translations_per_cycle_*``)
+                                (``FIGURE rotating_translations_per_cycle_*``).
+                                The same stream with each lane left empty
+                                at 1% must answer what it offers, less
+                                0.05 per cycle, over 4,000 cycles before
+                                any event and from 600 cycles after each
+                                (``FIGURE rotating_sparse_*``)
 Random traffic                  Mixed hits, misses, faults and invalidations
                                 under several seeds against the model
 Ordering                        Back-to-back instructions on one element,

@@ -27,7 +27,7 @@ estimate until routing and extraction.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Peak throughput, distinct-bank hits | 8 per cycle | 8.0 per cycle from idle (`workload`); 8.000 after one miss and after an invalidation in a stream with a random lane-to-bank rotation in every bundle (`latency`), where the RTL before the crossbar's repair gave 5.07 after the miss | `signoff --only design,bench`, a2bb542 |
+| Peak throughput, distinct-bank hits | 8 per cycle | 8.0 per cycle from idle (`workload`); 8.000 after one miss and after an invalidation in a stream with a random lane-to-bank rotation in every bundle (`latency`), where the RTL before the crossbar's repair gave 5.07 after the miss. With 1% of lanes empty the same stream answers 7.907 to 7.922 of 7.91 to 7.92 offered after either event (three seeds), where the RTL before 4797fe4 gave 6.54 to 6.80. With 12% empty it gives 6.73 to 6.77 of about 7.05 (not met, see the open list) | `signoff --only design,bench`, 4797fe4 |
 | Hit latency, farthest bank | at most 11 cycles | 10 cycles in every bank | testbench `workload`, a2bb542 |
 | Testbench, twelve runs | all pass | all pass at both levels | `signoff --only lock,design,bench`, d5e2519 |
 | Mutants at the top, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 caught (1 proved equivalent) / 20 of 20 caught (2 proved equivalent). The survivor, the test enable of `u_rsp_xbar.g_bank[5].u_r3_gate` stuck at 1, cannot change a response: that gate closes only while its bank has spent every credit, and the partition then holds its response outputs, so R3 reloads the response it holds. Two survivors of the crossbar's grant (a younger offer left out of a lane's round robin, and a lane's pointer update inverted) are caught by the response crossbar part of `latency` | `signoff --only coverage,mutants`, a2bb542 |
@@ -54,12 +54,14 @@ estimate until routing and extraction.
 
 Tablan-VTLB is **not signed off**. Four faults of the RTL were found with
 legal input after both levels had passed the sign-off command (B9 and T26),
-and each is repaired at its cause with a test that failed before the repair:
+and a fifth in the repair of the second. Each is repaired at its cause with
+a test that failed before the repair:
 
 | Fault | Repair | Test |
 |---|---|---|
 | An APB transfer that `rst_n` cut after the `clk` side's acknowledge completed inside the reset with cleared data | d613936: a `pclk` synchronizer of `rst_n` that asserts at once holds completion, and the transfer is carried out after the reset | bench run `reset_apb` |
-| Throughput on distinct banks fell to 5.07 per cycle after one miss and stayed there (head-of-line blocking in the response crossbar) | 5801dad, 574f389, e0dac90 and 6b235ba: every bank offers its two oldest responses, registered a cycle ahead, and each bank has five response credits. Each lane grants one bank, older offers first and the bank furthest behind first among them, and the bank sends the offer it accepts from its own R4, so one bus per bank crosses the spine | bench run `latency` (8.000 per cycle after a miss and after an invalidation) |
+| Throughput on distinct banks fell to 5.07 per cycle after one miss and stayed there (head-of-line blocking in the response crossbar) | 5801dad, 574f389, e0dac90 and 6b235ba: every bank offers its two oldest responses, registered a cycle ahead, and each bank has five response credits. Each lane grants one bank, older offers first, and the bank sends the offer it accepts from its own R4, so one bus per bank crosses the spine | bench run `latency` (8.000 per cycle after a miss and after an invalidation) |
+| With 1% of lanes empty, throughput after one miss or one invalidation fell to about 6.7 per cycle and stayed there, because the lanes ordered the banks by requests outstanding | 4797fe4: each request carries a bundle number, and among the older offers each lane grants the oldest bundle's first | bench run `latency`, its stream with 1% of lanes empty (e92ac69) |
 | A global page walked under two ASIDs was filled twice into one set, and lookups returned the OR of two PPNs | 67f6cce: a fill takes the way that already holds its page and clears any other | bench run `walks`, at both levels |
 | The invalidation round robin's signed index left harts 4 to 7 without `hart_inv_done` in a four-state simulation | 8450a7f: an unsigned index | four-state reset simulation (`make reset-xcheck`) |
 
@@ -68,35 +70,39 @@ the repaired RTL, B10, passes 28 checks of `signoff run` on its databases
 (setup +0.7 ps, hold +4.4 ps at FF, run by hand outside `make signoff`)
 and fails only `record`, whose figures a recorded run rewrites; B11 is the
 same partition rebuilt from an empty build on a new machine, whose
-sign-off by hand gives the same figures. The first top of the repaired RTL, T29, did not route: its
-response crossbar carried two offers of every bank to every lane, twice
-the buses that cross the 40.7 um spine, and its global route overflowed at
-880 places ([runs/b10_t29.rst](runs/b10_t29.rst)). Each bank now sends one
-of its two offers per cycle from its own R4 (6b235ba), which brings the
-top's wire back to that of the RTL before the repair and holds 8.000 per
-cycle in `latency`. The top with it, T30, had a global-route overflow of 10
-(T29: 880) and 3 violations after the router's six passes. Its first
-ECO round left setup at -11.3 ps and hold at -20.8 ps (FF, the flow's
-extraction), and the second round finished, not yet extracted, as the
-working period ended
-([runs/t30_clean.rst](runs/t30_clean.rst)). Release 1.0 waits for T30's
-layout, both sign-offs of one clean run, the own checks and `make
-handoff`.
+sign-off by hand gives the same figures. No partition file has changed
+since, so B11 stands for the current RTL. The first top of the repaired
+RTL, T29, did not route, because its response crossbar carried two offers
+of every bank to every lane ([runs/b10_t29.rst](runs/b10_t29.rst)). T30,
+with one bus per bank from a bank-side R4, routed with 3 violations and
+reached -11.3 ps after its first ECO round
+([runs/t30_clean.rst](runs/t30_clean.rst)), but its RTL lost throughput
+with a few lanes empty. T31 lays out the current RTL (4797fe4), whose
+response crossbar grants in bundle order, and is in progress
+([runs/t31_bundle_order.rst](runs/t31_bundle_order.rst)). Release 1.0
+waits for T31's layout, both sign-offs of one clean run, the own checks
+and `make handoff`.
 
 From the clock tree stage on, the top closes M7 over every M6 pin hole of
 the partitions, the cause of the two shorts that ended T27
 ([runs/t28_clean.rst](runs/t28_clean.rst)).
 
 Open:
-- T30's ECO rounds and GDS, both sign-offs and the own checks of one
+- T31's layout from placement on, both sign-offs and the own checks of one
   clean run, `make handoff` on it, and release 1.0;
+- throughput with 12% of lanes empty, 6.73 to 6.77 per cycle of about 7.05
+  offered after a miss or an invalidation, with the cause not yet found
+  ([runs/t31_bundle_order.rst](runs/t31_bundle_order.rst));
 - the slew at partition inputs, which the last ECO round repairs from T27
   on, not yet measured on a finished top;
 - the insertion delay inside a partition against its budget (u_bank0 at
-  225.0 ps on T25, the budget's upper edge), to be measured again on T30;
+  225.0 ps on T25, the budget's upper edge), to be measured again on T31;
 - the partition's utilization, 54.72% on B10 by the own check (run by hand
   on its final database; B9 54.03%), and its pin access, met only in the
-  two orientations that the top places.
+  two orientations that the top places;
+- the crossbar's two-round fairness bound, which the bench checks, rests on
+  the specification's description of the grant and not on the interface
+  specification.
 
 `signoff` is the project's sign-off command; the project's own scripts in
 `scripts/` cover only what it does not measure (scan shift, four-state reset
