@@ -3214,9 +3214,9 @@ module vtlb_tb;
   // STREAM_SETTLE cycles after an invalidation of an ASID that no hart uses, and from STREAM_SETTLE cycles after
   // one miss on one lane. By then the scan or the walk is long over, and a bank that fell behind must not keep
   // the others from their lanes. With every lane filled we ask for 7.8 translations per cycle, a stall in about
-  // one cycle of forty, where lanes held up behind the buffer heads give about 5.1. The second stream leaves each
-  // lane empty with a probability of SPARSE_EMPTY_PERCENT, and in every window it must answer what it was offered,
-  // less STREAM_MARGIN per cycle.
+  // one cycle of forty, where lanes held up behind the buffer heads give about 5.1. The second and third streams
+  // leave each lane empty with a probability of SPARSE_EMPTY_PERCENT and MASKED_EMPTY_PERCENT, and in every window
+  // they must answer what they were offered, less STREAM_MARGIN per cycle.
   localparam real STREAM_MIN_PER_CYCLE = 7.8;
   localparam real STREAM_MARGIN = 0.05;
   localparam int  STREAM_START = 200;
@@ -3225,6 +3225,7 @@ module vtlb_tb;
   localparam int  STREAM_WINDOW = 2000;
   localparam int  SPARSE_WINDOW = 4000;
   localparam int  SPARSE_EMPTY_PERCENT = 1;
+  localparam int  MASKED_EMPTY_PERCENT = 12;
 
   task automatic rotating_stream(int empty_percent, int steady_cycles, int window_length, bit [8:0] region);
     bit [3:0] asid_index[8];
@@ -3245,6 +3246,7 @@ module vtlb_tb;
     real offered_rate[3];
     string window_name[3];
     string figure_name[3];
+    string stream_name;
     bit cold_sent;
     longint reads0;
     int untagged;
@@ -3274,6 +3276,7 @@ module vtlb_tb;
     // Steady, then an invalidation of ASID index 15, then one miss
     window_name = '{"with no event", "after an invalidation of an unused ASID", "after one miss"};
     figure_name = '{"no_event", "after_invalidation", "after_miss"};
+    stream_name = empty_percent > SPARSE_EMPTY_PERCENT ? "masked" : "sparse";
     window_cycles = '{steady_cycles, window_length, window_length};
     window_start[0] = STREAM_START;
     window_start[1] = window_start[0] + window_cycles[0] + STREAM_SETTLE;
@@ -3350,9 +3353,9 @@ module vtlb_tb;
       $display("FIGURE rotating_translations_per_cycle_after_miss %0.3f", figure[2]);
     end else begin
       for (int w = 0; w < 3; w++) begin
-        $display("FIGURE rotating_sparse_translations_per_cycle_%s %0.3f", figure_name[w], figure[w]);
-        $display("FIGURE rotating_sparse_offered_per_cycle_%s %0.3f", figure_name[w], offered_rate[w]);
-        $display("FIGURE rotating_sparse_ready_low_cycles_%s %0d", figure_name[w], stalled[w]);
+        $display("FIGURE rotating_%s_translations_per_cycle_%s %0.3f", stream_name, figure_name[w], figure[w]);
+        $display("FIGURE rotating_%s_offered_per_cycle_%s %0.3f", stream_name, figure_name[w], offered_rate[w]);
+        $display("FIGURE rotating_%s_ready_low_cycles_%s %0d", stream_name, figure_name[w], stalled[w]);
       end
     end
 
@@ -3511,6 +3514,7 @@ module vtlb_tb;
     // Distinct banks after an invalidation and after a miss, every lane filled, then a few lanes empty
     rotating_stream(0, STREAM_STEADY, STREAM_WINDOW, 9'h0DA);
     rotating_stream(SPARSE_EMPTY_PERCENT, SPARSE_WINDOW, SPARSE_WINDOW, 9'h0DB);
+    rotating_stream(MASKED_EMPTY_PERCENT, SPARSE_WINDOW, SPARSE_WINDOW, 9'h0DF);
   endtask
 
   // Fault records
