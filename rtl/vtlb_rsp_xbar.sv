@@ -148,6 +148,7 @@ module vtlb_rsp_xbar
   logic [BANKS-1:0]                    send_older;
   logic [BANKS-1:0]                    send_younger;
   logic [BANKS-1:0][1:0][STAMP_W-1:0]  next_stamp;
+  logic [BANKS-1:0]                    waited;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic                             present;
@@ -185,6 +186,7 @@ module vtlb_rsp_xbar
     logic [STAMP_W-1:0]               arriving_stamp;
     logic [ENTRIES-1:0][STAMP_W-1:0]  stored_stamp;
     logic [QUEUED-1:0][STAMP_W-1:0]   queued_stamp;
+    logic [1:0]                       passed;
 
     // R3 holds its response only while the buffer is full. The bank then has
     // no credit left, so no new response can arrive behind it.
@@ -391,6 +393,19 @@ module vtlb_rsp_xbar
     assign older_lanes[bank] = older_lanes_q;
     assign offered_lanes[bank] = offered_lanes_q;
 
+    // Cycles in a row that the older offer has lost its lane, up to three
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        passed <= '0;
+      end else if (older_lanes_q != '0 && !leave[0]) begin
+        passed <= passed + 2'(!waited[bank]);
+      end else begin
+        passed <= '0;
+      end
+    end
+
+    assign waited[bank] = &passed;
+
     assign taken = ({ENTRIES{leave[0]}} & older_at[ENTRIES-1:0]) | ({ENTRIES{leave[1]}} & younger_at[ENTRIES-1:0]);
     assign r3_taken = (leave[0] && older_at[ENTRIES]) || (leave[1] && younger_at[ENTRIES]);
 
@@ -462,13 +477,10 @@ module vtlb_rsp_xbar
     logic [BANKS-1:0] older_wants;
     logic [BANKS-1:0] younger_wants;
     logic [BANKS-1:0] oldest;
-    logic [BANKS-1:0] urgent;
-    logic [BANKS-1:0] plain;
-    logic [BANKS-1:0] older_plain;
-    logic [BANKS-1:0] younger_plain;
-    logic [BANKS-1:0] favoured;
+    logic [BANKS-1:0] overdue;
+    logic [BANKS-1:0] first_choice;
+    logic [BANKS-1:0] older_choice;
     logic [BANKS-1:0] after_last;
-    logic             jumped;
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_wants
       logic [BANKS-1:0] older_than_bank;
@@ -488,28 +500,23 @@ module vtlb_rsp_xbar
     // a bank always accepts a grant of its older offer. A grant is therefore
     // declined only where no older offer lost the lane.
     //
-    // Among the older offers, round robin with the oldest first. Only older
-    // offers jump, since a younger one that jumped would hold back another
-    // bank's older offer and put that bank behind as well. A lane lets no
-    // bank jump in two cycles running, and only an accepted grant in order
-    // moves the pointer, so every older offer gets its lane within two
-    // rounds.
-    assign urgent = oldest & {BANKS{!jumped}};
-    assign older_plain = round_robin(older_wants, after_last);
-    assign younger_plain = round_robin(younger_wants, after_last);
-    assign plain = (older_wants != '0) ? older_plain : younger_plain;
-    assign favoured = round_robin(urgent, after_last);
-    assign granted[lane] = (urgent != '0) ? favoured : plain;
+    // Among the older offers, the oldest first. An older offer that has
+    // lost its lane in three cycles running goes before the others, in round
+    // robin with any other such offer, so every older offer gets its lane
+    // within three cycles and one round of the banks that want it. In a
+    // stream the banks in step never meet on a lane, and a bank a bundle
+    // ahead loses once and is in step again, so the bound seldom overrides
+    // the age order.
+    assign overdue = older_wants & waited;
+    assign first_choice = (overdue != '0) ? overdue : oldest;
+    assign older_choice = (first_choice != '0) ? round_robin(first_choice, after_last) : round_robin(older_wants, after_last);
+    assign granted[lane] = (older_wants != '0) ? older_choice : round_robin(younger_wants, after_last);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         after_last <= above(BANKS'(1));
-        jumped <= 1'b0;
-      end else begin
-        jumped <= granted[lane] != plain;
-        if (load[lane] && granted[lane] == plain) begin
-          after_last <= above(plain);
-        end
+      end else if (load[lane]) begin
+        after_last <= above(granted[lane]);
       end
     end
   end
