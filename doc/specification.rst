@@ -62,7 +62,7 @@ on the xp cells the spine maps to 54,038 cells, of which 4,831 are buffers
 ============================  ======  ==============================================
 Unit                           Flops  What they hold
 ============================  ======  ==============================================
-``vtlb_rsp_xbar``              5,146  Buffer, bundle numbers and R4 per bank
+``vtlb_rsp_xbar``              5,154  Buffer, bundle numbers and R4 per bank
 ``vtlb_walk_sharer``           2,614  Walk slots, walk cache, L2 port
 ``vtlb_lane_in``               1,362  Request port registers and skid buffer
 ``vtlb_fault_regs``              824  Presented and pending fault records
@@ -70,7 +70,7 @@ Unit                           Flops  What they hold
 ``vtlb_apb_regs``                530  APB slave and the core registers
 ``vtlb_inv_ctrl``                361  Invalidation state and request epoch
 Synchronizers and others          23
-Total                         11,436
+Total                         11,444
 ============================  ======  ==============================================
 
 Bank partition
@@ -194,9 +194,13 @@ then queue as deeply as it does, and all are in step again. A bank that
 received nothing in some bundle because a lane was empty is a bundle ahead,
 so it loses the lanes it meets and falls back into step. Once in step, the
 banks keep their queues until the stream pauses, which costs latency but
-not throughput. A lane lets no bank jump its round robin in two cycles
-running, and only grants in order move its pointer, so every older offer
-gets its lane within two rounds.
+not throughput. To bound the wait of an offer that is never the oldest,
+each bank counts the cycles in a row that its older offer lost its lane.
+An offer that has lost three goes before every other, in round robin with
+any other such offer, so it gets its lane within three cycles and one
+round of the banks that want that lane. A bank a bundle ahead loses once
+and is in step again, so in a stream this rule seldom overrides the age
+order.
 
 The order of every pair of banks is registered a cycle ahead. Each pair's
 next offers can fall in four ways, depending on whether either bank sends
@@ -841,10 +845,12 @@ Workload                        Sustained hits to distinct banks, printing
                                 after one miss
                                 (``FIGURE rotating_translations_per_cycle_*``).
                                 The same stream with each lane left empty
-                                at 1% must answer what it offers, less
-                                0.05 per cycle, over 4,000 cycles before
-                                any event and from 600 cycles after each
-                                (``FIGURE rotating_sparse_*``)
+                                at 1% and again at 12% must answer what
+                                it offers, less 0.05 per cycle, over 4,000
+                                cycles before any event and from 600
+                                cycles after each
+                                (``FIGURE rotating_sparse_*`` and
+                                ``FIGURE rotating_masked_*``)
 Random traffic                  Mixed hits, misses, faults and invalidations
                                 under several seeds against the model
 Ordering                        Back-to-back instructions on one element,

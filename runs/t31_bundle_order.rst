@@ -28,8 +28,7 @@ kept per bank in a 32-entry list in the order sent and attached to the
 response as it enters R3 (4797fe4). Among the older offers each lane grants
 the oldest, from a pairwise order registered a cycle ahead, so a bank a
 bundle ahead loses every lane it meets and falls back into step. The
-round robin's two-round bound stays. The spine has 1,849 more flops
-(11,436), 1,536 of them in the lists.
+spine gained 1,849 flops (11,436), 1,536 of them in the lists.
 
 Bench trials on the RTL before and after (``+test=latency``, 4,000-cycle
 windows from 600 cycles after each event, translations per cycle of the
@@ -53,17 +52,52 @@ Lanes empty    Seed  Before (9f4f5e7 RTL)            After (4797fe4)
 The check asks for the rate offered less 0.05, and fails on the RTL before
 in every seed. Seed 1 is the bench's own run (``signoff --only
 design,bench,coverage`` on 4797fe4 passes, 16 of 16 bench items), seeds 2
-and 3 were run by hand. The 12% rows come from the committed check with
-its empty-lane rate edited to 12 in a scratch copy, and fail on both RTLs.
-After the repair they still fall about 0.3 per cycle short of the rate
-offered after either event, with ``vu_req_ready`` low in about one cycle
-in 25. That cause is not found yet, so the repair holds the rate offered
-only while few lanes are empty. A trial that also granted the bank passed
-over by a jump in the next cycle gave the same 6.72, so the rule that no
-bank jumps in two cycles running is not the cause.
+and 3 were run by hand. The 12% rows come from the same check with its
+empty-lane rate edited to 12 in a scratch copy.
+
+Second step: the bound on the wait
+----------------------------------
+
+At 12% the bundle order alone still fell about 0.3 per cycle short after
+either event. Counters added to a scratch copy of the crossbar counted the
+lane conflicts and the grants that did not go to the oldest offer (12%,
+seed 1, whole latency run)::
+
+  XBAR lane 0 conflicts 1905 wrong 182 blocked 177
+  XBAR lane 7 conflicts 1932 wrong 201 blocked 197
+
+Nearly every wrong grant came in a cycle where the rule that no bank jumps
+in two cycles running had handed the lane back to its round robin. With the
+rule removed the stream answered what it offered (7.032 of 7.033 after the
+invalidation), but the busy-lane probes then waited up to 33 cycles
+against a limit of 26. A trial that instead granted the bank passed over by
+a jump in the next cycle gave the same 6.72.
+
+The rule is replaced by a counter per bank of the cycles in a row that its
+older offer lost its lane (f95b554). An offer that has lost three goes
+first, in round robin with other such offers. With two the masked stream
+gave 6.94 to 6.97 of 7.03 to 7.04, and with three it answers what it offers.
+The latency run now also runs the stream with 12% of lanes empty (4bac0f7),
+which fails on 4797fe4 with 6.747 of 7.04 after the invalidation.
+
+=================  ==============================  ==============================
+Stream, window     4797fe4                         f95b554
+=================  ==============================  ==============================
+1%, invalidation   7.907 of 7.913                  7.916 of 7.917
+1%, miss           7.919 of 7.921                  7.918 of 7.919
+12%, invalidation  6.747 of 7.04 (fails)           7.008 of 7.013
+12%, miss          6.734 of 7.045 (scratch copy)   7.037 of 7.036
+Busy-lane probes   at most 17 (26) and 11 (14)     at most 19 (26) and 13 (14)
+=================  ==============================  ==============================
+
+These are seed 1, from ``signoff --only design,bench`` (16 of 16 bench
+items pass on f95b554). The spine has 5,154 flops in the crossbar and
+11,444 in all.
 
 Top, T31
 --------
 
-T31 lays out 4797fe4 from synthesis with the partition kept (B11), started
-at 14:50 UTC on 12-28 with ``make -j2 NUM_CORES=8 TOP_THREADS=14 signoff``.
+T31 lays out f95b554 from synthesis with the partition kept (B11), started
+at 15:17 UTC on 12-28 with ``make -j2 NUM_CORES=8 TOP_THREADS=14 signoff``.
+A first start at 14:50 on 4797fe4 was stopped in placement when the second
+step was found.

@@ -1572,10 +1572,11 @@ module vtlb_tb;
   endtask
 
   // Pairs of hits to an idle probe bank while other banks answer on the busy lane: one on the busy lane, and a
-  // cycle later one on a quiet lane. The first is the probe bank's older offer. A bank jumps a lane's round robin
-  // at most every other cycle, and the grants in order move the pointer on, so the busy lane grants the offer
-  // within two rounds of the banks that want that lane. The second is the younger offer and the only one for
-  // the quiet lane, so it leaves at once unless the first leaves in that cycle.
+  // cycle later one on a quiet lane. The first is the probe bank's older offer. An older offer that has lost its
+  // lane three cycles running goes first, in round robin with other such offers, so the busy lane grants the
+  // offer within three cycles and one round of the banks that want that lane, inside two rounds. The second is
+  // the younger offer and the only one for the quiet lane, so it leaves at once unless the first leaves in that
+  // cycle.
   //
   // The backlog banks first take misses from the busy lane, one page each. With sustain set the busy lane then
   // sends a hit to its backlog bank in every cycle, so after the walk's replays that bank stays behind and

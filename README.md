@@ -27,7 +27,7 @@ estimate until routing and extraction.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Peak throughput, distinct-bank hits | 8 per cycle | 8.0 per cycle from idle (`workload`); 8.000 after one miss and after an invalidation in a stream with a random lane-to-bank rotation in every bundle (`latency`), where the RTL before the crossbar's repair gave 5.07 after the miss. With 1% of lanes empty the same stream answers 7.907 to 7.922 of 7.91 to 7.92 offered after either event (three seeds), where the RTL before 4797fe4 gave 6.54 to 6.80. With 12% empty it gives 6.73 to 6.77 of about 7.05 (not met, see the open list) | `signoff --only design,bench`, 4797fe4 |
+| Peak throughput, distinct-bank hits | 8 per cycle | 8.0 per cycle from idle (`workload`); 8.000 after one miss and after an invalidation in a stream with a random lane-to-bank rotation in every bundle (`latency`), where the RTL before the crossbar's repair gave 5.07 after the miss. With 1% of lanes empty the same stream answers 7.916 of 7.917 offered after an invalidation and 7.918 of 7.919 after a miss, where the RTL before 4797fe4 gave 6.54 to 6.80 (three seeds). With 12% empty it answers 7.008 of 7.013 and 7.037 of 7.036, where 4797fe4 gave 6.75 | `signoff --only design,bench`, f95b554 |
 | Hit latency, farthest bank | at most 11 cycles | 10 cycles in every bank | testbench `workload`, a2bb542 |
 | Testbench, twelve runs | all pass | all pass at both levels | `signoff --only lock,design,bench`, d5e2519 |
 | Mutants at the top, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 caught (1 proved equivalent) / 20 of 20 caught (2 proved equivalent). The survivor, the test enable of `u_rsp_xbar.g_bank[5].u_r3_gate` stuck at 1, cannot change a response: that gate closes only while its bank has spent every credit, and the partition then holds its response outputs, so R3 reloads the response it holds. Two survivors of the crossbar's grant (a younger offer left out of a lane's round robin, and a lane's pointer update inverted) are caught by the response crossbar part of `latency` | `signoff --only coverage,mutants`, a2bb542 |
@@ -61,7 +61,7 @@ a test that failed before the repair:
 |---|---|---|
 | An APB transfer that `rst_n` cut after the `clk` side's acknowledge completed inside the reset with cleared data | d613936: a `pclk` synchronizer of `rst_n` that asserts at once holds completion, and the transfer is carried out after the reset | bench run `reset_apb` |
 | Throughput on distinct banks fell to 5.07 per cycle after one miss and stayed there (head-of-line blocking in the response crossbar) | 5801dad, 574f389, e0dac90 and 6b235ba: every bank offers its two oldest responses, registered a cycle ahead, and each bank has five response credits. Each lane grants one bank, older offers first, and the bank sends the offer it accepts from its own R4, so one bus per bank crosses the spine | bench run `latency` (8.000 per cycle after a miss and after an invalidation) |
-| With 1% of lanes empty, throughput after one miss or one invalidation fell to about 6.7 per cycle and stayed there, because the lanes ordered the banks by requests outstanding | 4797fe4: each request carries a bundle number, and among the older offers each lane grants the oldest bundle's first | bench run `latency`, its stream with 1% of lanes empty (e92ac69) |
+| With 1% of lanes empty, throughput after one miss or one invalidation fell to about 6.7 per cycle and stayed there, because the lanes ordered the banks by requests outstanding | 4797fe4: each request carries a bundle number, and among the older offers each lane grants the oldest bundle's first. f95b554: an older offer that lost its lane three cycles running goes first, in place of the rule that no bank jumps twice running, which had handed lanes back to the round robin | bench run `latency`, its streams with 1% (e92ac69) and 12% (4bac0f7) of lanes empty |
 | A global page walked under two ASIDs was filled twice into one set, and lookups returned the OR of two PPNs | 67f6cce: a fill takes the way that already holds its page and clears any other | bench run `walks`, at both levels |
 | The invalidation round robin's signed index left harts 4 to 7 without `hart_inv_done` in a four-state simulation | 8450a7f: an unsigned index | four-state reset simulation (`make reset-xcheck`) |
 
@@ -77,7 +77,7 @@ of every bank to every lane ([runs/b10_t29.rst](runs/b10_t29.rst)). T30,
 with one bus per bank from a bank-side R4, routed with 3 violations and
 reached -11.3 ps after its first ECO round
 ([runs/t30_clean.rst](runs/t30_clean.rst)), but its RTL lost throughput
-with a few lanes empty. T31 lays out the current RTL (4797fe4), whose
+with a few lanes empty. T31 lays out the current RTL (f95b554), whose
 response crossbar grants in bundle order, and is in progress
 ([runs/t31_bundle_order.rst](runs/t31_bundle_order.rst)). Release 1.0
 waits for T31's layout, both sign-offs of one clean run, the own checks
@@ -90,9 +90,6 @@ the partitions, the cause of the two shorts that ended T27
 Open:
 - T31's layout from placement on, both sign-offs and the own checks of one
   clean run, `make handoff` on it, and release 1.0;
-- throughput with 12% of lanes empty, 6.73 to 6.77 per cycle of about 7.05
-  offered after a miss or an invalidation, with the cause not yet found
-  ([runs/t31_bundle_order.rst](runs/t31_bundle_order.rst));
 - the slew at partition inputs, which the last ECO round repairs from T27
   on, not yet measured on a finished top;
 - the insertion delay inside a partition against its budget (u_bank0 at
@@ -100,8 +97,8 @@ Open:
 - the partition's utilization, 54.72% on B10 by the own check (run by hand
   on its final database; B9 54.03%), and its pin access, met only in the
   two orientations that the top places;
-- the crossbar's two-round fairness bound, which the bench checks, rests on
-  the specification's description of the grant and not on the interface
+- the crossbar's bound on a response's wait, which the bench checks, rests
+  on the specification's description of the grant and not on the interface
   specification.
 
 `signoff` is the project's sign-off command; the project's own scripts in
