@@ -3380,7 +3380,7 @@ module vtlb_tb;
     int walks;
     int burst_translations;
     int burst_walks;
-    int probe_plan[4][6];
+    int probe_plan[8][6];
     bundle_t bundle;
     lane_req_t request;
     bit [26:0] cold;
@@ -3390,7 +3390,8 @@ module vtlb_tb;
     int key;
     asid_index = '{1, 1, 1, 1, 2, 2, 3, 3};
     // Busy lane, quiet lane, probe bank, backlog banks, misses per bank, sustained
-    probe_plan = '{'{7, 0, 3, 8'hF7, 14, 0}, '{0, 4, 7, 8'h01, 8, 1}, '{3, 5, 6, 8'hBF, 14, 0}, '{5, 2, 1, 8'h40, 8, 1}};
+    probe_plan = '{'{7, 0, 3, 8'hF7, 14, 0}, '{0, 4, 7, 8'h01, 8, 1}, '{3, 5, 6, 8'hBF, 14, 0}, '{5, 2, 1, 8'h40, 8, 1},
+                   '{1, 6, 0, 8'h04, 8, 1}, '{2, 7, 2, 8'h08, 8, 1}, '{4, 1, 4, 8'h20, 8, 1}, '{6, 3, 5, 8'h80, 8, 1}};
     bring_up(asid_index);
     l2.latency_min = 60;
     l2.latency_max = 60;
