@@ -183,6 +183,7 @@ module vtlb_rsp_xbar
     logic [SENT-1:0][STAMP_W-1:0]     sent_stamp;
     logic [SENT_W-1:0]                send_pointer;
     logic [SENT_W-1:0]                answer_pointer;
+    logic [SENT_W-1:0]                answer_next;
     logic [STAMP_W-1:0]               arriving_stamp;
     logic [ENTRIES-1:0][STAMP_W-1:0]  stored_stamp;
     logic [QUEUED-1:0][STAMP_W-1:0]   queued_stamp;
@@ -232,7 +233,15 @@ module vtlb_rsp_xbar
       end
     end
 
-    assign arriving_stamp = sent_stamp[answer_pointer];
+    // The next answer's number is read a cycle early into a register, to
+    // keep the list's select out of the age comparison. A bank answers at
+    // least three cycles after a request arrives, so the entry read has
+    // been written by then.
+    assign answer_next = answer_pointer + SENT_W'(rsp_valid[bank]);
+
+    always_ff @(posedge clk) begin
+      arriving_stamp <= sent_stamp[answer_next];
+    end
 
     always_ff @(posedge r3_clk) begin
       incoming.stamp <= arriving_stamp;
