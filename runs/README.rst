@@ -51,6 +51,7 @@ B10     vtlb_bank   5801dad    GDS         +0.7      0           +4.4    0      
 T29     vtlb        d5e2519    gl. route   -326.7    -11,403     -59.3   880       --      75,223  9,389       --
 B11     vtlb_bank   1c95b2c    GDS         +0.7      0           +4.4    0         0       22,839  3,351       54.4%
 T30     vtlb        6b235ba    ECO 1       -11.3     -96.8       -20.8   10        3       72,274  9,185       --
+T31     vtlb        f95b554    placement   -369.9    -6,078      --      --        --      78,845  9,970       --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  ======  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
@@ -177,6 +178,11 @@ one response per bank per cycle from a bank-side R4. Its row is the first ECO
 round's database, extracted by the flow (hold at FF); the second round
 finished as the working period ended, and was not extracted. See its record.
 
+T31 is the top of f95b554, whose response crossbar grants in bundle order.
+Its placement missed by 369.9 ps on the path into the crossbar's pairwise
+age comparison, and it was stopped in its clock tree stage. Its area is the
+sum of the standard cells on the placed database.
+
 B9 is the partition in the outline of RTL freeze (121.728 um), from B8's
 netlist; make kept the synthesis. Its figures are the sign-off's. Its ECO
 found nothing to repair and the routed database was kept (69e0a24 makes
@@ -207,3 +213,4 @@ Records of the runs that decided something:
 - `T28: the clean build begun again, with M7 closed over the pin holes <t28_clean.rst>`_
 - `B10 and T29: both levels laid out again after four RTL repairs <b10_t29.rst>`_
 - `B11 and T30: the clean build with the response crossbar's R4 at the banks <t30_clean.rst>`_
+- `T31 and T32: the response crossbar in bundle order <t31_bundle_order.rst>`_

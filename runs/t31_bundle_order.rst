@@ -94,10 +94,30 @@ These are seed 1, from ``signoff --only design,bench`` (16 of 16 bench
 items pass on f95b554). The spine has 5,154 flops in the crossbar and
 11,444 in all.
 
-Top, T31
---------
+Top, T31 and T32
+----------------
 
-T31 lays out f95b554 from synthesis with the partition kept (B11), started
-at 15:17 UTC on 12-28 with ``make -j2 NUM_CORES=8 TOP_THREADS=14 signoff``.
-A first start at 14:50 on 4797fe4 was stopped in placement when the second
-step was found.
+T31 laid out f95b554 from synthesis with the partition kept (B11), started
+at 15:17 UTC on 12-28 with ``make -j2 NUM_CORES=8 TOP_THREADS=14 signoff``
+(a first start at 14:50 on 4797fe4 was stopped in placement when the
+second step was found). Synthesis gave 11,444 flops in the spine, and
+placement 78,845 cells with setup at -369.9 ps (estimated wires, ideal
+clock; T30: 0.0 ps, 65,294 cells). The placement repair's own table::
+
+   Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -569.636 |   -57260.9 |   -70042.5 |   2091 | u_rsp_xbar.ahead\[61\]$_SDFF_PN0_/D
+    final |       0 |    2098 |      357 |     10 |   357 |    +0.1% | -373.219 |   -28525.7 |    -6223.3 |   1044 | u_rsp_xbar.ahead\[61\]$_SDFF_PN0_/D
+
+The worst path, read on the placed database, starts at
+``u_rsp_xbar.g_bank[7].answer_pointer[0]``, goes through the 32-entry
+list's select (about 300 ps with its buffers), the offer's stamp select,
+about 300 ps of wire across the spine and the six-bit comparison, and ends
+at ``u_rsp_xbar.ahead[61]`` with 1,311.2 ps of arrival. T31 was stopped in
+its clock tree stage, since its placement was far from closing.
+
+The next number of each bank's list is now read a cycle early into a
+register (be43452), since a bank answers at least three cycles after a
+request arrives, so the comparison starts at a register and the list's
+select leaves the path. The bench gives the same figures to the
+digit. T32 lays out be43452 from synthesis, started at 15:56 UTC. The
+comparison itself and the wire across the spine remain on the path.

@@ -77,23 +77,27 @@ of every bank to every lane ([runs/b10_t29.rst](runs/b10_t29.rst)). T30,
 with one bus per bank from a bank-side R4, routed with 3 violations and
 reached -11.3 ps after its first ECO round
 ([runs/t30_clean.rst](runs/t30_clean.rst)), but its RTL lost throughput
-with a few lanes empty. T31 lays out the current RTL (f95b554), whose
-response crossbar grants in bundle order, and is in progress
+with a few lanes empty. The response crossbar now grants in bundle order.
+T31, the first top with it, was placed at -369.9 ps, on a path from each
+bank's list of bundle numbers into the pairwise age comparison, and was
+stopped. The list is now read a cycle early into a register (be43452), and
+T32 lays out that RTL
 ([runs/t31_bundle_order.rst](runs/t31_bundle_order.rst)). Release 1.0
-waits for T31's layout, both sign-offs of one clean run, the own checks
-and `make handoff`.
+waits for the layout of one top, both sign-offs of one clean run, the own
+checks and `make handoff`.
 
 From the clock tree stage on, the top closes M7 over every M6 pin hole of
 the partitions, the cause of the two shorts that ended T27
 ([runs/t28_clean.rst](runs/t28_clean.rst)).
 
 Open:
-- T31's layout from placement on, both sign-offs and the own checks of one
-  clean run, `make handoff` on it, and release 1.0;
+- T32's layout, with the age comparison across the spine still to be
+  judged at placement, both sign-offs and the own checks of one clean run,
+  `make handoff` on it, and release 1.0;
 - the slew at partition inputs, which the last ECO round repairs from T27
   on, not yet measured on a finished top;
 - the insertion delay inside a partition against its budget (u_bank0 at
-  225.0 ps on T25, the budget's upper edge), to be measured again on T31;
+  225.0 ps on T25, the budget's upper edge), to be measured again on T32;
 - the partition's utilization, 54.72% on B10 by the own check (run by hand
   on its final database; B9 54.03%), and its pin access, met only in the
   two orientations that the top places;
