@@ -27,11 +27,11 @@ estimate until routing and extraction.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Peak throughput, distinct-bank hits | 8 per cycle | 8.0 per cycle from idle (`workload`); 8.000 after one miss and after an invalidation in a stream with a random lane-to-bank rotation in every bundle (`latency`), where the RTL before the crossbar's repair gave 5.07 after the miss. With 1% of lanes empty the same stream answers 7.916 of 7.917 offered after an invalidation and 7.918 of 7.919 after a miss, where the RTL before 4797fe4 gave 6.54 to 6.80 (three seeds). With 12% empty it answers 7.008 of 7.013 and 7.037 of 7.036, where 4797fe4 gave 6.75 | `signoff --only design,bench`, f95b554 |
+| Peak throughput, distinct-bank hits | 8 per cycle | 8.0 per cycle from idle (`workload`); 8.000 after one miss and after an invalidation in a stream with a random lane-to-bank rotation in every bundle (`latency`), where the RTL before the crossbar's repair gave 5.07 after the miss. With 1% of lanes empty the same stream answers 7.920 of 7.920 offered after an invalidation and 7.918 of 7.919 after a miss, where the RTL before 4797fe4 gave 6.54 to 6.80 (three seeds). With 12% empty it answers 7.016 of 7.047 and 7.045 of 7.059, where 4797fe4 gave 6.75 | `signoff --only design,bench`, be43452 |
 | Hit latency, farthest bank | at most 11 cycles | 10 cycles in every bank | testbench `workload`, a2bb542 |
 | Testbench, twelve runs | all pass | all pass at both levels | `signoff --only lock,design,bench`, d5e2519 |
-| Mutants at the top, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 caught (1 proved equivalent) / 20 of 20 caught (2 proved equivalent). The survivor, the test enable of `u_rsp_xbar.g_bank[5].u_r3_gate` stuck at 1, cannot change a response: that gate closes only while its bank has spent every credit, and the partition then holds its response outputs, so R3 reloads the response it holds. Two survivors of the crossbar's grant (a younger offer left out of a lane's round robin, and a lane's pointer update inverted) are caught by the response crossbar part of `latency` | `signoff --only coverage,mutants`, a2bb542 |
-| Coverage, lines / branches | 90% / 90% | top 99.1% / 98.8% (a2bb542), partition 99.6% / 99.4% (d5e2519), judged in CI | `signoff --only coverage` |
+| Mutants at the top, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 caught (1 proved equivalent) / 20 of 20 caught (2 proved equivalent). The survivor, the test enable of `u_rsp_xbar.g_bank[5].u_r3_gate` stuck at 1, cannot change a response: that gate closes only while its bank has spent every credit, and the partition then holds its response outputs, so R3 reloads the response it holds. A survivor that kept bank 0's count of lost cycles at zero is caught by the busy-lane probes of every bank added in 2824013 | `signoff --only coverage,mutants`, be43452 |
+| Coverage, lines / branches | 90% / 90% | top 99.1% / 98.9% (be43452), partition 99.6% / 99.4% (d5e2519), judged in CI | `signoff --only coverage` |
 | Partition setup at SS, placed | WNS no worse than -50 ps | +2.6 ps | B5, e3bad6b |
 | Partition setup and hold at SS and FF, routed and extracted | 0 ps | B10: +0.7 ps setup, +4.4 ps hold (sign-off run by hand on B10's databases) with the repaired fill; B9 +0.1 ps and +8.7 ps, in the 121.728 um outline of RTL freeze | B10, 5801dad; B9, 69e0a24 |
 | Top setup at SS, placed | WNS no worse than -50 ps | -7.5 ps, TNS -8.1 ps on B7's abstract | T10 |
