@@ -52,6 +52,7 @@ T29     vtlb        d5e2519    gl. route   -326.7    -11,403     -59.3   880    
 B11     vtlb_bank   1c95b2c    GDS         +0.7      0           +4.4    0         0       22,839  3,351       54.4%
 T30     vtlb        6b235ba    ECO 1       -11.3     -96.8       -20.8   10        3       72,274  9,185       --
 T31     vtlb        f95b554    placement   -369.9    -6,078      --      --        --      78,845  9,970       --
+T32     vtlb        be43452    placement   0.0       0           --      --        --      78,794  9,943       --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  ======  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
@@ -181,7 +182,10 @@ finished as the working period ended, and was not extracted. See its record.
 T31 is the top of f95b554, whose response crossbar grants in bundle order.
 Its placement missed by 369.9 ps on the path into the crossbar's pairwise
 age comparison, and it was stopped in its clock tree stage. Its area is the
-sum of the standard cells on the placed database.
+sum of the standard cells on the placed database. T32 reads each bank's
+next bundle number a cycle early (be43452); its placement meets setup (the
+lockup latches borrow and read 0.0 ps, the worst register +19.7 ps), and
+the landing stopped it in its clock tree stage.
 
 B9 is the partition in the outline of RTL freeze (121.728 um), from B8's
 netlist; make kept the synthesis. Its figures are the sign-off's. Its ECO

@@ -119,5 +119,22 @@ The next number of each bank's list is now read a cycle early into a
 register (be43452), since a bank answers at least three cycles after a
 request arrives, so the comparison starts at a register and the list's
 select leaves the path. The bench gives the same figures to the
-digit. T32 lays out be43452 from synthesis, started at 15:56 UTC. The
-comparison itself and the wire across the spine remain on the path.
+digit. T32 lays out be43452 from synthesis, started at 15:56 UTC. Its
+placement repair went from -382.4 ps to met::
+
+   Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -382.361 |   -37088.7 |   -25822.5 |   1109 | u_lane_in.vpn_q\[170\]$_DFFE_PP_/D
+    final |       0 |    1828 |      179 |      5 |   183 |    +0.0% |    0.000 |   -20950.0 |        0.0 |    166 | u_bank5_scan_lockup_3/D
+
+=========================  ===========================  ===========================
+Placement                  T30 (6b235ba)                T32 (be43452)
+=========================  ===========================  ===========================
+Cells                      65,294                       78,794
+Standard-cell area         8,250.9 um2                  9,943.1 um2
+Setup at SS                0.0 ps                       0.0 ps (lockup latches),
+                                                        worst register +19.7 ps
+=========================  ===========================  ===========================
+
+The bundle numbers cost 13,500 cells at the top, most of them in the lists
+and their selects. The landing stopped T32 in its clock tree stage, so its
+congestion, routing and sign-off are not known yet.

@@ -81,7 +81,8 @@ with a few lanes empty. The response crossbar now grants in bundle order.
 T31, the first top with it, was placed at -369.9 ps, on a path from each
 bank's list of bundle numbers into the pairwise age comparison, and was
 stopped. The list is now read a cycle early into a register (be43452), and
-T32 lays out that RTL
+T32, the top of that RTL, is placed with setup met (78,794 cells, 9,943
+um2; T30 65,294 and 8,251) and was stopped in its clock tree stage
 ([runs/t31_bundle_order.rst](runs/t31_bundle_order.rst)). Release 1.0
 waits for the layout of one top, both sign-offs of one clean run, the own
 checks and `make handoff`.
@@ -91,9 +92,8 @@ the partitions, the cause of the two shorts that ended T27
 ([runs/t28_clean.rst](runs/t28_clean.rst)).
 
 Open:
-- T32's layout, with the age comparison across the spine still to be
-  judged at placement, both sign-offs and the own checks of one clean run,
-  `make handoff` on it, and release 1.0;
+- T32's layout from its clock tree on, both sign-offs and the own checks of
+  one clean run, `make handoff` on it, and release 1.0;
 - the slew at partition inputs, which the last ECO round repairs from T27
   on, not yet measured on a finished top;
 - the insertion delay inside a partition against its budget (u_bank0 at
