@@ -37,7 +37,7 @@ estimate until routing and extraction.
 | Top setup at SS, placed | WNS no worse than -50 ps | -7.5 ps, TNS -8.1 ps on B7's abstract | T10 |
 | Top setup at SS, after the clock tree | 0 ps | T30 (the repaired RTL): -39.0 ps after repair (hold +16.7 ps at SS, +6.6 ps at FF), -118.4 ps at global route -127.6 ps extracted after detailed route, and -11.3 ps (hold -20.8 ps at FF) after the first of its ECO rounds, the last figure when the working period ended. T23: met after repair (7,021 hold buffers, hold +9.1 ps), -30.2 ps at global route. T22: -68.1 ps after repair, -104.2 ps at global route. T14: -116.0 ps after hold repair (placement parasitics); -240.0 ps at global route | T30, 6b235ba; T23, 8b5ac0f; T22, 2d47456; T14, 5c91b55 |
 | Top setup and hold, routed and extracted | 0 ps | T26: setup and hold met at SS, TT and FF in both modes, worst hold +2.9 ps at FF (full sign-off, every slack item passing). T25, the same; flat across both levels on the sign-off's parasitics, every slack met in both modes at SS and FF, worst hold +2.9 ps at FF (own check; the slew part, added later, finds 20 pins on T26). T23: hold -4.1 ps at FF on 2 endpoints. T22: setup -133.9 ps at SS | T25, ed88e1b; T23, 8b5ac0f; T22, 5473723 |
-| Top setup at SS, placed, frozen RTL | WNS no worse than -50 ps | T30 (the repaired RTL): 0.0 ps, 65,294 cells. T23: met, the worst register +53.3 ps with repair to a 50 ps margin (the five lockup latches borrow, and read 0.0 ps), 60,570 cells; T24 (xp cells): +48.9 ps, 59,714 cells. T20: 0.0 ps, 60,474 cells | T30, 6b235ba; T23, e5b90c6; T24, 2b4994f; T20, 152fe30 |
+| Top setup at SS, placed, frozen RTL | WNS no worse than -50 ps | T32 (the current RTL): 0.0 ps (the lockup latches borrow; worst register +19.7 ps), 78,794 cells. T31 (f95b554): -369.9 ps in the crossbar's age comparison. T30: 0.0 ps, 65,294 cells. T23: met, the worst register +53.3 ps with repair to a 50 ps margin (the five lockup latches borrow, and read 0.0 ps), 60,570 cells; T24 (xp cells): +48.9 ps, 59,714 cells. T20: 0.0 ps, 60,474 cells | T32, be43452; T31, f95b554; T30, 6b235ba; T23, e5b90c6; T24, 2b4994f; T20, 152fe30 |
 | Partition cells | about 24,000 | 20,808 at `QUEUE_DEPTH` 24, the largest allowed | B2, 1e5b95c |
 | Top cells without the partitions | about 50,000 (at most 100,000) | 54,038 cells from synthesis on the xp cells, 4,831 of them buffers and 2 ties (49,197 logic cells); 59,762 after placement and 64,281 after the tree and hold repair (T23: 69,791). The planned size was 17,000 until RTL freeze | T25, ed88e1b |
 | SLVT share | at most 32% per level | partition 16.0% (B10), top 15.8% (T25; own check on the final databases) | B10, T25 |
