@@ -62,7 +62,7 @@ on the xp cells the spine maps to 54,038 cells, of which 4,831 are buffers
 ============================  ======  ==============================================
 Unit                           Flops  What they hold
 ============================  ======  ==============================================
-``vtlb_rsp_xbar``              5,154  Buffer, bundle numbers and R4 per bank
+``vtlb_rsp_xbar``              5,202  Buffer, bundle numbers and R4 per bank
 ``vtlb_walk_sharer``           2,614  Walk slots, walk cache, L2 port
 ``vtlb_lane_in``               1,362  Request port registers and skid buffer
 ``vtlb_fault_regs``              824  Presented and pending fault records
@@ -70,7 +70,7 @@ Unit                           Flops  What they hold
 ``vtlb_apb_regs``                530  APB slave and the core registers
 ``vtlb_inv_ctrl``                361  Invalidation state and request epoch
 Synchronizers and others          23
-Total                         11,444
+Total                         11,492
 ============================  ======  ==============================================
 
 Bank partition

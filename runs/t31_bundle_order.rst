@@ -118,7 +118,8 @@ its clock tree stage, since its placement was far from closing.
 The next number of each bank's list is now read a cycle early into a
 register (be43452), since a bank answers at least three cycles after a
 request arrives, so the comparison starts at a register and the list's
-select leaves the path. The bench gives the same figures to the
+select leaves the path, for 48 more flops (11,492 in the spine, 5,202
+in the crossbar). The bench gives the same figures to the
 digit. T32 lays out be43452 from synthesis, started at 15:56 UTC. Its
 placement repair went from -382.4 ps to met::
 
