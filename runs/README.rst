@@ -52,7 +52,8 @@ T29     vtlb        d5e2519    gl. route   -326.7    -11,403     -59.3   880    
 B11     vtlb_bank   1c95b2c    GDS         +0.7      0           +4.4    0         0       22,839  3,351       54.4%
 T30     vtlb        6b235ba    ECO 1       -11.3     -96.8       -20.8   10        3       72,274  9,185       --
 T31     vtlb        f95b554    placement   -369.9    -6,078      --      --        --      78,845  9,970       --
-T32     vtlb        be43452    placement   0.0       0           --      --        --      78,794  9,943       --
+T32     vtlb        be43452    tree        -184.0    -4,760      -43.8   34        --      78,794  9,943       --
+T33     vtlb        acffebf    route       -237.6    -20,351     -28.2   31        1       84,578  10,873      --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  ======  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
@@ -185,7 +186,14 @@ age comparison, and it was stopped in its clock tree stage. Its area is the
 sum of the standard cells on the placed database. T32 reads each bank's
 next bundle number a cycle early (be43452); its placement meets setup (the
 lockup latches borrow and read 0.0 ps, the worst register +19.7 ps), and
-the landing stopped it in its clock tree stage.
+the landing stopped it in its clock tree stage. Started again from that
+stage, it read -184.0 ps after the tree (its row; hold before repair at
+FF, overflow from its global route, cells and area from placement),
+because the top's placement had read the partition's outputs about 180 ps
+early from the early view. T33 is be43452 from the floorplan on with the
+view read as the tree will clock it (acffebf); its row is the routed
+database extracted by the flow, as its first ECO round read it (hold over
+both modes and corners, scan enable free). See `T32 and T33 <t32_t33.rst>`_.
 
 B9 is the partition in the outline of RTL freeze (121.728 um), from B8's
 netlist; make kept the synthesis. Its figures are the sign-off's. Its ECO
@@ -218,3 +226,4 @@ Records of the runs that decided something:
 - `B10 and T29: both levels laid out again after four RTL repairs <b10_t29.rst>`_
 - `B11 and T30: the clean build with the response crossbar's R4 at the banks <t30_clean.rst>`_
 - `T31 and T32: the response crossbar in bundle order <t31_bundle_order.rst>`_
+- `T32 and T33: the partition's early view read as the tree will clock it <t32_t33.rst>`_

@@ -137,5 +137,5 @@ Setup at SS                0.0 ps                       0.0 ps (lockup latches),
 =========================  ===========================  ===========================
 
 The bundle numbers cost 13,500 cells at the top, most of them in the lists
-and their selects. The landing stopped T32 in its clock tree stage, so its
-congestion, routing and sign-off are not known yet.
+and their selects. T32's clock tree and what followed are in `T32 and T33
+<t32_t33.rst>`_.

@@ -37,7 +37,7 @@ estimate until routing and extraction.
 | Top setup at SS, placed | WNS no worse than -50 ps | -7.5 ps, TNS -8.1 ps on B7's abstract | T10 |
 | Top setup at SS, after the clock tree | 0 ps | T30 (the repaired RTL): -39.0 ps after repair (hold +16.7 ps at SS, +6.6 ps at FF), -118.4 ps at global route -127.6 ps extracted after detailed route, and -11.3 ps (hold -20.8 ps at FF) after the first of its ECO rounds, the last figure when the working period ended. T23: met after repair (7,021 hold buffers, hold +9.1 ps), -30.2 ps at global route. T22: -68.1 ps after repair, -104.2 ps at global route. T14: -116.0 ps after hold repair (placement parasitics); -240.0 ps at global route | T30, 6b235ba; T23, 8b5ac0f; T22, 2d47456; T14, 5c91b55 |
 | Top setup and hold, routed and extracted | 0 ps | T26: setup and hold met at SS, TT and FF in both modes, worst hold +2.9 ps at FF (full sign-off, every slack item passing). T25, the same; flat across both levels on the sign-off's parasitics, every slack met in both modes at SS and FF, worst hold +2.9 ps at FF (own check; the slew part, added later, finds 20 pins on T26). T23: hold -4.1 ps at FF on 2 endpoints. T22: setup -133.9 ps at SS | T25, ed88e1b; T23, 8b5ac0f; T22, 5473723 |
-| Top setup at SS, placed, frozen RTL | WNS no worse than -50 ps | T32 (the current RTL): 0.0 ps (the lockup latches borrow; worst register +19.7 ps), 78,794 cells. T31 (f95b554): -369.9 ps in the crossbar's age comparison. T30: 0.0 ps, 65,294 cells. T23: met, the worst register +53.3 ps with repair to a 50 ps margin (the five lockup latches borrow, and read 0.0 ps), 60,570 cells; T24 (xp cells): +48.9 ps, 59,714 cells. T20: 0.0 ps, 60,474 cells | T32, be43452; T31, f95b554; T30, 6b235ba; T23, e5b90c6; T24, 2b4994f; T20, 152fe30 |
+| Top setup at SS, placed, frozen RTL | WNS no worse than -50 ps | T33 (the current RTL and flow): 0.0 ps (the lockup latches borrow; worst register +13.3 ps), 78,794 cells, with the partition's outputs read as the tree will clock them (acffebf). T32 (be43452, before acffebf): 0.0 ps, and -184.0 ps after the clock tree on the partition's outputs. T31 (f95b554): -369.9 ps in the crossbar's age comparison. T30: 0.0 ps, 65,294 cells. T23: met, the worst register +53.3 ps with repair to a 50 ps margin (the five lockup latches borrow, and read 0.0 ps), 60,570 cells; T24 (xp cells): +48.9 ps, 59,714 cells. T20: 0.0 ps, 60,474 cells | T33, acffebf; T32, be43452; T31, f95b554; T30, 6b235ba; T23, e5b90c6; T24, 2b4994f; T20, 152fe30 |
 | Partition cells | about 24,000 | 20,808 at `QUEUE_DEPTH` 24, the largest allowed | B2, 1e5b95c |
 | Top cells without the partitions | about 50,000 (at most 100,000) | 54,038 cells from synthesis on the xp cells, 4,831 of them buffers and 2 ties (49,197 logic cells); 59,762 after placement and 64,281 after the tree and hold repair (T23: 69,791). The planned size was 17,000 until RTL freeze | T25, ed88e1b |
 | SLVT share | at most 32% per level | partition 16.0% (B10), top 15.8% (T25; own check on the final databases) | B10, T25 |
@@ -47,7 +47,7 @@ estimate until routing and extraction.
 | Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,321 to 6,620 flops (4.7% apart), through all 64 partition chains; shift passes through every chain on the final netlists (own check, T25). T23: 6,287 to 6,657 | T25 |
 | Skew across both levels | at most 100 ps | T25 on its sign-off's parasitics: 79.7 ps at SS and 76.1 ps at FF. Against the latency budget set from T25's routed tree: registers 397.3 to 477.0 ps (440 +/- 45, met), partition pins 225.3 to 244.3 ps (235 +/- 12, met), insertion inside a partition 186.6 to 225.0 ps (205 +/- 20; u_bank0 over at its upper edge in the printed digit). T23: 92.1 and 101.1 ps | T25, 50be84c; T23 |
 | Static IR drop | 2.0% top, 1.0% partition | top 0.95% (sign-off, T26), with 2 um M8 and M9 straps on a 6 um pitch fed under 16 um bump pads; partition 0.28% (sign-off, B9); T14 4.59% | T26, B9 |
-| Full sign-off at either level | SIGNOFF PASS | partition, B10 (the repaired RTL): 28 checks pass and `record` fails for figures that the recorded run rewrites (run by hand outside `make signoff`). Before the repairs: B9 SIGNOFF PASS, 28 checks (setup +0.1 ps, hold +8.7 ps); top T26 SIGNOFF PASS, 29 checks. The top of the repaired RTL (T30) is routed, and its ECO rounds are not finished | B10, 5801dad; B9, 69e0a24; T26, 9a68961 |
+| Full sign-off at either level | SIGNOFF PASS | partition, B10 (the repaired RTL): 28 checks pass and `record` fails for figures that the recorded run rewrites (run by hand outside `make signoff`). Before the repairs: B9 SIGNOFF PASS, 28 checks (setup +0.1 ps, hold +8.7 ps); top T26 SIGNOFF PASS, 29 checks. The top of the current RTL (T33) is routed, and its ECO rounds are not finished (T30, of the RTL before the crossbar's bundle order, reached -11.3 ps) | B10, 5801dad; B9, 69e0a24; T26, 9a68961 |
 | CI (`make check` in an empty clone) | passes | `.ci/run` passed at 8fae81d with an empty HOME in 22 minutes on 4 cores of the shared 15-core build machine (42 minutes on the same 4 cores at e0be33c, where the checks ran in series) | 8fae81d |
 
 ## Status
@@ -81,9 +81,18 @@ with a few lanes empty. The response crossbar now grants in bundle order.
 T31, the first top with it, was placed at -369.9 ps, on a path from each
 bank's list of bundle numbers into the pairwise age comparison, and was
 stopped. The list is now read a cycle early into a register (be43452), and
-T32, the top of that RTL, is placed with setup met (78,794 cells, 9,943
-um2; T30 65,294 and 8,251) and was stopped in its clock tree stage
-([runs/t31_bundle_order.rst](runs/t31_bundle_order.rst)). Release 1.0
+T32, the top of that RTL, placed with setup met
+([runs/t31_bundle_order.rst](runs/t31_bundle_order.rst)) but read
+-184.0 ps once its clock tree was built: the top's placement had read the
+partition's outputs about 180 ps early from its early view. The placement
+now reads that view as the tree will clock it (acffebf). T33, the top of
+be43452 from the floorplan on with acffebf, reads -39.6 ps after its tree
+and hold repair. Routing cost it about 200 ps on a few north-band nets at
+two to three times their estimated capacitance, and its first ECO round,
+which sizes cells only, took the routed -213.2 ps to -48.2 ps
+([runs/t32_t33.rst](runs/t32_t33.rst)). Its first ECO round's result read -207.7 ps when extracted, with 795
+routing violations left to the second round, which was stopped in its
+detailed route at the end of the working period. Release 1.0
 waits for the layout of one top, both sign-offs of one clean run, the own
 checks and `make handoff`.
 
@@ -92,12 +101,12 @@ the partitions, the cause of the two shorts that ended T27
 ([runs/t28_clean.rst](runs/t28_clean.rst)).
 
 Open:
-- T32's layout from its clock tree on, both sign-offs and the own checks of
-  one clean run, `make handoff` on it, and release 1.0;
+- T33's ECO rounds and the setup it closes to, both sign-offs and the own
+  checks of one clean run, `make handoff` on it, and release 1.0;
 - the slew at partition inputs, which the last ECO round repairs from T27
   on, not yet measured on a finished top;
 - the insertion delay inside a partition against its budget (u_bank0 at
-  225.0 ps on T25, the budget's upper edge), to be measured again on T32;
+  225.0 ps on T25, the budget's upper edge), to be measured again on T33;
 - the partition's utilization, 54.72% on B10 by the own check (run by hand
   on its final database; B9 54.03%), and its pin access, met only in the
   two orientations that the top places;
