@@ -1,9 +1,11 @@
-# vtlb timing ECO round on a routed database: slew buffers, setup by
-# sizing, hold buffers, then Vt swaps for setup. With nothing violated the
+# vtlb timing ECO round on a routed database: buffers after weak drivers on
+# long wires, slew buffers, setup by sizing, hold buffers, then Vt swaps for
+# setup. With nothing violated the
 # database passes through unchanged.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/corners.tcl
 source [file dirname [info script]]/../common/eco.tcl
+source [file dirname [info script]]/weak_drivers.tcl
 set sdc constraints/vtlb.func.sdc
 
 # Two modes
@@ -132,6 +134,19 @@ set locked [lock_cells]
 set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental
+set displacement [expr {[[[ord::get_db] findMaster vtlb_bank] getWidth] / [$block getDbUnitsPerMicron]}]
+# Weak drivers on long wires, buffered as in the route stage but on the
+# extracted wire; sizing cannot mend a driver that has no larger size. The
+# placer's grid is built first, with every cell locked. A stop is caught,
+# and the buffers made so far stay.
+if {$setup < 0} {
+  detailed_placement -max_displacement $displacement
+  set weak [weak_drivers 100.0 4.0]
+  puts "Weak drivers on failing paths: [llength $weak]"
+  if {[catch {buffer_drivers $weak eco_weak_$eco_stage stdout} message]} {
+    puts "Buffering of weak drivers stopped: $message"
+  }
+}
 if {$electrical > 0} {
   repair_design
 }
@@ -167,7 +182,6 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 }
-set displacement [expr {[[[ord::get_db] findMaster vtlb_bank] getWidth] / [$block getDbUnitsPerMicron]}]
 detailed_placement -max_displacement $displacement
 unlock_cells $locked
 global_connect

@@ -2,6 +2,7 @@
 # detailed route on M1 to M7
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/corners.tcl
+source [file dirname [info script]]/weak_drivers.tcl
 set sdc constraints/vtlb.func.sdc
 
 read_db $top_dir/5_1_cts.odb
@@ -43,56 +44,55 @@ set_global_routing_layer_adjustment M2 0.65
 set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4-M7 0.15
 set_global_routing_layer_adjustment M8 1.0
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $top_dir/reports/5_2_congestion.rpt -verbose
+proc route_globally {report} {
+  global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $report -verbose
+}
+route_globally $top_dir/reports/5_2_congestion.rpt
 
 estimate_parasitics -global_routing
 set report [open $top_dir/reports/5_2_route.slack w]
 puts $report "After global route:\n[format_slacks [corner_slacks]]"
 
-# Setup and hold repair on global-route parasitics
+# Weak drivers on long wires, buffered on the global route's parasitics
 # T33 met setup at placement and read -39.6 ps after its tree, but -187.6 ps
 # once globally routed and -237.6 ps extracted: a few north-band nets took
-# two to three times their placement estimate behind weak drivers that have
-# no larger size. The ECO rounds on the routed database size cells only,
-# and T33's first left -207.7 ps; its 1,471 hold buffers made detailed
-# routing start again twice on DRT-1231. The repair is made here, so that
-# detailed routing takes the repaired netlist from its first pass. The
-# resizer follows its own changes by incremental global routing; the cells
-# that it adds or resizes are legalized after it and their nets routed
-# again. Setup is repaired with a margin of 25 ps, since T33's extraction
-# read its worst path 50 ps below the global route's estimate: first by
-# sizing, as the ECO rounds do, then with buffering and cloning, whose stop
-# is caught so that the sizes made so far stay. The repairs leave M8 in the
-# range, as at global routing. Slew and capacitance are left to the ECO
-# rounds: repair_design with global-route parasitics had not finished its
-# first pass over 65,959 nets after 30 minutes (run T12).
-proc legalize_repair {displacement report} {
-  global_route -start_incremental
+# two to three times their placement estimate behind weak drivers with no
+# larger size (an OAI222xp33 at 242 ps of slew, a NOR4xp25 at 549 ps). The
+# ECO rounds on the routed database size cells only, and T33's first left
+# -207.7 ps. repair_timing on global-route parasitics reroutes the whole
+# grid's overflow check after every move: on T34 it had not finished its
+# first report line after 25 minutes. Here, every logic cell on a failing
+# setup path whose output slew at SS is over 100 ps and whose net has over
+# 4 fF of wire gets a BUFx4 of its own Vt beside it, which takes the wire
+# (flow/top/weak_drivers.tcl). The drivers are
+# found first, the buffers inserted together and legalized, and the design
+# routed globally again, once a pass (3.4 minutes on T34). Sizing, slew and
+# hold repair stay with the ECO rounds, on the extracted wire.
+set weak_slew_ps 100.0
+set weak_wire_ff 4.0
+proc buffer_weak_drivers {pass threshold wire displacement report} {
+  set drivers [weak_drivers $threshold $wire]
+  puts $report "Pass $pass: [llength $drivers] logic cells on failing paths over $threshold ps of slew and $wire fF of wire at SS"
+  if {![llength $drivers]} { return 0 }
+  # Each insertion updates the parasitics of the nets it changes; on the
+  # global route's, that reroutes them (trial on T34), so the insertions
+  # run on placement estimates and the global route follows them.
   detailed_placement -max_displacement $displacement
-  global_route -end_incremental -congestion_report_file $report
+  estimate_parasitics -placement
+  set count [buffer_drivers $drivers route_weak_$pass $report]
+  detailed_placement -max_displacement $displacement
   global_connect
+  route_globally $::top_dir/reports/5_2_congestion_weak_$pass.rpt
   estimate_parasitics -global_routing
+  puts $report "After pass $pass:\n[format_slacks [corner_slacks]]"
+  flush $report
+  return $count
 }
-if {[catch {repair_timing -setup -setup_margin 25 -skip_buffering -skip_gate_cloning -skip_pin_swap -repair_tns 100} message]} {
-  puts "Setup repair by sizing stopped: $message"
+set buffered 0
+foreach pass {1 2} {
+  incr buffered [buffer_weak_drivers $pass $weak_slew_ps $weak_wire_ff $displacement $report]
 }
-legalize_repair $displacement $top_dir/reports/5_2_congestion_sizing.rpt
-puts $report "After setup repair by sizing:\n[format_slacks [corner_slacks]]"
-flush $report
-if {[catch {repair_timing -setup -setup_margin 25 -skip_buffer_removal -repair_tns 100} message]} {
-  puts "Setup repair with buffers stopped: $message"
-}
-legalize_repair $displacement $top_dir/reports/5_2_congestion_buffering.rpt
-puts $report "After setup repair with buffers:\n[format_slacks [corner_slacks]]"
-flush $report
-# Hold with scan enable free, at the margin and cap of the ECO rounds
-unset_case_analysis [get_ports scan_en]
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 8} message]} {
-  puts "Hold repair stopped: $message"
-}
-set_case_analysis 0 [get_ports scan_en]
-legalize_repair $displacement $top_dir/reports/5_2_congestion_hold.rpt
-puts $report "After hold repair:\n[format_slacks [corner_slacks]]"
+puts $report "$buffered weak drivers buffered"
 close $report
 check_placement -verbose
 set_routing_layers -signal M2-M7 -clock M4-M7

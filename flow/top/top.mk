@@ -119,12 +119,12 @@ $(TOP_OUT)/5_1_cts_tree.odb: $(TOP_OUT)/4_place.odb $(call content,top_cts_tree,
 $(TOP_OUT)/5_1_cts.odb: $(TOP_OUT)/5_1_cts_tree.odb $(call content,top_cts,flow/top/cts.tcl flow/common/clock.tcl $(TOP_BE_TCL) $(TOP_FUNC_SDC),$(BANK_CHAIN_LENGTH)) $(TOP_CORNER_VIEWS)
 	$(TOP_OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_OUT)/logs/5_1_cts.log
 
-$(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_1_cts.odb $(call content,top_route,flow/top/route.tcl $(TOP_BE_TCL) $(TOP_FUNC_SDC))
+$(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_1_cts.odb $(call content,top_route,flow/top/route.tcl flow/top/weak_drivers.tcl $(TOP_BE_TCL) $(TOP_FUNC_SDC))
 	$(TOP_OPENROAD) flow/top/route.tcl 2>&1 | tee $(TOP_OUT)/logs/5_2_route.log
 
 # Two ECO rounds, each on parasitics extracted in a session of their own,
 # since extraction drops the router's patches from the database in memory
-TOP_ECO_TCL := flow/top/eco.tcl flow/bank/parasitics.tcl flow/common/eco.tcl flow/common/apply_swaps.tcl \
+TOP_ECO_TCL := flow/top/eco.tcl flow/top/weak_drivers.tcl flow/bank/parasitics.tcl flow/common/eco.tcl flow/common/apply_swaps.tcl \
   $(TOP_BE_TCL) $(TOP_FUNC_SDC) constraints/vtlb.shift.sdc
 top_eco_round = set -o pipefail; mkdir -p $(TOP_SCRATCH) $(TOP_OUT)/logs; export ECO_FROM=$(1) ECO_STAGE=$(2); \
 	$(TOP_ENV) PARASITICS_DB=$(TOP_OUT)/$(1).odb PARASITICS_PREFIX=$(TOP_SCRATCH)/$(1)_ \
