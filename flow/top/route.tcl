@@ -44,8 +44,17 @@ set_global_routing_layer_adjustment M2 0.65
 set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4-M7 0.15
 set_global_routing_layer_adjustment M8 1.0
+# The tenth of the nets with the least slack are given layers by their
+# resistance (-critical_nets_percentage 10 -resistance_aware). On T34's tree
+# that took the global route's setup at SS from -187.6 ps (TNS -35,647 ps)
+# to -151.4 ps (TNS -29,481 ps) with the same overflow, and after the two
+# passes of weak-driver buffers below to -152.8 ps (TNS -8,906 ps), against
+# -187.3 ps (TNS -12,844 ps) without it (trials on T34's 5_1_cts.odb). The
+# worst paths left are long wires of repeaters across the spine, into
+# u_fault_regs' fault registers and u_lane_in's VPN registers.
 proc route_globally {report} {
-  global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $report -verbose
+  global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $report -verbose \
+    -critical_nets_percentage 10 -resistance_aware
 }
 route_globally $top_dir/reports/5_2_congestion.rpt
 
