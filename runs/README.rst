@@ -54,6 +54,8 @@ T30     vtlb        6b235ba    ECO 1       -11.3     -96.8       -20.8   10     
 T31     vtlb        f95b554    placement   -369.9    -6,078      --      --        --      78,845  9,970       --
 T32     vtlb        be43452    tree        -184.0    -4,760      -43.8   34        --      78,794  9,943       --
 T33     vtlb        acffebf    route       -237.6    -20,351     -28.2   31        1       84,578  10,873      --
+B12     vtlb_bank   ea68802    GDS         +0.7      0           +4.4    0         0       22,839  3,351       54.4%
+T34     vtlb        529c75e    route       -169.0    -13,589     -33.7   51        18      84,717  10,887      --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  ======  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
@@ -195,6 +197,16 @@ view read as the tree will clock it (acffebf); its row is the routed
 database extracted by the flow, as its first ECO round read it (hold over
 both modes and corners, scan enable free). See `T32 and T33 <t32_t33.rst>`_.
 
+B12 is the partition rebuilt again from an empty build on a new machine
+(no partition file has changed since 5801dad); its figures are those of
+its recorded sign-off, which passes (``signoff run`` with ``--record``, the
+command of ``make bank-signoff``, by hand beside the top). T34 is T33's
+top from its route stage on, with a buffer after each weak driver on a
+long wire of a failing path at global route (529c75e); its row is the
+routed database extracted by the flow, as its first ECO round read it
+(hold over both modes and corners, scan enable free; overflow from its last
+global route). See `B12 and T34 <b12_t34.rst>`_.
+
 B9 is the partition in the outline of RTL freeze (121.728 um), from B8's
 netlist; make kept the synthesis. Its figures are the sign-off's. Its ECO
 found nothing to repair and the routed database was kept (69e0a24 makes
@@ -227,3 +239,4 @@ Records of the runs that decided something:
 - `B11 and T30: the clean build with the response crossbar's R4 at the banks <t30_clean.rst>`_
 - `T31 and T32: the response crossbar in bundle order <t31_bundle_order.rst>`_
 - `T32 and T33: the partition's early view read as the tree will clock it <t32_t33.rst>`_
+- `B12 and T34: the partition signed off again, and the top's weak drivers buffered at global route <b12_t34.rst>`_
