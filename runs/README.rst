@@ -56,6 +56,9 @@ T32     vtlb        be43452    tree        -184.0    -4,760      -43.8   34     
 T33     vtlb        acffebf    route       -237.6    -20,351     -28.2   31        1       84,578  10,873      --
 B12     vtlb_bank   ea68802    GDS         +0.7      0           +4.4    0         0       22,839  3,351       54.4%
 T34     vtlb        529c75e    route       -169.0    -13,589     -33.7   51        18      84,717  10,887      --
+T35     vtlb        fbbef28    stopped     --        --          --      --        --      --      --          --
+B13     vtlb_bank   693a632    GDS         --        --          --      0         --      22,839  3,351       --
+T36     vtlb        693a632    route       -134.4    -10,863     -19.4   47        42      84,718  10,887      --
 ======  ==========  =========  ==========  ========  ==========  ======  ========  ======  ======  ==========  =====
 
 B6 and B7 are sign-off's figures, setup at SS and hold at FF: B6's from the
@@ -207,6 +210,13 @@ routed database extracted by the flow, as its first ECO round read it
 (hold over both modes and corners, scan enable free; overflow from its last
 global route). See `B12 and T34 <b12_t34.rst>`_.
 
+T35 routed T34's tree with fbbef28 and ended with the working period
+before any figure was recorded. B13 and T36 are a clean build of both
+levels at 693a632 (the files of fbbef28) on a new machine. B13 is B12 to
+the cell, and its sign-off was not run again; its row gives the flow's
+figures. T36's row is the routed database extracted by the flow, as its
+first ECO round read it. See `B13 and T36 <b13_t36.rst>`_.
+
 B9 is the partition in the outline of RTL freeze (121.728 um), from B8's
 netlist; make kept the synthesis. Its figures are the sign-off's. Its ECO
 found nothing to repair and the routed database was kept (69e0a24 makes
@@ -240,3 +250,4 @@ Records of the runs that decided something:
 - `T31 and T32: the response crossbar in bundle order <t31_bundle_order.rst>`_
 - `T32 and T33: the partition's early view read as the tree will clock it <t32_t33.rst>`_
 - `B12 and T34: the partition signed off again, and the top's weak drivers buffered at global route <b12_t34.rst>`_
+- `B13 and T36: a clean build with the route stage of fbbef28, and the ECO round's parasitics <b13_t36.rst>`_

@@ -146,5 +146,7 @@ with fbbef28. Why the round's own reading fell by 72 ps was not examined.
 T35
 ---
 
-T35 is T34 from its route stage on, with fbbef28, started at 10:58 UTC
-(``make -j2 NUM_CORES=8 TOP_THREADS=14 signoff``).
+T35 was T34 from its route stage on, with fbbef28, started at 10:58 UTC
+(``make -j2 NUM_CORES=8 TOP_THREADS=14 signoff``). It ended with the working
+period before any of its figures was recorded, and the machine and its
+build have been replaced since, so T35 has no result.
