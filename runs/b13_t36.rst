@@ -128,3 +128,22 @@ an estimate. Neither order times both kinds of change on the wire, and the
 round was left as it is. The make's round, as the first column, resized
 872 cells, inserted 202 buffers for slew and capacitance and 710 for hold,
 and touched 3,248 nets.
+
+T36's first ECO round routed
+----------------------------
+
+The round's detailed route did not converge: its passes left 23,942,
+8,820, 24,239, 9,106, 8,803, 8,635 and 8,624 violations, and it ended
+with 8,624 after two restarts on DRT-1231 (85,662 cells). It then swapped
+38 cells to SLVT. Extracted, as the second round read it::
+
+   slow: setup WNS -233.3 ps, TNS -9723.5 ps, hold WNS -10.2 ps
+   fast: setup WNS -66.9 ps, TNS -66.9 ps, hold WNS -10.0 ps
+   shift slow: setup WNS 4558.5 ps, hold WNS 29.8 ps
+   shift fast: setup WNS 4713.3 ps, hold WNS 9.5 ps
+
+with 87 slew and capacitance misses, against -47.2 ps that the round had
+read after its sizing and -134.4 ps before it. The extraction is of a
+route with 8,624 violations, so it is not a figure of a legal layout. The
+second round was stopped in its repair at 05:59 UTC for the end of the
+working period, and no sign-off was run at either level.

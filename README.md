@@ -33,83 +33,73 @@ estimate until routing and extraction.
 | Mutants at the top, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 caught (1 proved equivalent) / 20 of 20 caught (2 proved equivalent). The survivor, the test enable of `u_rsp_xbar.g_bank[5].u_r3_gate` stuck at 1, cannot change a response: that gate closes only while its bank has spent every credit, and the partition then holds its response outputs, so R3 reloads the response it holds. A survivor that kept bank 0's count of lost cycles at zero is caught by the busy-lane probes of every bank added in 2824013 | `signoff --only coverage,mutants`, be43452 |
 | Coverage, lines / branches | 90% / 90% | top 99.1% / 98.9% (be43452), partition 99.6% / 99.4% (d5e2519), judged in CI | `signoff --only coverage` |
 | Partition setup at SS, placed | WNS no worse than -50 ps | +2.6 ps | B5, e3bad6b |
-| Partition setup and hold at SS and FF, routed and extracted | 0 ps | B10: +0.7 ps setup, +4.4 ps hold (sign-off run by hand on B10's databases) with the repaired fill; B9 +0.1 ps and +8.7 ps, in the 121.728 um outline of RTL freeze | B10, 5801dad; B9, 69e0a24 |
+| Partition setup and hold at SS and FF, routed and extracted | 0 ps | B12 (the current RTL): +0.7 ps setup, +4.4 ps hold (sign-off). B9, before the repairs: +0.1 ps and +8.7 ps | B12, ea68802; B9, 69e0a24 |
 | Top setup at SS, placed | WNS no worse than -50 ps | -7.5 ps, TNS -8.1 ps on B7's abstract | T10 |
-| Top setup at SS, after the clock tree | 0 ps | T30 (the repaired RTL): -39.0 ps after repair (hold +16.7 ps at SS, +6.6 ps at FF), -118.4 ps at global route -127.6 ps extracted after detailed route, and -11.3 ps (hold -20.8 ps at FF) after the first of its ECO rounds, the last figure when the working period ended. T23: met after repair (7,021 hold buffers, hold +9.1 ps), -30.2 ps at global route. T22: -68.1 ps after repair, -104.2 ps at global route. T14: -116.0 ps after hold repair (placement parasitics); -240.0 ps at global route | T30, 6b235ba; T23, 8b5ac0f; T22, 2d47456; T14, 5c91b55 |
-| Top setup and hold, routed and extracted | 0 ps | T26: setup and hold met at SS, TT and FF in both modes, worst hold +2.9 ps at FF (full sign-off, every slack item passing). T25, the same; flat across both levels on the sign-off's parasitics, every slack met in both modes at SS and FF, worst hold +2.9 ps at FF (own check; the slew part, added later, finds 20 pins on T26). T23: hold -4.1 ps at FF on 2 endpoints. T22: setup -133.9 ps at SS | T25, ed88e1b; T23, 8b5ac0f; T22, 5473723 |
-| Top setup at SS, placed, frozen RTL | WNS no worse than -50 ps | T33 (the current RTL and flow): 0.0 ps (the lockup latches borrow; worst register +13.3 ps), 78,794 cells, with the partition's outputs read as the tree will clock them (acffebf). T32 (be43452, before acffebf): 0.0 ps, and -184.0 ps after the clock tree on the partition's outputs. T31 (f95b554): -369.9 ps in the crossbar's age comparison. T30: 0.0 ps, 65,294 cells. T23: met, the worst register +53.3 ps with repair to a 50 ps margin (the five lockup latches borrow, and read 0.0 ps), 60,570 cells; T24 (xp cells): +48.9 ps, 59,714 cells. T20: 0.0 ps, 60,474 cells | T33, acffebf; T32, be43452; T31, f95b554; T30, 6b235ba; T23, e5b90c6; T24, 2b4994f; T20, 152fe30 |
+| Top setup at SS, after the clock tree | 0 ps | T34 and T36 (the current RTL): -39.6 ps after repair (hold +22.1 ps at SS, -3.0 ps at FF), -187.6 ps at global route, -152.8 ps at global route with fbbef28 (T36), -134.4 ps extracted after detailed route (T36; T34, before fbbef28, -169.0 ps). T23: met after repair, -30.2 ps at global route | T36, 693a632; T34, 529c75e; T23, 8b5ac0f |
+| Top setup and hold, routed and extracted | 0 ps | T36 (the current RTL): setup -134.4 ps at SS, hold -19.4 ps, before its ECO rounds; T34, before fbbef28: -169.0 ps and -33.7 ps. T26 (before the repairs): setup and hold met at SS, TT and FF in both modes, worst hold +2.9 ps at FF (full sign-off); T25, the same, and flat across both levels on the sign-off's parasitics (own check) | T36, 693a632; T34, 529c75e; T26, 9a68961; T25, ed88e1b |
+| Top setup at SS, placed, frozen RTL | WNS no worse than -50 ps | T33 and T34 (the current RTL): 0.0 ps (the lockup latches borrow; worst register +13.3 ps), 78,794 cells, with the partition's outputs read as the tree will clock them. T23: met, the worst register +53.3 ps with repair to a 50 ps margin, 60,570 cells | T33, acffebf; T23, e5b90c6 |
 | Partition cells | about 24,000 | 20,808 at `QUEUE_DEPTH` 24, the largest allowed | B2, 1e5b95c |
 | Top cells without the partitions | about 50,000 (at most 100,000) | 54,038 cells from synthesis on the xp cells, 4,831 of them buffers and 2 ties (49,197 logic cells); 59,762 after placement and 64,281 after the tree and hold repair (T23: 69,791). The planned size was 17,000 until RTL freeze | T25, ed88e1b |
-| SLVT share | at most 32% per level | partition 16.0% (B10), top 15.8% (T25; own check on the final databases) | B10, T25 |
-| Partition utilization | 54% | B10: 54.72%, about 86 um2 of cells over (own check on the final database, run by hand); B9 54.03% before the fill repair; B8 52.6% in 124.992 um | B10, B9 |
+| SLVT share | at most 32% per level | partition 16.0% (B12), top 15.8% (T25, before the repairs; own check on the final databases) | B12, T25 |
+| Partition utilization | 54% | 54.72%, about 86 um2 of cells over (own check on B10's final database, run by hand; B12 has the same cells); B9 54.03% before the fill repair | B10, B9 |
 | Channels between partitions | at most 12 um | 8.04 um | T7 |
 | Scan chains, partition | 8, within 10%, lockup latches between clock branches | 8 of 463 or 464 flops, 36 lockup latches | B7 |
 | Scan chains, top | 6 through the 64 partition chains, within 10% | 6 of 6,321 to 6,620 flops (4.7% apart), through all 64 partition chains; shift passes through every chain on the final netlists (own check, T25). T23: 6,287 to 6,657 | T25 |
 | Skew across both levels | at most 100 ps | T25 on its sign-off's parasitics: 79.7 ps at SS and 76.1 ps at FF. Against the latency budget set from T25's routed tree: registers 397.3 to 477.0 ps (440 +/- 45, met), partition pins 225.3 to 244.3 ps (235 +/- 12, met), insertion inside a partition 186.6 to 225.0 ps (205 +/- 20; u_bank0 over at its upper edge in the printed digit). T23: 92.1 and 101.1 ps | T25, 50be84c; T23 |
 | Static IR drop | 2.0% top, 1.0% partition | top 0.95% (sign-off, T26), with 2 um M8 and M9 straps on a 6 um pitch fed under 16 um bump pads; partition 0.28% (sign-off, B9); T14 4.59% | T26, B9 |
-| Full sign-off at either level | SIGNOFF PASS | partition, B10 (the repaired RTL): 28 checks pass and `record` fails for figures that the recorded run rewrites (run by hand outside `make signoff`). Before the repairs: B9 SIGNOFF PASS, 28 checks (setup +0.1 ps, hold +8.7 ps); top T26 SIGNOFF PASS, 29 checks. The top of the current RTL (T33) is routed, and its ECO rounds are not finished (T30, of the RTL before the crossbar's bundle order, reached -11.3 ps) | B10, 5801dad; B9, 69e0a24; T26, 9a68961 |
+| Full sign-off at either level | SIGNOFF PASS | partition B12 (the current RTL): SIGNOFF PASS, 28 checks, by the command of `make bank-signoff` run by hand. Top: none of the current RTL. Before the repairs: B9 SIGNOFF PASS, 28 checks, and top T26 SIGNOFF PASS, 29 checks | B12, ea68802; B9, 69e0a24; T26, 9a68961 |
 | CI (`make check` in an empty clone) | passes | `.ci/run` passed at 8fae81d with an empty HOME in 22 minutes on 4 cores of the shared 15-core build machine (42 minutes on the same 4 cores at e0be33c, where the checks ran in series) | 8fae81d |
 
 ## Status
 
-Tablan-VTLB is **not signed off**. Four faults of the RTL were found with
-legal input after both levels had passed the sign-off command (B9 and T26),
-and a fifth in the repair of the second. Each is repaired at its cause with
-a test that failed before the repair:
+Tablan-VTLB is **not signed off**. The last layouts that passed the
+sign-off command at both levels, the top T26 (9a68961) with the partition
+B9 (69e0a24), are of the RTL before the five repairs below, so their GDS
+and views still have every one of these faults. The partition of the
+current RTL, B12 (ea68802), passes the sign-off command (SIGNOFF PASS, 28
+checks, setup +0.7 ps, hold +4.4 ps), so it holds the repair of the
+global-page fill, but no top assembles it yet. The other repairs lie in the
+top, and no top of the current RTL has been signed off.
 
 | Fault | Repair | Test |
 |---|---|---|
 | An APB transfer that `rst_n` cut after the `clk` side's acknowledge completed inside the reset with cleared data | d613936: a `pclk` synchronizer of `rst_n` that asserts at once holds completion, and the transfer is carried out after the reset | bench run `reset_apb` |
 | Throughput on distinct banks fell to 5.07 per cycle after one miss and stayed there (head-of-line blocking in the response crossbar) | 5801dad, 574f389, e0dac90 and 6b235ba: every bank offers its two oldest responses, registered a cycle ahead, and each bank has five response credits. Each lane grants one bank, older offers first, and the bank sends the offer it accepts from its own R4, so one bus per bank crosses the spine | bench run `latency` (8.000 per cycle after a miss and after an invalidation) |
-| With 1% of lanes empty, throughput after one miss or one invalidation fell to about 6.7 per cycle and stayed there, because the lanes ordered the banks by requests outstanding | 4797fe4: each request carries a bundle number, and among the older offers each lane grants the oldest bundle's first. f95b554: an older offer that lost its lane three cycles running goes first, in place of the rule that no bank jumps twice running, which had handed lanes back to the round robin | bench run `latency`, its streams with 1% (e92ac69) and 12% (4bac0f7) of lanes empty |
+| With 1% of lanes empty, throughput after one miss or one invalidation fell to about 6.7 per cycle and stayed there, because the lanes ordered the banks by requests outstanding | 4797fe4: each request carries a bundle number, and among the older offers each lane grants the oldest bundle's first. f95b554: an older offer that lost its lane three cycles running goes first. be43452: each bank's next bundle number is registered a cycle early | bench run `latency`, its streams with 1% (e92ac69) and 12% (4bac0f7) of lanes empty |
 | A global page walked under two ASIDs was filled twice into one set, and lookups returned the OR of two PPNs | 67f6cce: a fill takes the way that already holds its page and clears any other | bench run `walks`, at both levels |
 | The invalidation round robin's signed index left harts 4 to 7 without `hart_inv_done` in a four-state simulation | 8450a7f: an unsigned index | four-state reset simulation (`make reset-xcheck`) |
 
-B9 and T26 are therefore of the RTL before the repairs. The partition of
-the repaired RTL, B10, passes 28 checks of `signoff run` on its databases
-(setup +0.7 ps, hold +4.4 ps at FF, run by hand outside `make signoff`)
-and fails only `record`, whose figures a recorded run rewrites; B11 is the
-same partition rebuilt from an empty build on a new machine, whose
-sign-off by hand gives the same figures. No partition file has changed
-since, so B11 stands for the current RTL. The first top of the repaired
-RTL, T29, did not route, because its response crossbar carried two offers
-of every bank to every lane ([runs/b10_t29.rst](runs/b10_t29.rst)). T30,
-with one bus per bank from a bank-side R4, routed with 3 violations and
-reached -11.3 ps after its first ECO round
-([runs/t30_clean.rst](runs/t30_clean.rst)), but its RTL lost throughput
-with a few lanes empty. The response crossbar now grants in bundle order.
-T31, the first top with it, was placed at -369.9 ps, on a path from each
-bank's list of bundle numbers into the pairwise age comparison, and was
-stopped. The list is now read a cycle early into a register (be43452), and
-T32, the top of that RTL, placed with setup met
-([runs/t31_bundle_order.rst](runs/t31_bundle_order.rst)) but read
--184.0 ps once its clock tree was built: the top's placement had read the
-partition's outputs about 180 ps early from its early view. The placement
-now reads that view as the tree will clock it (acffebf). T33, the top of
-be43452 from the floorplan on with acffebf, reads -39.6 ps after its tree
-and hold repair. Routing cost it about 200 ps on a few north-band nets at
-two to three times their estimated capacitance, and its first ECO round,
-which sizes cells only, took the routed -213.2 ps to -48.2 ps
-([runs/t32_t33.rst](runs/t32_t33.rst)). Its first ECO round's result read -207.7 ps when extracted, with 795
-routing violations left to the second round, which was stopped in its
-detailed route at the end of the working period. Release 1.0
-waits for the layout of one top, both sign-offs of one clean run, the own
-checks and `make handoff`.
+The top of the current RTL has reached its first ECO round. T36, a clean
+build of both levels at 693a632 whose partition B13 is B12 to the cell,
+reads setup -134.4 ps at SS and hold -19.4 ps after detailed routing,
+extracted. Its first ECO round's detailed route ended with 8,624
+violations, and extracted it read -233.3 ps at SS and -66.9 ps at FF; the
+second round was stopped.
+T36's worst paths run along the north band, where the placement's density of
+0.30 spreads the port, fault and request logic over the whole 284 um width
+although the pins span 175 um, and through xp cells that no repair may
+size ([runs/b13_t36.rst](runs/b13_t36.rst)).
 
 From the clock tree stage on, the top closes M7 over every M6 pin hole of
 the partitions, the cause of the two shorts that ended T27
 ([runs/t28_clean.rst](runs/t28_clean.rst)).
 
 Open:
-- T33's ECO rounds and the setup it closes to, both sign-offs and the own
+- setup and hold of the current RTL's top, both sign-offs and the own
   checks of one clean run, `make handoff` on it, and release 1.0;
-- the slew at partition inputs, which the last ECO round repairs from T27
-  on, not yet measured on a finished top;
+- the north band's placement, spread over the die's width at the
+  placement's density of 0.30, and the xp cells on its paths, which the
+  flow's repairs may not size;
+- the ECO round's timing of the buffers it inserts, whose split nets keep
+  the extracted wire on the driver's side and none after the buffer;
+- the slew at partition inputs, which the last ECO round repairs, not yet
+  measured on a top of the current RTL;
 - the insertion delay inside a partition against its budget (u_bank0 at
-  225.0 ps on T25, the budget's upper edge), to be measured again on T33;
-- the partition's utilization, 54.72% on B10 by the own check (run by hand
-  on its final database; B9 54.03%), and its pin access, met only in the
-  two orientations that the top places;
+  225.0 ps on T25, the budget's upper edge), not yet measured on a top of
+  the current RTL;
+- the partition's utilization, 54.72% by the own check (run by hand on
+  B10's final database, whose cells B12 repeats), and its pin access, met
+  only in the two orientations that the top places;
 - the crossbar's bound on a response's wait, which the bench checks, rests
   on the specification's description of the grant and not on the interface
   specification.
